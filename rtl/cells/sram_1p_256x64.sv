@@ -1,0 +1,38 @@
+// Single-port SRAM, 256 x 64
+
+module sram_1p_256x64 (
+    input  logic        clock,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data,
+    input  logic        shift
+);
+
+    logic memory_enable;
+
+    // Disable the macro during scan shift
+    assign memory_enable = enable & ~shift;
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clock),
+        .A_MEN       (memory_enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule
