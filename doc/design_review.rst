@@ -1,0 +1,94 @@
+Design review
+=============
+
+This table keeps the faults found in the plan of the Kerikeri-Codec and what became of them. Findings R1 to R12 come from a review of the plan and S1 to S4 from a second review of the plan. Each finding has a failing case, and each was fixed in the plan or in the specification without relaxing a target. The last column names the test or run that must show that the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At the bottom of a frame the line buffers hold ``2*x[2K+1] - x[2K]`` and ``4*x[2K] + H[K-1] + 2`` after the last odd line, which cannot give ``H[K] = x[2K+1] - x[2K]``. The frame end was only seen when ``sensor_fval`` fell, after ``x[2K]`` had been overwritten, and at the top the mirrored ``H[-1]`` was missing.
+     - serious
+     - The frame height is the register ``LINES``, so the last odd line forms ``H[K]`` while ``x[2K]`` is readable. Line 0 stores ``4*x[0] + 2`` and precinct 0 adds ``H[0]`` twice. The predict is written as ``(P + 1) >> 1``.
+     - The reference model's check against a direct 5/3 transform for every frame height tested. Bench runs with even, odd and the minimum frame heights, compared with the model.
+   * - R2
+     - The packet header had no field for the block's top bit-plane, so a decoder could not place the first bin. A third header word would need 174 bytes of port time a block against 170 available at no blanking.
+     - serious
+     - A 4-bit top-plane field in the two header words, in place of the lane field. The specification fixes the field layout.
+     - The model decodes its own packets back to the quantized samples. The bench compares the packet stream with the model's.
+   * - R3
+     - A reset synchronizer on ``spi_sclk`` needs two clock edges, which come only inside a transfer, so the first two bits of the first transfer after every chip reset were lost.
+     - serious
+     - The SPI shifter is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and leaves it when ``spi_cs_n`` falls while ``spi_sclk`` is still low. S3 refines this.
+     - A bench run with an SPI write in the first transfer after ``rst_n`` rises and after each soft reset, read back.
+   * - R4
+     - A dropped block never saved its contexts, so the block at its position in the next precinct waited forever. One more lane froze in each precinct until all six had stopped.
+     - serious
+     - A dropped or aborted block marks its save as done and stores the initial states for its position. Every frame starts from the initial states, and the model and decoder follow the same rule. S2 refines this.
+     - The bench's short-blanking run that drops blocks, followed by a normal frame that must match the model exactly.
+   * - R5
+     - In shift, the kit's scan flop and clock gate time D and GATE with no condition on the scan enable, so every functional path between stagger groups is held to the stagger. A lane-to-packer path would need about 4 ns of hold delay at the fast corner, about 10 ns at the slow corner, which breaks the 7.5 ns period.
+     - serious
+     - The groups are ordered against the data flow. The ``shift`` constraints set ``test_mode`` and ``scan_en`` by case analysis and declare false paths, each with its reason, to scan-flop D pins, clock-gate GATE pins and SRAM inputs. The scan shift simulation toggles the functional inputs and SRAM outputs at random as the assertion behind them.
+     - Sign-off shift-mode timing with only the scan paths timed. The scan shift simulation on the final netlist. The hold-buffer area script in ``shift``.
+   * - R6
+     - The coder loop as first planned (context multiplexer, LPS table, 9-bit subtract, leading-zero renormalization) adds up to 8.09 ns at the slow corner with OCV, scan-flop setup and uncertainty, before wires.
+     - serious
+     - The next context state is read a cycle early with a bypass, and the LPS shift comes from the table, which leaves a one-bit shift after the subtract. The loop is then estimated at 5.4 ns.
+     - Placed slow-corner timing of every lane's loop on the trial netlist, within 5% of the period, then sign-off setup.
+   * - R7
+     - A lane that codes its slots in the order they were opened makes blocks that close in mid-line wait behind the L3 and H3 blocks that close at the line's end. A schedule model gave 3.83 to 4.06 line times of latency and 22 slots in use.
+     - serious
+     - Each lane codes its closed slots in closing order. A block still waits only on blocks that closed earlier, so no cycle can form. The same model then gave 3.31 line times and 19 slots (estimates).
+     - The bench's latency figure on the sustained run and on the run that saturates the bin budget, each at most four line times.
+   * - R8
+     - Metal5 straps cannot reach the rotated SRAMs, whose Metal4 supply stripes then run parallel to Metal5.
+     - serious
+     - The rotated line buffers, context store and FIFO are fed from TopMetal1 straps with stacked vias down to Metal4.
+     - Sign-off checks of macro supply pins, the grid and IR drop.
+   * - R9
+     - Columns of 430, 720 and 260 um cannot hold a 703 um SRAM with two 40 um channels and the 417 um context store in a 1,450 um core.
+     - minor
+     - The context store is rotated and the packer lies north and south of the FIFO. The columns are about 380, 783 and 200 um.
+     - The floorplan check in CI (macro places, orientations, keep-outs, utilization).
+   * - R10
+     - Stagger groups made of lane pairs hold 33% of the flops when ``LANES`` is 4 or 7, over the 30% limit.
+     - minor
+     - Groups are assigned by flop count after synthesis, at most 27% each.
+     - The stagger script on the final layout.
+   * - R11
+     - ``spi_miso`` launched on the falling edge of ``spi_sclk`` leaves 5 ns for two pads and the clock tree against the 20 ns output delay, where 4.7 to 5.2 ns are needed.
+     - minor
+     - ``spi_miso`` changes just after the rising edge, which leaves 30 ns of the 50 ns period.
+     - Sign-off output timing of ``spi_miso`` in ``func`` and ``capture``.
+   * - R12
+     - A default budget of 960 bins is 7.5 bins a pixel, not the eight that six lanes give.
+     - minor
+     - The default budget is 1,024 bins, which relies on the minimum line blanking of 64 pixel times.
+     - A bench run at minimum blanking with the budget saturated and no block dropped.
+   * - S1
+     - The last two precincts of every frame needed more than the 24 slots at full rate, so blocks were dropped. In an 8-line frame at minimum blanking, line 7 emitted precinct 3 right after line 6 had emitted precinct 2, one line time apart instead of two, which needs 26 slots.
+     - serious
+     - The last precinct is emitted after the last line from the line buffers alone, paced like a line, so precincts close two line times apart at the end of a frame too.
+     - The schedule model at minimum blanking. The bench's minimum-blanking runs with no block dropped.
+   * - S2
+     - A dropped block of precinct ``k`` wrote the initial states into the half of the context store that precincts ``k`` and ``k-2`` share, while the block at its position in precinct ``k-1`` was still queued and had not loaded the states of ``k-2``. That block then coded from the wrong states.
+     - serious
+     - The dropped block's initial-state write is deferred until position ``j`` of precinct ``k-1`` has saved, and the drops wait in a queue in closing order.
+     - The dispatch unit test of the deferred drop write. The bench's short-blanking run, compared with the model.
+   * - S3
+     - When ``rst_n`` was released during an SPI transfer, the shifter left reset in the middle of the transfer and took the rest of it as the start of a new one, which could end in a false register write.
+     - serious
+     - After ``rst_n`` rises the SPI shifter stays in reset until ``spi_cs_n`` has been seen high through a synchronizer, so the running transfer is ignored to its end.
+     - The ``spi_regs`` unit test that releases ``rst_n`` at each bit of a transfer. A bench run that releases ``rst_n`` during a transfer and reads back every register.
+   * - S4
+     - The packet header could not mark the start of a frame, because a 7-bit precinct count wraps every 128 precincts and a frame of 1,024 lines has 512.
+     - serious
+     - The header has a frame bit that inverts at each frame start and a 6-bit precinct count, and the decoder loads the initial states when the frame bit changes.
+     - The model's decoder test over consecutive frames. The bench's long-frame run of more than 128 precincts.

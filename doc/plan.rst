@@ -1,0 +1,336 @@
+Plan
+====
+
+The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and medical camera heads. It sits between a 1,024-column, 12-bit sensor and the camera head's link FPGA. Pixels arrive at 100 Mpixel/s on a double-data-rate port. The chip stabilizes their noise, transforms each pair of lines into a wavelet precinct, codes the precinct's code blocks of 128 coefficients in six arithmetic-coder lanes and sends length-tagged packets on a 16-bit port with a forwarded clock. It is a flat IHP SG13G2 chip with its own pad ring, about 31,000 placed cells and ten SRAM macros, a 133.3 MHz core and full scan with a staggered shift.
+
+This chapter gives the units, clocks, test structure and floorplan, and derives the sizes and margins that the design must keep. The chapters *Interface*, *Coding algorithm* and *Microarchitecture* are more specific, and where they differ from this plan they decide.
+
+Names
+-----
+
+==============================  ===================================================
+item                            name
+==============================  ===================================================
+chip top, pads and core         ``kerikeri_chip``
+core                            ``kerikeri_core``
+sign-off level                  ``kerikeri``, the whole chip, flat
+modes                           ``func``, ``capture``, ``shift``
+clocks                          ``core_clk``, ``sensor_clk``, ``spi_sclk``, ``out_clk``
+chip reset                      ``rst_n``, asynchronous assert, active low
+lane count                      ``LANES``, 6 by default, 4 to 7 allowed
+==============================  ===================================================
+
+The chip is hardened as one flat level. At 31,000 cells and ten macros one run of the flow fits in a working session, and a partition of the lanes would add abstract views, a shared IR budget and a second set of chains without removing the real risk, which is the coder loop beside each SRAM. The lanes are kept apart by placement regions instead.
+
+Data path
+---------
+
+Pixels flow from the west pads to the east pads through the units below. The signals between them are given in the chapter *Microarchitecture*.
+
+======================  ========================  ==============================================================  ==============================
+unit                    clock                     function                                                        storage
+======================  ========================  ==============================================================  ==============================
+``sensor_rx``           ``sensor_clk``, core      captures both edges, pairs pixels, checks line and frame        flops
+                                                  framing, crosses into the core clock through a FIFO with
+                                                  Gray pointers
+``stabilizer``          core                      offset, gain, square-root transform by a 33-entry table with    flops
+                                                  interpolation, quantization by the reciprocal of the step
+``wavelet_v``           core                      one vertical 5/3 level over line pairs, last precinct of a      two 1P 256x64 line buffers
+                                                  frame from the buffers
+``wavelet_h`` (two)     core                      three horizontal 5/3 levels of the L row and of the H row       flops
+``dispatch``            core                      opens code-block slots in the lanes, writes coefficients,       flops
+                                                  finds the top plane, drops blocks when no slot is free
+``context_store``       core                      saved context states of every code-block position, shared by    one 1P 256x32
+                                                  all lanes, with the save scoreboard
+``coder_lane`` (x6)     core                      context modeler and binary arithmetic coder, one bin a cycle,   one 2P 256x32 each
+                                                  byte segments of up to 32 bytes
+``packer``              core, ``out_clk`` phase   merges lane segments into packets, output FIFO, 16-bit port      one 2P 256x32
+``spi_regs``            ``spi_sclk``, core        SPI shifter, register file, status and soft resets              flops
+======================  ========================  ==============================================================  ==============================
+
+Each lane's coder loop reads a context state, subtracts and compares the interval, renormalizes and updates the probability in one cycle, so that the next bin sees the updated state. The next state is read a cycle early with a bypass, and the renormalization shift of the less probable symbol comes from the table, which leaves a one-bit shift after the subtract. The loop is estimated at 5.4 ns of the 7.5 ns period at the slow corner before wires, from the kit's slow-corner cell delays. Its six copies, each beside its own SRAM, set the clock.
+
+Clocks
+------
+
+=================  ================================  ============  ==================  ==============================================
+clock              source                            period        modes               relation
+=================  ================================  ============  ==================  ==============================================
+``core_clk``       north pad                         7.5 ns        ``func``,           133.3 MHz, every core-domain flop         
+                                                                   ``capture``
+``core_clk``       north pad                         40 ns         ``shift``           25 MHz shift clock from the tester
+``sensor_clk``     west pad                          20 ns         ``func``,           50 MHz, data on both edges, asynchronous to
+                                                                   ``capture``         the core
+``spi_sclk``       north pad                         50 ns         ``func``,           20 MHz, runs only during a transfer,
+                                                                   ``capture``         asynchronous to the core
+``out_clk``        one flop dividing ``core_clk``,   15 ns         ``func``,           generated, forwarded with the output data
+                   through the east pad                            ``capture``
+=================  ================================  ============  ==================  ==============================================
+
+The sensor domain enters the core through the receiver's FIFO, and the SPI shifter through the register file. Every crossing goes through a ``synchronizer`` cell and is bounded in the constraints by a maximum delay of one core period.
+
+``out_clk`` is made by a single flop and leaves through an output pad like the data. The output data change on the core edge at which ``out_clk`` falls, so the FPGA captures them on the rising edge with half an ``out_clk`` period on either side. ``spi_miso`` changes just after a rising edge of ``spi_sclk``, so the host samples each bit a full period after it was launched.
+
+For the staggered shift the flops fall into four clock groups, one branch of the clock tree each, with two scan chains in each group. In operation and capture every group takes ``core_clk`` directly. In shift group ``g`` takes it through ``g`` steps of a delay line of kit delay cells, so its edge comes at least ``g`` x 2 ns after group 0 at the fast corner. The groups are ordered against the data flow, so most functional paths run from a later edge to an earlier one.
+
+======  ==========================================================  ===================
+group   units                                                       shift edge
+======  ==========================================================  ===================
+0       ``packer`` and the highest lanes                            first
+1       the middle lanes                                            at least 2 ns later
+2       the lowest lanes, ``dispatch``, ``context_store``           at least 4 ns later
+3       ``sensor_rx``, ``stabilizer``, the wavelet, ``spi_regs``    at least 6 ns later
+======  ==========================================================  ===================
+
+The lane split is set from the flop counts of the first synthesis for the chosen ``LANES``, at about 25% of the flops a group and never over 27%, against the specification's limit of 30%. If you change ``LANES``, the groups and the core size are set again from the new netlist.
+
+Test
+----
+
+Every flop is a scan flop, and every register enable is a kit clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The flops form eight chains. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``, and each chain stays inside one clock group, so no chain crosses a stagger step. A scan input that feeds the first flop of a delayed group passes through a lockup latch.
+
+=============  ==============  ============  ==========================================================
+mode           ``test_mode``   ``scan_en``   clocks
+=============  ==============  ============  ==========================================================
+``func``       0               0             every clock from its own pad
+``capture``    1               0             every clock from its own pad, at functional frequency
+``shift``      1               1             ``core_clk`` at 25 MHz for every flop, staggered by group
+=============  ==============  ============  ==========================================================
+
+In ``test_mode`` the sensor and SPI flops take ``core_clk`` of group 3 during shift, the reset synchronizers are bypassed so that ``rst_n`` is driven from the tester, and the SRAM enables are forced off while ``scan_en`` is 1.
+
+The kit's scan flops and clock gates time D and GATE with no condition on the scan enable. In shift every functional path between two groups would then be held to the stagger, which needs about 4 ns of hold delay at the fast corner on a lane-to-packer path and about 10 ns at the slow corner. The ``shift`` constraints therefore set ``test_mode`` and ``scan_en`` by case analysis and declare false paths, each with its reason, to the D pins of scan flops, the GATE pins of clock gates and the SRAM inputs. Only the scan-in, chain, lockup and scan-out paths stay timed. The scan shift simulation on the final netlist toggles the functional inputs and the SRAM outputs at random during shift and is the assertion behind these false paths.
+
+Resets
+------
+
+``rst_n`` asserts every domain asynchronously. The core and the receiver's sensor domain release it through their own reset synchronizers. The SPI shifter has no clock outside a transfer, so it is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high and leaves reset when ``spi_cs_n`` falls. After ``rst_n`` rises, the shifter stays in reset until ``spi_cs_n`` has been seen high through a synchronizer, so a transfer that was running when the reset ended is ignored to its end. Two bits of the ``CONTROL`` register hold the core pipeline and the receiver in reset on their own. The chapter *Interface* gives each reset's effect and minimum length.
+
+Floorplan
+---------
+
+Die and pad ring
+~~~~~~~~~~~~~~~~
+
+The chip has 64 pads: 42 signal pads, 6 VDD and 6 VSS core supply pads, and 5 IOVDD and 5 IOVSS pad supply pads. The sensor port is on the west edge and the output port on the east edge, as the camera-head board routes them, and the clock, reset, SPI and test pins are on the north and south edges.
+
+======  ======  =========  ============  =====  ================  =========
+edge    signal  VDD/VSS    IOVDD/IOVSS   total  pad row used      row
+======  ======  =========  ============  =====  ================  =========
+west    15      2/2        1/1           21     1,680 um          2,320 um
+east    19      1/1        2/2           25     2,000 um          2,320 um
+north   6       2/2        1/1           12     960 um            1,450 um
+south   2       1/1        1/1           6      480 um            1,450 um
+======  ======  =========  ============  =====  ================  =========
+
+Each kit I/O cell is 80 x 180 um. A 70 um bond pad lies outside it and 70 um more reach to the seal ring, so the ring takes 320 um on every side, and the pad row along an edge is as long as the core side behind it. The east edge needs the longest row, 25 x 80 = 2,000 um, which the core height of 2,320 um gives with 320 um to spare. The sensor pads sit in the middle of the west edge and the output pads in the middle of the east edge. The order of every pad is in the chapter *Pads and test pins*.
+
+Core size
+~~~~~~~~~
+
+The ten SRAMs take 0.910 mm2:
+
+=======================================  ==================  =====  ===========
+kit cell                                 size (um)           count  area (mm2)
+=======================================  ==================  =====  ===========
+``RM_IHPSG13_1P_256x64_c2_bm_bist``      784.48 x 118.78     2      0.186
+``RM_IHPSG13_2P_256x32_c2_bm_bist``      702.83 x 136.97     7      0.674
+``RM_IHPSG13_1P_256x32_c2_bm_bist``      416.64 x 118.78     1      0.049
+=======================================  ==================  =====  ===========
+
+The standard cells are estimated at 0.9 mm2 for about 31,000 placed cells, an average of 29 um2 a cell with the scan flops. At 54% utilization, counted as cell and macro area over core area, the core needs (0.910 + 0.9) / 0.54 = 3.35 mm2. A portrait ratio of 1.6 gives a core of about 1,450 x 2,320 um (3.36 mm2, 53.8%) and a die of about 2,090 x 2,960 um. The core is resized from the cell count of the first synthesis.
+
+Columns and macros
+~~~~~~~~~~~~~~~~~~
+
+The data flow runs west to east through three columns, and the SRAMs are placed so that no lane signal has to cross one, because an SRAM blocks Metal1 to Metal4.
+
+=========  ========  =====================================================================================
+column     width     contents
+=========  ========  =====================================================================================
+west       380 um    the line buffers, the receiver at the sensor pads, the stabilizer, the wavelet, the
+                     dispatcher and the context store
+centre     783 um    the six lanes from north to south as horizontal bands, between two 40 um channels
+east       200 um    the output FIFO at the output pads, the packer north and south of it
+=========  ========  =====================================================================================
+
+The columns and the two 17.5 um margins of the core ring add to about 1,400 um, which leaves about 50 um of the core width to spread between them. The centre column is the SRAM width of 703 um and two vertical channels of 40 um, one at each end of the SRAMs, which carry the clock trunk, scan and control wiring because only Metal5 crosses an SRAM.
+
+=================  =======================================  =====  ===========================  ===========================================================
+macro              kit cell                                 count  orientation                  place
+=================  =======================================  =====  ===========================  ===========================================================
+line buffers       ``RM_IHPSG13_1P_256x64_c2_bm_bist``      2      ``R90``, pins east           west core edge, one above and one below the receiver
+lane buffers       ``RM_IHPSG13_2P_256x32_c2_bm_bist``      6      ``R0`` (pins south) and      centre column, three pairs
+                                                                   ``MX`` (pins north)
+context store      ``RM_IHPSG13_1P_256x32_c2_bm_bist``      1      ``R90``, pins east           west column, beside the dispatcher
+output FIFO        ``RM_IHPSG13_2P_256x32_c2_bm_bist``      1      ``R270``, pins west          east core edge, centred on the output pads
+=================  =======================================  =====  ===========================  ===========================================================
+
+In each pair of lane buffers the upper SRAM has its pins south and the lower one its pins north, and the logic bands of the two lanes lie between them, each along the pin edge of its own SRAM. Neighbouring pairs meet back to back. The six SRAMs take 822 um of the column's height and leave about 250 um for each lane band. Each lane band is fed from the west and drains to the east. The two rotated line buffers take 1,569 um of the west edge and leave about 750 um between them for the receiver, and the rotated FIFO takes 703 um of the east edge.
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ==========  =================================================================================
+layer          direction   use
+=============  ==========  =================================================================================
+Metal1         horizontal  cell rails, signals
+Metal2         vertical    signals
+Metal3         horizontal  signals
+Metal4         vertical    signals, SRAM supply stripes
+Metal5         horizontal  signals, supply straps across the lane SRAMs
+TopMetal1      vertical    supply straps, core ring, feed of the rotated SRAMs
+TopMetal2      horizontal  supply straps, core ring
+=============  ==========  =================================================================================
+
+Signals route on Metal1 to Metal5. The core ring on TopMetal1 and TopMetal2 is fed by the twelve core supply pads. An SRAM's supply pins are Metal4 stripes across its short side. On the unrotated lane SRAMs they run north to south, and the Metal5 straps cross them. On the rotated line buffers, context store and FIFO the stripes run east to west, parallel to Metal5, so these macros are fed from TopMetal1 straps with stacked vias down to Metal4. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in the straps and the ring too, as the kit's rule TM2.bR requires.
+
+Sizes and margins
+-----------------
+
+The figures below are derived for the minimum blanking of the chapter *Interface*, which is 64 pixel times a line and four line times a frame. Figures marked as estimates come from a model, not from a run.
+
+Throughput
+~~~~~~~~~~
+
+==========================================  =====================================================================
+figure                                      value
+==========================================  =====================================================================
+core period                                 7.5 ns (133.3 MHz)
+pixels per core cycle during a line         100 / 133.3 = 0.75
+line time, no blanking                      1,024 / 0.75 = 1,365 cycles
+line time, minimum blanking                 1,088 / 0.75 = 1,451 cycles
+precinct time                               two line times, 2,901 cycles at minimum blanking
+lane cycles per code block                  6 lanes x 2 line times / 16 blocks = 1,088 at minimum blanking,
+                                            1,024 at no blanking
+cycles a block may take                     1,024 bins + 40 cycles of overhead = 1,064
+margin                                      (1,088 - 1,064) / 1,088 = 2.2%
+==========================================  =====================================================================
+
+The 40 cycles of overhead cover the context save and load (two bursts of 8 words), the start of the modeler and the flush of the coder. They are an estimate, and the schedule model must show that they hold with the waits at the context store's arbiter. At no blanking the lanes would have no cycle for overhead. The budget needs a line time of at least 1,064 x 16 / 12 = 1,419 cycles, which is 40 pixel times of blanking, so the 64-pixel minimum keeps 24 pixel times in hand.
+
+Output port
+~~~~~~~~~~~
+
+The port moves 16 bits each ``out_clk`` period of 15 ns, which is 133.3 MB/s or one byte a core cycle. A block of at most 144 bytes (``CAP`` at its default) is cut into five segments, and each packet adds a header of 4 bytes, so a block needs at most 144 + 5 x 4 = 164 bytes of port time. A precinct time at minimum blanking carries 2,901 bytes, which is 181 bytes a block, so the margin is 9%. At no blanking it would be 170 bytes. The margin holds for ``CAP`` up to 160 (160 + 5 x 4 = 180). If you set it higher, a frame in which every block reaches its cap can fill the output FIFO, stall the lanes and make blocks drop.
+
+Buffers
+~~~~~~~
+
+=====================  ===========================================================  =================================================
+buffer                 size                                                         derivation
+=====================  ===========================================================  =================================================
+line buffers           two of 256 x 64 bits                                         one line each, 1,024 columns of 16 bits, four
+                                                                                    columns a word, one read and one write per four
+                                                                                    pixels (37.5% of the single port)
+lane SRAMs             256 x 32 bits, four slots of 64 words                        a slot holds 128 coefficients of 16 bits, two a
+                                                                                    word. The dispatcher writes port A and the
+                                                                                    modeler reads port B
+context store          16 positions x 8 words x 2 = 256 x 32 bits                   32 contexts of 7 bits in 8-bit fields are 8
+                                                                                    words. The two halves are precinct parities, so
+                                                                                    a block loads from one and saves to the other
+output FIFO            256 x 32 bits = 1 KB                                         at least one whole packet of 9 words (header and
+                                                                                    32 bytes), drains in 1,024 cycles at most
+=====================  ===========================================================  =================================================
+
+The dispatcher writes every lane over one shared bus, one 32-bit word a cycle. While a precinct is emitted both rows bring 1.5 coefficients a cycle, so the bus is 75% busy during that line and 35% busy over a precinct time. The context store serves 16 loads and 16 saves of 8 cycles a precinct, 256 of 2,901 cycles (8.8%).
+
+Slots and latency
+~~~~~~~~~~~~~~~~~
+
+The six lanes hold 24 slots, 1.5 precincts of 16 blocks. A slot is in use from the block's first coefficient until its lane has finished coding it. The peak is about 20 of 24 slots, an estimate from a schedule model of the slot and coding rules (assignment to the lane with the fewest slots in use, coding in closing order).
+
+Latency counts from the last pixel of a precinct's two lines at the west pads to the last byte of its last packet at the east pads.
+
+==============================================================  ===========================
+part                                                            line times
+==============================================================  ===========================
+next line completes the precinct                                1.0
+coding of the blocks that close at the end of that line         about 1.6 (estimate)
+draining a full output FIFO, 1,024 bytes at a byte a cycle      at most 0.71
+total                                                           about 3.3 (estimate),
+                                                                against 4 allowed
+==============================================================  ===========================
+
+The total is the same schedule model's estimate. The last precinct of a frame is emitted from the line buffers one line time after the frame's last line, so its latency has the same parts. The schedule model in ``model/schedule.py`` and the bench's runs at minimum blanking will replace these estimates with their own figures.
+
+Port timing
+~~~~~~~~~~~
+
+=====================  ===============================================================================================
+port                   margin
+=====================  ===============================================================================================
+sensor input           data valid 4.5 ns after each ``sensor_clk`` edge and held to the next, a window of 10 - 4.5 =
+                       5.5 ns in which the chip's capture must fall
+output port            data launched at the fall of ``out_clk`` and needed 6.0 ns before its next rise, which leaves
+                       7.5 - 6.0 = 1.5 ns for the skew between ``out_clk`` and the data at the pads
+``spi_miso``           launched after a rising edge of ``spi_sclk`` and needed 20 ns before the next, which leaves
+                       50 - 20 = 30 ns for the clock tree, the flop and two pads
+``spi_mosi``,          valid 20 ns after the falling edge that launches them and sampled on the rising edge 25 ns
+``spi_cs_n``           after it
+=====================  ===============================================================================================
+
+Power
+~~~~~
+
+The specification's static IR-drop limit is 2% on each core rail at 1.25 times the power of the worse of two workloads: full-rate flat-field frames that keep every lane busy, and shift with random fill. Static drop scales with current, so this is 2 / 1.25 = 1.6% at each workload's own power, about 19 mV of the 1.2 V supply. Sign-off judges the functional workload at 1.6%, and a script of the project's own judges both.
+
+Shift
+~~~~~
+
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes about 0.33 ns at the fast corner and 0.72 ns at the slow corner at a light load, so a stagger step of 2 ns at the fast corner needs about seven cells, which give 2.3 ns fast and 5.0 ns slow. Group 3 then sees its edge about 6.9 ns after group 0 at the fast corner and about 15 ns after it at the slow corner. These step figures are estimates from the kit's cell tables without wires. A scan output of group 3 still leaves 40 - 15 - 10 = 15 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so at most about a quarter of the flops switch on any one edge.
+
+Estimates
+---------
+
+================================================  ==================================================================
+figure                                            model
+================================================  ==================================================================
+peak slots in use, about 20 of 24                 schedule model of the slot and coding rules
+latency, about 3.3 line times                     the same schedule model
+block overhead of 40 cycles                       allowance of the plan, to be checked by the schedule model
+coder loop, about 5.4 ns                          kit slow-corner cell delays of the loop, before wires
+standard-cell area, about 0.9 mm2                 cell count times an average cell area
+stagger step of seven delay cells                 kit cell tables at a light load, before wires
+================================================  ==================================================================
+
+Refinements by the specification
+--------------------------------
+
+The other chapters refine this plan in five places.
+
+==========================  ================================================================================  ==========================================
+item                        refinement                                                                        where
+==========================  ================================================================================  ==========================================
+last precinct of a frame    emitted after the last line from the line buffers alone, paced like a line, so    *Coding algorithm*, Vertical level
+                            that precincts close two line times apart at the frame's end as in its middle
+frame bit                   the packet header carries a frame bit that inverts at each frame start, and a     *Coding algorithm*, Segments and packets
+                            decoder loads the initial context states when it changes
+packet header fields        position 4 bits, frame 1, precinct modulo 64 in 6 bits, last 1, length 6, top     *Coding algorithm*, Segments and packets
+                            plane 4, stop point 10. A drop packet has length 0, top 15 and stop 1,023
+deferred drop write         a dropped block's initial states are written only after the same position of the  *Microarchitecture*, Context store
+                            previous precinct has been saved, so that a queued block still loads its own
+                            states
+SPI reset arming            after ``rst_n`` rises the SPI shifter stays in reset until ``spi_cs_n`` has been  *Interface*, Resets
+                            seen high, so a transfer that was running is ignored to its end
+==========================  ================================================================================  ==========================================
+
+Targets
+-------
+
+==================  ================================================================  ===============================================
+target              value                                                             judged by
+==================  ================================================================  ===============================================
+setup               0 ns or better in every mode, slow corner, 5% OCV                 sign-off
+hold                0 ns or better in every mode, slow and fast corners               sign-off
+uncertainty         setup 0.25 ns, hold 0.05 ns                                       sign-off limits
+shift clock         40 ns                                                             sign-off limits
+stagger             four groups at least 2 ns apart, none over 30% of the flops       own script
+static IR drop      2% per core rail at 1.25 x the worse workload                     sign-off (functional, 1.6% at 1 x) and own
+                                                                                      script (both workloads)
+hold buffers        under 8% of cell area in each mode                                own script
+latency             at most four line times                                           testbench figure
+throughput          100 Mpixel/s with no block dropped                                testbench figure
+utilization         54%, portrait near 1.6:1                                          own script, outline in the limits at RTL freeze
+size                about 31,000 placed cells, ten SRAMs                              own script, ``LANES`` set after first synthesis
+==================  ================================================================  ===============================================
