@@ -46,7 +46,7 @@ The order follows these rules:
 
 - The sensor pads (west 3 to 19) and the output pads (east 2 to 24) form one group each, centred on their edge and kept together at about the pad pitch. ``sensor_clk`` and ``out_clk`` sit in the middle of their groups, so the skew between clock and data is even across the bits.
 - An IOVDD or IOVSS pad sits at most four positions from every 16 mA output, to supply the output drivers when they switch together. The core supply pads of the west and east edges sit at the ends of the edge.
-- The north and south pads are spread evenly along the 1,450 um of their edges. With the columns of the chapter *Plan*, the signal pads then lie above the west column, the channels at the ends of the lane SRAMs or the east column, and the supply pads above the topmost and bottommost lane SRAMs, which a signal from the pad could not cross on Metal1 to Metal4. ``core_clk`` lies above the channel at the east end of the lane SRAMs, where the clock trunk runs.
+- The north and south pads are spread evenly along the 1,450 um of their edges. With the columns of the chapter *Plan*, the signal pads then lie above the west column, the channels at the ends of the lane SRAMs or the east column, and most supply pads lie above the topmost and bottommost lane SRAMs, which a signal from the pad could not cross on Metal1 to Metal4. ``core_clk`` lies above the channel at the east end of the lane SRAMs, where the clock trunk runs.
 
 ======  =========  ================  ====================  ==============================
 edge    position   pad               cell                  test use
