@@ -252,7 +252,7 @@ total                                                           about 3.3 (estim
                                                                 against 4 allowed
 ==============================================================  ===========================
 
-The total is the same schedule model's estimate. The last precinct of a frame is emitted from the line buffers one line time after the frame's last line, so its latency has the same parts. The schedule model in ``model/schedule.py`` and the bench's runs at minimum blanking will replace these estimates with their own figures.
+The total is the same schedule model's estimate. The last precinct of a frame is emitted from the line buffers during the line time that follows the frame's last line, so its latency has the same parts. The schedule model in ``model/schedule.py`` and the bench's runs at minimum blanking will replace these estimates with their own figures.
 
 Port timing
 ~~~~~~~~~~~
@@ -278,7 +278,7 @@ The specification's static IR-drop limit is 2% on each core rail at 1.25 times t
 Shift
 ~~~~~
 
-The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes about 0.33 ns at the fast corner and 0.72 ns at the slow corner at a light load, so a stagger step of 2 ns at the fast corner needs about seven cells, which give 2.3 ns fast and 5.0 ns slow. Group 3 then sees its edge about 6.9 ns after group 0 at the fast corner and about 15 ns after it at the slow corner. These step figures are estimates from the kit's cell tables without wires. A scan output of group 3 still leaves 40 - 15 - 10 = 15 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so at most about a quarter of the flops switch on any one edge.
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes about 0.33 ns at the fast corner and 0.72 ns at the slow corner at a light load, so a stagger step of 2 ns at the fast corner needs about seven cells, which give 2.3 ns fast and 5.0 ns slow. Group 3 then sees its edge about 6.9 ns after group 0 at the fast corner and about 15 ns after it at the slow corner. These step figures are estimates from the kit's cell tables without wires. A scan output of group 3 still leaves 40 - 15 - 10 = 15 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
 
 Estimates
 ---------
