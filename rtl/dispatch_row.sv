@@ -1,0 +1,361 @@
+// Dispatcher row channels
+
+module dispatch_row #(
+    parameter logic ROW = 1'b0
+) (
+    input  logic        clock,
+    input  logic        reset_n,
+
+    // coefficient stream
+    input  logic        coef_valid,
+    input  logic [1:0]  coef_kind,
+    input  logic [2:0]  coef_block,
+    input  logic [6:0]  coef_index,
+    input  logic [15:0] coef_data,
+
+    // slot for a block that opens in this cycle
+    output logic        open_request,
+    input  logic        open_granted,
+    input  logic [2:0]  open_lane,
+    input  logic [1:0]  open_slot,
+
+    // oldest word waiting for the write bus
+    output logic        word_valid,
+    input  logic        word_take,
+    output logic [2:0]  word_lane,
+    output logic [1:0]  word_slot,
+    output logic [5:0]  word_index,
+    output logic [31:0] word_data,
+    output logic        word_last,
+    output logic [3:0]  word_position,
+    output logic [5:0]  word_precinct,
+    output logic        word_frame,
+    output logic        word_first,
+    output logic [3:0]  word_top,
+
+    // dropped or aborted block, in closing order
+    output logic        drop_valid,
+    output logic [3:0]  drop_position,
+    output logic [5:0]  drop_precinct,
+    output logic        drop_frame,
+    output logic        drop_first,
+
+    // slot of an aborted block
+    output logic        release_valid,
+    output logic [2:0]  release_lane,
+    output logic [1:0]  release_slot,
+
+    output logic        frame_start_seen,
+    output logic        frame_bit
+);
+
+    localparam int QUEUE_DEPTH = 4;
+
+    localparam logic [1:0] KIND_COEFFICIENT = 2'd0;
+    localparam logic [1:0] KIND_FRAME_START = 2'd1;
+    localparam logic [1:0] KIND_FRAME_ABORT = 2'd3;
+
+    typedef struct packed {
+        logic [2:0]  lane;
+        logic [1:0]  slot;
+        logic [5:0]  index;
+        logic [31:0] data;
+        logic        last;
+        logic [2:0]  block;
+        logic [5:0]  precinct;
+        logic        frame;
+        logic        first;
+        logic [3:0]  top;
+    } word_t;
+
+    typedef struct packed {
+        logic        valid;
+        logic        dropped;
+        logic [2:0]  lane;
+        logic [1:0]  slot;
+        logic [2:0]  block;
+        logic [5:0]  precinct;
+        logic        frame;
+        logic        first;
+    } abort_t;
+
+    // input stage
+    logic        stage_valid;
+    logic [1:0]  stage_kind;
+    logic [2:0]  stage_block;
+    logic [6:0]  stage_index;
+    logic [15:0] stage_data;
+
+    // channel state: 0 L3, 1 H3, 2 H2, 3 H1
+    logic        channel_open [4];
+    logic        channel_dropped [4];
+    logic [2:0]  channel_block [4];
+    logic [2:0]  channel_lane [4];
+    logic [1:0]  channel_slot [4];
+    logic [5:0]  channel_precinct [4];
+    logic        channel_first [4];
+    logic [14:0] channel_magnitude [4];
+    logic [15:0] channel_pair [4];
+
+    // precinct of each position in the frame
+    logic [5:0]  position_count [8];
+    logic [7:0]  position_started;
+
+    abort_t      aborted [4];
+    logic [2:0]  abort_wait;
+
+    word_t       queue [QUEUE_DEPTH];
+    logic [1:0]  queue_write;
+    logic [1:0]  queue_read;
+    logic [2:0]  queue_count;
+
+    logic        is_coefficient;
+    logic        is_boundary;
+    logic [1:0]  channel;
+    logic [15:0] negated;
+    logic [14:0] magnitude;
+    logic [14:0] magnitude_total;
+    logic [3:0]  top;
+    logic        block_open;
+    logic        push;
+    logic        last_coefficient;
+    logic        close_dropped;
+    word_t       push_word;
+
+    logic        drain_found;
+    logic [1:0]  drain_channel;
+
+    // Register the stream
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stage_valid <= 1'b0;
+            stage_kind <= '0;
+            stage_block <= '0;
+            stage_index <= '0;
+            stage_data <= '0;
+        end else begin
+            stage_valid <= coef_valid;
+            if (coef_valid) begin
+                stage_kind <= coef_kind;
+                stage_block <= coef_block;
+                stage_index <= coef_index;
+                stage_data <= coef_data;
+            end
+        end
+    end
+
+    // Decode the item
+    assign is_coefficient = stage_valid && stage_kind == KIND_COEFFICIENT;
+    assign is_boundary = stage_valid && (stage_kind == KIND_FRAME_START || stage_kind == KIND_FRAME_ABORT);
+    assign channel = stage_block[2] ? 2'd3 : stage_block[1] ? 2'd2 : stage_block[0] ? 2'd1 : 2'd0;
+    assign open_request = is_coefficient && stage_index == 7'd0;
+    assign block_open = open_request || channel_open[channel];
+    assign last_coefficient = is_coefficient && stage_index == 7'd127 && channel_open[channel];
+
+    // Take the magnitude, saturating -32768 to 15 bits
+    assign negated = -stage_data;
+    assign magnitude = stage_data[15] ? (negated[15] ? 15'h7FFF : negated[14:0]) : stage_data[14:0];
+    assign magnitude_total = channel_magnitude[channel] | magnitude;
+
+    // Find the top plane, 15 for an empty block
+    always_comb begin
+        top = 4'd15;
+        for (int plane = 0; plane < 15; plane++) begin
+            if (magnitude_total[plane]) begin
+                top = 4'(plane);
+            end
+        end
+    end
+
+    // Update the channel of the item
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int c = 0; c < 4; c++) begin
+                channel_open[c] <= 1'b0;
+                channel_dropped[c] <= 1'b0;
+                channel_block[c] <= '0;
+                channel_lane[c] <= '0;
+                channel_slot[c] <= '0;
+                channel_precinct[c] <= '0;
+                channel_first[c] <= 1'b0;
+                channel_magnitude[c] <= '0;
+                channel_pair[c] <= '0;
+            end
+            for (int p = 0; p < 8; p++) begin
+                position_count[p] <= '0;
+            end
+            position_started <= '0;
+        end else if (open_request) begin
+            channel_open[channel] <= 1'b1;
+            channel_dropped[channel] <= !open_granted;
+            channel_block[channel] <= stage_block;
+            channel_lane[channel] <= open_lane;
+            channel_slot[channel] <= open_slot;
+            channel_precinct[channel] <= position_count[stage_block];
+            channel_first[channel] <= !position_started[stage_block];
+            channel_magnitude[channel] <= magnitude;
+            channel_pair[channel] <= stage_data;
+            position_count[stage_block] <= position_count[stage_block] + 6'd1;
+            position_started[stage_block] <= 1'b1;
+        end else if (is_coefficient && channel_open[channel]) begin
+            channel_magnitude[channel] <= magnitude_total;
+            if (!stage_index[0]) begin
+                channel_pair[channel] <= stage_data;
+            end
+            if (stage_index == 7'd127) begin
+                channel_open[channel] <= 1'b0;
+            end
+        end else if (is_boundary) begin
+            for (int c = 0; c < 4; c++) begin
+                channel_open[c] <= 1'b0;
+            end
+            if (stage_kind == KIND_FRAME_START) begin
+                for (int p = 0; p < 8; p++) begin
+                    position_count[p] <= '0;
+                end
+                position_started <= '0;
+            end
+        end
+    end
+
+    // Invert the frame bit at each frame start, so the first frame gets 0
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            frame_bit <= 1'b1;
+            frame_start_seen <= 1'b0;
+        end else begin
+            frame_start_seen <= stage_valid && stage_kind == KIND_FRAME_START;
+            if (stage_valid && stage_kind == KIND_FRAME_START) begin
+                frame_bit <= ~frame_bit;
+            end
+        end
+    end
+
+    // Queue each completed pair of a kept block
+    assign push = is_coefficient && stage_index[0] && block_open && !channel_dropped[channel];
+    assign close_dropped = last_coefficient && channel_dropped[channel];
+
+    always_comb begin
+        push_word.lane = channel_lane[channel];
+        push_word.slot = channel_slot[channel];
+        push_word.index = stage_index[6:1];
+        push_word.data = {stage_data, channel_pair[channel]};
+        push_word.last = stage_index == 7'd127;
+        push_word.block = channel_block[channel];
+        push_word.precinct = channel_precinct[channel];
+        push_word.frame = frame_bit;
+        push_word.first = channel_first[channel];
+        push_word.top = top;
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+                queue[entry] <= '0;
+            end
+            queue_write <= '0;
+            queue_read <= '0;
+            queue_count <= '0;
+        end else begin
+            if (push) begin
+                queue[queue_write] <= push_word;
+                queue_write <= queue_write + 2'd1;
+            end
+            if (word_take) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + 3'(push) - 3'(word_take);
+        end
+    end
+
+    assign word_valid = queue_count != 3'd0;
+    assign word_lane = queue[queue_read].lane;
+    assign word_slot = queue[queue_read].slot;
+    assign word_index = queue[queue_read].index;
+    assign word_data = queue[queue_read].data;
+    assign word_last = queue[queue_read].last;
+    assign word_position = {ROW, queue[queue_read].block};
+    assign word_precinct = queue[queue_read].precinct;
+    assign word_frame = queue[queue_read].frame;
+    assign word_first = queue[queue_read].first;
+    assign word_top = queue[queue_read].top;
+
+    // Pick the lowest aborted channel still to report
+    always_comb begin
+        drain_found = 1'b0;
+        drain_channel = '0;
+        for (int c = 3; c >= 0; c--) begin
+            if (aborted[c].valid) begin
+                drain_found = 1'b1;
+                drain_channel = 2'(c);
+            end
+        end
+    end
+
+    // Set an abort record aside for every open block at a frame boundary.
+    // Its slot is released only after the words queued before the abort
+    // have been written, so that a later block in that slot keeps its data.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int c = 0; c < 4; c++) begin
+                aborted[c] <= '0;
+            end
+            abort_wait <= '0;
+        end else if (is_boundary) begin
+            for (int c = 0; c < 4; c++) begin
+                if (channel_open[c]) begin
+                    aborted[c].valid <= 1'b1;
+                    aborted[c].dropped <= channel_dropped[c];
+                    aborted[c].lane <= channel_lane[c];
+                    aborted[c].slot <= channel_slot[c];
+                    aborted[c].block <= channel_block[c];
+                    aborted[c].precinct <= channel_precinct[c];
+                    aborted[c].frame <= frame_bit;
+                    aborted[c].first <= channel_first[c];
+                end
+            end
+            abort_wait <= queue_count - 3'(word_take);
+        end else begin
+            if (word_take && abort_wait != 3'd0) begin
+                abort_wait <= abort_wait - 3'd1;
+            end
+            if (!close_dropped && drain_found && abort_wait == 3'd0) begin
+                aborted[drain_channel].valid <= 1'b0;
+            end
+        end
+    end
+
+    // Report drops, a dropped block's close before any abort record
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            drop_valid <= 1'b0;
+            drop_position <= '0;
+            drop_precinct <= '0;
+            drop_frame <= 1'b0;
+            drop_first <= 1'b0;
+            release_valid <= 1'b0;
+            release_lane <= '0;
+            release_slot <= '0;
+        end else begin
+            drop_valid <= 1'b0;
+            release_valid <= 1'b0;
+            if (close_dropped) begin
+                drop_valid <= 1'b1;
+                drop_position <= {ROW, channel_block[channel]};
+                drop_precinct <= channel_precinct[channel];
+                drop_frame <= frame_bit;
+                drop_first <= channel_first[channel];
+            end else if (!is_boundary && drain_found && abort_wait == 3'd0) begin
+                drop_valid <= 1'b1;
+                drop_position <= {ROW, aborted[drain_channel].block};
+                drop_precinct <= aborted[drain_channel].precinct;
+                drop_frame <= aborted[drain_channel].frame;
+                drop_first <= aborted[drain_channel].first;
+                release_valid <= !aborted[drain_channel].dropped;
+                release_lane <= aborted[drain_channel].lane;
+                release_slot <= aborted[drain_channel].slot;
+            end
+        end
+    end
+
+endmodule
