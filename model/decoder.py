@@ -9,6 +9,9 @@ from .wavelet import inverse_horizontal, inverse_vertical
 
 POSITIONS = 16
 
+# Blocks at one position may start out of precinct order by this much at most
+REORDER_WINDOW = 4
+
 
 @dataclass
 class DecodedBlock:
@@ -34,30 +37,44 @@ class FrameDecoder:
     def __init__(self, frame_bit, lines):
         self.frame_bit = frame_bit
         self.lines = lines
-        self.next_precinct = [0] * POSITIONS
+        self.lowest_unopened = [0] * POSITIONS
+        self.opened = [set() for _ in range(POSITIONS)]
         self.assembling = [dict() for _ in range(POSITIONS)]
         self.blocks = {}
+
+    def _candidate(self, header):
+        """Return the precinct a new block with this header would have."""
+        position = header.position
+        precinct = self.lowest_unopened[position]
+        while precinct in self.opened[position] or precinct % 64 != header.precinct:
+            precinct += 1
+        return precinct
 
     def accepts(self, header):
         """Tell whether a packet of the same frame bit belongs to this frame."""
         position = header.position
         if header.precinct in self.assembling[position]:
             return True
-        expected = self.next_precinct[position]
-        return expected < precinct_count(self.lines, position) and expected % 64 == header.precinct
+        precinct = self._candidate(header)
+        return (
+            precinct < precinct_count(self.lines, position)
+            and precinct - self.lowest_unopened[position] < REORDER_WINDOW
+        )
 
     def add(self, header, payload):
         position = header.position
         if not self.accepts(header):
             raise ValueError(
                 f"packet for precinct field {header.precinct} at position {position} "
-                f"where precinct {self.next_precinct[position]} was due"
+                f"where precinct {self.lowest_unopened[position]} was due"
             )
 
         # Open a block at its first segment
         if header.precinct not in self.assembling[position]:
-            precinct = self.next_precinct[position]
-            self.next_precinct[position] += 1
+            precinct = self._candidate(header)
+            self.opened[position].add(precinct)
+            while self.lowest_unopened[position] in self.opened[position]:
+                self.lowest_unopened[position] += 1
             self.assembling[position][header.precinct] = (precinct, [])
         precinct, segments = self.assembling[position][header.precinct]
 
@@ -81,7 +98,7 @@ class FrameDecoder:
         """Decode every closed block, position by position in precinct order."""
         for position in range(POSITIONS):
             contexts = initial_contexts()
-            for precinct in range(self.next_precinct[position]):
+            for precinct in range(len(self.opened[position])):
                 block = self.blocks.get((precinct, position))
                 if block is None:
                     raise ValueError(f"block {precinct}/{position} has no last segment")
