@@ -1,0 +1,209 @@
+// Horizontal wavelet levels
+
+module wavelet_h (
+    input  logic        clock,
+    input  logic        reset_n,
+
+    input  logic        row_valid,
+    input  logic [1:0]  row_kind,
+    input  logic [15:0] row_data,
+    input  logic        row_first,
+    input  logic        row_last,
+
+    output logic        coef_valid,
+    output logic [1:0]  coef_kind,
+    output logic [2:0]  coef_block,
+    output logic [6:0]  coef_index,
+    output logic [15:0] coef_data
+);
+
+    localparam logic [1:0] KIND_COEFFICIENT = 2'd0;
+    localparam int QUEUE_WIDTH = 26;
+
+    logic [9:0] column_next;
+    logic [9:0] column;
+    logic       take_column;
+    logic       take_event;
+
+    logic       level_1_valid;
+    logic       level_1_event;
+    logic [1:0] level_1_kind;
+    logic [15:0] level_1_low;
+    logic [15:0] level_1_high;
+    logic [8:0] level_1_index;
+
+    logic       level_2_valid;
+    logic       level_2_event;
+    logic [1:0] level_2_kind;
+    logic [15:0] level_2_low;
+    logic [15:0] level_2_high;
+    logic [7:0] level_2_index;
+
+    logic       level_3_valid;
+    logic       level_3_event;
+    logic [1:0] level_3_kind;
+    logic [15:0] level_3_low;
+    logic [15:0] level_3_high;
+    logic [6:0] level_3_index;
+
+    // Band queues in order of priority: L3, H3, H2, H1
+    logic [3:0]             queue_push;
+    logic [QUEUE_WIDTH-1:0] queue_in [4];
+    logic [3:0]             queue_pop;
+    logic [QUEUE_WIDTH-1:0] queue_out [4];
+    logic [3:0]             queue_empty;
+    logic [3:0]             queue_full;
+
+    // Frame events behind the coefficients
+    logic [3:0] event_kinds;
+    logic [2:0] event_count;
+    logic       event_push;
+    logic       event_pop;
+
+    // Number the columns of the row
+    assign take_column = row_valid && row_kind == KIND_COEFFICIENT;
+    assign take_event = row_valid && row_kind != KIND_COEFFICIENT;
+    assign column = row_first ? 10'd0 : column_next;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            column_next <= '0;
+        end else if (take_event) begin
+            column_next <= '0;
+        end else if (take_column) begin
+            column_next <= column + 10'd1;
+        end
+    end
+
+    // Lift three levels
+    lifting_stage #(
+        .LENGTH (1024)
+    ) u_level_1 (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .in_valid  (take_column),
+        .in_event  (take_event),
+        .in_kind   (row_kind),
+        .in_data   (row_data),
+        .in_index  (column),
+        .out_valid (level_1_valid),
+        .out_event (level_1_event),
+        .out_kind  (level_1_kind),
+        .out_low   (level_1_low),
+        .out_high  (level_1_high),
+        .out_index (level_1_index)
+    );
+
+    lifting_stage #(
+        .LENGTH (512)
+    ) u_level_2 (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .in_valid  (level_1_valid),
+        .in_event  (level_1_event),
+        .in_kind   (level_1_kind),
+        .in_data   (level_1_low),
+        .in_index  (level_1_index),
+        .out_valid (level_2_valid),
+        .out_event (level_2_event),
+        .out_kind  (level_2_kind),
+        .out_low   (level_2_low),
+        .out_high  (level_2_high),
+        .out_index (level_2_index)
+    );
+
+    lifting_stage #(
+        .LENGTH (256)
+    ) u_level_3 (
+        .clock     (clock),
+        .reset_n   (reset_n),
+        .in_valid  (level_2_valid),
+        .in_event  (level_2_event),
+        .in_kind   (level_2_kind),
+        .in_data   (level_2_low),
+        .in_index  (level_2_index),
+        .out_valid (level_3_valid),
+        .out_event (level_3_event),
+        .out_kind  (level_3_kind),
+        .out_low   (level_3_low),
+        .out_high  (level_3_high),
+        .out_index (level_3_index)
+    );
+
+    // Queue each band with its block and index
+    assign queue_push = {level_1_valid, level_2_valid, level_3_valid, level_3_valid};
+    assign queue_in[0] = {3'd0, level_3_index, level_3_low};
+    assign queue_in[1] = {3'd1, level_3_index, level_3_high};
+    assign queue_in[2] = {2'd1, level_2_index, level_2_high};
+    assign queue_in[3] = {1'b1, level_1_index, level_1_high};
+
+    for (genvar band = 0; band < 4; band++) begin : g_band
+        band_queue #(
+            .WIDTH (QUEUE_WIDTH),
+            .DEPTH (band == 3 ? 4 : 2)
+        ) u_queue (
+            .clock     (clock),
+            .reset_n   (reset_n),
+            .push      (queue_push[band]),
+            .push_data (queue_in[band]),
+            .pop       (queue_pop[band]),
+            .pop_data  (queue_out[band]),
+            .empty     (queue_empty[band]),
+            .full      (queue_full[band])
+        );
+    end
+
+    // Pop the first non-empty band in priority order
+    always_comb begin
+        queue_pop = '0;
+        for (int band = 3; band >= 0; band--) begin
+            if (!queue_empty[band]) begin
+                queue_pop = 4'(1 << band);
+            end
+        end
+    end
+
+    // Keep the events until every coefficient before them has gone
+    assign event_push = level_3_event;
+    assign event_pop = event_count != 3'd0 && queue_empty == 4'hF;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            event_kinds <= '0;
+            event_count <= '0;
+        end else begin
+            if (event_pop) begin
+                event_kinds <= {1'b0, event_kinds[3:1]};
+            end
+            if (event_push && event_count != 3'd4) begin
+                event_kinds[2'(event_count - 3'(event_pop))] <= level_3_kind[1];
+            end
+            event_count <= event_count + 3'(event_push && event_count != 3'd4) - 3'(event_pop);
+        end
+    end
+
+    // Send one coefficient or event a cycle
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            coef_valid <= 1'b0;
+            coef_kind <= KIND_COEFFICIENT;
+            coef_block <= '0;
+            coef_index <= '0;
+            coef_data <= '0;
+        end else begin
+            coef_valid <= 1'b0;
+            for (int band = 0; band < 4; band++) begin
+                if (queue_pop[band]) begin
+                    coef_valid <= 1'b1;
+                    coef_kind <= KIND_COEFFICIENT;
+                    {coef_block, coef_index, coef_data} <= queue_out[band];
+                end
+            end
+            if (event_pop) begin
+                coef_valid <= 1'b1;
+                coef_kind <= event_kinds[0] ? 2'd3 : 2'd1;
+            end
+        end
+    end
+
+endmodule
