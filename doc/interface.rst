@@ -36,7 +36,7 @@ The sensor drives ``sensor_data``, ``sensor_fval`` and ``sensor_lval`` on both e
 
 A line is the pixels of one run of ``sensor_lval`` high, which must be exactly 1,024 pixels (512 pairs). ``sensor_lval`` is high only while ``sensor_fval`` is high. A frame is the lines of one run of ``sensor_fval`` high, and must hold exactly ``LINES`` lines.
 
-The minimum blanking is 64 pixel times (32 ``sensor_clk`` periods) between lines and four line times of 1,088 pixels (2,176 periods) from the fall of ``sensor_fval`` to its next rise. At 100 Mpixel/s and that blanking every block is coded within its budget and no block is dropped.
+The minimum blanking is 64 pixel times (32 ``sensor_clk`` periods) between lines and four line times of 1,088 pixels (2,176 periods) from the fall of ``sensor_fval`` to its next rise. At 100 Mpixel/s and that blanking, with ``BUDGET`` and ``CAP`` at their reset values or below, every block is coded within its budget and no block is dropped.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -152,9 +152,9 @@ reset                   effect                                                  
                         for its next rise.
 ======================  ==============================================================  ==================
 
-During any reset no port accepts a transfer: the SPI shifter ignores ``spi_sclk`` while ``rst_n`` is low, the receiver ignores the sensor port while it or the chip is in reset, and ``out_valid`` stays 0 while the core pipeline is in reset. After ``rst_n`` rises, the first SPI transfer that starts with a fall of ``spi_cs_n`` is accepted, and the first frame whose ``sensor_fval`` rises at least 1 us later is coded. The 100 ns minimum of ``rst_n`` covers five sensor clock periods and thirteen core periods, more than the two-stage synchronizers in each domain need.
+During any reset no port accepts a transfer: the SPI shifter ignores ``spi_sclk`` while ``rst_n`` is low, the receiver ignores the sensor port while it or the chip is in reset, and ``out_valid`` stays 0 while the core pipeline is in reset. After ``rst_n`` rises, the first SPI transfer whose ``spi_cs_n`` falls at least 100 ns later is accepted, and the first frame whose ``sensor_fval`` rises at least 1 us later is coded. The 100 ns minimum of ``rst_n`` covers five sensor clock periods and thirteen core periods, more than the two-stage synchronizers in each domain need. The SPI shifter's release is armed in the core domain: a two-stage synchronizer on ``core_clk`` samples ``spi_cs_n``, and the shifter leaves reset only at a fall of ``spi_cs_n`` after that synchronizer has seen it high since ``rst_n`` rose.
 
 Test mode
 ---------
 
-With ``test_mode`` at 1, every flop is on one of eight scan chains, shifted while ``scan_en`` is 1 by ``core_clk`` at up to 25 MHz. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``. The chains fall into four groups whose clocks are staggered in shift by at least 2 ns, with no group over 30% of the flops. The reset synchronizers are bypassed, so ``rst_n`` resets the whole chip at once, and the SRAMs are disabled while ``scan_en`` is 1. In capture (``scan_en`` at 0), the sensor and SPI flops run from their own clocks. Set ``test_mode`` to 0 in operation.
+With ``test_mode`` at 1, every flop is on one of eight scan chains, shifted while ``scan_en`` is 1 by ``core_clk`` at up to 25 MHz. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``. The chains fall into four groups whose clocks are staggered in shift by at least 2 ns, with no group over 30% of the flops. The reset synchronizers are bypassed, so ``rst_n`` resets the whole chip at once, and the SRAMs are disabled while ``scan_en`` is 1. In capture (``scan_en`` at 0), the sensor and SPI flops run from their own clocks. During shift, ``out_data[15:8]``, ``out_valid``, ``out_sop``, ``out_clk`` and ``spi_miso`` follow their functional flops and carry no defined value. Set ``test_mode`` to 0 in operation.

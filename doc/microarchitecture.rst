@@ -94,41 +94,41 @@ signal                      bits       meaning
 ``close_position``          4          ``j``
 ``close_precinct``          6          ``k`` modulo 64
 ``close_frame``             1          frame bit
-``close_first``             1          precinct 0 of the frame: start from the initial states
+``close_first``             1          start from the initial states: precinct 0, or the block
+                                       before at this position was dropped
 ``close_top``               4          top plane, 15 for an empty block
+``close_sequence``          6          blocks closed at position ``j`` before this one since reset,
+                                       modulo 64
 ``lane_slot_free``          LANES      one-hot, the lane has finished with a slot
 ``lane_free_slot``          2 x LANES  which slot
 ==========================  =========  =======================================================
 
-A lane codes its closed slots in the order in which they closed. It starts a block only when ``close_first`` is set or the scoreboard of ``context_store`` shows that position ``j`` of precinct ``k - 1`` of the same frame has been saved.
+Every block that closes at position ``j`` takes the next sequence number of that position. A dropped block, and an open block that a frame abort drops, takes none, and ``dispatch`` frees the slot of the latter itself, since the lane never saw it. A lane codes its closed slots in the order in which they closed. It starts a block only when the scoreboard of ``context_store`` shows that every earlier closed block at position ``j`` has saved, that is when ``saved_count[j]`` equals the block's ``close_sequence``. The rule holds for precinct 0 too, although that block starts from the initial states, so the blocks at one position save strictly in order across frames and a frame start needs no clearing. Each wait is on a block that closed earlier, so no cycle of waits can form.
 
 Context store
 -------------
 
-The store holds 8 words for each position and precinct parity, at address ``{k & 1, j, w}``. Word ``w`` holds contexts ``4w`` to ``4w + 3``, context ``c`` in bits ``8*(c%4) + 6`` (MPS) and ``8*(c%4) + 5 : 8*(c%4)`` (state). The initial states are all zero.
+The store holds 8 words for each position and sequence parity, at address ``{sequence & 1, j, w}``. Word ``w`` holds contexts ``4w`` to ``4w + 3``, context ``c`` in bits ``8*(c%4) + 6`` (MPS) and ``8*(c%4) + 5 : 8*(c%4)`` (state). The initial states are all zero.
 
-A request is a load of 8 words from half ``(k - 1) & 1``, or a save of 8 words to half ``k & 1``. Each lane and ``dispatch`` (for the initial states of a dropped block) are requesters. The arbiter serves one request at a time, round robin, as a burst of 8 consecutive SRAM accesses. A save updates the scoreboard entry of position ``j`` to ``(k, frame)`` after its last word is written. A frame start clears the scoreboard.
+A request is a load of 8 words from half ``(sequence - 1) & 1``, or a save of 8 words to half ``sequence & 1``. A block with ``close_first`` set loads nothing. The lanes are the requesters. The arbiter serves one request at a time, round robin, as a burst of 8 consecutive SRAM accesses. A save increments ``saved_count[j]`` after its last word is written.
 
 ============================  =============  =====================================================
 signal                        bits           meaning
 ============================  =============  =====================================================
-``context_request``           LANES+1        request pending (dispatch is the last)
-``context_save``              LANES+1        1 save, 0 load
+``context_request``           LANES          request pending
+``context_save``              LANES          1 save, 0 load
 ``context_position``          4 each         ``j``
-``context_precinct``          6 each         ``k`` modulo 64
-``context_frame``             1 each         frame bit
-``context_grant``             LANES+1        one-hot, the request is taken this cycle
+``context_sequence``          6 each         the block's sequence number
+``context_grant``             LANES          one-hot, the request is taken this cycle
 ``context_word``              3              word of the running burst
 ``context_read_valid``        LANES          one-hot, ``context_read_data`` holds word ``context_word``
 ``context_read_data``         32             loaded word
 ``context_write_data``        32 each        word ``context_word`` of the requester's save, read
                                              combinationally from its context flops
-``saved_valid``               16             scoreboard entry valid
-``saved_precinct``            6 x 16         last saved precinct of each position
-``saved_frame``               16             its frame bit
+``saved_count``               6 x 16         saves completed at each position, modulo 64
 ============================  =============  =====================================================
 
-A dropped block's initial states are written only after position ``j`` of precinct ``k - 1`` has been saved, or at once for precinct 0. Until then ``dispatch`` keeps the drop in a queue in closing order. This keeps the states that a queued block of precinct ``k - 1`` still has to load.
+A dropped block writes nothing to the store. The next block at its position gets ``close_first`` instead, which gives it the initial states that the coding rules assign to the successor of a dropped block. Because the closed blocks at one position save strictly in order, a block of precinct ``k`` can never overwrite the half that a queued block of precinct ``k - 1`` still has to load.
 
 Lane to packer
 --------------
