@@ -1,0 +1,289 @@
+// Segment buffers and packet output
+
+module byte_buffer (
+    input  logic        clock,
+    input  logic        reset_n,
+    input  logic        token_push,
+    input  logic        token_has_first,
+    input  logic [7:0]  token_first,
+    input  logic        token_fill,
+    input  logic [7:0]  token_count,
+    input  logic        token_end,
+    output logic        hold,
+    input  logic        info_push,
+    input  logic [3:0]  info_position,
+    input  logic [5:0]  info_precinct,
+    input  logic        info_frame,
+    input  logic [3:0]  info_top,
+    input  logic        stop_write,
+    input  logic [9:0]  stop_value,
+    output logic        info_full,
+    output logic        packet_valid,
+    input  logic        packet_ready,
+    output logic [31:0] packet_data,
+    output logic        packet_last
+);
+
+    localparam int TOKEN_DEPTH = 4;
+
+    typedef struct packed {
+        logic       has_first;
+        logic [7:0] first;
+        logic       fill;
+        logic [7:0] count;
+        logic       last;
+    } token_t;
+
+    typedef struct packed {
+        logic [3:0] position;
+        logic [5:0] precinct;
+        logic       frame;
+        logic [3:0] top;
+        logic [9:0] stop;
+    } info_t;
+
+    // Token queue
+    token_t     tokens [TOKEN_DEPTH];
+    logic [1:0] token_head;
+    logic [1:0] token_tail;
+    logic [2:0] token_used;
+    logic [2:0] token_used_next;
+    logic       token_pop;
+
+    // Block headers in coding order
+    info_t      infos [2];
+    logic       info_head;
+    logic       info_tail;
+    logic [1:0] info_used;
+    logic       info_pop;
+    info_t      info_current;
+
+    // Expansion of the current token
+    logic       current_valid;
+    logic       current_first_pending;
+    logic [7:0] current_first;
+    logic       current_fill;
+    logic [7:0] current_count;
+    logic       current_last;
+    logic       wants_byte;
+    logic       wants_close;
+    logic [7:0] next_byte;
+    logic       current_done;
+
+    // Segments
+    logic [31:0] segment_data [2][8];
+    logic [31:0] segment_header [2];
+    logic [1:0]  segment_ready;
+    logic        fill_segment;
+    logic [5:0]  fill_length;
+    logic        segment_open;
+    logic        write_byte;
+    logic        close_full;
+    logic        close_last;
+    logic [31:0] header_word;
+
+    // Sending
+    logic        send_segment;
+    logic [3:0]  send_word;
+    logic [3:0]  send_words;
+    logic        output_load;
+    logic        send_now;
+
+    // Queue tokens; the coder holds one cycle after the queue would be full
+    assign token_used_next = token_used + {2'b00, token_push} - {2'b00, token_pop};
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            token_head <= 2'd0;
+            token_tail <= 2'd0;
+            token_used <= 3'd0;
+            hold <= 1'b0;
+        end else begin
+            if (token_push) begin
+                token_tail <= token_tail + 2'd1;
+            end
+            if (token_pop) begin
+                token_head <= token_head + 2'd1;
+            end
+            token_used <= token_used_next;
+            hold <= token_used_next == 3'(TOKEN_DEPTH);
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int entry = 0; entry < TOKEN_DEPTH; entry++) begin
+                tokens[entry] <= '0;
+            end
+        end else if (token_push) begin
+            tokens[token_tail] <= {token_has_first, token_first, token_fill, token_count, token_end};
+        end
+    end
+
+    // Keep block headers until the block's last segment closes
+    assign info_full = info_used == 2'd2;
+    assign info_current = infos[info_head];
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            info_head <= 1'b0;
+            info_tail <= 1'b0;
+            info_used <= 2'd0;
+            for (int entry = 0; entry < 2; entry++) begin
+                infos[entry] <= '0;
+            end
+        end else begin
+            if (info_push) begin
+                infos[info_tail] <= {info_position, info_precinct, info_frame, info_top, 10'd0};
+                info_tail <= ~info_tail;
+            end
+            if (stop_write) begin
+                infos[~info_tail].stop <= stop_value;
+            end
+            if (info_pop) begin
+                info_head <= ~info_head;
+            end
+            info_used <= info_used + {1'b0, info_push} - {1'b0, info_pop};
+        end
+    end
+
+    // Expand a token into its bytes, one a cycle
+    assign wants_byte = current_valid & (current_first_pending | (current_count != 8'd0));
+    assign wants_close = current_valid & ~current_first_pending & (current_count == 8'd0) & current_last;
+    assign next_byte = current_first_pending ? current_first : {8{current_fill}};
+
+    // Write into the open segment; a full one closes first and the byte waits a cycle
+    assign segment_open = ~segment_ready[fill_segment];
+    assign write_byte = wants_byte & segment_open & (fill_length != 6'd32);
+    assign close_full = wants_byte & segment_open & (fill_length == 6'd32);
+    assign close_last = wants_close & segment_open;
+    assign info_pop = close_last;
+
+    always_comb begin
+        current_done = 1'b0;
+        if (!current_valid) begin
+            current_done = 1'b1;
+        end else if (write_byte) begin
+            if (current_first_pending) begin
+                current_done = (current_count == 8'd0) & ~current_last;
+            end else begin
+                current_done = (current_count == 8'd1) & ~current_last;
+            end
+        end else if (close_last) begin
+            current_done = 1'b1;
+        end else if (!wants_byte && !wants_close) begin
+            current_done = 1'b1;
+        end
+    end
+
+    assign token_pop = current_done & (token_used != 3'd0);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            current_valid <= 1'b0;
+            current_first_pending <= 1'b0;
+            current_first <= 8'd0;
+            current_fill <= 1'b0;
+            current_count <= 8'd0;
+            current_last <= 1'b0;
+        end else if (current_done) begin
+            current_valid <= token_pop;
+            current_first_pending <= tokens[token_head].has_first;
+            current_first <= tokens[token_head].first;
+            current_fill <= tokens[token_head].fill;
+            current_count <= tokens[token_head].count;
+            current_last <= tokens[token_head].last;
+        end else if (write_byte) begin
+            if (current_first_pending) begin
+                current_first_pending <= 1'b0;
+            end else begin
+                current_count <= current_count - 8'd1;
+            end
+        end
+    end
+
+    // Build the header of the segment being closed
+    always_comb begin
+        header_word = {info_current.position, info_current.frame, info_current.precinct, 1'b0, fill_length, info_current.top, 10'd0};
+        if (close_last) begin
+            header_word[20] = 1'b1;
+            header_word[9:0] = info_current.stop;
+        end
+    end
+
+    // Fill segments in turn
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fill_segment <= 1'b0;
+            fill_length <= 6'd0;
+        end else if (close_full || close_last) begin
+            fill_segment <= ~fill_segment;
+            fill_length <= 6'd0;
+        end else if (write_byte) begin
+            fill_length <= fill_length + 6'd1;
+        end
+    end
+
+    // Put the first byte in bits 31:24 and clear the rest of a word as it starts
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            for (int segment = 0; segment < 2; segment++) begin
+                for (int word = 0; word < 8; word++) begin
+                    segment_data[segment][word] <= 32'd0;
+                end
+            end
+        end else if (write_byte) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (fill_length[1:0] == 2'(lane)) begin
+                    segment_data[fill_segment][fill_length[4:2]][31 - 8 * lane -: 8] <= next_byte;
+                end else if (fill_length[1:0] == 2'd0) begin
+                    segment_data[fill_segment][fill_length[4:2]][31 - 8 * lane -: 8] <= 8'd0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            segment_header[0] <= 32'd0;
+            segment_header[1] <= 32'd0;
+        end else if (close_full || close_last) begin
+            segment_header[fill_segment] <= header_word;
+        end
+    end
+
+    // Send a closed segment as header and payload words
+    assign send_words = 4'((segment_header[send_segment][19:14] + 6'd3) >> 2);
+    assign output_load = ~packet_valid | packet_ready;
+    assign send_now = output_load & segment_ready[send_segment];
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            segment_ready <= 2'b00;
+            send_segment <= 1'b0;
+            send_word <= 4'd0;
+            packet_valid <= 1'b0;
+            packet_data <= 32'd0;
+            packet_last <= 1'b0;
+        end else begin
+            if (close_full || close_last) begin
+                segment_ready[fill_segment] <= 1'b1;
+            end
+            if (send_now) begin
+                packet_valid <= 1'b1;
+                packet_data <= (send_word == 4'd0) ? segment_header[send_segment] : segment_data[send_segment][3'(send_word - 4'd1)];
+                packet_last <= send_word == send_words;
+                if (send_word == send_words) begin
+                    segment_ready[send_segment] <= 1'b0;
+                    send_segment <= ~send_segment;
+                    send_word <= 4'd0;
+                end else begin
+                    send_word <= send_word + 4'd1;
+                end
+            end else if (output_load) begin
+                packet_valid <= 1'b0;
+            end
+        end
+    end
+
+endmodule
