@@ -1,0 +1,50 @@
+# Kerikeri flow settings
+
+# design
+DESIGN_JSON ?= design.json
+DESIGN_TOP = kerikeri_chip
+CORE_MODULE = kerikeri_core
+FLOW_BUILD ?= build/flow
+NUM_CORES ?= 8
+
+# kit views, the same ones that sign-off reads
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+            $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+            $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+CORNERS = slow fast
+
+# synthesis
+# The area script met 7 ns on IHP where the speed script missed by 1.25 ns.
+ABC_SCRIPT = $(FLOW_HOME)/scripts/abc_area.script
+ABC_CLOCK_PS = 7500
+ABC_DRIVER = sg13g2_buf_4
+ABC_LOAD_FF = 6.0
+ADDER_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+DONT_USE = sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
+CLOCK_GATE = sg13g2_slgcp_1 GATE:CLK:GCLK
+TIE_HIGH = sg13g2_tiehi L_HI
+TIE_LOW = sg13g2_tielo L_LO
+
+# floorplan
+UTILIZATION = 0.54
+ASPECT_RATIO = 1.6
+CORE_WIDTH_MIN = 1400
+PAD_RING = 320
+RING_MARGIN = 30
+MACRO_CHANNEL = 40
+MACRO_HALO = 10
+TIE_SEPARATION = 50
+TIE_FANOUT = 8
+
+# placement
+PLACE_DENSITY = 0.62
+SIGNAL_LAYERS = Metal2-Metal5

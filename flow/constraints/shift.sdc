@@ -1,0 +1,31 @@
+# Shift mode
+
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+
+# Shift through the chains: every domain and stagger group runs from core_clk
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/constraints/board.sdc
+source flow/constraints/reset.sdc
+
+# Scan inputs and outputs on the shared data pads; the tester drives and strobes the other signal pins alike
+set tester_inputs [get_ports {sensor_data[*] sensor_fval sensor_lval spi_cs_n spi_mosi}]
+set tester_outputs [get_ports {out_data[*] out_clk out_valid out_sop spi_miso}]
+set_input_delay -clock core_clk -max 10.0 $tester_inputs
+set_input_delay -clock core_clk -min 0.0 $tester_inputs
+set_output_delay -clock core_clk -max 10.0 $tester_outputs
+set_output_delay -clock core_clk -min 0.0 $tester_outputs
+
+# Find the scan flops and clock gates by cell type
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *]
+set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+
+# A scan flop takes SCD while SCE is 1, so what reaches its D input is never captured in shift.
+# This keeps functional paths between stagger groups from being held to the stagger.
+set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+
+# SCE holds every clock gate open in shift, so its GATE input decides nothing
+set_false_path -to [get_pins -of_objects $clock_gates -filter "lib_pin_name == GATE"]
+
+# The SRAM inputs need no false path: case analysis holds every SRAM enable off, which turns off the SRAMs' own checks

@@ -1,0 +1,20 @@
+# SPI port
+
+# Mode 0: the host launches on the falling edge of spi_sclk
+set_input_delay -clock spi_sclk -clock_fall -max 20.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
+
+# spi_miso changes after a rising edge and the host samples it one period later
+set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# Registers into the core clock.
+# A write reaches the core through a synchronized done flag, and the register it qualifies holds still meanwhile,
+# so these paths need only one core period and no hold.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+
+# Status into the SPI clock.
+# Status words pass synchronizers in the SPI clock and are sampled bits later, so one core period and no hold suffice.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]

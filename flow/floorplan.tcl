@@ -1,0 +1,72 @@
+# Kerikeri floorplan
+source flow/setup.tcl
+
+# Load the netlist
+read_verilog $::env(NETLIST)
+link_design $top
+set_wire_parasitics
+read_sdc $::env(FLOW_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Measure cells and macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the rows for the target utilization as a portrait box, no narrower than the three columns need
+set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
+set core_width [expr {max(sqrt($core_area / $::env(ASPECT_RATIO)), $::env(CORE_WIDTH_MIN))}]
+set core_height [expr {$core_width * $::env(ASPECT_RATIO)}]
+set inset [expr {$::env(PAD_RING) + $::env(RING_MARGIN)}]
+set die_width [expr {ceil($core_width + 2 * $inset)}]
+set die_height [expr {ceil($core_height + 2 * $inset)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, die %.0f x %.0f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]]
+
+# Make tracks on the cells' grid: 0.48 um across and 0.42 um up on Metal1 to Metal5
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the pad ring and the macros
+source flow/pads.tcl
+source flow/macros.tcl
+
+# Keep the wrappers' cells as the RTL has them: scan port buffers, delay lines, clock gates, muxes and latches
+set kept [get_cells -hierarchical *.u_cell]
+set_dont_touch $kept
+puts "floorplan: [llength $kept] wrapper cells kept"
+
+# Join the clock gates to scan_en and free the flops' scan pins
+source flow/scan_pins.tcl
+
+# Remove the buffers that ABC added and spread the tie cells
+remove_buffers
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation $::env(TIE_SEPARATION) -max_fanout $::env(TIE_FANOUT) $library/$cell/$pin
+}
+
+# Build the power grid; global connections skip cells that are kept as they are
+unset_dont_touch $kept
+source flow/pdn.tcl
+set_dont_touch $kept
+
+# Report and save
+report_design_area
+
+write_db $out/$top.odb
+write_verilog $out/$top.v

@@ -1,0 +1,34 @@
+# Kerikeri placement
+source flow/setup.tcl
+
+# Load the floorplan and the functional constraints
+read_db $::env(FLOORPLAN_DB)
+set_wire_parasitics
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# Place globally, driven by timing at both corners and by congestion
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Report timing at each corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+foreach corner $::env(CORNERS) {
+    puts "== timing at the $corner corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Save
+write_db $out/$top.odb
+write_verilog $out/$top.v
