@@ -16,21 +16,19 @@ module coder_lane (
     input  logic        close_frame,
     input  logic        close_first,
     input  logic [3:0]  close_top,
+    input  logic [5:0]  close_sequence,
     output logic        lane_slot_free,
     output logic [1:0]  lane_free_slot,
     output logic        context_request,
     output logic        context_save,
     output logic [3:0]  context_position,
-    output logic [5:0]  context_precinct,
-    output logic        context_frame,
+    output logic [5:0]  context_sequence,
     input  logic        context_grant,
     input  logic [2:0]  context_word,
     input  logic        context_read_valid,
     input  logic [31:0] context_read_data,
     output logic [31:0] context_write_data,
-    input  logic [15:0] saved_valid,
-    input  logic [95:0] saved_precinct,
-    input  logic [15:0] saved_frame,
+    input  logic [95:0] saved_count,
     output logic        packet_valid,
     input  logic        packet_ready,
     output logic [31:0] packet_data,
@@ -51,6 +49,7 @@ module coder_lane (
     logic       slot_frame [4];
     logic       slot_first [4];
     logic [3:0] slot_top [4];
+    logic [5:0] slot_sequence [4];
 
     // Closed slots in closing order
     logic [1:0] order [4];
@@ -61,10 +60,9 @@ module coder_lane (
     lane_state_t state;
     logic [1:0]  current_slot;
     logic [3:0]  current_position;
-    logic [5:0]  current_precinct;
-    logic        current_frame;
     logic        current_first;
     logic        current_empty;
+    logic [5:0]  current_sequence;
     logic        take_block;
     logic        predecessor_saved;
     logic        load_requesting;
@@ -75,8 +73,7 @@ module coder_lane (
     logic        save_requesting;
     logic [3:0]  save_settle;
     logic [3:0]  save_position;
-    logic [5:0]  save_precinct;
-    logic        save_frame;
+    logic [5:0]  save_sequence;
     logic        contexts_free;
 
     // Unit controls
@@ -135,6 +132,7 @@ module coder_lane (
                 slot_frame[slot] <= 1'b0;
                 slot_first[slot] <= 1'b0;
                 slot_top[slot] <= 4'd0;
+                slot_sequence[slot] <= 6'd0;
             end
         end else if (lane_close_valid) begin
             slot_position[close_slot] <= close_position;
@@ -142,6 +140,7 @@ module coder_lane (
             slot_frame[close_slot] <= close_frame;
             slot_first[close_slot] <= close_first;
             slot_top[close_slot] <= close_top;
+            slot_sequence[close_slot] <= close_sequence;
         end
     end
 
@@ -173,15 +172,13 @@ module coder_lane (
     assign order_pop = take_block;
     assign modeler_start = take_block & (slot_top[order[0]] != 4'd15);
 
-    // Start after the block at this position in the precinct before has saved
-    assign predecessor_saved = saved_valid[current_position]
-                             & (saved_precinct[6 * current_position +: 6] == current_precinct - 6'd1)
-                             & (saved_frame[current_position] == current_frame);
+    // Start once every block closed before at this position has saved
+    assign predecessor_saved = saved_count[6 * current_position +: 6] == current_sequence;
 
     // Load contexts once the save before has been granted, since the store serves one burst at a time
     assign contexts_free = ~save_requesting & (save_settle == 4'd0);
     assign load_done = context_read_valid & (load_words == 3'd7);
-    assign context_clear = (state == WAIT) & current_first & contexts_free;
+    assign context_clear = (state == WAIT) & current_first & predecessor_saved & contexts_free;
 
     // Start coding once the low register has flushed the block before
     assign empty_finish = (state == START) & former_idle & current_empty & ~hold;
@@ -195,10 +192,9 @@ module coder_lane (
             state <= IDLE;
             current_slot <= 2'd0;
             current_position <= 4'd0;
-            current_precinct <= 6'd0;
-            current_frame <= 1'b0;
             current_first <= 1'b0;
             current_empty <= 1'b0;
+            current_sequence <= 6'd0;
             load_requesting <= 1'b0;
             load_words <= 3'd0;
         end else begin
@@ -207,10 +203,9 @@ module coder_lane (
                     if (take_block) begin
                         current_slot <= order[0];
                         current_position <= slot_position[order[0]];
-                        current_precinct <= slot_precinct[order[0]];
-                        current_frame <= slot_frame[order[0]];
                         current_first <= slot_first[order[0]];
                         current_empty <= slot_top[order[0]] == 4'd15;
+                        current_sequence <= slot_sequence[order[0]];
                         state <= WAIT;
                     end
                 end
@@ -259,14 +254,12 @@ module coder_lane (
             save_requesting <= 1'b0;
             save_settle <= 4'd0;
             save_position <= 4'd0;
-            save_precinct <= 6'd0;
-            save_frame <= 1'b0;
+            save_sequence <= 6'd0;
         end else begin
             if (block_end || empty_finish) begin
                 save_requesting <= 1'b1;
                 save_position <= current_position;
-                save_precinct <= current_precinct;
-                save_frame <= current_frame;
+                save_sequence <= current_sequence;
             end else if (save_requesting && context_grant) begin
                 save_requesting <= 1'b0;
                 save_settle <= 4'd9;
@@ -280,8 +273,7 @@ module coder_lane (
     assign context_request = save_requesting | load_requesting;
     assign context_save = save_requesting;
     assign context_position = save_requesting ? save_position : current_position;
-    assign context_precinct = save_requesting ? save_precinct : current_precinct;
-    assign context_frame = save_requesting ? save_frame : current_frame;
+    assign context_sequence = save_requesting ? save_sequence : current_sequence;
 
     // Report the slot free once the modeler has left it
     always_ff @(posedge clock or negedge reset_n) begin

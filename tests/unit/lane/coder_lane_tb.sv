@@ -37,21 +37,19 @@ module coder_lane_tb;
     logic        close_frame = 1'b0;
     logic        close_first = 1'b0;
     logic [3:0]  close_top = 4'd0;
+    logic [5:0]  close_sequence = 6'd0;
     logic        lane_slot_free;
     logic [1:0]  lane_free_slot;
     logic        context_request;
     logic        context_save;
     logic [3:0]  context_position;
-    logic [5:0]  context_precinct;
-    logic        context_frame;
+    logic [5:0]  context_sequence;
     logic        context_grant = 1'b0;
     logic [2:0]  context_word = 3'd0;
     logic        context_read_valid = 1'b0;
     logic [31:0] context_read_data = 32'd0;
     logic [31:0] context_write_data;
-    logic [15:0] saved_valid = 16'd0;
-    logic [95:0] saved_precinct = 96'd0;
-    logic [15:0] saved_frame = 16'd0;
+    logic [95:0] saved_count = 96'd0;
     logic        packet_valid;
     logic        packet_ready = 1'b0;
     logic [31:0] packet_data;
@@ -73,21 +71,19 @@ module coder_lane_tb;
         .close_frame        (close_frame),
         .close_first        (close_first),
         .close_top          (close_top),
+        .close_sequence     (close_sequence),
         .lane_slot_free     (lane_slot_free),
         .lane_free_slot     (lane_free_slot),
         .context_request    (context_request),
         .context_save       (context_save),
         .context_position   (context_position),
-        .context_precinct   (context_precinct),
-        .context_frame      (context_frame),
+        .context_sequence   (context_sequence),
         .context_grant      (context_grant),
         .context_word       (context_word),
         .context_read_valid (context_read_valid),
         .context_read_data  (context_read_data),
         .context_write_data (context_write_data),
-        .saved_valid        (saved_valid),
-        .saved_precinct     (saved_precinct),
-        .saved_frame        (saved_frame),
+        .saved_count        (saved_count),
         .packet_valid       (packet_valid),
         .packet_ready       (packet_ready),
         .packet_data        (packet_data),
@@ -141,7 +137,7 @@ module coder_lane_tb;
         end
     endtask
 
-    // Context store: memory by precinct parity and position, scoreboard, one burst at a time
+    // Context store: memory by sequence parity and position, saves counted by position, one burst at a time
     logic [31:0] context_memory [2][16][8];
     typedef enum int {STORE_IDLE, STORE_DELAY, STORE_BURST} store_state_t;
     store_state_t store_state = STORE_IDLE;
@@ -150,15 +146,14 @@ module coder_lane_tb;
     int          store_offset;
     logic        store_save;
     logic [3:0]  store_position;
-    logic [5:0]  store_precinct;
-    logic        store_frame;
+    logic [5:0]  store_sequence;
     logic [31:0] store_words [8];
     longint      loads = 0;
     longint      saves = 0;
 
-    function automatic int find_block(logic [3:0] position, logic [5:0] precinct, logic frame);
+    function automatic int find_block(logic [3:0] position, logic [5:0] sequence_number);
         for (int block = group_first; block < group_first + group_size; block++) begin
-            if (field(block, 0)[5:2] == position && field(block, 0)[11:6] == precinct && field(block, 0)[12] == frame) begin
+            if (field(block, 0)[5:2] == position && field(block, 0)[23:18] == sequence_number) begin
                 return block;
             end
         end
@@ -167,10 +162,13 @@ module coder_lane_tb;
 
     task automatic finish_save();
         int block;
-        block = find_block(store_position, store_precinct, store_frame);
+        block = find_block(store_position, store_sequence);
         if (block < 0) begin
-            fail($sformatf("save of an unknown block, position %0d precinct %0d", store_position, store_precinct));
+            fail($sformatf("save of an unknown block, position %0d sequence %0d", store_position, store_sequence));
         end else begin
+            if (saved_count[6 * store_position +: 6] != store_sequence) begin
+                fail($sformatf("block %0d saved out of order", block));
+            end
             for (int word = 0; word < 8; word++) begin
                 if (store_words[word] !== field(block, CONTEXT_OUT_BASE + word)) begin
                     fail($sformatf("block %0d saved context word %0d %08h, expected %08h", block, word,
@@ -179,11 +177,9 @@ module coder_lane_tb;
             end
         end
         for (int word = 0; word < 8; word++) begin
-            context_memory[store_precinct[0]][store_position][word] = store_words[word];
+            context_memory[store_sequence[0]][store_position][word] = store_words[word];
         end
-        saved_valid[store_position] = 1'b1;
-        saved_precinct[6 * store_position +: 6] = store_precinct;
-        saved_frame[store_position] = store_frame;
+        saved_count[6 * store_position +: 6] = store_sequence + 6'd1;
         saves++;
         group_saves++;
     endtask
@@ -207,17 +203,19 @@ module coder_lane_tb;
                     context_grant <= 1'b1;
                     store_save = context_save;
                     store_position = context_position;
-                    store_precinct = context_precinct;
-                    store_frame = context_frame;
+                    store_sequence = context_sequence;
                     store_offset = $urandom_range(1);
                     store_time = 0;
                     store_state = STORE_BURST;
                     if (!store_save) begin
                         loads++;
-                        if (!saved_valid[store_position] || saved_precinct[6 * store_position +: 6] != store_precinct - 6'd1
-                            || saved_frame[store_position] != store_frame) begin
-                            fail($sformatf("load of position %0d precinct %0d before its predecessor saved",
-                                           store_position, store_precinct));
+                        if (saved_count[6 * store_position +: 6] != store_sequence) begin
+                            fail($sformatf("load of position %0d sequence %0d before its predecessor saved",
+                                           store_position, store_sequence));
+                        end
+                        if (find_block(store_position, store_sequence) >= 0
+                            && field(find_block(store_position, store_sequence), 0)[13]) begin
+                            fail($sformatf("load for a first block at position %0d", store_position));
                         end
                     end
                     if (store_save && store_offset == 0) begin
@@ -243,7 +241,7 @@ module coder_lane_tb;
                     if (store_time >= store_offset + 1 && store_time < store_offset + 9) begin
                         context_read_valid <= 1'b1;
                         context_word <= 3'(store_time - store_offset - 1);
-                        context_read_data <= context_memory[store_precinct[0] ^ 1'b1][store_position][store_time - store_offset - 1];
+                        context_read_data <= context_memory[store_sequence[0] ^ 1'b1][store_position][store_time - store_offset - 1];
                     end
                     if (store_time == store_offset + 9) begin
                         store_state = STORE_IDLE;
@@ -367,34 +365,30 @@ module coder_lane_tb;
         close_frame <= descriptor[12];
         close_first <= descriptor[13];
         close_top <= descriptor[17:14];
+        close_sequence <= descriptor[23:18];
         @(negedge clock);
         lane_close_valid <= 1'b0;
     endtask
 
-    // Put the predecessor's contexts in the store and mark it saved, now or later
-    task automatic preset(int block, int delay, logic stale);
+    // Put the predecessor's contexts in the store and count its save, now or later
+    task automatic preset(int block, int delay);
         logic [3:0] position;
-        logic [5:0] previous;
-        logic       frame;
+        logic [5:0] sequence_number;
         position = field(block, 0)[5:2];
-        previous = field(block, 0)[11:6] - 6'd1;
-        frame = field(block, 0)[12];
-        for (int word = 0; word < 8; word++) begin
-            context_memory[previous[0]][position][word] = field(block, CONTEXT_IN_BASE + word);
+        sequence_number = field(block, 0)[23:18];
+        if (!field(block, 0)[13]) begin
+            for (int word = 0; word < 8; word++) begin
+                context_memory[sequence_number[0] ^ 1'b1][position][word] = field(block, CONTEXT_IN_BASE + word);
+            end
         end
         if (delay == 0) begin
-            saved_valid[position] = 1'b1;
-            saved_precinct[6 * position +: 6] = previous;
-            saved_frame[position] = frame;
+            saved_count[6 * position +: 6] = sequence_number;
         end else begin
-            saved_valid[position] = stale;
-            saved_precinct[6 * position +: 6] = previous;
-            saved_frame[position] = ~frame;
+            saved_count[6 * position +: 6] = sequence_number - 6'd1;
             fork
                 begin
                     repeat (delay) @(negedge clock);
-                    saved_valid[position] = 1'b1;
-                    saved_frame[position] = frame;
+                    saved_count[6 * position +: 6] = sequence_number;
                 end
             join_none
         end
@@ -434,7 +428,7 @@ module coder_lane_tb;
         free_rank = 0;
         for (int block = first; block < first + group_size; block++) begin
             if (field(block, 5)[24]) begin
-                preset(block, int'(timing[23:8]), timing[25]);
+                preset(block, int'(timing[23:8]));
             end
         end
 

@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.append(str(ROOT))
 
 from model import codec  # noqa: E402
+from model.packets import block_packets  # noqa: E402
 
 RECORD_WORDS = 256
 COEFFICIENT_BASE = 10
@@ -41,24 +42,21 @@ def initial_contexts():
     return [(0, 0)] * 32
 
 
-# Cut a block's bytes into packets
-def packets(data, position, frame, precinct, top, stop):
-    segments = [data[start:start + 32] for start in range(0, len(data), 32)] or [b""]
+# Put a block's packets on the lane's 32-bit stream, the first byte in bits 31:24
+def packet_words(data, position, frame, precinct, top, stop):
     words = []
-    for number, segment in enumerate(segments):
-        last = number == len(segments) - 1
-        header = (position << 28) | (frame << 27) | (precinct << 21) | (int(last) << 20)
-        header |= (len(segment) << 14) | (top << 10) | (stop if last else 0)
-        words.append(header)
-        padded = segment + bytes(-len(segment) % 4)
+    for packet in block_packets(0, frame, precinct, position, data, top, stop):
+        words.append(packet.header())
+        padded = packet.payload + bytes(-len(packet.payload) % 4)
         for start in range(0, len(padded), 4):
             words.append(int.from_bytes(padded[start:start + 4], "big"))
     return words
 
 
 class Block:
-    def __init__(self, coefficients, contexts_in, position, precinct, frame, first):
+    def __init__(self, coefficients, contexts_in, position, precinct, frame, first, sequence):
         self.coefficients = coefficients
+        self.sequence = sequence
         self.contexts_in = contexts_in
         self.position = position
         self.precinct = precinct
@@ -74,12 +72,12 @@ class Block:
         self.top = top
         self.contexts_out = contexts_out
         self.bins = bins
-        self.packet_words = packets(data, self.position, self.frame, self.precinct, top, stop)
+        self.packet_words = packet_words(data, self.position, self.frame, self.precinct, top, stop)
 
 
 class Group:
     def __init__(self, name, blocks, budget=DEFAULT_BUDGET, cap=DEFAULT_CAP, ready_mode=0, write_mode=0,
-                 measure=False, grant_delay=3, scoreboard_delay=0, stale_frame=False, rng=None):
+                 measure=False, grant_delay=3, scoreboard_delay=0, rng=None):
         self.name = name
         self.blocks = blocks
         self.budget = budget
@@ -89,25 +87,23 @@ class Group:
         self.measure = measure
         self.grant_delay = grant_delay
         self.scoreboard_delay = scoreboard_delay
-        self.stale_frame = stale_frame
         slots = list(range(4))
         (rng or random).shuffle(slots)
         for rank, block in enumerate(blocks):
             block.slot = slots[rank]
             block.rank = rank
-        # Chain blocks at one position within the group
+        # Chain blocks at one position within the group; a first block waits but loads nothing
         for block in blocks:
             predecessor = self.predecessor(block)
             if predecessor is not None:
-                block.contexts_in = predecessor.contexts_out
+                block.sequence = (predecessor.sequence + 1) % 64
+                if not block.first:
+                    block.contexts_in = predecessor.contexts_out
             block.encode(budget, cap)
 
     def predecessor(self, block):
-        if block.first:
-            return None
-        for other in self.blocks[:block.rank]:
-            if other.position == block.position and other.frame == block.frame \
-                    and other.precinct == (block.precinct - 1) % 64:
+        for other in reversed(self.blocks[:block.rank]):
+            if other.position == block.position:
                 return other
         return None
 
@@ -115,14 +111,14 @@ class Group:
 def record_words(group, group_id, block):
     words = [0] * RECORD_WORDS
     words[0] = block.slot | (block.position << 2) | (block.precinct << 6) | (block.frame << 12)
-    words[0] |= (int(block.first) << 13) | (block.top << 14)
+    words[0] |= (int(block.first) << 13) | (block.top << 14) | (block.sequence << 18)
     words[1] = group.budget | (group.cap << 16)
     words[2] = block.stop
     words[3] = len(block.packet_words)
     words[4] = group_id | (block.rank << 16) | (len(group.blocks) << 20) | (group.ready_mode << 24)
     words[4] |= (group.write_mode << 26) | (int(group.measure) << 27)
-    words[5] = group.grant_delay | (group.scoreboard_delay << 8) | (int(group.stale_frame) << 25)
-    words[5] |= int(group.predecessor(block) is None and not block.first) << 24
+    words[5] = group.grant_delay | (group.scoreboard_delay << 8)
+    words[5] |= int(group.predecessor(block) is None) << 24
     words[6] = len(block.bins)
     for word in range(64):
         low = block.coefficients[2 * word] & 0xFFFF
@@ -138,10 +134,13 @@ def record_words(group, group_id, block):
 def new_block(rng, coefficients, first=False, position=None, precinct=None, frame=None):
     position = rng.randrange(16) if position is None else position
     frame = rng.randrange(2) if frame is None else frame
+    sequence = rng.randrange(64)
     if first:
-        return Block(coefficients, initial_contexts(), position, 0, frame, True)
+        # A first block is precinct 0, or follows a dropped block
+        precinct = rng.choice((0, rng.randrange(64))) if precinct is None else precinct
+        return Block(coefficients, initial_contexts(), position, precinct, frame, True, sequence)
     precinct = rng.randrange(1, 64) if precinct is None else precinct
-    return Block(coefficients, random_contexts(rng), position, precinct, frame, False)
+    return Block(coefficients, random_contexts(rng), position, precinct, frame, False, sequence)
 
 
 def distinct_positions(rng, count):
@@ -225,18 +224,20 @@ def build_groups(seed):
     # Chain one position through three precincts, so that a block waits on the lane's own save
     position = rng.randrange(16)
     frame = rng.randrange(2)
-    chain = [Block(laplace(rng, 30), initial_contexts(), position, 0, frame, True),
-             Block(laplace(rng, 30), None, position, 1, frame, False),
-             Block(laplace(rng, 30), None, position, 2, frame, False),
+    chain = [Block(laplace(rng, 30), initial_contexts(), position, 0, frame, True, 21),
+             Block(laplace(rng, 30), None, position, 1, frame, False, 0),
+             Block(laplace(rng, 30), None, position, 2, frame, False, 0),
              new_block(rng, laplace(rng, 10), position=(position + 1) % 16)]
     groups.append(Group("own save chain", chain, rng=rng))
     position = rng.randrange(16)
-    wrap = [new_block(rng, laplace(rng, 30), position=position, precinct=63, frame=1),
-            Block(laplace(rng, 30), None, position, 0, 1, False)]
-    groups.append(Group("precinct wrap", wrap, rng=rng))
+    wrap = [Block(laplace(rng, 30), random_contexts(rng), position, 62, 1, False, 62),
+            Block(laplace(rng, 30), None, position, 63, 1, False, 0),
+            Block(laplace(rng, 30), None, position, 0, 1, False, 0),
+            Block(laplace(rng, 30), initial_contexts(), position, 0, 0, True, 0)]
+    groups.append(Group("precinct and sequence wrap", wrap, rng=rng))
 
     add("scoreboard late", [laplace(rng, 30), laplace(rng, 30)], scoreboard_delay=300)
-    add("scoreboard stale frame", [laplace(rng, 30)], scoreboard_delay=200, stale_frame=True)
+    add("scoreboard late, first blocks", [laplace(rng, 30), [0] * 128], firsts=[True, True], scoreboard_delay=150)
     add("slow store", [laplace(rng, 100) for _ in range(3)], grant_delay=40)
 
     # Look for output with runs of 0xFF, which exercise the carry resolution
