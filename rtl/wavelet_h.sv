@@ -18,7 +18,7 @@ module wavelet_h (
 );
 
     localparam logic [1:0] KIND_COEFFICIENT = 2'd0;
-    localparam int QUEUE_WIDTH = 26;
+    localparam int QUEUE_WIDTH = 18;
 
     logic [9:0] column_next;
     logic [9:0] column;
@@ -47,18 +47,30 @@ module wavelet_h (
     logic [6:0] level_3_index;
 
     // Band queues in order of priority: L3, H3, H2, H1
+    // A band's coefficients leave in index order, so counters at the output give block and index.
     logic [3:0]             queue_push;
     logic [QUEUE_WIDTH-1:0] queue_in [4];
     logic [3:0]             queue_pop;
     logic [QUEUE_WIDTH-1:0] queue_out [4];
     logic [3:0]             queue_empty;
     logic [3:0]             queue_full;
+    logic [6:0]             low_3_count;
+    logic [6:0]             high_3_count;
+    logic [7:0]             high_2_count;
+    logic [8:0]             high_1_count;
 
     // Frame events behind the coefficients
     logic [3:0] event_kinds;
     logic [2:0] event_count;
     logic       event_push;
     logic       event_pop;
+
+    // Number the spans between events so that a coefficient never passes an older event
+    logic [1:0] level_1_epoch;
+    logic [1:0] level_2_epoch;
+    logic [1:0] level_3_epoch;
+    logic [1:0] send_epoch;
+    logic [3:0] queue_ready;
 
     // Number the columns of the row
     assign take_column = row_valid && row_kind == KIND_COEFFICIENT;
@@ -132,10 +144,10 @@ module wavelet_h (
 
     // Queue each band with its block and index
     assign queue_push = {level_1_valid, level_2_valid, level_3_valid, level_3_valid};
-    assign queue_in[0] = {3'd0, level_3_index, level_3_low};
-    assign queue_in[1] = {3'd1, level_3_index, level_3_high};
-    assign queue_in[2] = {2'd1, level_2_index, level_2_high};
-    assign queue_in[3] = {1'b1, level_1_index, level_1_high};
+    assign queue_in[0] = {level_3_epoch, level_3_low};
+    assign queue_in[1] = {level_3_epoch, level_3_high};
+    assign queue_in[2] = {level_2_epoch, level_2_high};
+    assign queue_in[3] = {level_1_epoch, level_1_high};
 
     for (genvar band = 0; band < 4; band++) begin : g_band
         band_queue #(
@@ -153,11 +165,12 @@ module wavelet_h (
         );
     end
 
-    // Pop the first non-empty band in priority order
+    // Pop the first band in priority order whose head is not behind an event still waiting
     always_comb begin
         queue_pop = '0;
         for (int band = 3; band >= 0; band--) begin
-            if (!queue_empty[band]) begin
+            queue_ready[band] = !queue_empty[band] && queue_out[band][17:16] == send_epoch;
+            if (queue_ready[band]) begin
                 queue_pop = 4'(1 << band);
             end
         end
@@ -165,7 +178,30 @@ module wavelet_h (
 
     // Keep the events until every coefficient before them has gone
     assign event_push = level_3_event;
-    assign event_pop = event_count != 3'd0 && queue_empty == 4'hF;
+    assign event_pop = event_count != 3'd0 && queue_ready == 4'h0;
+
+    // Count the events that have left each level
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            level_1_epoch <= '0;
+            level_2_epoch <= '0;
+            level_3_epoch <= '0;
+            send_epoch <= '0;
+        end else begin
+            if (level_1_event) begin
+                level_1_epoch <= level_1_epoch + 2'd1;
+            end
+            if (level_2_event) begin
+                level_2_epoch <= level_2_epoch + 2'd1;
+            end
+            if (level_3_event) begin
+                level_3_epoch <= level_3_epoch + 2'd1;
+            end
+            if (event_pop) begin
+                send_epoch <= send_epoch + 2'd1;
+            end
+        end
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -182,6 +218,34 @@ module wavelet_h (
         end
     end
 
+    // Count the coefficients sent from each band, from zero after every event
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            low_3_count <= '0;
+            high_3_count <= '0;
+            high_2_count <= '0;
+            high_1_count <= '0;
+        end else if (event_pop) begin
+            low_3_count <= '0;
+            high_3_count <= '0;
+            high_2_count <= '0;
+            high_1_count <= '0;
+        end else begin
+            if (queue_pop[0]) begin
+                low_3_count <= low_3_count + 7'd1;
+            end
+            if (queue_pop[1]) begin
+                high_3_count <= high_3_count + 7'd1;
+            end
+            if (queue_pop[2]) begin
+                high_2_count <= high_2_count + 8'd1;
+            end
+            if (queue_pop[3]) begin
+                high_1_count <= high_1_count + 9'd1;
+            end
+        end
+    end
+
     // Send one coefficient or event a cycle
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -192,12 +256,27 @@ module wavelet_h (
             coef_data <= '0;
         end else begin
             coef_valid <= 1'b0;
-            for (int band = 0; band < 4; band++) begin
-                if (queue_pop[band]) begin
-                    coef_valid <= 1'b1;
-                    coef_kind <= KIND_COEFFICIENT;
-                    {coef_block, coef_index, coef_data} <= queue_out[band];
-                end
+            coef_kind <= KIND_COEFFICIENT;
+            if (queue_pop[0]) begin
+                coef_valid <= 1'b1;
+                coef_block <= 3'd0;
+                coef_index <= low_3_count;
+                coef_data <= queue_out[0][15:0];
+            end else if (queue_pop[1]) begin
+                coef_valid <= 1'b1;
+                coef_block <= 3'd1;
+                coef_index <= high_3_count;
+                coef_data <= queue_out[1][15:0];
+            end else if (queue_pop[2]) begin
+                coef_valid <= 1'b1;
+                coef_block <= {2'd1, high_2_count[7]};
+                coef_index <= high_2_count[6:0];
+                coef_data <= queue_out[2][15:0];
+            end else if (queue_pop[3]) begin
+                coef_valid <= 1'b1;
+                coef_block <= {1'b1, high_1_count[8:7]};
+                coef_index <= high_1_count[6:0];
+                coef_data <= queue_out[3][15:0];
             end
             if (event_pop) begin
                 coef_valid <= 1'b1;

@@ -89,6 +89,7 @@ module wavelet_v (
     logic        write_pending;
     logic        write_allowed;
     logic        write_even_pending;
+    logic        write_first_line;
     logic [7:0]  write_address;
     logic        buffer_enable_even;
     logic        buffer_enable_odd;
@@ -307,7 +308,7 @@ module wavelet_v (
 
     // Keep a first-line write behind the flush reads of the frame before
     assign flush_group = flush_column[9:2];
-    assign write_allowed = !flush_active || write_address < flush_group;
+    assign write_allowed = !flush_active || !write_first_line || write_address < flush_group;
 
     // Issue one buffer access a cycle, reads first
     always_ff @(posedge clock or negedge reset_n) begin
@@ -505,6 +506,7 @@ module wavelet_v (
             odd_write_data <= '0;
             write_pending <= 1'b0;
             write_even_pending <= 1'b0;
+            write_first_line <= 1'b0;
             write_address <= '0;
         end else begin
             if (first_writes) begin
@@ -512,6 +514,7 @@ module wavelet_v (
                     even_write_data <= {first_even, even_assembly};
                     odd_write_data <= {first_odd, odd_assembly};
                     write_even_pending <= 1'b1;
+                    write_first_line <= 1'b1;
                     write_address <= first_column[9:2];
                 end else begin
                     even_assembly[16 * first_column[1:0] +: 16] <= first_even;
@@ -522,6 +525,7 @@ module wavelet_v (
                     even_write_data <= {new_even, even_assembly};
                     odd_write_data <= {new_odd, odd_assembly};
                     write_even_pending <= finish_writes_even;
+                    write_first_line <= 1'b0;
                     write_address <= finish_column[9:2];
                 end else begin
                     even_assembly[16 * finish_column[1:0] +: 16] <= new_even;

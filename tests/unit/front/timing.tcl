@@ -30,11 +30,17 @@ set_timing_derate -late 1.05
 set_timing_derate -early 0.95
 set_input_delay 0.6 -clock core $core_inputs
 set_output_delay 0.5 -clock core [all_outputs]
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set reset_ports [get_ports -quiet {reset_n sensor_reset_n}]
+set data_inputs [all_inputs]
+foreach port [concat $reset_ports [get_ports -quiet {clock sensor_clock}]] {
+    set data_inputs [lsearch -all -inline -not $data_inputs $port]
+}
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $data_inputs
 set_load 0.01 [all_outputs]
 
-# Report the reset recovery apart, since its buffer tree is built at placement
-set reset_ports [get_ports -quiet {reset_n sensor_reset_n}]
+# Report the reset recovery apart, with the reset net ideal until placement buffers it
+set_ideal_network $reset_ports
+set_input_transition 0.2 $reset_ports
 report_checks -path_delay max -from $reset_ports -digits 3
 set worst_reset 1e9
 foreach path [find_timing_paths -path_delay max -from $reset_ports -group_path_count 1] {
