@@ -7,47 +7,40 @@ module context_store #(
     input  logic                    reset_n,
     input  logic                    shift,
 
-    // requests, dispatch last
-    input  logic [LANES:0]          context_request,
-    input  logic [LANES:0]          context_save,
-    input  logic [4*(LANES+1)-1:0]  context_position,
-    input  logic [6*(LANES+1)-1:0]  context_precinct,
-    input  logic [LANES:0]          context_frame,
-    input  logic [32*(LANES+1)-1:0] context_write_data,
-    output logic [LANES:0]          context_grant,
+    // lane requests
+    input  logic [LANES-1:0]        context_request,
+    input  logic [LANES-1:0]        context_save,
+    input  logic [4*LANES-1:0]      context_position,
+    input  logic [6*LANES-1:0]      context_sequence,
+    input  logic [32*LANES-1:0]     context_write_data,
+    output logic [LANES-1:0]        context_grant,
     output logic [2:0]              context_word,
     output logic [LANES-1:0]        context_read_valid,
     output logic [31:0]             context_read_data,
 
-    // scoreboard
-    input  logic                    frame_start,
-    input  logic                    frame_bit,
-    output logic [15:0]             saved_valid,
-    output logic [6*16-1:0]         saved_precinct,
-    output logic [15:0]             saved_frame
+    // saves completed at each position
+    output logic [6*16-1:0]         saved_count
 );
 
-    localparam int REQUESTERS = LANES + 1;
+    localparam int REQUESTERS = LANES;
 
     // A burst takes ten steps: eight accesses and the two cycles that a load
     // needs to return its last word, so context_word never serves two bursts.
     localparam logic [3:0] LAST_STEP = 4'd9;
 
-    logic [LANES:0] request_seen;
+    logic [LANES-1:0] request_seen;
     logic           burst_active;
     logic [3:0]     step;
     logic           burst_save;
     logic [2:0]     owner;
     logic [3:0]     burst_position;
-    logic [5:0]     burst_precinct;
-    logic           burst_frame;
+    logic           burst_parity;
     logic [2:0]     last_owner;
 
     logic           arbiter_free;
     logic           winner_found;
     logic [2:0]     winner;
     logic [3:0]     winner_position;
-    logic [5:0]     winner_precinct;
 
     logic [3:0]     step_next;
     logic           active_next;
@@ -89,7 +82,6 @@ module context_store #(
 
     assign arbiter_free = !burst_active || (step == LAST_STEP);
     assign winner_position = context_position[4*winner +: 4];
-    assign winner_precinct = context_precinct[6*winner +: 6];
 
     // Step through the burst
     always_comb begin
@@ -115,7 +107,7 @@ module context_store #(
             step <= '0;
             burst_save <= 1'b0;
             owner <= '0;
-            last_owner <= 3'(LANES);
+            last_owner <= 3'(LANES - 1);
         end else begin
             burst_active <= active_next;
             step <= step_next;
@@ -131,12 +123,10 @@ module context_store #(
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             burst_position <= '0;
-            burst_precinct <= '0;
-            burst_frame <= 1'b0;
+            burst_parity <= 1'b0;
         end else if (arbiter_free && winner_found) begin
             burst_position <= winner_position;
-            burst_precinct <= winner_precinct;
-            burst_frame <= context_frame[winner];
+            burst_parity <= context_sequence[6*winner];
         end
     end
 
@@ -172,8 +162,8 @@ module context_store #(
         end
     end
 
-    // Loads read in steps 0 to 7, saves write in steps 1 to 8
-    assign memory_half = burst_save ? burst_precinct[0] : ~burst_precinct[0];
+    // Loads read in steps 0 to 7 from the half before, saves write in steps 1 to 8
+    assign memory_half = burst_save ? burst_parity : ~burst_parity;
     assign memory_word = burst_save ? 3'(step - 4'd1) : step[2:0];
     assign memory_write = burst_save;
     assign memory_enable = burst_active && (burst_save ? (step >= 4'd1 && step <= 4'd8) : (step <= 4'd7));
@@ -198,27 +188,14 @@ module context_store #(
         end
     end
 
-    // Mark the save done after its last write
+    // Count the save once its last word is written
     assign save_done = burst_active && burst_save && (step == 4'd8);
 
-    // Only entries of the starting frame's bit are cleared at a frame start.
-    // Entries of the previous frame can never match the new frame, and its
-    // blocks still queued in the lanes may wait on them.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            saved_valid <= '0;
-            saved_precinct <= '0;
-            saved_frame <= '0;
-        end else begin
-            for (int position = 0; position < 16; position++) begin
-                if (save_done && burst_position == 4'(position)) begin
-                    saved_valid[position] <= 1'b1;
-                    saved_precinct[6*position +: 6] <= burst_precinct;
-                    saved_frame[position] <= burst_frame;
-                end else if (frame_start && saved_frame[position] == frame_bit) begin
-                    saved_valid[position] <= 1'b0;
-                end
-            end
+            saved_count <= '0;
+        end else if (save_done) begin
+            saved_count[6*burst_position +: 6] <= saved_count[6*burst_position +: 6] + 6'd1;
         end
     end
 

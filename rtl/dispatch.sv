@@ -2,7 +2,7 @@
 
 module dispatch #(
     parameter int LANES = 6,
-    parameter int DROP_DEPTH = 32
+    parameter int DROP_DEPTH = 8
 ) (
     input  logic                 clock,
     input  logic                 reset_n,
@@ -34,26 +34,11 @@ module dispatch #(
     output logic                 close_frame,
     output logic                 close_first,
     output logic [3:0]           close_top,
+    output logic [5:0]           close_sequence,
 
     // free reports
     input  logic [LANES-1:0]     lane_slot_free,
     input  logic [2*LANES-1:0]   lane_free_slot,
-
-    // context store requester for the initial states of drops
-    output logic                 context_request,
-    output logic                 context_save,
-    output logic [3:0]           context_position,
-    output logic [5:0]           context_precinct,
-    output logic                 context_frame,
-    input  logic                 context_grant,
-    output logic [31:0]          context_write_data,
-    input  logic [15:0]          saved_valid,
-    input  logic [6*16-1:0]      saved_precinct,
-    input  logic [15:0]          saved_frame,
-
-    // frame start to the scoreboard
-    output logic                 frame_start,
-    output logic                 frame_bit,
 
     // drop packets
     output logic                 packet_valid,
@@ -70,7 +55,6 @@ module dispatch #(
         logic [3:0] position;
         logic [5:0] precinct;
         logic       frame;
-        logic       first;
     } drop_t;
 
     // row ports
@@ -91,12 +75,11 @@ module dispatch #(
     logic        low_word_first;
     logic [3:0]  low_word_top;
     logic        low_drop_valid;
+    logic        low_drop_take;
     drop_t       low_drop;
     logic        low_release_valid;
     logic [2:0]  low_release_lane;
     logic [1:0]  low_release_slot;
-    logic        low_frame_start_seen;
-    logic        low_frame_bit;
 
     logic        high_open_request;
     logic        high_open_granted;
@@ -115,12 +98,11 @@ module dispatch #(
     logic        high_word_first;
     logic [3:0]  high_word_top;
     logic        high_drop_valid;
+    logic        high_drop_take;
     drop_t       high_drop;
     logic        high_release_valid;
     logic [2:0]  high_release_lane;
     logic [1:0]  high_release_slot;
-    logic        high_frame_start_seen;
-    logic        high_frame_bit;
 
     // slots
     logic [4*LANES-1:0] slot_in_use;
@@ -143,19 +125,14 @@ module dispatch #(
     // drop queue
     drop_t                drop_queue [DROP_DEPTH];
     logic [DROP_BITS:0]   drop_write;
-    logic [DROP_BITS:0]   drop_packet_read;
-    logic [DROP_BITS:0]   drop_context_read;
-    logic [DROP_BITS:0]   drop_packet_used;
-    logic [DROP_BITS:0]   drop_context_used;
+    logic [DROP_BITS:0]   drop_read;
     logic                 drop_room;
-    logic                 drop_store_low;
-    logic                 drop_store_high;
-    drop_t                packet_head;
-    drop_t                context_head;
-    logic                 context_head_ready;
-    logic [5:0]           context_head_previous;
-    logic                 frame_start_low_pending;
-    logic                 frame_start_high_pending;
+    logic                 prefer_high_drop;
+    drop_t                drop_incoming;
+    drop_t                drop_head;
+
+    // blocks closed at each position since reset
+    logic [5:0]           position_sequence [16];
 
     dispatch_row #(
         .ROW (1'b0)
@@ -184,15 +161,13 @@ module dispatch #(
         .word_first       (low_word_first),
         .word_top         (low_word_top),
         .drop_valid       (low_drop_valid),
+        .drop_take        (low_drop_take),
         .drop_position    (low_drop.position),
         .drop_precinct    (low_drop.precinct),
         .drop_frame       (low_drop.frame),
-        .drop_first       (low_drop.first),
         .release_valid    (low_release_valid),
         .release_lane     (low_release_lane),
-        .release_slot     (low_release_slot),
-        .frame_start_seen (low_frame_start_seen),
-        .frame_bit        (low_frame_bit)
+        .release_slot     (low_release_slot)
     );
 
     dispatch_row #(
@@ -222,15 +197,13 @@ module dispatch #(
         .word_first       (high_word_first),
         .word_top         (high_word_top),
         .drop_valid       (high_drop_valid),
+        .drop_take        (high_drop_take),
         .drop_position    (high_drop.position),
         .drop_precinct    (high_drop.precinct),
         .drop_frame       (high_drop.frame),
-        .drop_first       (high_drop.first),
         .release_valid    (high_release_valid),
         .release_lane     (high_release_lane),
-        .release_slot     (high_release_slot),
-        .frame_start_seen (high_frame_start_seen),
-        .frame_bit        (high_frame_bit)
+        .release_slot     (high_release_slot)
     );
 
     // Choose slots for the blocks that open in this cycle
@@ -311,7 +284,8 @@ module dispatch #(
         end
     end
 
-    // Send the close descriptor in the cycle after the last word is written
+    // Send the close descriptor in the cycle after the last word is written,
+    // numbering the closes at each position
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             close_pending <= 1'b0;
@@ -345,9 +319,15 @@ module dispatch #(
             close_frame <= 1'b0;
             close_first <= 1'b0;
             close_top <= '0;
+            close_sequence <= '0;
+            for (int position = 0; position < 16; position++) begin
+                position_sequence[position] <= '0;
+            end
         end else begin
             lane_close_valid <= '0;
             if (close_pending) begin
+                close_sequence <= position_sequence[close_position_pending];
+                position_sequence[close_position_pending] <= position_sequence[close_position_pending] + 6'd1;
                 lane_close_valid[close_lane_pending] <= 1'b1;
                 close_slot <= close_slot_pending;
                 close_position <= close_position_pending;
@@ -359,14 +339,11 @@ module dispatch #(
         end
     end
 
-    // Queue drops in closing order, the L row first within a cycle.
-    // The packet and the initial-state write read the queue separately.
-    assign drop_packet_used = drop_write - drop_packet_read;
-    assign drop_context_used = drop_write - drop_context_read;
-    assign drop_room = (drop_packet_used <= (DROP_BITS+1)'(DROP_DEPTH - 2))
-                    && (drop_context_used <= (DROP_BITS+1)'(DROP_DEPTH - 2));
-    assign drop_store_low = low_drop_valid && drop_room;
-    assign drop_store_high = high_drop_valid && drop_room;
+    // Queue drops in closing order, one a cycle, alternating between rows
+    assign drop_room = (drop_write - drop_read) != (DROP_BITS+1)'(DROP_DEPTH);
+    assign high_drop_take = drop_room && high_drop_valid && (!low_drop_valid || prefer_high_drop);
+    assign low_drop_take = drop_room && low_drop_valid && !high_drop_take;
+    assign drop_incoming = high_drop_take ? high_drop : low_drop;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -374,91 +351,39 @@ module dispatch #(
                 drop_queue[entry] <= '0;
             end
             drop_write <= '0;
+            prefer_high_drop <= 1'b0;
         end else begin
-            if (drop_store_low) begin
-                drop_queue[drop_write[DROP_BITS-1:0]] <= low_drop;
+            if (low_drop_valid && high_drop_valid && drop_room) begin
+                prefer_high_drop <= !prefer_high_drop;
             end
-            if (drop_store_high) begin
-                drop_queue[DROP_BITS'(drop_write + (DROP_BITS+1)'(drop_store_low))] <= high_drop;
+            if (low_drop_take || high_drop_take) begin
+                drop_queue[drop_write[DROP_BITS-1:0]] <= drop_incoming;
+                drop_write <= drop_write + 1'b1;
             end
-            drop_write <= drop_write + (DROP_BITS+1)'(drop_store_low) + (DROP_BITS+1)'(drop_store_high);
         end
     end
 
     // Send one drop packet per dropped block
-    assign packet_head = drop_queue[drop_packet_read[DROP_BITS-1:0]];
+    assign drop_head = drop_queue[drop_read[DROP_BITS-1:0]];
     assign packet_last = 1'b1;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             packet_valid <= 1'b0;
             packet_data <= '0;
-            drop_packet_read <= '0;
+            drop_read <= '0;
             status_drop <= 1'b0;
         end else begin
             status_drop <= packet_valid && packet_ready;
             if (!packet_valid || packet_ready) begin
-                packet_valid <= drop_packet_read != drop_write;
-                if (drop_packet_read != drop_write) begin
-                    packet_data <= {packet_head.position, packet_head.frame, packet_head.precinct, 1'b1,
+                packet_valid <= drop_read != drop_write;
+                if (drop_read != drop_write) begin
+                    packet_data <= {drop_head.position, drop_head.frame, drop_head.precinct, 1'b1,
                                     6'd0, 4'd15, 10'd1023};
-                    drop_packet_read <= drop_packet_read + 1'b1;
+                    drop_read <= drop_read + 1'b1;
                 end
             end
         end
     end
-
-    // Write the initial states once precinct k - 1 of the position is saved
-    assign context_head = drop_queue[drop_context_read[DROP_BITS-1:0]];
-    assign context_head_previous = context_head.precinct - 6'd1;
-    assign context_head_ready = (drop_context_read != drop_write)
-        && (context_head.first
-            || (saved_valid[context_head.position]
-                && saved_precinct[6*context_head.position +: 6] == context_head_previous
-                && saved_frame[context_head.position] == context_head.frame));
-
-    assign context_save = 1'b1;
-    assign context_write_data = '0;
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            context_request <= 1'b0;
-            context_position <= '0;
-            context_precinct <= '0;
-            context_frame <= 1'b0;
-            drop_context_read <= '0;
-        end else if (context_request) begin
-            if (context_grant) begin
-                context_request <= 1'b0;
-                drop_context_read <= drop_context_read + 1'b1;
-            end
-        end else if (context_head_ready) begin
-            context_request <= 1'b1;
-            context_position <= context_head.position;
-            context_precinct <= context_head.precinct;
-            context_frame <= context_head.frame;
-        end
-    end
-
-    // Pass a frame start on once both rows have delivered it
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            frame_start_low_pending <= 1'b0;
-            frame_start_high_pending <= 1'b0;
-            frame_start <= 1'b0;
-        end else begin
-            frame_start <= 1'b0;
-            if ((frame_start_low_pending || low_frame_start_seen) && (frame_start_high_pending || high_frame_start_seen)) begin
-                frame_start <= 1'b1;
-                frame_start_low_pending <= 1'b0;
-                frame_start_high_pending <= 1'b0;
-            end else begin
-                frame_start_low_pending <= frame_start_low_pending || low_frame_start_seen;
-                frame_start_high_pending <= frame_start_high_pending || high_frame_start_seen;
-            end
-        end
-    end
-
-    assign frame_bit = low_frame_bit;
 
 endmodule

@@ -35,18 +35,15 @@ module dispatch_row #(
 
     // dropped or aborted block, in closing order
     output logic        drop_valid,
+    input  logic        drop_take,
     output logic [3:0]  drop_position,
     output logic [5:0]  drop_precinct,
     output logic        drop_frame,
-    output logic        drop_first,
 
     // slot of an aborted block
     output logic        release_valid,
     output logic [2:0]  release_lane,
-    output logic [1:0]  release_slot,
-
-    output logic        frame_start_seen,
-    output logic        frame_bit
+    output logic [1:0]  release_slot
 );
 
     localparam int QUEUE_DEPTH = 4;
@@ -70,14 +67,13 @@ module dispatch_row #(
 
     typedef struct packed {
         logic        valid;
-        logic        dropped;
+        logic        holds_slot;
         logic [2:0]  lane;
         logic [1:0]  slot;
         logic [2:0]  block;
         logic [5:0]  precinct;
         logic        frame;
-        logic        first;
-    } abort_t;
+    } drop_record_t;
 
     // input stage
     logic        stage_valid;
@@ -97,11 +93,13 @@ module dispatch_row #(
     logic [14:0] channel_magnitude [4];
     logic [15:0] channel_pair [4];
 
-    // precinct of each position in the frame
+    // precinct of each position in the frame, and whether its next block
+    // starts from the initial states
     logic [5:0]  position_count [8];
-    logic [7:0]  position_started;
+    logic [7:0]  position_initial;
+    logic        frame_bit;
 
-    abort_t      aborted [4];
+    drop_record_t dropped_block [4];
     logic [2:0]  abort_wait;
 
     word_t       queue [QUEUE_DEPTH];
@@ -184,7 +182,7 @@ module dispatch_row #(
             for (int p = 0; p < 8; p++) begin
                 position_count[p] <= '0;
             end
-            position_started <= '0;
+            position_initial <= '1;
         end else if (open_request) begin
             channel_open[channel] <= 1'b1;
             channel_dropped[channel] <= !open_granted;
@@ -192,11 +190,11 @@ module dispatch_row #(
             channel_lane[channel] <= open_lane;
             channel_slot[channel] <= open_slot;
             channel_precinct[channel] <= position_count[stage_block];
-            channel_first[channel] <= !position_started[stage_block];
+            channel_first[channel] <= position_initial[stage_block];
             channel_magnitude[channel] <= magnitude;
             channel_pair[channel] <= stage_data;
             position_count[stage_block] <= position_count[stage_block] + 6'd1;
-            position_started[stage_block] <= 1'b1;
+            position_initial[stage_block] <= !open_granted;
         end else if (is_coefficient && channel_open[channel]) begin
             channel_magnitude[channel] <= magnitude_total;
             if (!stage_index[0]) begin
@@ -213,7 +211,7 @@ module dispatch_row #(
                 for (int p = 0; p < 8; p++) begin
                     position_count[p] <= '0;
                 end
-                position_started <= '0;
+                position_initial <= '1;
             end
         end
     end
@@ -222,9 +220,7 @@ module dispatch_row #(
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             frame_bit <= 1'b1;
-            frame_start_seen <= 1'b0;
         end else begin
-            frame_start_seen <= stage_valid && stage_kind == KIND_FRAME_START;
             if (stage_valid && stage_kind == KIND_FRAME_START) begin
                 frame_bit <= ~frame_bit;
             end
@@ -280,80 +276,76 @@ module dispatch_row #(
     assign word_first = queue[queue_read].first;
     assign word_top = queue[queue_read].top;
 
-    // Pick the lowest aborted channel still to report
+    // Pick the lowest channel with a drop to report
     always_comb begin
         drain_found = 1'b0;
         drain_channel = '0;
         for (int c = 3; c >= 0; c--) begin
-            if (aborted[c].valid) begin
+            if (dropped_block[c].valid) begin
                 drain_found = 1'b1;
                 drain_channel = 2'(c);
             end
         end
     end
 
-    // Set an abort record aside for every open block at a frame boundary.
-    // Its slot is released only after the words queued before the abort
-    // have been written, so that a later block in that slot keeps its data.
+    // Keep a record of each dropped block until the queue takes it.
+    // The slot of an aborted block is released only after the words queued
+    // before the abort have been written, so that a later block keeps its data.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int c = 0; c < 4; c++) begin
-                aborted[c] <= '0;
+                dropped_block[c] <= '0;
             end
             abort_wait <= '0;
-        end else if (is_boundary) begin
-            for (int c = 0; c < 4; c++) begin
-                if (channel_open[c]) begin
-                    aborted[c].valid <= 1'b1;
-                    aborted[c].dropped <= channel_dropped[c];
-                    aborted[c].lane <= channel_lane[c];
-                    aborted[c].slot <= channel_slot[c];
-                    aborted[c].block <= channel_block[c];
-                    aborted[c].precinct <= channel_precinct[c];
-                    aborted[c].frame <= frame_bit;
-                    aborted[c].first <= channel_first[c];
-                end
-            end
-            abort_wait <= queue_count - 3'(word_take);
         end else begin
             if (word_take && abort_wait != 3'd0) begin
                 abort_wait <= abort_wait - 3'd1;
             end
-            if (!close_dropped && drain_found && abort_wait == 3'd0) begin
-                aborted[drain_channel].valid <= 1'b0;
+            if (drop_take) begin
+                dropped_block[drain_channel].valid <= 1'b0;
+            end
+            if (close_dropped) begin
+                dropped_block[channel].valid <= 1'b1;
+                dropped_block[channel].holds_slot <= 1'b0;
+                dropped_block[channel].lane <= channel_lane[channel];
+                dropped_block[channel].slot <= channel_slot[channel];
+                dropped_block[channel].block <= channel_block[channel];
+                dropped_block[channel].precinct <= channel_precinct[channel];
+                dropped_block[channel].frame <= frame_bit;
+            end
+            if (is_boundary) begin
+                for (int c = 0; c < 4; c++) begin
+                    if (channel_open[c]) begin
+                        dropped_block[c].valid <= 1'b1;
+                        dropped_block[c].holds_slot <= !channel_dropped[c];
+                        dropped_block[c].lane <= channel_lane[c];
+                        dropped_block[c].slot <= channel_slot[c];
+                        dropped_block[c].block <= channel_block[c];
+                        dropped_block[c].precinct <= channel_precinct[c];
+                        dropped_block[c].frame <= frame_bit;
+                    end
+                end
+                abort_wait <= queue_count - 3'(word_take);
             end
         end
     end
 
-    // Report drops, a dropped block's close before any abort record
+    assign drop_valid = drain_found && abort_wait == 3'd0;
+    assign drop_position = {ROW, dropped_block[drain_channel].block};
+    assign drop_precinct = dropped_block[drain_channel].precinct;
+    assign drop_frame = dropped_block[drain_channel].frame;
+
+    // Release the slot of an aborted block as its drop is queued
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            drop_valid <= 1'b0;
-            drop_position <= '0;
-            drop_precinct <= '0;
-            drop_frame <= 1'b0;
-            drop_first <= 1'b0;
             release_valid <= 1'b0;
             release_lane <= '0;
             release_slot <= '0;
         end else begin
-            drop_valid <= 1'b0;
-            release_valid <= 1'b0;
-            if (close_dropped) begin
-                drop_valid <= 1'b1;
-                drop_position <= {ROW, channel_block[channel]};
-                drop_precinct <= channel_precinct[channel];
-                drop_frame <= frame_bit;
-                drop_first <= channel_first[channel];
-            end else if (!is_boundary && drain_found && abort_wait == 3'd0) begin
-                drop_valid <= 1'b1;
-                drop_position <= {ROW, aborted[drain_channel].block};
-                drop_precinct <= aborted[drain_channel].precinct;
-                drop_frame <= aborted[drain_channel].frame;
-                drop_first <= aborted[drain_channel].first;
-                release_valid <= !aborted[drain_channel].dropped;
-                release_lane <= aborted[drain_channel].lane;
-                release_slot <= aborted[drain_channel].slot;
+            release_valid <= drop_take && dropped_block[drain_channel].holds_slot;
+            if (drop_take) begin
+                release_lane <= dropped_block[drain_channel].lane;
+                release_slot <= dropped_block[drain_channel].slot;
             end
         end
     end
