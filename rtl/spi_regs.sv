@@ -43,6 +43,7 @@ module spi_regs (
 
     // Shifter state, spi_clock domain
     logic        shifter_reset_n;
+    logic        transfer_started;
     logic [5:0]  bit_count;
     logic [14:0] shift_in;
     logic        read_transfer;
@@ -85,30 +86,44 @@ module spi_regs (
     // has seen spi_cs_n high. Test mode leaves rst_n alone in control.
     assign shifter_reset_n = test_mode ? chip_reset_n : chip_reset_n & ~spi_cs_n & shifter_armed;
 
-    // Count rising edges
+    // Mark the first edge of each transfer
+    // Only this flop is reset by spi_cs_n. The others restart at the first edge
+    // and are reset by rst_n, so they start clean even in a simulation whose
+    // flops start at random and in which spi_cs_n never falls before the first
+    // transfer.
     always_ff @(posedge spi_clock or negedge shifter_reset_n) begin
         if (!shifter_reset_n)
+            transfer_started <= 1'b0;
+        else
+            transfer_started <= 1'b1;
+    end
+
+    // Count rising edges
+    always_ff @(posedge spi_clock or negedge chip_reset_n) begin
+        if (!chip_reset_n)
             bit_count <= '0;
+        else if (!transfer_started)
+            bit_count <= 6'd1;
         else if (bit_count != 6'd32)
             bit_count <= bit_count + 6'd1;
     end
 
-    assign header_edge = bit_count == 6'd7;
-    assign load_edge = bit_count == 6'd15;
-    assign last_edge = bit_count == 6'd31;
+    assign header_edge = transfer_started && bit_count == 6'd7;
+    assign load_edge = transfer_started && bit_count == 6'd15;
+    assign last_edge = transfer_started && bit_count == 6'd31;
     assign header = {shift_in[6:0], spi_mosi};
 
     // Shift in the command and data bits
-    always_ff @(posedge spi_clock or negedge shifter_reset_n) begin
-        if (!shifter_reset_n)
+    always_ff @(posedge spi_clock or negedge chip_reset_n) begin
+        if (!chip_reset_n)
             shift_in <= '0;
         else
             shift_in <= {shift_in[13:0], spi_mosi};
     end
 
     // Note the transfer kind at the 8th bit
-    always_ff @(posedge spi_clock or negedge shifter_reset_n) begin
-        if (!shifter_reset_n)
+    always_ff @(posedge spi_clock or negedge chip_reset_n) begin
+        if (!chip_reset_n)
             read_transfer <= 1'b0;
         else if (header_edge)
             read_transfer <= header[7];
@@ -119,7 +134,7 @@ module spi_regs (
         .RESET_VALUE (1'b0)
     ) u_acknowledge_sync (
         .clock    (spi_clock),
-        .reset_n  (shifter_reset_n),
+        .reset_n  (chip_reset_n),
         .data_in  (acknowledge_toggle),
         .data_out (acknowledge_spi)
     );
@@ -127,8 +142,10 @@ module spi_regs (
     // Load read data at the 16th edge, then shift it out
     // The read hold register is stable once the acknowledge matches the request,
     // so it crosses here without its own synchronizer.
-    always_ff @(posedge spi_clock or negedge shifter_reset_n) begin
-        if (!shifter_reset_n)
+    always_ff @(posedge spi_clock or negedge chip_reset_n) begin
+        if (!chip_reset_n)
+            shift_out <= '0;
+        else if (!transfer_started)
             shift_out <= '0;
         else if (load_edge)
             shift_out <= (read_transfer && acknowledge_spi == request_toggle) ? read_hold : 16'd0;
@@ -136,7 +153,8 @@ module spi_regs (
             shift_out <= {shift_out[14:0], 1'b0};
     end
 
-    assign spi_miso = shift_out[15];
+    // Drive 0 from the fall of spi_cs_n to the first edge
+    assign spi_miso = shift_out[15] & transfer_started;
 
     // Hold each request for the core
     // These flops are reset by rst_n alone so that the request survives the

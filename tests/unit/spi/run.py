@@ -60,16 +60,21 @@ def main():
 
     # Build and run in Verilator
     print("[spi] verilator build", flush=True)
-    code, output = run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-WIDTH",
+    code, output = run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-WIDTH", "--x-initial", "unique",
                         f"-I{include}", "--top-module", "spi_regs_tb", "-Mdir", str(BUILD / "verilator")]
                        + files, BUILD / "verilator_build.log")
     if code != 0:
         print(output[-2000:])
         results.append(passed("verilator build", code, output))
     else:
-        print("[spi] verilator run", flush=True)
-        code, output = run([str(BUILD / "verilator" / "Vspi_regs_tb")], BUILD / "verilator_run.log")
-        results.append(passed("verilator", code, output))
+        # Run from zeros, from all ones and from three random starts
+        starts = [("zeros", []), ("ones", ["+verilator+rand+reset+1"])]
+        starts += [(f"random {seed}", ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]) for seed in (1, 2, 3)]
+        for name, arguments in starts:
+            print(f"[spi] verilator run from {name}", flush=True)
+            log = BUILD / f"verilator_run_{name.replace(' ', '_')}.log"
+            code, output = run([str(BUILD / "verilator" / "Vspi_regs_tb")] + arguments, log)
+            results.append(passed(f"verilator from {name}", code, output))
 
     # Build and run in Icarus
     print("[spi] icarus build", flush=True)

@@ -281,11 +281,13 @@ module spi_regs_tb;
         build_map();
 
         // Release the first reset
-        // Inputs start unknown so that the asserted resets give an edge.
+        // spi_cs_n stays high from the start, so only rst_n gives the shifter
+        // an edge to reset on when the flops start at random.
         $display("[spi_regs_tb] first transfer after reset");
+        chip_reset_n = 1'b1;
+        spi_cs_n = 1'b1;
         #1;
         chip_reset_n = 1'b0;
-        spi_cs_n = 1'b1;
         #(RESET_LENGTH);
         chip_reset_n = 1'b1;
         #(CHIP_SELECT_GAP);
