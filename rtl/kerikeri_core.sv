@@ -124,25 +124,21 @@ module kerikeri_core #(
     logic               close_frame;
     logic               close_first;
     logic [3:0]         close_top;
+    logic [5:0]         close_sequence;
     logic [LANES-1:0]   lane_slot_free;
     logic [2*LANES-1:0] lane_free_slot;
 
-    // Context store, dispatch last
-    logic [LANES:0]          context_request;
-    logic [LANES:0]          context_save;
-    logic [4*(LANES+1)-1:0]  context_position;
-    logic [6*(LANES+1)-1:0]  context_precinct;
-    logic [LANES:0]          context_frame;
-    logic [32*(LANES+1)-1:0] context_write_data;
-    logic [LANES:0]          context_grant;
+    // Context store
+    logic [LANES-1:0]        context_request;
+    logic [LANES-1:0]        context_save;
+    logic [4*LANES-1:0]      context_position;
+    logic [6*LANES-1:0]      context_sequence;
+    logic [32*LANES-1:0]     context_write_data;
+    logic [LANES-1:0]        context_grant;
     logic [2:0]              context_word;
     logic [LANES-1:0]        context_read_valid;
     logic [31:0]             context_read_data;
-    logic                    frame_start;
-    logic                    frame_bit;
-    logic [15:0]             saved_valid;
-    logic [6*16-1:0]         saved_precinct;
-    logic [15:0]             saved_frame;
+    logic [6*16-1:0]         saved_count;
 
     // Packet streams, dispatch last
     logic [LANES:0]          packet_valid;
@@ -419,20 +415,9 @@ module kerikeri_core #(
         .close_frame        (close_frame),
         .close_first        (close_first),
         .close_top          (close_top),
+        .close_sequence     (close_sequence),
         .lane_slot_free     (lane_slot_free),
         .lane_free_slot     (lane_free_slot),
-        .context_request    (context_request[LANES]),
-        .context_save       (context_save[LANES]),
-        .context_position   (context_position[4*LANES +: 4]),
-        .context_precinct   (context_precinct[6*LANES +: 6]),
-        .context_frame      (context_frame[LANES]),
-        .context_grant      (context_grant[LANES]),
-        .context_write_data (context_write_data[32*LANES +: 32]),
-        .saved_valid        (saved_valid),
-        .saved_precinct     (saved_precinct),
-        .saved_frame        (saved_frame),
-        .frame_start        (frame_start),
-        .frame_bit          (frame_bit),
         .packet_valid       (packet_valid[LANES]),
         .packet_ready       (packet_ready[LANES]),
         .packet_data        (packet_data[32*LANES +: 32]),
@@ -450,18 +435,13 @@ module kerikeri_core #(
         .context_request    (context_request),
         .context_save       (context_save),
         .context_position   (context_position),
-        .context_precinct   (context_precinct),
-        .context_frame      (context_frame),
+        .context_sequence   (context_sequence),
         .context_write_data (context_write_data),
         .context_grant      (context_grant),
         .context_word       (context_word),
         .context_read_valid (context_read_valid),
         .context_read_data  (context_read_data),
-        .frame_start        (frame_start),
-        .frame_bit          (frame_bit),
-        .saved_valid        (saved_valid),
-        .saved_precinct     (saved_precinct),
-        .saved_frame        (saved_frame)
+        .saved_count        (saved_count)
     );
 
     // Coder lanes
@@ -482,21 +462,19 @@ module kerikeri_core #(
             .close_frame        (close_frame),
             .close_first        (close_first),
             .close_top          (close_top),
+            .close_sequence     (close_sequence),
             .lane_slot_free     (lane_slot_free[lane]),
             .lane_free_slot     (lane_free_slot[2*lane +: 2]),
             .context_request    (context_request[lane]),
             .context_save       (context_save[lane]),
             .context_position   (context_position[4*lane +: 4]),
-            .context_precinct   (context_precinct[6*lane +: 6]),
-            .context_frame      (context_frame[lane]),
+            .context_sequence   (context_sequence[6*lane +: 6]),
             .context_grant      (context_grant[lane]),
             .context_word       (context_word),
             .context_read_valid (context_read_valid[lane]),
             .context_read_data  (context_read_data),
             .context_write_data (context_write_data[32*lane +: 32]),
-            .saved_valid        (saved_valid),
-            .saved_precinct     (saved_precinct),
-            .saved_frame        (saved_frame),
+            .saved_count        (saved_count),
             .packet_valid       (packet_valid[lane]),
             .packet_ready       (packet_ready[lane]),
             .packet_data        (packet_data[32*lane +: 32]),
