@@ -35,6 +35,8 @@ TIE_HIGH = sg13g2_tiehi L_HI
 TIE_LOW = sg13g2_tielo L_LO
 
 # floorplan
+PAD_TABLE = doc/pads.rst
+PAD_GAP = 2
 UTILIZATION = 0.54
 ASPECT_RATIO = 1.6
 CORE_WIDTH_MIN = 1400

@@ -2,6 +2,8 @@
 
 include flow/config.mk
 
+PYTHON ?= python3
+
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SYNTH_DIR = $(FLOW_BUILD)/synth
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
@@ -18,7 +20,7 @@ SYNTH_SETTINGS = DESIGN_JSON DESIGN_TOP SLOW_LIBS ABC_SCRIPT ABC_CLOCK_PS ABC_DR
                  CLOCK_GATE TIE_HIGH TIE_LOW
 LAYOUT_SETTINGS = DESIGN_TOP CORE_MODULE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS CORNERS NUM_CORES FLOW_SDC \
                   PLATFORM_DIR
-FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) UTILIZATION ASPECT_RATIO CORE_WIDTH_MIN PAD_RING RING_MARGIN MACRO_CHANNEL \
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) PAD_TABLE PAD_GAP UTILIZATION ASPECT_RATIO CORE_WIDTH_MIN PAD_RING RING_MARGIN MACRO_CHANNEL \
                      MACRO_HALO TIE_SEPARATION TIE_FANOUT SIGNAL_LAYERS
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY SIGNAL_LAYERS
 settings = $(foreach name,$(1),$(name)='$($(name))')
@@ -39,7 +41,7 @@ $(SYNTH_DIR)/stage.hash: FORCE
 # Floorplan: pad ring, macros, power grid
 $(FLOORPLAN_DIR)/stage.hash: $(SYNTH_DIR)/stage.hash FORCE
 	@env $(call settings,$(FLOORPLAN_SETTINGS)) STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(NETLIST) \
-	    STAGE_INPUTS="$(NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_pins.tcl flow/pdn.tcl $(MODE_SDCS)" \
+	    STAGE_INPUTS="$(NETLIST) $(PAD_TABLE) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/scan_pins.tcl flow/pdn.tcl $(MODE_SDCS)" \
 	    STAGE_SETTINGS="$(call settings,$(FLOORPLAN_SETTINGS))" \
 	    flow/stage.sh floorplan $(FLOORPLAN_DIR) -- $(OPENROAD) flow/floorplan.tcl
 
@@ -50,9 +52,15 @@ $(PLACE_DIR)/stage.hash: $(FLOORPLAN_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(PLACE_SETTINGS))" \
 	    flow/stage.sh place $(PLACE_DIR) -- $(OPENROAD) flow/place.tcl
 
-# CI: the flow through global placement, the early sign-off and the floorplan check
+# CI: the flow through global placement, the early sign-off and the floorplan check, which must also fail on a turned macro
 ci-flow: place
 	signoff run signoff/kerikeri.toml -j $(NUM_CORES) --early $(PLACED_DB) --out $(FLOW_BUILD)/signoff_early
-	python3 scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk
+	$(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk
+	@echo "check_floorplan: the context store turned to R270 must fail"
+	@if $(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk --orient '*context*' R270 \
+	        > $(FLOW_BUILD)/check_floorplan_turned.log 2>&1; then \
+	    echo "check_floorplan: passed a turned context store" >&2; exit 1; \
+	fi
+	@grep "FAIL orientation" $(FLOW_BUILD)/check_floorplan_turned.log
 
 FORCE:

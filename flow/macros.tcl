@@ -38,11 +38,16 @@ if {$lanes < 4 || $lanes > 7} {
 }
 puts "macros: 2 line buffers, 1 context store, $lanes lane buffers, 1 output FIFO"
 
-# Place one macro by its lower left corner, in microns, on the routing grid
+# Snap a coordinate to the routing grid, 0.48 um across and 0.42 um up, rounding up or down
+proc snap {value step way} {
+    return [expr {($way eq "up" ? ceil($value / $step - 1e-9) : floor($value / $step + 1e-9)) * $step}]
+}
+
+# Place one macro by its lower left corner, in microns; callers snap away from the edge that the macro meets
 proc place_at {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
-    $inst setLocation [expr {round($x / 0.48) * 480 * $dbu / 1000}] [expr {round($y / 0.42) * 420 * $dbu / 1000}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macros: %-48s %-4s at (%.2f %.2f) to (%.2f %.2f)" [$inst getName] $orient \
@@ -65,12 +70,13 @@ set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
 
 # Output FIFO on the east edge at the output pads, rotated so that its pins face west
 lassign [size_of [lindex $output_fifos 0]] fifo_length fifo_depth
-place_at [lindex $output_fifos 0] [expr {$core_x1 - $fifo_depth}] [expr {$core_middle - $fifo_length / 2.0}] R270
+place_at [lindex $output_fifos 0] [snap [expr {$core_x1 - $fifo_depth}] 0.48 down] \
+    [snap [expr {$core_middle - $fifo_length / 2.0}] 0.42 down] R270
 
 # Lane buffers in the centre column, one channel west of the east column, in back-to-back pairs.
 # The first of a pair faces its pins down and the second up, so that both lanes' logic lies between them.
 lassign [size_of [lindex $lane_buffers 0]] lane_length lane_depth
-set lane_x [expr {$core_x1 - $fifo_depth - 2 * $channel - $lane_length}]
+set lane_x [snap [expr {$core_x1 - $fifo_depth - 2 * $channel - $lane_length}] 0.48 down]
 set pairs [expr {($lanes + 1) / 2}]
 set pair_height [expr {($core_y1 - $core_y0) / $pairs}]
 set index 0
@@ -78,23 +84,24 @@ foreach inst $lane_buffers {
     set pair [expr {$index / 2}]
     set pair_top [expr {$core_y1 - $pair * $pair_height}]
     if {$index % 2 == 0} {
-        place_at $inst $lane_x [expr {$pair_top - $lane_depth}] R0
+        place_at $inst $lane_x [snap [expr {$pair_top - $lane_depth}] 0.42 down] R0
     } else {
-        place_at $inst $lane_x [expr {$pair_top - $pair_height}] MX
+        place_at $inst $lane_x [snap [expr {$pair_top - $pair_height}] 0.42 up] MX
     }
     incr index
 }
 
-# Line buffers on the west edge, rotated so that their pins face east, one above and one below the receiver
+# Line buffers on the west edge, rotated so that their pins face east, at its two ends with the receiver between them
 lassign [size_of [lindex $line_buffers 0]] line_length line_depth
-set receiver_band [expr {5 * $channel}]
-place_at [lindex $line_buffers 0] $core_x0 [expr {$core_middle + $receiver_band / 2.0}] R90
-place_at [lindex $line_buffers 1] $core_x0 [expr {$core_middle - $receiver_band / 2.0 - $line_length}] R90
+place_at [lindex $line_buffers 0] [snap $core_x0 0.48 up] [snap [expr {$core_y1 - $line_length}] 0.42 down] R90
+place_at [lindex $line_buffers 1] [snap $core_x0 0.48 up] [snap $core_y0 0.42 up] R90
 
-# Context store at the east side of the west column, rotated so that its pins face the dispatcher west of it
+# Context store in the middle of the west column, rotated so that its pins face the dispatcher east of it
 lassign [size_of [lindex $context_stores 0]] context_length context_depth
-set west_column_end [expr {$lane_x - $channel}]
-place_at [lindex $context_stores 0] [expr {$west_column_end - $context_depth}] [expr {$core_middle - $context_length / 2.0}] R270
+set west_free_start [expr {$core_x0 + $line_depth}]
+set west_free_end [expr {$lane_x - $channel}]
+set context_x [snap [expr {($west_free_start + $west_free_end - $context_depth) / 2.0}] 0.48 down]
+place_at [lindex $context_stores 0] $context_x [snap [expr {$core_middle - $context_length / 2.0}] 0.42 down] R90
 
 # Keep cells a halo away from every macro by cutting the rows there
 cut_rows -halo_width_x $halo -halo_width_y $halo

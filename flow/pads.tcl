@@ -12,66 +12,55 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Find the supply pads by master, in name order, and take an edge named in the instance when there is one
-proc supply_pads {block master} {
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            lappend found $inst
-        }
+# Read the ring order from the pad table of the chapter Pads and test pins
+set ring {}
+set table [open $::env(PAD_TABLE)]
+foreach line [split [read $table] \n] {
+    if {[regexp {^(west|east|north|south)\s+(\d+)\s+(\S+)\s+(sg13g2_\S+)} $line -> edge position name master]} {
+        dict lappend ring $edge [list $position $name $master]
     }
-    return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
 }
-set supply_masters {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
+close $table
+foreach edge {west east north south} {
+    if {![dict exists $ring $edge]} {
+        error "pads: the pad table has no row for the $edge edge"
+    }
+    dict set ring $edge [lsort -integer -index 0 [dict get $ring $edge]]
+}
+
+# Take the supply pads by master; pads of one kind are interchangeable, so prefer one named after the edge
 set supply_left {}
-dict for {kind master} $supply_masters {
-    dict set supply_left $kind [supply_pads $block $master]
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+    set master [[[$block findInst $inst] getMaster] getName]
+    if {$master in {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}} {
+        dict lappend supply_left $master [$block findInst $inst]
+    }
 }
-proc take_supply {kind edge} {
+proc take_supply {master edge} {
     upvar supply_left supply_left
-    set pads [dict get $supply_left $kind]
-    set index [lsearch -glob -nocase [lmap pad $pads {$pad getName}] *$edge*]
+    if {![dict exists $supply_left $master] || ![llength [dict get $supply_left $master]]} {
+        error "pads: the pad table has more $master pads than the netlist"
+    }
+    set pads [dict get $supply_left $master]
+    set index [lsearch -glob [lmap pad $pads {$pad getName}] *$edge*]
     if {$index < 0} {
         set index 0
     }
-    if {![llength $pads]} {
-        error "pads: no $kind pad left for the $edge edge"
-    }
-    dict set supply_left $kind [lreplace $pads $index $index]
+    dict set supply_left $master [lreplace $pads $index $index]
     return [lindex $pads $index]
 }
-
-# Order each edge: south to north on the sides, west to east on top and bottom
-set sensor_ports {}
-foreach index {0 1 2 3 4 5} {
-    lappend sensor_ports sensor_data[$index]
-}
-lappend sensor_ports sensor_fval sensor_clk sensor_lval
-foreach index {6 7 8 9 10 11} {
-    lappend sensor_ports sensor_data[$index]
-}
-set output_ports {}
-foreach index {0 1 2 3 4 5 6 7} {
-    lappend output_ports out_data[$index]
-}
-lappend output_ports out_valid out_clk out_sop
-foreach index {8 9 10 11 12 13 14 15} {
-    lappend output_ports out_data[$index]
-}
-set edges [dict create \
-    west [list VDD VSS IOVDD {*}$sensor_ports IOVSS VSS VDD] \
-    east [list VDD IOVDD IOVSS {*}$output_ports IOVSS IOVDD VSS] \
-    north [list VDD VSS IOVDD spi_sclk spi_cs_n core_clk rst_n spi_mosi spi_miso IOVSS VSS VDD] \
-    south [list VDD IOVDD test_mode scan_en IOVSS VSS]]
 
 # Make the pad rows, 70 um of seal ring gap and 70 um of bond pad outside them
 make_fake_io_site -name IOLibSite -width 1 -height 180
 make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
 
-# Spread each edge's pads evenly, on whole microns
+# Place each edge from its start: south to north on the sides, west to east on top and bottom.
+# The sensor and output groups are centred and packed at the pad pitch with the core supply pads at the ends;
+# the north and south pads are spread evenly. A gap of at least one filler separates every two pads.
 set row_of {west IO_WEST east IO_EAST north IO_NORTH south IO_SOUTH}
-dict for {edge names} $edges {
+set pitch [expr {80.0 + $::env(PAD_GAP)}]
+dict for {edge pads} $ring {
     set box NULL
     foreach row [$block getRows] {
         if {[$row getName] eq [dict get $row_of $edge]} {
@@ -85,31 +74,60 @@ dict for {edge names} $edges {
         set start [expr {[$box xMin] / 1000.0}]
         set length [expr {[$box dx] / 1000.0}]
     }
-    set count [llength $names]
-    set gap [expr {($length - 80.0 * $count) / ($count + 1)}]
-    if {$gap < 2.0} {
-        error "pads: $count pads do not fit the $length um $edge edge with a filler between each"
+    set count [llength $pads]
+    set offsets {}
+    if {$edge in {west east}} {
+        set first 0
+        while {[lindex $pads $first 1] in {VDD VSS}} {
+            incr first
+        }
+        set last [expr {$count - 1}]
+        while {[lindex $pads $last 1] in {VDD VSS}} {
+            incr last -1
+        }
+        set group_start [expr {$start + ($length - ($last - $first + 1) * $pitch) / 2.0}]
+        for {set index 0} {$index < $count} {incr index} {
+            if {$index < $first} {
+                lappend offsets [expr {$start + $::env(PAD_GAP) + $index * $pitch}]
+            } elseif {$index > $last} {
+                lappend offsets [expr {$start + $length - ($count - $index) * $pitch}]
+            } else {
+                lappend offsets [expr {$group_start + ($index - $first) * $pitch}]
+            }
+        }
+    } else {
+        set gap [expr {($length - 80.0 * $count) / ($count + 1)}]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend offsets [expr {$start + $gap + $index * (80.0 + $gap)}]
+        }
     }
-    puts "pads: $edge edge, $count pads, [format %.1f $gap] um apart"
-    set index 0
-    foreach name $names {
-        if {[dict exists $supply_masters $name]} {
-            set inst [take_supply $name $edge]
+    set previous -1e9
+    foreach pad $pads offset $offsets {
+        lassign $pad position name master
+        set offset [expr {round($offset)}]
+        if {$offset < $previous + $::env(PAD_GAP) || $offset < $start || $offset + 80 > $start + $length} {
+            error "pads: the $edge edge of $length um cannot hold its $count pads"
+        }
+        if {$name in {VDD VSS IOVDD IOVSS}} {
+            set inst [take_supply $master $edge]
         } elseif {[dict exists $pad_of_port $name]} {
             set inst [dict get $pad_of_port $name]
         } else {
             error "pads: no pad drives or reads port $name"
         }
-        set offset [expr {round($start + $gap + $index * (80.0 + $gap))}]
+        if {[[$inst getMaster] getName] ne $master} {
+            error "pads: $name is a [[$inst getMaster] getName], the pad table has $master"
+        }
         place_pad -row [dict get $row_of $edge] -location $offset [$inst getName]
-        incr index
+        set previous [expr {$offset + 80}]
     }
+    puts "pads: $edge edge, $count pads on $length um"
 }
 
 # Check that every pad found a place
-dict for {kind pads} $supply_left {
+dict for {master pads} $supply_left {
     if {[llength $pads]} {
-        error "pads: [llength $pads] $kind pads have no place in the pad table"
+        error "pads: [llength $pads] $master pads have no place in the pad table"
     }
 }
 foreach inst [$block getInsts] {

@@ -15,6 +15,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Report timing at each corner
 estimate_parasitics -placement
