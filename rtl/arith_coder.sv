@@ -31,9 +31,14 @@ module arith_coder (
     // Contexts 29 to 31 are never coded and always hold the initial state
     localparam int CONTEXTS = 29;
 
-    // Context flops
-    logic [5:0] context_state [CONTEXTS];
-    logic       context_mps [CONTEXTS];
+    // Context flops, MPS above state
+    logic [6:0]  contexts [CONTEXTS];
+    logic [6:0]  write_lane [4];
+    logic        context_write [CONTEXTS];
+
+    // One word of four contexts, shared by the state read and the save
+    logic [2:0]  word_select;
+    logic [27:0] word_contexts;
 
     // State read stage
     logic       read_valid;
@@ -42,8 +47,7 @@ module arith_coder (
     logic       read_last;
     logic [5:0] read_state;
     logic       read_mps;
-    logic [5:0] stored_state;
-    logic       stored_mps;
+    logic [6:0] stored;
     logic       bypass;
 
     // Loop registers
@@ -55,11 +59,8 @@ module arith_coder (
 
     // Loop arithmetic
     logic        code_bin;
-    logic [1:0]  quarter;
-    logic [7:0]  lps_range [4];
-    logic [2:0]  lps_shift [4];
-    logic [8:0]  lps_range_normal [4];
-    logic [8:0]  mps_width [4];
+    logic [7:0]  lps_range;
+    logic [2:0]  lps_shift;
     logic [8:0]  width;
     logic        is_mps;
     logic [8:0]  range_next;
@@ -74,16 +75,19 @@ module arith_coder (
     assign code_bin = read_valid & ~stopped & ~hold;
     assign bypass = code_bin & (bin_context == read_context);
 
+    // Select the word by the next bin while coding, by the store's burst otherwise
+    assign word_select = stopped ? save_word : bin_context[4:2];
+
     always_comb begin
-        stored_state = 6'd0;
-        stored_mps = 1'b0;
+        word_contexts = 28'd0;
         for (int index = 0; index < CONTEXTS; index++) begin
-            if (bin_context == index[4:0]) begin
-                stored_state = context_state[index];
-                stored_mps = context_mps[index];
+            if (word_select == 3'(index / 4)) begin
+                word_contexts[7 * (index % 4) +: 7] = contexts[index];
             end
         end
     end
+
+    assign stored = word_contexts[7 * bin_context[1:0] +: 7];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -100,24 +104,15 @@ module arith_coder (
             read_value <= bin_value;
             read_context <= bin_context;
             read_last <= bin_last;
-            read_state <= bypass ? state_next : stored_state;
-            read_mps <= bypass ? mps_next : stored_mps;
+            read_state <= bypass ? state_next : stored[5:0];
+            read_mps <= bypass ? mps_next : stored[6];
         end
     end
 
-    // Look up all four quarters by state alone
-    always_comb begin
-        for (int q = 0; q < 4; q++) begin
-            lps_range[q] = RLPS[{read_state, q[1:0]} * 8 +: 8];
-            lps_shift[q] = LPS_SHIFT[{read_state, q[1:0]} * 3 +: 3];
-            lps_range_normal[q] = 9'({1'b0, lps_range[q]} << lps_shift[q]);
-            mps_width[q] = range - {1'b0, lps_range[q]};
-        end
-    end
-
-    // Select the quarter of the range
-    assign quarter = range[7:6];
-    assign width = mps_width[quarter];
+    // Look up the LPS range by state and quarter of the range
+    assign lps_range = RLPS[{read_state, range[7:6]} * 8 +: 8];
+    assign lps_shift = LPS_SHIFT[{read_state, range[7:6]} * 3 +: 3];
+    assign width = range - {1'b0, lps_range};
     assign is_mps = read_value == read_mps;
 
     // Renormalize an MPS by one shift at most, an LPS by its table shift
@@ -128,8 +123,8 @@ module arith_coder (
             state_next = NEXT_MPS[read_state * 6 +: 6];
             mps_next = read_mps;
         end else begin
-            range_next = lps_range_normal[quarter];
-            shift = lps_shift[quarter];
+            range_next = 9'({1'b0, lps_range} << lps_shift);
+            shift = lps_shift;
             state_next = NEXT_LPS[read_state * 6 +: 6];
             mps_next = read_mps ^ (read_state == 6'd0);
         end
@@ -178,24 +173,33 @@ module arith_coder (
         end
     end
 
-    // Write back the coded context, or load and clear between blocks
+    // Share one write value per byte lane: the coded state, a loaded byte or the initial state
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            if (code_bin) begin
+                write_lane[lane] = {mps_next, state_next};
+            end else if (context_clear) begin
+                write_lane[lane] = 7'd0;
+            end else begin
+                write_lane[lane] = load_data[8 * lane +: 7];
+            end
+        end
+        for (int index = 0; index < CONTEXTS; index++) begin
+            context_write[index] = (code_bin && read_context == index[4:0])
+                                 || (load_valid && load_word == 3'(index / 4))
+                                 || context_clear;
+        end
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int index = 0; index < CONTEXTS; index++) begin
-                context_state[index] <= 6'd0;
-                context_mps[index] <= 1'b0;
+                contexts[index] <= 7'd0;
             end
         end else begin
             for (int index = 0; index < CONTEXTS; index++) begin
-                if (context_clear) begin
-                    context_state[index] <= 6'd0;
-                    context_mps[index] <= 1'b0;
-                end else if (load_valid && load_word == 3'(index / 4)) begin
-                    context_state[index] <= load_data[8 * (index % 4) +: 6];
-                    context_mps[index] <= load_data[8 * (index % 4) + 6];
-                end else if (code_bin && read_context == index[4:0]) begin
-                    context_state[index] <= state_next;
-                    context_mps[index] <= mps_next;
+                if (context_write[index]) begin
+                    contexts[index] <= write_lane[index % 4];
                 end
             end
         end
@@ -203,11 +207,8 @@ module arith_coder (
 
     // Pack the word the context store asks for
     always_comb begin
-        save_data = 32'd0;
-        for (int index = 0; index < CONTEXTS; index++) begin
-            if (save_word == 3'(index / 4)) begin
-                save_data[8 * (index % 4) +: 8] = {1'b0, context_mps[index], context_state[index]};
-            end
+        for (int lane = 0; lane < 4; lane++) begin
+            save_data[8 * lane +: 8] = {1'b0, word_contexts[7 * lane +: 7]};
         end
     end
 

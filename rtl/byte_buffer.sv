@@ -81,6 +81,9 @@ module byte_buffer (
     logic        close_full;
     logic        close_last;
     logic [31:0] header_word;
+    logic [23:0] assembly;
+    logic        write_word;
+    logic [31:0] word_value;
 
     // Sending
     logic        send_segment;
@@ -224,7 +227,33 @@ module byte_buffer (
         end
     end
 
-    // Put the first byte in bits 31:24 and clear the rest of a word as it starts
+    // Gather the first three bytes of a word, the first in bits 23:16
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            assembly <= 24'd0;
+        end else if (write_byte) begin
+            for (int lane = 0; lane < 3; lane++) begin
+                if (fill_length[1:0] == 2'(lane)) begin
+                    assembly[23 - 8 * lane -: 8] <= next_byte;
+                end
+            end
+        end
+    end
+
+    // Store a word once its fourth byte comes, or padded with zeros when the segment closes
+    always_comb begin
+        write_word = write_byte & (fill_length[1:0] == 2'd3);
+        word_value = {assembly, next_byte};
+        if (close_last && fill_length[1:0] != 2'd0) begin
+            write_word = 1'b1;
+            case (fill_length[1:0])
+                2'd1: word_value = {assembly[23:16], 24'd0};
+                2'd2: word_value = {assembly[23:8], 16'd0};
+                default: word_value = {assembly, 8'd0};
+            endcase
+        end
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int segment = 0; segment < 2; segment++) begin
@@ -232,14 +261,8 @@ module byte_buffer (
                     segment_data[segment][word] <= 32'd0;
                 end
             end
-        end else if (write_byte) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                if (fill_length[1:0] == 2'(lane)) begin
-                    segment_data[fill_segment][fill_length[4:2]][31 - 8 * lane -: 8] <= next_byte;
-                end else if (fill_length[1:0] == 2'd0) begin
-                    segment_data[fill_segment][fill_length[4:2]][31 - 8 * lane -: 8] <= 8'd0;
-                end
-            end
+        end else if (write_word) begin
+            segment_data[fill_segment][fill_length[4:2]] <= word_value;
         end
     end
 
