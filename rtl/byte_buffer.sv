@@ -50,13 +50,13 @@ module byte_buffer (
     logic [2:0] token_used_next;
     logic       token_pop;
 
-    // Block headers in coding order
+    // Block headers in coding order, kept until the block's last packet has gone
     info_t      infos [2];
     logic       info_head;
     logic       info_tail;
     logic [1:0] info_used;
     logic       info_pop;
-    info_t      info_current;
+    logic       fill_info;
 
     // Expansion of the current token
     logic       current_valid;
@@ -70,17 +70,21 @@ module byte_buffer (
     logic [7:0] next_byte;
     logic       current_done;
 
-    // Segments
+    // Segments: words enter at word 7 and leave from word 0
     logic [31:0] segment_data [2][8];
-    logic [31:0] segment_header [2];
     logic [1:0]  segment_ready;
+    logic [2:0]  segment_align [2];
+    logic [1:0]  segment_last;
+    logic [5:0]  segment_length [2];
+    logic [1:0]  segment_info;
+    logic [1:0]  segment_shift;
     logic        fill_segment;
     logic [5:0]  fill_length;
+    logic [3:0]  fill_words;
     logic        segment_open;
     logic        write_byte;
     logic        close_full;
     logic        close_last;
-    logic [31:0] header_word;
     logic [23:0] assembly;
     logic        write_word;
     logic [31:0] word_value;
@@ -91,6 +95,9 @@ module byte_buffer (
     logic [3:0]  send_words;
     logic        output_load;
     logic        send_now;
+    logic        send_final;
+    info_t       send_info;
+    logic [31:0] send_header;
 
     // Queue tokens; the coder holds one cycle after the queue would be full
     assign token_used_next = token_used + {2'b00, token_push} - {2'b00, token_pop};
@@ -123,9 +130,8 @@ module byte_buffer (
         end
     end
 
-    // Keep block headers until the block's last segment closes
+    // Keep block headers; the stop point arrives when the block's coding ends
     assign info_full = info_used == 2'd2;
-    assign info_current = infos[info_head];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -160,7 +166,6 @@ module byte_buffer (
     assign write_byte = wants_byte & segment_open & (fill_length != 6'd32);
     assign close_full = wants_byte & segment_open & (fill_length == 6'd32);
     assign close_last = wants_close & segment_open;
-    assign info_pop = close_last;
 
     always_comb begin
         current_done = 1'b0;
@@ -205,28 +210,6 @@ module byte_buffer (
         end
     end
 
-    // Build the header of the segment being closed
-    always_comb begin
-        header_word = {info_current.position, info_current.frame, info_current.precinct, 1'b0, fill_length, info_current.top, 10'd0};
-        if (close_last) begin
-            header_word[20] = 1'b1;
-            header_word[9:0] = info_current.stop;
-        end
-    end
-
-    // Fill segments in turn
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            fill_segment <= 1'b0;
-            fill_length <= 6'd0;
-        end else if (close_full || close_last) begin
-            fill_segment <= ~fill_segment;
-            fill_length <= 6'd0;
-        end else if (write_byte) begin
-            fill_length <= fill_length + 6'd1;
-        end
-    end
-
     // Gather the first three bytes of a word, the first in bits 23:16
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -254,6 +237,36 @@ module byte_buffer (
         end
     end
 
+    // Fill segments in turn
+    assign fill_words = 4'((fill_length + 6'd3) >> 2);
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            fill_segment <= 1'b0;
+            fill_length <= 6'd0;
+            fill_info <= 1'b0;
+        end else begin
+            if (close_full || close_last) begin
+                fill_segment <= ~fill_segment;
+                fill_length <= 6'd0;
+            end else if (write_byte) begin
+                fill_length <= fill_length + 6'd1;
+            end
+            if (close_last) begin
+                fill_info <= ~fill_info;
+            end
+        end
+    end
+
+    // Shift a segment as a word enters, as a sent word leaves, or to bring a short segment down to word 0
+    always_comb begin
+        for (int segment = 0; segment < 2; segment++) begin
+            segment_shift[segment] = (write_word && fill_segment == 1'(segment))
+                                   || (segment_align[segment] != 3'd0)
+                                   || (send_now && send_segment == 1'(segment) && send_word != 4'd0);
+        end
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int segment = 0; segment < 2; segment++) begin
@@ -261,24 +274,53 @@ module byte_buffer (
                     segment_data[segment][word] <= 32'd0;
                 end
             end
-        end else if (write_word) begin
-            segment_data[fill_segment][fill_length[4:2]] <= word_value;
+        end else begin
+            for (int segment = 0; segment < 2; segment++) begin
+                if (segment_shift[segment]) begin
+                    for (int word = 0; word < 7; word++) begin
+                        segment_data[segment][word] <= segment_data[segment][word + 1];
+                    end
+                    segment_data[segment][7] <= word_value;
+                end
+            end
         end
     end
 
+    // Close a segment with its length; a short one needs 8 - words shifts before it is sent
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            segment_header[0] <= 32'd0;
-            segment_header[1] <= 32'd0;
-        end else if (close_full || close_last) begin
-            segment_header[fill_segment] <= header_word;
+            segment_align[0] <= 3'd0;
+            segment_align[1] <= 3'd0;
+            segment_last <= 2'b00;
+            segment_length[0] <= 6'd0;
+            segment_length[1] <= 6'd0;
+            segment_info <= 2'b00;
+        end else begin
+            for (int segment = 0; segment < 2; segment++) begin
+                if ((close_full || close_last) && fill_segment == 1'(segment)) begin
+                    segment_align[segment] <= (fill_words == 4'd0) ? 3'd0 : 3'(4'd8 - fill_words);
+                    segment_last[segment] <= close_last;
+                    segment_length[segment] <= fill_length;
+                    segment_info[segment] <= fill_info;
+                end else if (segment_align[segment] != 3'd0) begin
+                    segment_align[segment] <= segment_align[segment] - 3'd1;
+                end
+            end
         end
     end
 
+    // Build the header when the packet starts
+    assign send_info = infos[segment_info[send_segment]];
+    assign send_header = {send_info.position, send_info.frame, send_info.precinct, segment_last[send_segment],
+                          segment_length[send_segment], send_info.top,
+                          segment_last[send_segment] ? send_info.stop : 10'd0};
+
     // Send a closed segment as header and payload words
-    assign send_words = 4'((segment_header[send_segment][19:14] + 6'd3) >> 2);
+    assign send_words = 4'((segment_length[send_segment] + 6'd3) >> 2);
     assign output_load = ~packet_valid | packet_ready;
-    assign send_now = output_load & segment_ready[send_segment];
+    assign send_now = output_load & segment_ready[send_segment] & (segment_align[send_segment] == 3'd0);
+    assign send_final = send_now & (send_word == send_words);
+    assign info_pop = send_final & segment_last[send_segment];
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -294,9 +336,9 @@ module byte_buffer (
             end
             if (send_now) begin
                 packet_valid <= 1'b1;
-                packet_data <= (send_word == 4'd0) ? segment_header[send_segment] : segment_data[send_segment][3'(send_word - 4'd1)];
-                packet_last <= send_word == send_words;
-                if (send_word == send_words) begin
+                packet_data <= (send_word == 4'd0) ? send_header : segment_data[send_segment][0];
+                packet_last <= send_final;
+                if (send_final) begin
                     segment_ready[send_segment] <= 1'b0;
                     send_segment <= ~send_segment;
                     send_word <= 4'd0;

@@ -265,7 +265,7 @@ module coder_lane_tb;
             2: begin
                 if (ready_run == 0) begin
                     ready_level = ~ready_level;
-                    ready_run = ready_level ? $urandom_range(10, 100) : $urandom_range(50, 300);
+                    ready_run = ready_level ? $urandom_range(10, 100) : $urandom_range(200, 1500);
                 end
                 ready_run--;
                 ready = ready_level;
@@ -313,6 +313,7 @@ module coder_lane_tb;
     longint bypass_cycles = 0;
     longint hold_cycles = 0;
     longint hold_ready_cycles = 0;
+    longint refused_cycles = 0;
     longint bins_coded = 0;
 
     always @(negedge clock) begin
@@ -321,6 +322,9 @@ module coder_lane_tb;
         end
         if (dut.u_coder.code_bin) begin
             bins_coded++;
+        end
+        if (packet_valid && !packet_ready) begin
+            refused_cycles++;
         end
         if (dut.hold) begin
             hold_cycles++;
@@ -515,12 +519,16 @@ module coder_lane_tb;
 
         $display("coder lane bench: %0d packet words, %0d loads, %0d saves, %0d bins coded", words_checked, loads,
                  saves, bins_coded);
-        $display("coder lane bench: %0d bypassed state reads, %0d hold cycles of which %0d with packet_ready high",
-                 bypass_cycles, hold_cycles, hold_ready_cycles);
+        $display("coder lane bench: %0d bypassed state reads, %0d cycles with a packet word refused",
+                 bypass_cycles, refused_cycles);
+        $display("coder lane bench: %0d hold cycles, %0d of them with packet_ready high", hold_cycles, hold_ready_cycles);
         $display("coder lane bench: back-to-back blocks at the budget took %0d to %0d cycles over %0d blocks",
                  best_interval, worst_interval, measured);
         if (bypass_cycles == 0) begin
             fail("no bypassed state read");
+        end
+        if (hold_cycles == 0) begin
+            fail("the lane never held for full segment buffers");
         end
         if (errors == 0) begin
             $display("PASS coder lane unit bench");
