@@ -1,0 +1,58 @@
+# Unit synthesis for the timing check
+yosys -import
+
+set top $::env(UNIT_TOP)
+set out $::env(UNIT_DIR)
+set lanes $::env(UNIT_LANES)
+set cell_lib $::env(CELL_LIB)
+set sram_libs $::env(SRAM_LIBS)
+
+# Read the kit cells and the SRAM macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib $cell_lib
+foreach lib $sram_libs {
+    read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# Read the unit with its wrappers
+read_slang -D SYNTHESIS --ignore-assertions --top $top -G LANES=$lanes {*}$::env(UNIT_FILES)
+hierarchy -check -top $top
+setattr -set keep 1 {t:sg13g2_* t:RM_IHPSG13_*}
+
+# Elaborate and flatten
+synth -flatten -top $top -run :fine -extra-map $::env(ADDER_MAP)
+synth -top $top -run fine:check -noabc -extra-map $::env(ADDER_MAP)
+chformal -remove
+delete {t:$print}
+splitnets
+yosys rename -wire {t:$_*DFF*}
+opt -purge
+
+# Gate register enables, as the chip flow does
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE
+
+# Map flops to scan flops
+set dont_use {-dont_use sg13g2_lgcp_1 -dont_use sg13g2_sighold -dont_use sg13g2_slgcp_1 -dont_use sg13g2_dfrbp_2}
+dfflibmap -liberty $cell_lib {*}$dont_use
+techmap -map $::env(SCAN_MAP)
+opt
+
+# Map logic for the slow corner
+setundef -zero
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell sg13g2_buf_4"
+puts $constraints "set_load 6.0"
+close $constraints
+abc -script $::env(ABC_SCRIPT) -liberty $cell_lib {*}$dont_use -constr $out/abc.constr -D 7500
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+# Report
+check -assert -mapped
+set liberty_args [list -liberty $cell_lib]
+foreach lib $sram_libs {
+    lappend liberty_args -liberty $lib
+}
+tee -o $out/stat.txt stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
