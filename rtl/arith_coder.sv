@@ -53,7 +53,6 @@ module arith_coder (
     // Loop registers
     logic [8:0]  range;
     logic [9:0]  bin_count;
-    logic [9:0]  bin_count_last;
     logic [10:0] margin;
     logic        stopped;
 
@@ -139,22 +138,22 @@ module arith_coder (
 
     // Stop before a bin that could pass the byte cap
     assign cap_reached = (margin[10:3] == 8'd0) & (margin[2:0] < shift);
-    assign stop_next = read_last | (bin_count == bin_count_last) | cap_reached;
+    assign stop_next = read_last | ({1'b0, bin_count} + 11'd1 >= budget) | cap_reached;
+
+    // Report the last bin's number once coding has stopped
+    assign stop_point = bin_count - 10'd1;
 
     // Code one bin
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             range <= 9'd510;
             bin_count <= 10'd0;
-            bin_count_last <= 10'd0;
             margin <= 11'd0;
             stopped <= 1'b1;
             done <= 1'b0;
-            stop_point <= 10'd0;
         end else if (start) begin
             range <= 9'd510;
             bin_count <= 10'd0;
-            bin_count_last <= 10'(budget - 11'd1);
             margin <= {cap, 3'b000} - 11'd15;
             stopped <= 1'b0;
             done <= 1'b0;
@@ -167,7 +166,6 @@ module arith_coder (
                 if (stop_next) begin
                     stopped <= 1'b1;
                     done <= 1'b1;
-                    stop_point <= bin_count;
                 end
             end
         end

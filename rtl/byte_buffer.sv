@@ -24,7 +24,7 @@ module byte_buffer (
     output logic        packet_last
 );
 
-    localparam int TOKEN_DEPTH = 4;
+    localparam int TOKEN_DEPTH = 2;
 
     typedef struct packed {
         logic       has_first;
@@ -44,10 +44,10 @@ module byte_buffer (
 
     // Token queue
     token_t     tokens [TOKEN_DEPTH];
-    logic [1:0] token_head;
-    logic [1:0] token_tail;
-    logic [2:0] token_used;
-    logic [2:0] token_used_next;
+    logic       token_head;
+    logic       token_tail;
+    logic [1:0] token_used;
+    logic [1:0] token_used_next;
     logic       token_pop;
 
     // Block headers in coding order, kept until the block's last packet has gone
@@ -100,23 +100,23 @@ module byte_buffer (
     logic [31:0] send_header;
 
     // Queue tokens; the coder holds one cycle after the queue would be full
-    assign token_used_next = token_used + {2'b00, token_push} - {2'b00, token_pop};
+    assign token_used_next = token_used + {1'b0, token_push} - {1'b0, token_pop};
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            token_head <= 2'd0;
-            token_tail <= 2'd0;
-            token_used <= 3'd0;
+            token_head <= 1'b0;
+            token_tail <= 1'b0;
+            token_used <= 2'd0;
             hold <= 1'b0;
         end else begin
             if (token_push) begin
-                token_tail <= token_tail + 2'd1;
+                token_tail <= ~token_tail;
             end
             if (token_pop) begin
-                token_head <= token_head + 2'd1;
+                token_head <= ~token_head;
             end
             token_used <= token_used_next;
-            hold <= token_used_next == 3'(TOKEN_DEPTH);
+            hold <= token_used_next == 2'(TOKEN_DEPTH);
         end
     end
 
@@ -184,7 +184,7 @@ module byte_buffer (
         end
     end
 
-    assign token_pop = current_done & (token_used != 3'd0);
+    assign token_pop = current_done & (token_used != 2'd0);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

@@ -23,7 +23,6 @@ module context_modeler (
     // A coefficient as the window sees it, with its flags for the plane of its pass
     typedef struct packed {
         logic negative;
-        logic significant_after;
         logic significant_before;
         logic plane_bit;
         logic first_refinement;
@@ -89,7 +88,6 @@ module context_modeler (
         mask_above = mask_at << 1;
         mask_second = mask_at << 2;
         result.negative = coefficient[15];
-        result.significant_after = |(magnitude & mask_at);
         result.significant_before = |(magnitude & mask_above);
         result.plane_bit = magnitude[plane];
         result.first_refinement = |(magnitude & mask_above & ~mask_second) & ~|(magnitude & mask_second);
@@ -198,8 +196,9 @@ module context_modeler (
     assign stream_exhausted = ~fetch_active & ~read_pending & ~word_valid & ~queue_nonempty;
 
     // Mask neighbours outside the block
-    assign left_near = window[1].significant_after & (centre_index != 7'd0);
-    assign left_far = window[0].significant_after & (centre_index[6:1] != 6'd0);
+    // A neighbour already coded in this plane is significant once its plane bit is seen
+    assign left_near = (window[1].significant_before | window[1].plane_bit) & (centre_index != 7'd0);
+    assign left_far = (window[0].significant_before | window[0].plane_bit) & (centre_index[6:1] != 6'd0);
     assign right_near = window[3].significant_before & (centre_index != 7'd127);
     assign right_far = window[4].significant_before & (centre_index[6:1] != 6'd63);
 
