@@ -92,7 +92,7 @@ def encode_frames(frames, config, first_frame_bit=0, drops=(), trace=None):
         frame_bit = first_frame_bit ^ (frame_index & 1)
         contexts = [initial_contexts() for _ in range(POSITIONS)]
 
-        # Cut short frames become aborted ones
+        # Treat a frame that is cut short as aborted
         if not isinstance(frame, AbortedFrame) and len(frame) < config.lines:
             frame = AbortedFrame(frame, len(frame), 0)
         if isinstance(frame, AbortedFrame):

@@ -79,8 +79,8 @@ class FrameDecoder:
         precinct, segments = self.assembling[position][header.precinct]
 
         # Check the segment against the ones before it
-        if not header.last and header.length != SEGMENT_BYTES:
-            raise ValueError(f"segment of {header.length} bytes before the last one")
+        if not header.last and (header.length != SEGMENT_BYTES or header.stop != 0):
+            raise ValueError(f"segment of {header.length} bytes with stop {header.stop} before the last one")
         if segments and segments[0][0].top != header.top:
             raise ValueError("segments of one block disagree on the top plane")
         segments.append((header, payload))

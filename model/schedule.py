@@ -89,10 +89,15 @@ class Timeline:
         return (self.lines + 1) // 2
 
     def emit_start(self, frame, precinct):
-        # The last precinct starts right after the frame's last pixel
+        # Start the last precinct right after the frame's last pixel, as wavelet_v does
         if precinct < self.precincts() - 1:
             return self.line_start(frame, 2 * precinct + 2)
         return self.line_start(frame, self.lines - 1) + COLUMNS
+
+    def at_frame_end(self, cycle):
+        """Tell whether a cycle lies between the start of a frame's last two lines and the next frame."""
+        frame, line = self.place(cycle)
+        return line >= self.lines - 2
 
     def place(self, cycle):
         """Return (frame, line time within the frame) of a core cycle."""
@@ -164,6 +169,7 @@ class Schedule:
         self.precinct_done = {}
         self.peak_slots = 0
         self.peak_cycle = 0
+        self.peak_frame_end = 0
         self.peak_fifo = 0
         self.drops = 0
 
@@ -305,6 +311,8 @@ class Schedule:
             if in_use > self.peak_slots:
                 self.peak_slots = in_use
                 self.peak_cycle = cycle
+            if self.timeline.at_frame_end(cycle):
+                self.peak_frame_end = max(self.peak_frame_end, in_use)
             self.step_packer(cycle)
             self.step_port(cycle)
             cycle += 1
@@ -335,6 +343,7 @@ class Schedule:
             "frames": self.timeline.frames,
             "blocks": len(self.blocks),
             "peak_slots": self.peak_slots,
+            "peak_frame_end": self.peak_frame_end,
             "slots": SLOTS_PER_LANE * len(self.lanes),
             "drops": self.drops,
             "worst_latency": latencies[worst],
@@ -352,7 +361,10 @@ def main(argv=None):
     parser.add_argument("--overhead", type=int, default=BLOCK_OVERHEAD, help="lane cycles a block takes beyond its bins")
     arguments = parser.parse_args(argv)
 
-    print("lanes  lines  blocks  peak slots  at frame/line  drops  worst latency (lines)  at frame/precinct  peak FIFO bytes")
+    print(
+        "lanes  lines  blocks  peak slots  at frame/line  at frame ends  drops"
+        "  worst latency (lines)  at frame/precinct  peak FIFO bytes"
+    )
     for lines in arguments.lines:
         if arguments.workload == "budget":
             workload = budget_workload()
@@ -364,7 +376,8 @@ def main(argv=None):
             print(
                 f"{result['lanes']:5d}  {result['lines']:5d}  {result['blocks']:6d}  "
                 f"{result['peak_slots']:4d} of {result['slots']:2d}  "
-                f"{result['peak_at'][0]:7d}/{result['peak_at'][1]:5.2f}  {result['drops']:5d}  "
+                f"{result['peak_at'][0]:7d}/{result['peak_at'][1]:5.2f}  {result['peak_frame_end']:13d}  "
+                f"{result['drops']:5d}  "
                 f"{result['worst_latency']:21.2f}  {str(result['worst_precinct']):>17s}  "
                 f"{result['peak_fifo_bytes']:15d}   ({time.time() - start:.1f} s)",
                 flush=True,
