@@ -58,7 +58,7 @@ even ``2k+2``                 ``H[k] = (O - x[2k+2] + 1) >> 1``;                
 odd ``2K+1``, last line       ``H[K] = x[2K+1] - O``                               ``O = H[K]``
 ============================  ===================================================  ==========================================
 
-The last precinct of a frame (``K = LINES/2 - 1`` for even heights, ``K = (LINES-1)/2`` for odd ones) is emitted after the last line, from the buffers alone, with ``L[K] = (E + O + (K == 0 ? O : 0)) >> 2`` and, for even heights, ``H[K] = O``. It is paced like a line (three columns in every four core cycles), so that precincts close two line times apart at the frame's end as in the middle. All buffer words are 16-bit two's complement. If the next frame starts while the last precinct is still being emitted, which needs a frame blanking of under one line time and so is a framing error, that precinct is aborted as described under Aborted frames.
+The last precinct of a frame (``K = LINES/2 - 1`` for even heights, ``K = (LINES-1)/2`` for odd ones) is emitted after the last line, from the buffers alone, with ``L[K] = (E + O + (K == 0 ? O : 0)) >> 2`` and, for even heights, ``H[K] = O``. It is paced like a line (three columns in every four core cycles). For an even height the precincts then close two line times apart at the frame's end as in the middle. For an odd height the last precinct, an L row alone, closes one line time after the one before it, and the lanes absorb its eight blocks within the 24 slots. All buffer words are 16-bit two's complement. If the next frame starts while the last precinct is still being emitted, which needs a frame blanking of under one line time and so is a framing error, that precinct is aborted as described under Aborted frames.
 
 Horizontal levels
 ~~~~~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ Tables
     NEXT_MPS[s]     = min(s + 1, 62)
     NEXT_LPS[s]     = max(0, round(log((alpha * P[s] + 1 - alpha) / 0.5) / log(alpha)))
 
-Because ``RLPS[s][q]`` is at most half the smallest range of its quarter, an MPS leaves ``R`` at 128 or more, and one shift renormalizes it.
+Because ``RLPS[s][q]`` is at most half the smallest range of its quarter, an MPS leaves ``R`` at 128 or more, and one shift renormalizes it. ``round`` rounds halves up, and no entry lies near a tie. The tables are filled for 64 states, of which state 63 is never reached.
 
 Segments and packets
 --------------------
