@@ -68,7 +68,6 @@ module arith_coder (
     logic        mps_next;
     logic        cap_reached;
     logic        stop_next;
-    logic [10:0] margin_less [7];
 
     // Read the next bin's state a cycle early
     assign code_bin = read_valid & ~stopped & ~hold;
@@ -129,13 +128,6 @@ module arith_coder (
         end
     end
 
-    // Precompute the margin for every shift, so the late shift only selects
-    always_comb begin
-        for (int amount = 0; amount < 7; amount++) begin
-            margin_less[amount] = margin - 11'(amount);
-        end
-    end
-
     // Stop before a bin that could pass the byte cap
     assign cap_reached = (margin[10:3] == 8'd0) & (margin[2:0] < shift);
     assign stop_next = read_last | ({1'b0, bin_count} + 11'd1 >= budget) | cap_reached;
@@ -162,7 +154,7 @@ module arith_coder (
             if (code_bin) begin
                 range <= range_next;
                 bin_count <= bin_count + 10'd1;
-                margin <= margin_less[shift];
+                margin <= margin - {8'd0, shift};
                 if (stop_next) begin
                     stopped <= 1'b1;
                     done <= 1'b1;

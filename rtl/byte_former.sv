@@ -19,24 +19,16 @@ module byte_former (
     output logic       token_end
 );
 
-    // Low register: fresh bits above a 9-bit window, the rest already handed on as bytes
-    logic [8:0]  low_window;
-    logic [6:0]  fresh;
-    logic [2:0]  fresh_count;
+    // Low register: 16 bits of the coded string from the first byte not yet formed, with the
+    // 9-bit interval starting offset bits below its top
+    logic [15:0] low;
+    logic [2:0]  offset;
     logic [1:0]  flush_step;
 
     // Bin update
-    logic [9:0]  sum;
-    logic        fresh_full;
-    logic        carry_out;
-    logic [6:0]  fresh_carried;
-    logic [21:0] shifted;
-    logic [12:0] fresh_long;
-    logic [3:0]  fresh_long_count;
-    logic [7:0]  formed_byte;
-    logic [6:0]  fresh_next;
-    logic [2:0]  fresh_count_next;
-    logic [15:0] remainder;
+    logic [15:0] placed;
+    logic [16:0] sum;
+    logic [3:0]  offset_next;
 
     // Formed bytes, one a cycle at most, with a carry into the bytes before them
     logic        formed_carry;
@@ -55,37 +47,15 @@ module byte_former (
 
     assign idle = ~event_valid & (flush_step == 2'd0);
 
-    // Add the LPS width and take the carry into the fresh bits
-    assign sum = {1'b0, low_window} + (event_lps ? {1'b0, event_width} : 10'd0);
-    assign fresh_full = fresh == 7'((8'd1 << fresh_count) - 8'd1);
-    assign carry_out = sum[9] & fresh_full;
-    assign fresh_carried = sum[9] ? (fresh_full ? 7'd0 : fresh + 7'd1) : fresh;
-
-    // Shift fresh bits and window together
-    assign shifted = {6'd0, fresh_carried, sum[8:0]} << event_shift;
-    assign fresh_long = shifted[21:9];
-    assign fresh_long_count = {1'b0, fresh_count} + {1'b0, event_shift};
-
-    // Take a byte off the top once eight fresh bits are there
-    always_comb begin
-        formed_byte = 8'(fresh_long >> (fresh_long_count - 4'd8));
-        if (fresh_long_count >= 4'd8) begin
-            fresh_next = 7'(fresh_long & ((13'd1 << (fresh_long_count - 4'd8)) - 13'd1));
-            fresh_count_next = 3'(fresh_long_count - 4'd8);
-        end else begin
-            fresh_next = fresh_long[6:0];
-            fresh_count_next = fresh_long_count[2:0];
-        end
-    end
-
-    // Left-align the last 9 to 16 bits for the flush
-    assign remainder = 16'({fresh, low_window} << (3'd7 - fresh_count));
+    // Place the LPS width under the interval's offset and add; a carry leaves the top
+    assign placed = event_lps ? 16'({7'd0, event_width} << (3'd7 - offset)) : 16'd0;
+    assign sum = {1'b0, low} + {1'b0, placed};
+    assign offset_next = {1'b0, offset} + {1'b0, event_shift};
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            low_window <= 9'd0;
-            fresh <= 7'd0;
-            fresh_count <= 3'd0;
+            low <= 16'd0;
+            offset <= 3'd0;
             flush_step <= 2'd0;
             formed_carry <= 1'b0;
             formed_valid <= 1'b0;
@@ -98,29 +68,32 @@ module byte_former (
             case (flush_step)
                 2'd1: begin
                     formed_valid <= 1'b1;
-                    formed_value <= remainder[15:8];
+                    formed_value <= low[15:8];
                     flush_step <= 2'd2;
                 end
                 2'd2: begin
                     formed_valid <= 1'b1;
-                    formed_value <= remainder[7:0];
+                    formed_value <= low[7:0];
                     flush_step <= 2'd3;
                 end
                 2'd3: begin
                     formed_end <= 1'b1;
                     flush_step <= 2'd0;
-                    low_window <= 9'd0;
-                    fresh <= 7'd0;
-                    fresh_count <= 3'd0;
+                    low <= 16'd0;
+                    offset <= 3'd0;
                 end
                 default: begin
                     if (event_valid) begin
-                        low_window <= shifted[8:0];
-                        fresh <= fresh_next;
-                        fresh_count <= fresh_count_next;
-                        formed_carry <= carry_out;
-                        formed_valid <= fresh_long_count >= 4'd8;
-                        formed_value <= formed_byte;
+                        formed_carry <= sum[16];
+                        formed_value <= sum[15:8];
+                        // Hand on the top byte once the interval has moved past it
+                        if (offset_next[3]) begin
+                            formed_valid <= 1'b1;
+                            low <= {sum[7:0], 8'd0};
+                        end else begin
+                            low <= sum[15:0];
+                        end
+                        offset <= offset_next[2:0];
                         if (event_end) begin
                             flush_step <= 2'd1;
                         end
