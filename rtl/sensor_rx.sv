@@ -33,17 +33,17 @@ module sensor_rx (
     localparam logic [5:0] LINE_GAP_PAIRS = 6'd32;
     localparam logic [11:0] FRAME_GAP_PAIRS = 12'd2176;
 
-    // Entry flags behind the two pixels
+    // Entry flags behind the two pixels; an entry without pixels carries its events in the pixel field
     localparam int ENTRY_PAIR = 24;
     localparam int ENTRY_LINE_START = 25;
     localparam int ENTRY_LINE_END = 26;
-    localparam int ENTRY_LINE_CLOSED = 27;
-    localparam int ENTRY_FRAME_START = 28;
-    localparam int ENTRY_FRAME_END = 29;
-    localparam int ENTRY_ABORT = 30;
-    localparam int ENTRY_BLANKING = 31;
-    localparam int ENTRY_OVERFLOW = 32;
-    localparam int ENTRY_WIDTH = 33;
+    localparam int ENTRY_FRAME_START = 27;
+    localparam int ENTRY_BLANKING = 28;
+    localparam int ENTRY_WIDTH = 29;
+    localparam int EVENT_LINE_CLOSED = 0;
+    localparam int EVENT_FRAME_END = 1;
+    localparam int EVENT_ABORT = 2;
+    localparam int EVENT_OVERFLOW = 3;
 
     // Sensor domain
 
@@ -55,6 +55,7 @@ module sensor_rx (
     logic [13:0] fall_sample;
     logic [13:0] pair_rise;
     logic [13:0] pair_fall;
+    logic [1:0]  pair_ready;
 
     logic [1:0]  sensor_state;
     logic        in_line;
@@ -104,13 +105,16 @@ module sensor_rx (
     end
 
     // Pair the rising-edge pixel with the falling-edge one after it
+    // The first pair after reset holds reset values, which would pass for blanking, so it is not used.
     always_ff @(posedge sensor_clock or negedge sensor_reset_n) begin
         if (!sensor_reset_n) begin
             pair_rise <= '0;
             pair_fall <= '0;
+            pair_ready <= '0;
         end else begin
             pair_rise <= rise_sample;
             pair_fall <= fall_sample;
+            pair_ready <= {pair_ready[0], 1'b1};
         end
     end
 
@@ -142,18 +146,21 @@ module sensor_rx (
     // Assemble the entry
     always_comb begin
         entry = '0;
-        entry[23:0] = {pair_fall[11:0], pair_rise[11:0]};
+        if (pair_taken) begin
+            entry[23:0] = {pair_fall[11:0], pair_rise[11:0]};
+        end else begin
+            entry[EVENT_LINE_CLOSED] = line_closes;
+            entry[EVENT_FRAME_END] = frame_falls;
+            entry[EVENT_ABORT] = (in_frame && line_fault) || idle_fault;
+        end
         entry[ENTRY_PAIR] = pair_taken;
         entry[ENTRY_LINE_START] = line_begins;
         entry[ENTRY_LINE_END] = pair_taken && line_pairs == LINE_PAIRS - 10'd1;
-        entry[ENTRY_LINE_CLOSED] = line_closes;
         entry[ENTRY_FRAME_START] = frame_rise && !line_fault;
-        entry[ENTRY_FRAME_END] = frame_falls;
-        entry[ENTRY_ABORT] = (in_frame && line_fault) || idle_fault;
         entry[ENTRY_BLANKING] = blanking_short && !line_fault;
     end
 
-    assign entry_wanted = |entry[ENTRY_WIDTH-1:ENTRY_PAIR];
+    assign entry_wanted = pair_ready[1] && (|entry[ENTRY_WIDTH-1:ENTRY_PAIR] || (!pair_taken && |entry[EVENT_OVERFLOW:0]));
 
     // Send a lost entry as an abort once there is room
     always_comb begin
@@ -161,8 +168,8 @@ module sensor_rx (
         write_enable = entry_wanted && !write_full;
         if (abort_pending) begin
             write_entry = '0;
-            write_entry[ENTRY_ABORT] = 1'b1;
-            write_entry[ENTRY_OVERFLOW] = overflow_pending;
+            write_entry[EVENT_ABORT] = 1'b1;
+            write_entry[EVENT_OVERFLOW] = overflow_pending;
             write_enable = !write_full;
         end
     end
@@ -177,7 +184,7 @@ module sensor_rx (
             frame_gap <= FRAME_GAP_PAIRS;
             abort_pending <= 1'b0;
             overflow_pending <= 1'b0;
-        end else begin
+        end else if (pair_ready[1]) begin
             // Count the blanking since the last fall of each valid
             if (pair_rise[13] || pair_fall[13]) begin
                 line_gap <= '0;
@@ -317,7 +324,7 @@ module sensor_rx (
 
     assign frame_active = frame_state == FRAME_ACTIVE;
     assign last_line = line_count == lines_per_frame - 11'd1;
-    assign closes_last_line = held[ENTRY_LINE_CLOSED] && frame_active && line_count == lines_per_frame;
+    assign closes_last_line = held[EVENT_LINE_CLOSED] && frame_active && line_count == lines_per_frame;
 
     // Count the lines of the frame and emit the stream
     always_ff @(posedge clock or negedge reset_n) begin
@@ -392,19 +399,19 @@ module sensor_rx (
 
             // Close or abort the frame
             if (doing_events) begin
-                status_overflow <= held[ENTRY_OVERFLOW];
-                if (held[ENTRY_ABORT]) begin
-                    status_framing <= !held[ENTRY_OVERFLOW];
+                status_overflow <= held[EVENT_OVERFLOW];
+                if (held[EVENT_ABORT]) begin
+                    status_framing <= !held[EVENT_OVERFLOW];
                     frame_state <= FRAME_IDLE;
                     if (frame_active) begin
                         stream_valid <= 1'b1;
                         stream_kind <= KIND_ABORT;
                     end
                 end else if (closes_last_line) begin
-                    frame_state <= held[ENTRY_FRAME_END] ? FRAME_IDLE : FRAME_DONE;
+                    frame_state <= held[EVENT_FRAME_END] ? FRAME_IDLE : FRAME_DONE;
                     stream_valid <= 1'b1;
                     stream_kind <= KIND_END;
-                end else if (held[ENTRY_FRAME_END]) begin
+                end else if (held[EVENT_FRAME_END]) begin
                     frame_state <= FRAME_IDLE;
                     if (frame_active) begin
                         status_framing <= 1'b1;

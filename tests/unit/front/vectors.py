@@ -256,10 +256,287 @@ def wavelet_v_vectors(folder, rng):
     write_records(folder / "wavelet_v_high.txt", high)
 
 
+# Receiver
+
+
+class Receiver:
+    """The receiver's rules of the interface chapter, pair by pair, giving the stream and the status pulses."""
+
+    def __init__(self, lines):
+        self.lines = lines
+        self.items = []
+        self.framing = 0
+        self.overflow = 0
+        self.started = 0
+        self.reset()
+
+    def reset(self):
+        self.state = "wait"
+        self.in_line = False
+        self.pairs = 0
+        self.line_gap = LINE_GAP_PAIRS
+        self.frame_gap = FRAME_GAP_PAIRS
+        self.core = "idle"
+        self.done_lines = 0
+
+    def emit(self, kind, data=0, line=0, line_start=0, line_end=0):
+        last = int(kind == KIND_PIXEL and line == self.lines - 1)
+        if kind != KIND_PIXEL:
+            line = 0
+            self.items.append([0, kind, -1, -1, -1, -1, -1])
+            return
+        self.items.append([0, kind, data, line, line_start, line_end, last])
+
+    def abort(self, framing=True):
+        if self.core == "active":
+            self.emit(KIND_ABORT)
+        self.core = "idle"
+        self.framing += int(framing)
+        self.state = "wait"
+        self.in_line = False
+        self.pairs = 0
+
+    def pair(self, rise, fall):
+        (fval_rise, lval_rise, data_rise), (fval_fall, lval_fall, data_fall) = rise, fall
+        fval_high = fval_rise and fval_fall
+        fval_low = not fval_rise and not fval_fall
+        lval_high = lval_rise and lval_fall
+        lval_low = not lval_rise and not lval_fall
+        unequal = fval_rise != fval_fall or lval_rise != lval_fall
+        line_gap, frame_gap = self.line_gap, self.frame_gap
+        self.line_gap = 0 if (lval_rise or lval_fall) else min(line_gap + 1, LINE_GAP_PAIRS)
+        self.frame_gap = 0 if (fval_rise or fval_fall) else min(frame_gap + 1, FRAME_GAP_PAIRS)
+
+        if self.state == "wait":
+            if fval_low:
+                self.state = "idle"
+            return
+        rise_of_frame = self.state == "idle" and fval_high
+        if self.state == "idle" and not rise_of_frame:
+            if unequal or lval_rise or lval_fall:
+                self.framing += 1
+                if unequal:
+                    self.state = "wait"
+            return
+
+        fault = (unequal or (lval_rise and not fval_rise) or (lval_fall and not fval_fall)
+                 or (self.in_line and lval_high and self.pairs == LINE_PAIRS)
+                 or (self.in_line and lval_low and self.pairs != LINE_PAIRS))
+        if fault:
+            self.abort()
+            return
+
+        # Open the frame
+        flagged = False
+        if rise_of_frame:
+            self.state = "frame"
+            flagged = frame_gap < FRAME_GAP_PAIRS
+            if self.core != "active":
+                self.core = "active"
+                self.done_lines = 0
+                self.started += 1
+                self.emit(KIND_START)
+
+        # Pass a pair of the line
+        if lval_high:
+            line_start = not self.in_line
+            if line_start and line_gap < LINE_GAP_PAIRS:
+                flagged = True
+            if not rise_of_frame and line_start and self.core == "done":
+                flagged = True
+            self.pairs = self.pairs + 1 if self.in_line else 1
+            self.in_line = True
+            line_end = self.pairs == LINE_PAIRS
+            if self.core == "active":
+                self.emit(KIND_PIXEL, data_rise, self.done_lines, int(line_start), 0)
+                self.emit(KIND_PIXEL, data_fall, self.done_lines, 0, int(line_end))
+                if line_end:
+                    self.done_lines += 1
+            self.framing += int(flagged)
+            return
+        self.framing += int(flagged)
+
+        # Close the line, then the frame
+        if self.in_line and self.core == "active" and self.done_lines == self.lines:
+            self.emit(KIND_END)
+            self.core = "done"
+        self.in_line = False
+        self.pairs = 0
+        if self.state == "frame" and fval_low:
+            self.state = "idle"
+            if self.core == "active":
+                self.emit(KIND_ABORT)
+                self.framing += 1
+            self.core = "idle"
+
+
+class SensorScript:
+    """Builds the sensor waveform pair by pair, with the receiver's expected stream beside it."""
+
+    def __init__(self, rng, lines):
+        self.rng = rng
+        self.records = []
+        self.receiver = Receiver(lines)
+        self.set_lines(lines)
+
+        # The receiver sends an abort as it leaves reset
+        self.receiver.items.append([0, KIND_ABORT, -1, -1, -1, -1, -1])
+
+    def set_lines(self, lines):
+        self.receiver.lines = lines
+        self.records.append([1, lines])
+
+    def pair(self, rise, fall):
+        self.records.append([0, int(rise[0]), int(rise[1]), rise[2], int(fall[0]), int(fall[1]), fall[2]])
+        self.receiver.pair(rise, fall)
+
+    def blank(self, count, fval):
+        for _ in range(count):
+            self.pair((fval, 0, self.rng.randrange(4096)), (fval, 0, self.rng.randrange(4096)))
+
+    def line(self, pairs, pixels=None):
+        for index in range(pairs):
+            rise = pixels[2 * index] if pixels else self.rng.randrange(4096)
+            fall = pixels[2 * index + 1] if pixels else self.rng.randrange(4096)
+            self.pair((1, 1, rise), (1, 1, fall))
+
+    def frame(self, line_pairs, line_gap=LINE_GAP_PAIRS, frame_gap=FRAME_GAP_PAIRS, rows=None):
+        """Send one frame: blanking, fval up, its lines, fval down."""
+        self.blank(frame_gap, 0)
+        self.blank(4, 1)
+        for number, pairs in enumerate(line_pairs):
+            if number:
+                self.blank(line_gap if not isinstance(line_gap, dict) else line_gap.get(number, LINE_GAP_PAIRS), 1)
+            self.line(pairs, rows[number] if rows else None)
+        self.blank(4, 1)
+
+    def reset(self, pairs):
+        self.records.append([2, pairs])
+        receiver = self.receiver
+        receiver.items.append([7])
+        receiver.items.append([0, KIND_ABORT, -1, -1, -1, -1, -1])
+        receiver.reset()
+
+    def finish(self):
+        self.records.append([9])
+        receiver = self.receiver
+        return receiver.items + [[8, receiver.framing, receiver.overflow, receiver.started], [9]]
+
+
+def sensor_rx_vectors(folder, rng):
+    # Sensor records: 0 rise fval lval data fall fval lval data, 1 lines, 2 reset pairs, 3 core period ps, 9 end
+    # Expected records: 0 kind data line line_start line_end last_line (-1 for any), 7 skip pixels to an abort,
+    # 8 framing overflow started, 9 end
+    script = SensorScript(rng, 4)
+
+    # Frames at the minimum blanking, the first right after reset
+    script.blank(40, 0)
+    script.frame([512] * 4, frame_gap=10)
+    script.frame([512] * 4)
+    script.set_lines(5)
+    script.frame([512] * 5)
+
+    # Short blanking is flagged and the frame coded
+    script.set_lines(3)
+    script.frame([512] * 3, line_gap={2: 31})
+    script.frame([512] * 3, frame_gap=FRAME_GAP_PAIRS - 1)
+
+    # Wrong line lengths abort the frame
+    script.set_lines(4)
+    script.frame([512, 512, 511, 512])
+    script.frame([512, 513, 512, 512])
+    script.set_lines(2)
+    script.frame([512, 513])
+    script.frame([512, 512])
+
+    # An extra line, and fval falling early
+    script.set_lines(3)
+    script.frame([512] * 4)
+    script.set_lines(4)
+    script.frame([512] * 2)
+    script.frame([512] * 4)
+
+    # Unequal valids inside a pair
+    script.set_lines(2)
+    script.blank(FRAME_GAP_PAIRS, 0)
+    script.blank(4, 1)
+    script.line(512)
+    script.blank(LINE_GAP_PAIRS, 1)
+    script.pair((1, 0, 5), (1, 1, 6))
+    script.line(511)
+    script.blank(4, 1)
+    script.frame([512] * 2)
+
+    # lval outside fval, between frames and at the fall of fval
+    script.blank(100, 0)
+    script.pair((0, 1, 1), (0, 1, 2))
+    script.frame([512] * 2)
+    script.blank(FRAME_GAP_PAIRS, 0)
+    script.blank(4, 1)
+    script.line(512)
+    script.blank(LINE_GAP_PAIRS, 1)
+    script.line(300)
+    script.pair((0, 1, 7), (0, 1, 8))
+    script.frame([512] * 2)
+
+    # fval rising on a falling edge, which skips the frame
+    script.blank(FRAME_GAP_PAIRS, 0)
+    script.pair((0, 0, 1), (1, 0, 2))
+    script.blank(3, 1)
+    script.line(512)
+    script.blank(LINE_GAP_PAIRS, 1)
+    script.line(512)
+    script.blank(4, 1)
+    script.frame([512] * 2)
+
+    # Reset in mid-line, then a frame right after a reset in blanking
+    script.set_lines(4)
+    script.blank(FRAME_GAP_PAIRS, 0)
+    script.blank(4, 1)
+    script.line(512)
+    script.blank(LINE_GAP_PAIRS, 1)
+    script.line(200)
+    script.reset(90)
+    script.line(312)
+    script.blank(LINE_GAP_PAIRS, 1)
+    script.line(512)
+    script.blank(4, 1)
+    script.blank(300, 0)
+    script.reset(90)
+    script.blank(90 + 4, 0)
+    script.frame([512] * 4, frame_gap=0)
+    script.frame([512] * 4)
+
+    # Overflow with the core clock slowed down
+    script.set_lines(2)
+    script.blank(FRAME_GAP_PAIRS, 0)
+    script.records.append([3, 60000])
+    script.records += [[0, 1, 0, 0, 1, 0, 0]] * 4
+    receiver = script.receiver
+    receiver.items += [[0, KIND_START, -1, -1, -1, -1, -1], [7], [0, KIND_ABORT, -1, -1, -1, -1, -1]]
+    receiver.started += 1
+    receiver.overflow += 1
+    for number in range(2):
+        if number:
+            script.records += [[0, 1, 0, 0, 1, 0, 0]] * LINE_GAP_PAIRS
+        script.records += [[0, 1, 1, rng.randrange(4096), 1, 1, rng.randrange(4096)] for _ in range(512)]
+    script.records += [[0, 1, 0, 0, 1, 0, 0]] * 4
+    script.records += [[0, 0, 0, 0, 0, 0, 0]] * 200
+    script.records.append([3, 7500])
+    receiver.frame_gap = 200
+    script.frame([512] * 2, frame_gap=FRAME_GAP_PAIRS - 200)
+    script.blank(50, 0)
+
+    expected = script.finish()
+    write_records(folder / "sensor_rx_in.txt", script.records)
+    write_records(folder / "sensor_rx_expected.txt", expected)
+
+
 GENERATORS = {
     "stabilizer": stabilizer_vectors,
     "wavelet_h": wavelet_h_vectors,
     "wavelet_v": wavelet_v_vectors,
+    "sensor_rx": sensor_rx_vectors,
 }
 
 
