@@ -187,17 +187,20 @@ module spi_regs (
     end
 
     // Arm the shifter once spi_cs_n is seen high after reset
+    // The synchronizer has no reset and tracks spi_cs_n through the chip reset,
+    // and the arming flop is released by rst_n itself. A transfer that starts
+    // as rst_n rises is then armed within two core cycles, before its first edge.
     synchronizer #(
-        .RESET_VALUE (1'b0)
+        .RESET_VALUE (1'b1)
     ) u_chip_select_sync (
         .clock    (clock),
-        .reset_n  (reset_n),
+        .reset_n  (1'b1),
         .data_in  (spi_cs_n),
         .data_out (chip_select_high)
     );
 
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n)
+    always_ff @(posedge clock or negedge chip_reset_n) begin
+        if (!chip_reset_n)
             shifter_armed <= 1'b0;
         else if (chip_select_high)
             shifter_armed <= 1'b1;

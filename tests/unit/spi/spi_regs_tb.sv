@@ -72,6 +72,10 @@ module spi_regs_tb;
     logic count_writes = 1'b0;
     int writes_after_reset = 0;
 
+    // Count writes of anything but GAIN = 0x0ABC
+    logic check_writes = 1'b0;
+    int wrong_writes = 0;
+
     reset_synchronizer u_core_reset (
         .clock       (clock),
         .reset_n_in  (chip_reset_n),
@@ -124,6 +128,8 @@ module spi_regs_tb;
     always @(posedge clock) begin
         if (count_writes && u_dut.register_write)
             writes_after_reset++;
+        if (check_writes && u_dut.register_write && (u_dut.request_address != ADDRESS_GAIN || u_dut.request_data != 16'h0ABC))
+            wrong_writes++;
         if (record_frames) begin
             frames_history.push_back(u_dut.frames);
             frames_time.push_back($realtime);
@@ -277,6 +283,7 @@ module spi_regs_tb;
         logic [15:0] value;
         int first_frames;
         bit found;
+        realtime earliest_taken = 0.0;
 
         build_map();
 
@@ -511,6 +518,38 @@ module spi_regs_tb;
             spi_write(ADDRESS_CAP, 16'(bit_number));
             read_check(ADDRESS_CAP, 16'(bit_number));
         end
+
+        // Start a write at each offset of spi_cs_n against the rise of rst_n
+        // A transfer that starts after rst_n rises must be taken, one that has
+        // run for 30 ns or more must be ignored, and none between may write
+        // anything but its own value.
+        $display("[spi_regs_tb] spi_cs_n falling around the rise of rst_n");
+        for (int step = -24; step <= 8; step++) begin
+            realtime offset;
+            offset = 2.5 * step;
+            wrong_writes = 0;
+            fork
+                chip_reset(RESET_LENGTH);
+                begin
+                    #(RESET_LENGTH + offset);
+                    check_writes = 1'b1;
+                    transfer({32'd0, 1'b0, ADDRESS_GAIN, 8'd0, 16'h0ABC}, 32);
+                end
+            join
+            #(CHIP_SELECT_GAP);
+            check_writes = 1'b0;
+            check($sformatf("wrong writes at offset %0.1f ns", offset), wrong_writes, 0);
+            spi_read(ADDRESS_GAIN, data);
+            if (offset >= 0.0)
+                check($sformatf("write taken at offset %0.1f ns", offset), data, 16'h0ABC);
+            else if (offset <= -30.0)
+                check($sformatf("write ignored at offset %0.1f ns", offset), data, 16'd1024);
+            else if (data != 16'h0ABC)
+                check($sformatf("write at offset %0.1f ns", offset), data, 16'd1024);
+            if (data == 16'h0ABC && offset < earliest_taken)
+                earliest_taken = offset;
+        end
+        $display("[spi_regs_tb] earliest spi_cs_n fall taken: %0.1f ns from the rise of rst_n", earliest_taken);
 
         // Reset in each core cycle of the write handshake
         $display("[spi_regs_tb] rst_n in each cycle of the handshake");
