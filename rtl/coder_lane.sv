@@ -84,6 +84,8 @@ module coder_lane (
     logic        empty_end;
     logic        block_end;
     logic        empty_finish;
+    logic        contexts_ready;
+    logic        begin_coding;
 
     // Unit connections
     logic        read_enable;
@@ -180,11 +182,15 @@ module coder_lane (
     assign load_done = context_read_valid & (load_words == 3'd7);
     assign context_clear = (state == WAIT) & current_first & predecessor_saved & contexts_free;
 
-    // Start coding once the low register has flushed the block before
+    // Start coding as the last context word arrives, once the low register has flushed the block before
+    assign contexts_ready = context_clear | ((state == LOAD) & load_done) | (state == START);
+    assign begin_coding = former_idle & ~current_empty;
+    assign coder_start = contexts_ready & begin_coding;
     assign empty_finish = (state == START) & former_idle & current_empty & ~hold;
-    assign coder_start = (state == START) & former_idle & ~current_empty;
     assign empty_end = empty_finish;
-    assign modeler_run = state == CODE;
+
+    // Let the first bin into the modeler's register with the start, since the state read follows a cycle later
+    assign modeler_run = (state == CODE) | coder_start;
     assign block_end = (state == CODE) & coder_done;
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -210,7 +216,9 @@ module coder_lane (
                     end
                 end
                 WAIT: begin
-                    if (context_clear) begin
+                    if (coder_start) begin
+                        state <= CODE;
+                    end else if (context_clear) begin
                         state <= START;
                     end else if (!current_first && predecessor_saved && !save_requesting) begin
                         load_requesting <= 1'b1;
@@ -225,7 +233,9 @@ module coder_lane (
                     if (context_read_valid) begin
                         load_words <= load_words + 3'd1;
                     end
-                    if (load_done) begin
+                    if (coder_start) begin
+                        state <= CODE;
+                    end else if (load_done) begin
                         state <= START;
                     end
                 end

@@ -190,7 +190,8 @@ module coder_lane_tb;
         case (store_state)
             STORE_IDLE: begin
                 if (reset_n && context_request) begin
-                    store_countdown = group_grant_delay == 0 ? 1 : 1 + $urandom_range(group_grant_delay);
+                    // Grant two cycles after the request, as a registered arbiter does, or later at random
+                    store_countdown = group_grant_delay == 0 ? 2 : 1 + $urandom_range(group_grant_delay);
                     store_state = STORE_DELAY;
                 end
             end
@@ -204,7 +205,8 @@ module coder_lane_tb;
                     store_save = context_save;
                     store_position = context_position;
                     store_sequence = context_sequence;
-                    store_offset = $urandom_range(1);
+                    // Save words go in the grant cycle and after, loaded words come two cycles after it
+                    store_offset = group_grant_delay == 0 ? (context_save ? 0 : 1) : $urandom_range(1);
                     store_time = 0;
                     store_state = STORE_BURST;
                     if (!store_save) begin
