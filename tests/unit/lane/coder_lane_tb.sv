@@ -456,6 +456,28 @@ module coder_lane_tb;
             end
         end
 
+        // Reset the lane partway and drop what the group still owed
+        if (field(first, 7) != 0) begin
+            while (cycle - started < longint'(field(first, 7))) begin
+                @(negedge clock);
+            end
+            $display("  reset %0d cycles into the group, %0d words and %0d saves outstanding", cycle - started,
+                     expected_words.size(), group_size - group_saves);
+            reset_n = 1'b0;
+            repeat (3) @(negedge clock);
+            expected_words.delete();
+            expected_last.delete();
+            expected_free_slot.delete();
+            slot_busy = 4'd0;
+            store_state = STORE_IDLE;
+            reset_n = 1'b1;
+            @(negedge clock);
+            if (packet_valid || context_request || lane_slot_free) begin
+                fail("lane outputs active after reset");
+            end
+            return;
+        end
+
         // Wait for every packet word and every save
         while (expected_words.size() != 0 || group_saves != group_size || free_rank != group_size) begin
             @(negedge clock);

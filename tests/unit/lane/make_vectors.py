@@ -77,7 +77,7 @@ class Block:
 
 class Group:
     def __init__(self, name, blocks, budget=DEFAULT_BUDGET, cap=DEFAULT_CAP, ready_mode=0, write_mode=0,
-                 measure=False, grant_delay=3, scoreboard_delay=0, rng=None):
+                 measure=False, grant_delay=3, scoreboard_delay=0, reset_after=0, rng=None):
         self.name = name
         self.blocks = blocks
         self.budget = budget
@@ -85,6 +85,7 @@ class Group:
         self.ready_mode = ready_mode
         self.write_mode = write_mode
         self.measure = measure
+        self.reset_after = reset_after
         self.grant_delay = grant_delay
         self.scoreboard_delay = scoreboard_delay
         slots = list(range(4))
@@ -117,6 +118,7 @@ def record_words(group, group_id, block):
     words[3] = len(block.packet_words)
     words[4] = group_id | (block.rank << 16) | (len(group.blocks) << 20) | (group.ready_mode << 24)
     words[4] |= (group.write_mode << 26) | (int(group.measure) << 27)
+    words[7] = group.reset_after
     words[5] = group.grant_delay | (group.scoreboard_delay << 8)
     words[5] |= int(group.predecessor(block) is None) << 24
     words[6] = len(block.bins)
@@ -239,6 +241,12 @@ def build_groups(seed):
     add("scoreboard late", [laplace(rng, 30), laplace(rng, 30)], scoreboard_delay=300)
     add("scoreboard late, first blocks", [laplace(rng, 30), [0] * 128], firsts=[True, True], scoreboard_delay=150)
     add("slow store", [laplace(rng, 100) for _ in range(3)], grant_delay=40)
+
+    # Reset the lane in the middle of coding and packet output, then code as usual
+    add("reset while coding", [laplace(rng, 300) for _ in range(3)], reset_after=700, ready_mode=1)
+    add("after reset", [laplace(rng, 300), laplace(rng, 30)])
+    add("reset while waiting", [laplace(rng, 30)], reset_after=100, scoreboard_delay=400)
+    add("after reset", [laplace(rng, 30), laplace(rng, 300)], write_mode=1)
 
     # Look for output with runs of 0xFF, which exercise the carry resolution
     found = 0
