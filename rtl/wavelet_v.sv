@@ -263,7 +263,7 @@ module wavelet_v (
         end else if (pending_inject) begin
             enter_valid = 1'b1;
             enter_mode = pending_abort_next ? MODE_ABORT : MODE_START;
-        end else if (event_in) begin
+        end else if (event_in && !event_defer) begin
             enter_valid = 1'b1;
             enter_mode = stream_kind == KIND_ABORT ? MODE_ABORT : MODE_START;
         end else if (later_line_pixel) begin

@@ -244,6 +244,10 @@ def wavelet_v_vectors(folder, rng):
     frame(frame_samples(rng, 3, "random"), 3, 4)
     frame(frame_samples(rng, 5, "random"), 5, 6)
 
+    # Starts that meet the flush in each phase of its pacing
+    for gap in range(1, 9):
+        frame(frame_samples(rng, 2, "random"), 2, gap)
+
     # A frame aborted while the last precinct of the one before is sent
     frame(frame_samples(rng, 4, "random"), 4, 8, abort_line=0, abort_column=300)
     frame(frame_samples(rng, 2, "random"), 2, 3000)
@@ -532,11 +536,90 @@ def sensor_rx_vectors(folder, rng):
     write_records(folder / "sensor_rx_expected.txt", expected)
 
 
+# Front end from the sensor pads to the coefficients
+
+
+def front_vectors(folder, rng):
+    # Sensor records as for the receiver, plus 4 offset gain recip table[33] for the stabilizer
+    # Coefficient records for each row stream: 0 block index data, or 1 kind
+    config = Config(lines=2, offset=60, gain=1100)
+    script = SensorScript(rng, 2)
+    script.records.append([4, config.offset, config.gain, config.recip] + list(config.table))
+    streams = ([], [])
+
+    def expect_event(kind):
+        for stream in streams:
+            stream.append([1, kind])
+
+    def expect_precinct(blocks, columns):
+        needs = block_needs()
+        for position, block in enumerate(blocks):
+            count = sum(1 for need in needs[position % 8] if need < columns)
+            for index in range(count):
+                streams[position // 8].append([0, position % 8, index, block[index] & 0xFFFF])
+
+    def pixels(lines, style="random"):
+        if style == "dark":
+            return [[rng.randrange(40, 120) for _ in range(COLUMNS)] for _ in range(lines)]
+        if style == "bright":
+            return [[rng.choice((0, 4095, rng.randrange(3000, 4096))) for _ in range(COLUMNS)] for _ in range(lines)]
+        return [[rng.randrange(4096) for _ in range(COLUMNS)] for _ in range(lines)]
+
+    def whole_frame(lines, style="random", frame_gap=FRAME_GAP_PAIRS, sent_lines=None):
+        config.lines = lines
+        script.set_lines(lines)
+        rows = pixels(sent_lines or lines, style)
+        script.frame([LINE_PAIRS] * len(rows), frame_gap=frame_gap, rows=rows)
+        expect_event(KIND_START)
+        for blocks in codec.precinct_blocks(rows, config):
+            expect_precinct(blocks, COLUMNS)
+
+    def aborted_frame(lines, line_pairs, abort_line, abort_column):
+        config.lines = lines
+        script.set_lines(lines)
+        rows = pixels(len(line_pairs))
+        script.frame(line_pairs, rows=[row[:2 * pairs] + [0] * 2 for row, pairs in zip(rows, line_pairs)])
+        expect_event(KIND_START)
+        frame = codec.AbortedFrame(rows, abort_line, abort_column)
+        for blocks, columns in codec._aborted_precincts(frame, config):
+            expect_precinct(blocks, columns)
+        expect_event(KIND_ABORT)
+
+    # Heights of the design review at the minimum blanking
+    script.blank(40, 0)
+    whole_frame(2, frame_gap=10)
+    for lines in (3, 4, 5, 8, 13):
+        whole_frame(lines, "bright" if lines == 3 else "random")
+
+    # A line too short, in an odd and in an even line
+    aborted_frame(4, [512, 512, 511, 512], 2, 1022)
+    aborted_frame(6, [512, 512, 512, 512, 300, 512], 4, 600)
+
+    # A line too long, after which the line still counts
+    aborted_frame(4, [512, 513, 512, 512], 2, 0)
+
+    # An extra line, and fval falling early
+    whole_frame(3, sent_lines=4)
+    aborted_frame(4, [512, 512], 2, 0)
+
+    # Frames with almost no blanking between them
+    whole_frame(4, "dark")
+    whole_frame(3, frame_gap=2)
+    whole_frame(2, frame_gap=2)
+    script.blank(400, 0)
+
+    script.records.append([9])
+    write_records(folder / "front_in.txt", script.records)
+    write_records(folder / "front_low.txt", streams[0] + [[9, 0]])
+    write_records(folder / "front_high.txt", streams[1] + [[9, 0]])
+
+
 GENERATORS = {
     "stabilizer": stabilizer_vectors,
     "wavelet_h": wavelet_h_vectors,
     "wavelet_v": wavelet_v_vectors,
     "sensor_rx": sensor_rx_vectors,
+    "front": front_vectors,
 }
 
 
