@@ -24,8 +24,6 @@ module byte_buffer (
     output logic        packet_last
 );
 
-    localparam int TOKEN_DEPTH = 2;
-
     typedef struct packed {
         logic       has_first;
         logic [7:0] first;
@@ -42,13 +40,16 @@ module byte_buffer (
         logic [9:0] stop;
     } info_t;
 
-    // Token queue
-    token_t     tokens [TOKEN_DEPTH];
+    // Two-entry token queue, expanded in place at its head
+    token_t     tokens [2];
+    token_t     head;
     logic       token_head;
     logic       token_tail;
     logic [1:0] token_used;
     logic [1:0] token_used_next;
     logic       token_pop;
+    logic       first_taken;
+    logic       first_pending;
 
     // Block headers in coding order, kept until the block's last packet has gone
     info_t      infos [2];
@@ -58,17 +59,10 @@ module byte_buffer (
     logic       info_pop;
     logic       fill_info;
 
-    // Expansion of the current token
-    logic       current_valid;
-    logic       current_first_pending;
-    logic [7:0] current_first;
-    logic       current_fill;
-    logic [7:0] current_count;
-    logic       current_last;
+    // Expansion of the head token
     logic       wants_byte;
     logic       wants_close;
     logic [7:0] next_byte;
-    logic       current_done;
 
     // Segments: words enter at word 7 and leave from word 0
     logic [31:0] segment_data [2][8];
@@ -85,16 +79,13 @@ module byte_buffer (
     logic        write_byte;
     logic        close_full;
     logic        close_last;
-    logic [23:0] assembly;
-    logic        write_word;
-    logic [31:0] word_value;
 
     // Sending
     logic        send_segment;
     logic [3:0]  send_word;
     logic [3:0]  send_words;
-    logic        output_load;
-    logic        send_now;
+    logic        send_valid;
+    logic        send_take;
     logic        send_final;
     info_t       send_info;
     logic [31:0] send_header;
@@ -116,17 +107,7 @@ module byte_buffer (
                 token_head <= ~token_head;
             end
             token_used <= token_used_next;
-            hold <= token_used_next == 2'(TOKEN_DEPTH);
-        end
-    end
-
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            for (int entry = 0; entry < TOKEN_DEPTH; entry++) begin
-                tokens[entry] <= '0;
-            end
-        end else if (token_push) begin
-            tokens[token_tail] <= {token_has_first, token_first, token_fill, token_count, token_end};
+            hold <= token_used_next == 2'd2;
         end
     end
 
@@ -156,10 +137,12 @@ module byte_buffer (
         end
     end
 
-    // Expand a token into its bytes, one a cycle
-    assign wants_byte = current_valid & (current_first_pending | (current_count != 8'd0));
-    assign wants_close = current_valid & ~current_first_pending & (current_count == 8'd0) & current_last;
-    assign next_byte = current_first_pending ? current_first : {8{current_fill}};
+    // Expand the head token into its bytes, one a cycle
+    assign head = tokens[token_head];
+    assign first_pending = head.has_first & ~first_taken;
+    assign wants_byte = (token_used != 2'd0) & (first_pending | (head.count != 8'd0));
+    assign wants_close = (token_used != 2'd0) & ~first_pending & (head.count == 8'd0) & head.last;
+    assign next_byte = first_pending ? head.first : {8{head.fill}};
 
     // Write into the open segment; a full one closes first and the byte waits a cycle
     assign segment_open = ~segment_ready[fill_segment];
@@ -167,73 +150,34 @@ module byte_buffer (
     assign close_full = wants_byte & segment_open & (fill_length == 6'd32);
     assign close_last = wants_close & segment_open;
 
+    // Retire the head once its last byte or its close is done
     always_comb begin
-        current_done = 1'b0;
-        if (!current_valid) begin
-            current_done = 1'b1;
-        end else if (write_byte) begin
-            if (current_first_pending) begin
-                current_done = (current_count == 8'd0) & ~current_last;
-            end else begin
-                current_done = (current_count == 8'd1) & ~current_last;
-            end
+        token_pop = 1'b0;
+        if (write_byte) begin
+            token_pop = ~head.last & (first_pending ? (head.count == 8'd0) : (head.count == 8'd1));
         end else if (close_last) begin
-            current_done = 1'b1;
-        end else if (!wants_byte && !wants_close) begin
-            current_done = 1'b1;
+            token_pop = 1'b1;
         end
     end
-
-    assign token_pop = current_done & (token_used != 2'd0);
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            current_valid <= 1'b0;
-            current_first_pending <= 1'b0;
-            current_first <= 8'd0;
-            current_fill <= 1'b0;
-            current_count <= 8'd0;
-            current_last <= 1'b0;
-        end else if (current_done) begin
-            current_valid <= token_pop;
-            current_first_pending <= tokens[token_head].has_first;
-            current_first <= tokens[token_head].first;
-            current_fill <= tokens[token_head].fill;
-            current_count <= tokens[token_head].count;
-            current_last <= tokens[token_head].last;
-        end else if (write_byte) begin
-            if (current_first_pending) begin
-                current_first_pending <= 1'b0;
-            end else begin
-                current_count <= current_count - 8'd1;
+            first_taken <= 1'b0;
+            for (int entry = 0; entry < 2; entry++) begin
+                tokens[entry] <= '0;
             end
-        end
-    end
-
-    // Gather the first three bytes of a word, the first in bits 23:16
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            assembly <= 24'd0;
-        end else if (write_byte) begin
-            for (int lane = 0; lane < 3; lane++) begin
-                if (fill_length[1:0] == 2'(lane)) begin
-                    assembly[23 - 8 * lane -: 8] <= next_byte;
-                end
+        end else begin
+            if (token_pop) begin
+                first_taken <= 1'b0;
+            end else if (write_byte && first_pending) begin
+                first_taken <= 1'b1;
             end
-        end
-    end
-
-    // Store a word once its fourth byte comes, or padded with zeros when the segment closes
-    always_comb begin
-        write_word = write_byte & (fill_length[1:0] == 2'd3);
-        word_value = {assembly, next_byte};
-        if (close_last && fill_length[1:0] != 2'd0) begin
-            write_word = 1'b1;
-            case (fill_length[1:0])
-                2'd1: word_value = {assembly[23:16], 24'd0};
-                2'd2: word_value = {assembly[23:8], 16'd0};
-                default: word_value = {assembly, 8'd0};
-            endcase
+            if (write_byte && !first_pending) begin
+                tokens[token_head].count <= head.count - 8'd1;
+            end
+            if (token_push) begin
+                tokens[token_tail] <= {token_has_first, token_first, token_fill, token_count, token_end};
+            end
         end
     end
 
@@ -258,15 +202,16 @@ module byte_buffer (
         end
     end
 
-    // Shift a segment as a word enters, as a sent word leaves, or to bring a short segment down to word 0
+    // Shift a segment as a word starts, as a sent word leaves, or to bring a short segment down to word 0
     always_comb begin
         for (int segment = 0; segment < 2; segment++) begin
-            segment_shift[segment] = (write_word && fill_segment == 1'(segment))
+            segment_shift[segment] = (write_byte && fill_length[1:0] == 2'd0 && fill_segment == 1'(segment))
                                    || (segment_align[segment] != 3'd0)
-                                   || (send_now && send_segment == 1'(segment) && send_word != 4'd0);
+                                   || (send_take && send_segment == 1'(segment) && send_word != 4'd0);
         end
     end
 
+    // Write bytes into word 7, the first byte in bits 31:24, clearing the rest of a word as it starts
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int segment = 0; segment < 2; segment++) begin
@@ -280,7 +225,13 @@ module byte_buffer (
                     for (int word = 0; word < 7; word++) begin
                         segment_data[segment][word] <= segment_data[segment][word + 1];
                     end
-                    segment_data[segment][7] <= word_value;
+                    segment_data[segment][7] <= {next_byte, 24'd0};
+                end else if (write_byte && fill_segment == 1'(segment)) begin
+                    for (int lane = 1; lane < 4; lane++) begin
+                        if (fill_length[1:0] == 2'(lane)) begin
+                            segment_data[segment][7][31 - 8 * lane -: 8] <= next_byte;
+                        end
+                    end
                 end
             end
         end
@@ -309,35 +260,31 @@ module byte_buffer (
         end
     end
 
-    // Build the header when the packet starts
+    // Offer the header, built from the block queue, and then the payload from word 0
     assign send_info = infos[segment_info[send_segment]];
     assign send_header = {send_info.position, send_info.frame, send_info.precinct, segment_last[send_segment],
                           segment_length[send_segment], send_info.top,
                           segment_last[send_segment] ? send_info.stop : 10'd0};
-
-    // Send a closed segment as header and payload words
     assign send_words = 4'((segment_length[send_segment] + 6'd3) >> 2);
-    assign output_load = ~packet_valid | packet_ready;
-    assign send_now = output_load & segment_ready[send_segment] & (segment_align[send_segment] == 3'd0);
-    assign send_final = send_now & (send_word == send_words);
-    assign info_pop = send_final & segment_last[send_segment];
+    assign send_valid = segment_ready[send_segment] & (segment_align[send_segment] == 3'd0);
+    assign send_take = send_valid & packet_ready;
+    assign send_final = send_word == send_words;
+    assign info_pop = send_take & send_final & segment_last[send_segment];
+
+    assign packet_valid = send_valid;
+    assign packet_data = (send_word == 4'd0) ? send_header : segment_data[send_segment][0];
+    assign packet_last = send_final;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             segment_ready <= 2'b00;
             send_segment <= 1'b0;
             send_word <= 4'd0;
-            packet_valid <= 1'b0;
-            packet_data <= 32'd0;
-            packet_last <= 1'b0;
         end else begin
             if (close_full || close_last) begin
                 segment_ready[fill_segment] <= 1'b1;
             end
-            if (send_now) begin
-                packet_valid <= 1'b1;
-                packet_data <= (send_word == 4'd0) ? send_header : segment_data[send_segment][0];
-                packet_last <= send_final;
+            if (send_take) begin
                 if (send_final) begin
                     segment_ready[send_segment] <= 1'b0;
                     send_segment <= ~send_segment;
@@ -345,8 +292,6 @@ module byte_buffer (
                 end else begin
                     send_word <= send_word + 4'd1;
                 end
-            end else if (output_load) begin
-                packet_valid <= 1'b0;
             end
         end
     end

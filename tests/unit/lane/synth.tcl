@@ -17,6 +17,8 @@ setattr -set keep 1 {t:sg13g2_* t:RM_IHPSG13_*}
 # Elaborate and flatten
 synth -flatten -top $::env(LANE_TOP) -run :fine -extra-map $::env(ADDER_MAP)
 synth -top $::env(LANE_TOP) -run fine:check -noabc -extra-map $::env(ADDER_MAP)
+splitnets
+yosys rename -wire {t:$_*DFF*}
 opt -purge
 
 # Gate register enables, as the chip flow does

@@ -97,14 +97,19 @@ def main():
                build / "timing.log", environment):
         return 1
     report = (build / "timing.log").read_text()
-    slacks = [float(value) for value in re.findall(r"^\s+(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", report, re.M)]
-    if not slacks or "No paths found" in report.split("== worst")[-1]:
-        print(f"[lane timing] FAIL: no slack in {build / 'timing.log'}", flush=True)
+    sections = {}
+    for name in ("SRAM read", "logic", "boundary", "worst"):
+        text = report.split(f"== {name}")[-1].split("\n== ")[0]
+        sections[name] = [float(value) for value in re.findall(r"^\s+(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", text, re.M)]
+        if not sections[name]:
+            print(f"[lane timing] FAIL: no {name} slack in {build / 'timing.log'}", flush=True)
+            return 1
+    for name in ("SRAM read", "logic", "boundary"):
+        print(f"[lane timing] worst {name} slack {min(sections[name]):+.3f} ns", flush=True)
+    if re.search(r"^max (slew|capacitance)", report, re.M):
+        print("[lane timing] FAIL: slew or capacitance over the library limit", flush=True)
         return 1
-    internal = report.split("== through the boundary")[0]
-    internal_slacks = [float(value) for value in re.findall(r"^\s+(-?[\d.]+)\s+slack", internal, re.M)]
-    worst = min(slacks)
-    print(f"[lane timing] worst register-to-register slack {min(internal_slacks):+.3f} ns", flush=True)
+    worst = min(sections["worst"])
     print(f"[lane timing] worst slack {worst:+.3f} ns against +{TARGET_SLACK} ns", flush=True)
     if worst >= TARGET_SLACK:
         print("PASS coder lane timing", flush=True)

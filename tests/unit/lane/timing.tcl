@@ -18,16 +18,24 @@ set_output_delay $::env(BOUNDARY_DELAY) -clock core_clk [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 $inputs
 set_load 0.02 [all_outputs]
 
-# Scan shift and the static coding registers are constant in operation
+# Scan shift is constant in operation
 set_case_analysis 0 [get_ports shift]
 
-puts "== register to register"
-report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 -format full_clock_expanded -digits 3
-puts "== through the boundary"
-report_checks -path_delay max -from $inputs -group_path_count 3 -digits 3
-report_checks -path_delay max -to [all_outputs] -group_path_count 3 -digits 3
+# Split the macro's read from the logic
+set macro_clock [get_pins u_slots.u_macro/B_CLK]
+set logic_clocks [delete_from_list [all_registers -clock_pins] $macro_clock]
+
+puts "== SRAM read"
+report_checks -path_delay max -from $macro_clock -digits 3
+puts "== logic"
+report_checks -path_delay max -from $logic_clocks -to [all_registers -data_pins] -digits 3 -fields {fanout cap slew}
+report_checks -path_delay max -from $logic_clocks -to [all_registers -data_pins] -group_path_count 10 -endpoint_path_count 1 -format end -digits 3
+puts "== boundary"
+report_checks -path_delay max -from $inputs -to [all_outputs] -digits 3
+report_checks -path_delay max -from $inputs -to [all_registers -data_pins] -digits 3
+report_checks -path_delay max -from $logic_clocks -to [all_outputs] -digits 3
 puts "== worst"
 report_checks -path_delay max -digits 3
 report_wns -digits 3
 report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -violators
