@@ -105,7 +105,8 @@ module byte_former (
         end
     end
 
-    // Resolve a carry: the cache byte takes it, and the 0xFF run behind it turns to zeros
+    // Resolve a carry: the cache byte takes it, and the 0xFF run behind it turns to zeros.
+    // A carry never passes the first byte, since L + R never exceeds 2**(9 + n).
     always_comb begin
         carried_out = 1'b0;
         cache_carried = cache;

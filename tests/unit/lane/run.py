@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Coder lane unit tests"""
 
+import argparse
 import os
 import subprocess
 import sys
@@ -46,6 +47,9 @@ def verdict(name, returncode, output):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=1, help="seed of the random blocks")
+    arguments = parser.parse_args()
     BUILD.mkdir(parents=True, exist_ok=True)
     missing = [path for path in SOURCES + MACRO_MODELS + [ROOT / "rtl" / "coder_tables.svh"] if not path.is_file()]
     if missing:
@@ -54,9 +58,10 @@ def main():
     results = []
 
     # Generate vectors from the reference model
-    print("[lane] vectors from the model", flush=True)
+    print(f"[lane] vectors from the model, seed {arguments.seed}", flush=True)
     vectors = BUILD / "vectors.hex"
-    code, output = run([sys.executable, str(HERE / "make_vectors.py"), str(vectors)], BUILD / "vectors.log")
+    code, output = run([sys.executable, str(HERE / "make_vectors.py"), str(vectors), "--seed", str(arguments.seed)],
+                       BUILD / "vectors.log")
     for line in output.splitlines()[:2]:
         print(f"[lane]   {line}", flush=True)
     if code != 0:
