@@ -13,7 +13,12 @@ set core_inputs [lsearch -all -inline -not [all_inputs] [get_ports clock]]
 set sensor_port [get_ports -quiet sensor_clock]
 if {[llength $sensor_port] > 0} {
     create_clock -name sensor -period 20.0 $sensor_port
-    set_clock_groups -asynchronous -group core -group sensor
+
+    # Time the crossings to one core period, as the project's sensor constraints do
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks sensor] -to [get_clocks core]
+    set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core] -to [get_clocks sensor]
+    set_false_path -hold -from [get_clocks sensor] -to [get_clocks core]
+    set_false_path -hold -from [get_clocks core] -to [get_clocks sensor]
     set pads [get_ports {sensor_data[*] sensor_fval sensor_lval}]
     set_input_delay 4.5 -clock sensor $pads
     set_input_delay 4.5 -clock sensor -clock_fall -add_delay $pads

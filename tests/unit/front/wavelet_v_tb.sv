@@ -38,6 +38,10 @@ module wavelet_v_tb;
     longint      flush_start = 0;
     longint      recent [4] = '{-10, -10, -10, -10};
 
+    // Latency from the first pixel of an even line to its first row column
+    longint      line_starts [$];
+    longint      latency = -1;
+
     wavelet_v u_dut (
         .clock             (clock),
         .reset_n           (reset_n),
@@ -138,6 +142,15 @@ module wavelet_v_tb;
         columns[row]++;
         if (row == 0) begin
             time_flush();
+            if (row_first[0] && !in_flush && line_starts.size() != 0) begin
+                longint measured;
+                measured = cycle - line_starts.pop_front();
+                if (latency >= 0 && measured != latency) begin
+                    $display("FAIL row latency %0d cycles, before %0d", measured, latency);
+                    errors++;
+                end
+                latency = measured;
+            end
         end
         if (row_kind[row] != 2'd0 || row_data[row] != fields[0][15:0] || row_first[row] != fields[1][0]
             || row_last[row] != fields[2][0]) begin
@@ -149,6 +162,13 @@ module wavelet_v_tb;
             errors++;
         end
     endtask
+
+    always @(posedge clock) begin
+        if (reset_n && stream_valid && stream_kind == 2'd0 && stream_line_start && stream_line != 0
+            && !stream_line[0]) begin
+            line_starts.push_back(cycle);
+        end
+    end
 
     always @(posedge clock) begin
         if (reset_n) begin
@@ -216,8 +236,8 @@ module wavelet_v_tb;
                 errors++;
             end
         end
-        $display("[wavelet_v] %0d low and %0d high columns, %0d and %0d events, %0d last precincts timed",
-                 columns[0], columns[1], events[0], events[1], flushes);
+        $display("[wavelet_v] %0d low and %0d high columns, %0d and %0d events, %0d last precincts timed, row latency %0d cycles",
+                 columns[0], columns[1], events[0], events[1], flushes, latency);
         if (errors == 0 && columns[0] > 0) begin
             $display("PASS wavelet_v");
         end else begin
