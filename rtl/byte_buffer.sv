@@ -24,25 +24,17 @@ module byte_buffer (
     output logic        packet_last
 );
 
-    typedef struct packed {
-        logic       has_first;
-        logic [7:0] first;
-        logic       fill;
-        logic [7:0] count;
-        logic       last;
-    } token_t;
-
-    typedef struct packed {
-        logic [3:0] position;
-        logic [5:0] precinct;
-        logic       frame;
-        logic [3:0] top;
-        logic [9:0] stop;
-    } info_t;
-
     // Two-entry token queue, expanded in place at its head
-    token_t     tokens [2];
-    token_t     head;
+    logic       token_has_firsts [2];
+    logic [7:0] token_firsts [2];
+    logic       token_fills [2];
+    logic [7:0] token_counts [2];
+    logic       token_lasts [2];
+    logic       head_has_first;
+    logic [7:0] head_first;
+    logic       head_fill;
+    logic [7:0] head_count;
+    logic       head_last;
     logic       token_head;
     logic       token_tail;
     logic [1:0] token_used;
@@ -52,7 +44,11 @@ module byte_buffer (
     logic       first_pending;
 
     // Block headers in coding order, kept until the block's last packet has gone
-    info_t      infos [2];
+    logic [3:0] info_positions [2];
+    logic [5:0] info_precincts [2];
+    logic       info_frames [2];
+    logic [3:0] info_tops [2];
+    logic [9:0] info_stops [2];
     logic       info_head;
     logic       info_tail;
     logic [1:0] info_used;
@@ -87,7 +83,7 @@ module byte_buffer (
     logic        send_valid;
     logic        send_take;
     logic        send_final;
-    info_t       send_info;
+    logic        send_entry;
     logic [31:0] send_header;
 
     // Queue tokens; the coder holds one cycle after the queue would be full
@@ -120,15 +116,23 @@ module byte_buffer (
             info_tail <= 1'b0;
             info_used <= 2'd0;
             for (int entry = 0; entry < 2; entry++) begin
-                infos[entry] <= '0;
+                info_positions[entry] <= 4'd0;
+                info_precincts[entry] <= 6'd0;
+                info_frames[entry] <= 1'b0;
+                info_tops[entry] <= 4'd0;
+                info_stops[entry] <= 10'd0;
             end
         end else begin
             if (info_push) begin
-                infos[info_tail] <= {info_position, info_precinct, info_frame, info_top, 10'd0};
+                info_positions[info_tail] <= info_position;
+                info_precincts[info_tail] <= info_precinct;
+                info_frames[info_tail] <= info_frame;
+                info_tops[info_tail] <= info_top;
+                info_stops[info_tail] <= 10'd0;
                 info_tail <= ~info_tail;
             end
             if (stop_write) begin
-                infos[~info_tail].stop <= stop_value;
+                info_stops[~info_tail] <= stop_value;
             end
             if (info_pop) begin
                 info_head <= ~info_head;
@@ -138,11 +142,15 @@ module byte_buffer (
     end
 
     // Expand the head token into its bytes, one a cycle
-    assign head = tokens[token_head];
-    assign first_pending = head.has_first & ~first_taken;
-    assign wants_byte = (token_used != 2'd0) & (first_pending | (head.count != 8'd0));
-    assign wants_close = (token_used != 2'd0) & ~first_pending & (head.count == 8'd0) & head.last;
-    assign next_byte = first_pending ? head.first : {8{head.fill}};
+    assign head_has_first = token_has_firsts[token_head];
+    assign head_first = token_firsts[token_head];
+    assign head_fill = token_fills[token_head];
+    assign head_count = token_counts[token_head];
+    assign head_last = token_lasts[token_head];
+    assign first_pending = head_has_first & ~first_taken;
+    assign wants_byte = (token_used != 2'd0) & (first_pending | (head_count != 8'd0));
+    assign wants_close = (token_used != 2'd0) & ~first_pending & (head_count == 8'd0) & head_last;
+    assign next_byte = first_pending ? head_first : {8{head_fill}};
 
     // Write into the open segment; a full one closes first and the byte waits a cycle
     assign segment_open = ~segment_ready[fill_segment];
@@ -154,7 +162,7 @@ module byte_buffer (
     always_comb begin
         token_pop = 1'b0;
         if (write_byte) begin
-            token_pop = ~head.last & (first_pending ? (head.count == 8'd0) : (head.count == 8'd1));
+            token_pop = ~head_last & (first_pending ? (head_count == 8'd0) : (head_count == 8'd1));
         end else if (close_last) begin
             token_pop = 1'b1;
         end
@@ -164,7 +172,11 @@ module byte_buffer (
         if (!reset_n) begin
             first_taken <= 1'b0;
             for (int entry = 0; entry < 2; entry++) begin
-                tokens[entry] <= '0;
+                token_has_firsts[entry] <= 1'b0;
+                token_firsts[entry] <= 8'd0;
+                token_fills[entry] <= 1'b0;
+                token_counts[entry] <= 8'd0;
+                token_lasts[entry] <= 1'b0;
             end
         end else begin
             if (token_pop) begin
@@ -173,10 +185,14 @@ module byte_buffer (
                 first_taken <= 1'b1;
             end
             if (write_byte && !first_pending) begin
-                tokens[token_head].count <= head.count - 8'd1;
+                token_counts[token_head] <= head_count - 8'd1;
             end
             if (token_push) begin
-                tokens[token_tail] <= {token_has_first, token_first, token_fill, token_count, token_end};
+                token_has_firsts[token_tail] <= token_has_first;
+                token_firsts[token_tail] <= token_first;
+                token_fills[token_tail] <= token_fill;
+                token_counts[token_tail] <= token_count;
+                token_lasts[token_tail] <= token_end;
             end
         end
     end
@@ -261,10 +277,10 @@ module byte_buffer (
     end
 
     // Offer the header, built from the block queue, and then the payload from word 0
-    assign send_info = infos[segment_info[send_segment]];
-    assign send_header = {send_info.position, send_info.frame, send_info.precinct, segment_last[send_segment],
-                          segment_length[send_segment], send_info.top,
-                          segment_last[send_segment] ? send_info.stop : 10'd0};
+    assign send_entry = segment_info[send_segment];
+    assign send_header = {info_positions[send_entry], info_frames[send_entry], info_precincts[send_entry],
+                          segment_last[send_segment], segment_length[send_segment], info_tops[send_entry],
+                          segment_last[send_segment] ? info_stops[send_entry] : 10'd0};
     assign send_words = 4'((segment_length[send_segment] + 6'd3) >> 2);
     assign send_valid = segment_ready[send_segment] & (segment_align[send_segment] == 3'd0);
     assign send_take = send_valid & packet_ready;

@@ -42,7 +42,7 @@ module context_modeler (
     logic [4:0] records_in_flight;
 
     // Record queue
-    record_t    queue [QUEUE_DEPTH];
+    record_t [QUEUE_DEPTH-1:0] queue;
     logic [2:0] queue_head;
     logic [2:0] queue_tail;
     logic [3:0] queue_count;
@@ -52,7 +52,7 @@ module context_modeler (
     record_t    decoded_high;
 
     // Window of coefficients i-2 to i+2, centre at index 2
-    record_t    window [5];
+    record_t [4:0] window;
     logic [4:2] window_valid;
     logic [6:0] centre_index;
     logic [3:0] centre_plane;
@@ -195,8 +195,7 @@ module context_modeler (
     // Let the window run past the last record once nothing more can arrive
     assign stream_exhausted = ~fetch_active & ~read_pending & ~word_valid & ~queue_nonempty;
 
-    // Mask neighbours outside the block
-    // A neighbour already coded in this plane is significant once its plane bit is seen
+    // Mask neighbours outside the block; one already coded in this plane counts its plane bit
     assign left_near = (window[1].significant_before | window[1].plane_bit) & (centre_index != 7'd0);
     assign left_far = (window[0].significant_before | window[0].plane_bit) & (centre_index[6:1] != 6'd0);
     assign right_near = window[3].significant_before & (centre_index != 7'd127);

@@ -99,6 +99,10 @@ module coder_lane_tb;
         return vectors[1 + block * RECORD_WORDS + offset];
     endfunction
 
+    function automatic logic [31:0] bits(logic [31:0] word, int high, int low);
+        return (word >> low) & ((32'd1 << (high - low + 1)) - 32'd1);
+    endfunction
+
     task automatic fail(string message);
         errors++;
         if (errors <= 20) begin
@@ -153,7 +157,7 @@ module coder_lane_tb;
 
     function automatic int find_block(logic [3:0] position, logic [5:0] sequence_number);
         for (int block = group_first; block < group_first + group_size; block++) begin
-            if (field(block, 0)[5:2] == position && field(block, 0)[23:18] == sequence_number) begin
+            if (bits(field(block, 0), 5, 2) == position && bits(field(block, 0), 23, 18) == sequence_number) begin
                 return block;
             end
         end
@@ -216,7 +220,7 @@ module coder_lane_tb;
                                            store_position, store_sequence));
                         end
                         if (find_block(store_position, store_sequence) >= 0
-                            && field(find_block(store_position, store_sequence), 0)[13]) begin
+                            && bits(field(find_block(store_position, store_sequence), 0), 13, 13)) begin
                             fail($sformatf("load for a first block at position %0d", store_position));
                         end
                     end
@@ -339,7 +343,7 @@ module coder_lane_tb;
     // Write a block into its slot, with idle cycles at random
     task automatic write_block(int block);
         int slot;
-        slot = int'(field(block, 0)[1:0]);
+        slot = int'(bits(field(block, 0), 1, 0));
         if (slot_busy[slot]) begin
             fail($sformatf("slot %0d written while in use", slot));
         end
@@ -376,13 +380,33 @@ module coder_lane_tb;
         lane_close_valid <= 1'b0;
     endtask
 
+    // Count a late predecessor's save when its time comes
+    logic        release_pending [16];
+    longint      release_cycle [16];
+    logic [5:0]  release_count [16];
+
+    initial begin
+        for (int position = 0; position < 16; position++) begin
+            release_pending[position] = 1'b0;
+        end
+    end
+
+    always @(negedge clock) begin
+        for (int position = 0; position < 16; position++) begin
+            if (release_pending[position] && cycle >= release_cycle[position]) begin
+                saved_count[6 * position +: 6] = release_count[position];
+                release_pending[position] = 1'b0;
+            end
+        end
+    end
+
     // Put the predecessor's contexts in the store and count its save, now or later
     task automatic preset(int block, int delay);
         logic [3:0] position;
         logic [5:0] sequence_number;
-        position = field(block, 0)[5:2];
-        sequence_number = field(block, 0)[23:18];
-        if (!field(block, 0)[13]) begin
+        position = bits(field(block, 0), 5, 2);
+        sequence_number = bits(field(block, 0), 23, 18);
+        if (!bits(field(block, 0), 13, 13)) begin
             for (int word = 0; word < 8; word++) begin
                 context_memory[sequence_number[0] ^ 1'b1][position][word] = field(block, CONTEXT_IN_BASE + word);
             end
@@ -391,14 +415,12 @@ module coder_lane_tb;
             saved_count[6 * position +: 6] = sequence_number;
         end else begin
             saved_count[6 * position +: 6] = sequence_number - 6'd1;
-            fork
-                begin
-                    repeat (delay) @(negedge clock);
-                    saved_count[6 * position +: 6] = sequence_number;
-                end
-            join_none
+            release_pending[position] = 1'b1;
+            release_cycle[position] = cycle + longint'(delay);
+            release_count[position] = sequence_number;
         end
     endtask
+
 
     // Run one group of up to four blocks
     longint worst_interval = 0;
@@ -418,7 +440,7 @@ module coder_lane_tb;
         write_mode = int'(options[26]);
         slots_needed = 0;
         for (int block = first; block < first + group_size; block++) begin
-            slots_needed |= 1 << field(block, 0)[1:0];
+            slots_needed |= 1 << bits(field(block, 0), 1, 0);
         end
 
         // Wait for the slots and the stream of the group before
@@ -426,20 +448,20 @@ module coder_lane_tb;
             @(negedge clock);
         end
         @(negedge clock);
-        budget <= field(first, 1)[10:0];
-        cap <= field(first, 1)[23:16];
+        budget <= bits(field(first, 1), 10, 0);
+        cap <= bits(field(first, 1), 23, 16);
         group_ready_mode = int'(options[25:24]);
         group_grant_delay = int'(timing[7:0]);
         group_saves = 0;
         free_rank = 0;
         for (int block = first; block < first + group_size; block++) begin
-            if (field(block, 5)[24]) begin
+            if (bits(field(block, 5), 24, 24)) begin
                 preset(block, int'(timing[23:8]));
             end
         end
 
         $display("group %0d: %0d blocks, budget %0d, cap %0d, ready mode %0d, write mode %0d", options[15:0],
-                 group_size, field(first, 1)[10:0], field(first, 1)[23:16], group_ready_mode, write_mode);
+                 group_size, bits(field(first, 1), 10, 0), bits(field(first, 1), 23, 16), group_ready_mode, write_mode);
         started = cycle;
         if (write_mode == 0) begin
             for (int block = first; block < first + group_size; block++) begin

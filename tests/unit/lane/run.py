@@ -94,7 +94,21 @@ def main():
         for line in output.splitlines():
             if line.startswith(("coder lane bench", "  block")):
                 print(f"[lane]   {line}", flush=True)
-        results.append(verdict("bench", code, output))
+        results.append(verdict("verilator bench", code, output))
+
+    # Build and run the bench in Icarus, which also shows unknown values the two-state run hides
+    print("[lane] icarus build", flush=True)
+    code, output = run(["iverilog", "-g2012", "-DFUNCTIONAL", f"-I{ROOT / 'rtl'}", "-s", "coder_lane_tb",
+                        "-o", str(BUILD / "coder_lane_tb.vvp"), str(HERE / "coder_lane_tb.sv")]
+                       + [str(path) for path in SOURCES + MACRO_MODELS], BUILD / "icarus_build.log")
+    if code != 0:
+        print(output[-3000:], flush=True)
+        results.append(verdict("icarus build", code, output))
+    else:
+        print("[lane] icarus run", flush=True)
+        code, output = run(["vvp", "-n", str(BUILD / "coder_lane_tb.vvp"), f"+vectors={vectors}"],
+                           BUILD / "icarus_run.log")
+        results.append(verdict("icarus bench", code, output))
 
     if all(results):
         print("PASS coder lane unit tests", flush=True)
