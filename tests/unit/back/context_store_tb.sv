@@ -4,7 +4,7 @@
 
 module context_store_tb;
 
-    localparam int LANES = 6;
+    parameter int LANES = 6;
     localparam real HALF_PERIOD = 3.75;
 
     logic clock = 1'b0;

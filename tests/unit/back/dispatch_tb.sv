@@ -4,7 +4,7 @@
 
 module dispatch_tb;
 
-    localparam int LANES = 6;
+    parameter int LANES = 6;
     localparam real HALF_PERIOD = 3.75;
     localparam logic [1:0] KIND_COEFFICIENT = 2'd0;
     localparam logic [1:0] KIND_FRAME_START = 2'd1;
