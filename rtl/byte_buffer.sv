@@ -86,7 +86,7 @@ module byte_buffer (
     logic        send_entry;
     logic [31:0] send_header;
 
-    // Queue tokens; the coder holds one cycle after the queue would be full
+    // Queue tokens; the coder holds while the queue is full
     assign token_used_next = token_used + {1'b0, token_push} - {1'b0, token_pop};
 
     always_ff @(posedge clock or negedge reset_n) begin
