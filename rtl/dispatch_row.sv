@@ -65,16 +65,6 @@ module dispatch_row #(
         logic [3:0]  top;
     } word_t;
 
-    typedef struct packed {
-        logic        valid;
-        logic        holds_slot;
-        logic [2:0]  lane;
-        logic [1:0]  slot;
-        logic [2:0]  block;
-        logic [5:0]  precinct;
-        logic        frame;
-    } drop_record_t;
-
     // input stage
     logic        stage_valid;
     logic [1:0]  stage_kind;
@@ -99,10 +89,18 @@ module dispatch_row #(
     logic [7:0]  position_initial;
     logic        frame_bit;
 
-    drop_record_t dropped_block [4];
+    // dropped blocks still to report
+    logic        drop_pending [4];
+    logic        drop_holds_slot [4];
+    logic [2:0]  drop_lane [4];
+    logic [1:0]  drop_slot [4];
+    logic [2:0]  drop_block [4];
+    logic [5:0]  drop_precinct_of [4];
+    logic        drop_frame_of [4];
     logic [2:0]  abort_wait;
 
     word_t       queue [QUEUE_DEPTH];
+    word_t       queue_head;
     logic [1:0]  queue_write;
     logic [1:0]  queue_read;
     logic [2:0]  queue_count;
@@ -265,23 +263,24 @@ module dispatch_row #(
     end
 
     assign word_valid = queue_count != 3'd0;
-    assign word_lane = queue[queue_read].lane;
-    assign word_slot = queue[queue_read].slot;
-    assign word_index = queue[queue_read].index;
-    assign word_data = queue[queue_read].data;
-    assign word_last = queue[queue_read].last;
-    assign word_position = {ROW, queue[queue_read].block};
-    assign word_precinct = queue[queue_read].precinct;
-    assign word_frame = queue[queue_read].frame;
-    assign word_first = queue[queue_read].first;
-    assign word_top = queue[queue_read].top;
+    assign queue_head = queue[queue_read];
+    assign word_lane = queue_head.lane;
+    assign word_slot = queue_head.slot;
+    assign word_index = queue_head.index;
+    assign word_data = queue_head.data;
+    assign word_last = queue_head.last;
+    assign word_position = {ROW, queue_head.block};
+    assign word_precinct = queue_head.precinct;
+    assign word_frame = queue_head.frame;
+    assign word_first = queue_head.first;
+    assign word_top = queue_head.top;
 
     // Pick the lowest channel with a drop to report
     always_comb begin
         drain_found = 1'b0;
         drain_channel = '0;
         for (int c = 3; c >= 0; c--) begin
-            if (dropped_block[c].valid) begin
+            if (drop_pending[c]) begin
                 drain_found = 1'b1;
                 drain_channel = 2'(c);
             end
@@ -294,7 +293,13 @@ module dispatch_row #(
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             for (int c = 0; c < 4; c++) begin
-                dropped_block[c] <= '0;
+                drop_pending[c] <= 1'b0;
+                drop_holds_slot[c] <= 1'b0;
+                drop_lane[c] <= '0;
+                drop_slot[c] <= '0;
+                drop_block[c] <= '0;
+                drop_precinct_of[c] <= '0;
+                drop_frame_of[c] <= 1'b0;
             end
             abort_wait <= '0;
         end else begin
@@ -302,27 +307,27 @@ module dispatch_row #(
                 abort_wait <= abort_wait - 3'd1;
             end
             if (drop_take) begin
-                dropped_block[drain_channel].valid <= 1'b0;
+                drop_pending[drain_channel] <= 1'b0;
             end
             if (close_dropped) begin
-                dropped_block[channel].valid <= 1'b1;
-                dropped_block[channel].holds_slot <= 1'b0;
-                dropped_block[channel].lane <= channel_lane[channel];
-                dropped_block[channel].slot <= channel_slot[channel];
-                dropped_block[channel].block <= channel_block[channel];
-                dropped_block[channel].precinct <= channel_precinct[channel];
-                dropped_block[channel].frame <= frame_bit;
+                drop_pending[channel] <= 1'b1;
+                drop_holds_slot[channel] <= 1'b0;
+                drop_lane[channel] <= channel_lane[channel];
+                drop_slot[channel] <= channel_slot[channel];
+                drop_block[channel] <= channel_block[channel];
+                drop_precinct_of[channel] <= channel_precinct[channel];
+                drop_frame_of[channel] <= frame_bit;
             end
             if (is_boundary) begin
                 for (int c = 0; c < 4; c++) begin
                     if (channel_open[c]) begin
-                        dropped_block[c].valid <= 1'b1;
-                        dropped_block[c].holds_slot <= !channel_dropped[c];
-                        dropped_block[c].lane <= channel_lane[c];
-                        dropped_block[c].slot <= channel_slot[c];
-                        dropped_block[c].block <= channel_block[c];
-                        dropped_block[c].precinct <= channel_precinct[c];
-                        dropped_block[c].frame <= frame_bit;
+                        drop_pending[c] <= 1'b1;
+                        drop_holds_slot[c] <= !channel_dropped[c];
+                        drop_lane[c] <= channel_lane[c];
+                        drop_slot[c] <= channel_slot[c];
+                        drop_block[c] <= channel_block[c];
+                        drop_precinct_of[c] <= channel_precinct[c];
+                        drop_frame_of[c] <= frame_bit;
                     end
                 end
                 abort_wait <= queue_count - 3'(word_take);
@@ -331,9 +336,9 @@ module dispatch_row #(
     end
 
     assign drop_valid = drain_found && abort_wait == 3'd0;
-    assign drop_position = {ROW, dropped_block[drain_channel].block};
-    assign drop_precinct = dropped_block[drain_channel].precinct;
-    assign drop_frame = dropped_block[drain_channel].frame;
+    assign drop_position = {ROW, drop_block[drain_channel]};
+    assign drop_precinct = drop_precinct_of[drain_channel];
+    assign drop_frame = drop_frame_of[drain_channel];
 
     // Release the slot of an aborted block as its drop is queued
     always_ff @(posedge clock or negedge reset_n) begin
@@ -342,10 +347,10 @@ module dispatch_row #(
             release_lane <= '0;
             release_slot <= '0;
         end else begin
-            release_valid <= drop_take && dropped_block[drain_channel].holds_slot;
+            release_valid <= drop_take && drop_holds_slot[drain_channel];
             if (drop_take) begin
-                release_lane <= dropped_block[drain_channel].lane;
-                release_slot <= dropped_block[drain_channel].slot;
+                release_lane <= drop_lane[drain_channel];
+                release_slot <= drop_slot[drain_channel];
             end
         end
     end

@@ -45,7 +45,7 @@ def check_unit(unit, lanes, boundary, build):
         "UNIT_FILES": " ".join(str(ROOT / name) for name in UNITS[unit]),
         "CELL_LIB": str(CELL_LIB),
         "SRAM_LIBS": " ".join(str(lib) for lib in SRAM_LIBS),
-        "SCAN_MAP": str(HERE / "scan_map.v"),
+        "SCAN_MAP": str(ROOT / "flow" / "scan_map.v"),
         "ADDER_MAP": str(FLOW_HOME / "platforms" / "common" / "lcu_kogge_stone.v"),
         "ABC_SCRIPT": str(FLOW_HOME / "scripts" / "abc_area.script"),
         "BOUNDARY_DELAY": str(boundary),

@@ -10,7 +10,7 @@ module dispatch_tb;
     localparam logic [1:0] KIND_FRAME_START = 2'd1;
     localparam logic [1:0] KIND_FRAME_ABORT = 2'd3;
 
-    typedef struct {
+    typedef struct packed {
         logic [1:0]  kind;
         logic [2:0]  block;
         logic [6:0]  index;
