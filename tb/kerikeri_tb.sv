@@ -156,6 +156,13 @@ module kerikeri_tb;
         $display("[%0.1f us] %s", $realtime / 1000.0, message);
     endfunction
 
+    // Both clocks repeat every 60 ns, at the same phases
+    localparam realtime CLOCK_GRID = 60.0;
+
+    function automatic realtime grid_phase(realtime time_now);
+        return time_now - CLOCK_GRID * $floor(time_now / CLOCK_GRID);
+    endfunction
+
     // Seeded stimulus draws, independent of the simulator's own generator
     int unsigned random_state = 32'h2545F491;
 
@@ -370,6 +377,16 @@ module kerikeri_tb;
         return send_required_received[send] >= required_groups[send_definition[send]];
     endfunction
 
+    // A frame is in flight while its lines run or its packets may still come within the latency limit
+    function automatic bit send_in_flight(int send);
+        int definition;
+        definition = send_definition[send];
+        if (send_sending[send]) return 1;
+        if (send_lines_done[send] == 0) return 0;
+        return $realtime < send_line_end[send * MAX_LINES + send_lines_done[send] - 1]
+                           + (LATENCY_LIMIT + 1.0) * line_time(definition);
+    endfunction
+
     function automatic bit all_complete();
         for (int s = 0; s < send_count; s++) begin
             if (!send_complete(s)) return 0;
@@ -443,8 +460,8 @@ module kerikeri_tb;
             if (y < lines - 1) sensor_idle(blank / 2, 1'b1);
         end
 
-        // Close the frame and keep its blanking
-        sensor_pair(1'b1, 1'b0, 12'd0, 1'b0, 1'b0, 12'd0);
+        // Close the frame with a whole pair, so that fval falls between pairs
+        sensor_pair(1'b1, 1'b0, 12'd0, 1'b1, 1'b0, 12'd0);
         send_end_time[send] = $realtime;
         send_sending[send] = 0;
         sensor_idle(field(definition, FIELD_FRAME_BLANK), 1'b0);
@@ -670,6 +687,20 @@ module kerikeri_tb;
         if (header[20]) block_done(key);
     endfunction
 
+    // A block belongs to a frame only within a few line times of its own lines
+    function automatic bit block_window_open(int send, int precinct);
+        int definition;
+        int own_line;
+        real window;
+        definition = send_definition[send];
+        if (send_lines_done[send] == 0) return 1;
+        own_line = 2 * precinct + 1;
+        if (own_line > field(definition, FIELD_LINES) - 1) own_line = field(definition, FIELD_LINES) - 1;
+        if (own_line > send_lines_done[send] - 1) own_line = send_lines_done[send] - 1;
+        window = ((field(definition, FIELD_FLAGS) & FLAG_DROPS) != 0) ? 3.0 * LATENCY_LIMIT : LATENCY_LIMIT + 2.0;
+        return $realtime <= send_line_end[send * MAX_LINES + own_line] + window * line_time(definition);
+    endfunction
+
     function automatic void block_done(int key);
         logic [31:0] header;
         bit drop;
@@ -697,6 +728,7 @@ module kerikeri_tb;
             if (bit_of_send >= 0 && bit_of_send != frame_bit) continue;
             definition = send_definition[s];
             for (int k = precinct_low; k < field(definition, FIELD_PRECINCTS); k += 64) begin
+                if (!block_window_open(s, k)) continue;
                 if (group_allowed.exists(group_key(definition, k, position)) && !received_of.exists(received_key(s, k, position))) begin
                     send = s;
                     precinct = k;
@@ -721,8 +753,11 @@ module kerikeri_tb;
                 epoch_base[send_epoch[send]] = frame_bit ^ (send_parity[send] & 1);
                 previous = epoch_previous_send[send_epoch[send]];
                 previous_bit = previous >= 0 ? send_frame_bit(previous) : -1;
+                // Accept a restart at 0 or the next inversion, the two readings of the specification
+                if (previous_bit == 1 && epoch_base[send_epoch[send]] == 1)
+                    fail("the first frame after a soft reset has frame bit 1, as the frame before it");
                 if (previous_bit >= 0 && previous_bit == epoch_base[send_epoch[send]])
-                    fail($sformatf("the first frame after a soft reset has frame bit %0d, as the frame before it", previous_bit));
+                    note($sformatf("the first frame after a soft reset restarts at frame bit 0, as the frame before it"));
             end
 
             // Check that its lines had been sent
@@ -767,11 +802,8 @@ module kerikeri_tb;
 
         // Give up every frame the reset cuts
         for (int s = 0; s < send_count; s++) begin
-            if (send_started[s] && send_mode[s] != MODE_ABANDONED && send_mode[s] != MODE_IGNORED && !send_complete(s)) begin
-                send_mode[s] = MODE_ABANDONED;
-                send_cut_time[s] = now;
-            end
-            if (send_sending[s] && send_mode[s] == MODE_EXACT) begin
+            if (send_started[s] && send_mode[s] != MODE_ABANDONED && send_mode[s] != MODE_IGNORED
+                    && !send_complete(s) && send_in_flight(s)) begin
                 send_mode[s] = MODE_ABANDONED;
                 send_cut_time[s] = now;
             end
@@ -798,7 +830,7 @@ module kerikeri_tb;
         now = $realtime;
         for (int s = 0; s < send_count; s++) begin
             if (!send_started[s] || send_mode[s] == MODE_IGNORED || send_mode[s] == MODE_ABANDONED) continue;
-            if (core && !send_complete(s)) begin
+            if (core && !send_complete(s) && send_in_flight(s)) begin
                 send_mode[s] = MODE_ABANDONED;
                 send_cut_time[s] = now;
             end else if (receiver && send_mode[s] == MODE_EXACT
@@ -975,6 +1007,7 @@ module kerikeri_tb;
                 if (received_drop[received]) begin
                     any_drop = 1;
                     if ((allowed & ALLOW_DROP) == 0) fail($sformatf("frame %0d precinct %0d position %0d: dropped", send, k, j));
+                    else note($sformatf("frame %0d precinct %0d position %0d: drop packet", send, k, j));
                     last_drop = k;
                     continue;
                 end
@@ -1109,6 +1142,9 @@ module kerikeri_tb;
         for (int d = 0; d < definition_count; d++) begin
             bit framing;
             play(d);
+
+            // Keep a short frame blanking short, and read the status after the next frame
+            if (field(d, FIELD_FRAME_BLANK) < MIN_FRAME_BLANK) continue;
             drain(0);
             framing = (field(d, FIELD_FLAGS) & FLAG_FRAMING) != 0;
             spi_read(REGISTER_STATUS, status);
@@ -1144,16 +1180,16 @@ module kerikeri_tb;
             realtime phase;
             send = new_send(0, 1);
             offset = random_time(real'(field(0, FIELD_LINES)) * line_time(0) + 3.0 * line_time(0));
-            phase = real'(point) * (60.0 + 7.5) / real'(points) + 0.05;
+            phase = real'(point) * (CLOCK_GRID + 7.5) / real'(points) + 0.05;
             fork
                 begin
                     guard_after_reset();
                     send_frame(send);
                 end
                 begin
-                    // Release on a 60 ns grid, where both clocks repeat, plus the phase
+                    // Release on the grid where both clocks repeat, plus the phase
                     #(FRAME_GUARD + offset);
-                    #(120.0 - ($realtime - 60.0 * $floor($realtime / 60.0)) + phase - RESET_LENGTH);
+                    #(3.0 * CLOCK_GRID - grid_phase($realtime) + phase - RESET_LENGTH);
                     note($sformatf("chip reset %0d of %0d", point + 1, points));
                     chip_reset();
 
@@ -1343,12 +1379,7 @@ module kerikeri_tb;
 
     // Clear STATUS.framing at a swept distance from the event that sets it
     localparam int STRAY_LEAD = 110;
-    localparam realtime CLOCK_GRID = 60.0;
     int sweep_points = 0;
-
-    function automatic realtime grid_phase(realtime time_now);
-        return time_now - CLOCK_GRID * $floor(time_now / CLOCK_GRID);
-    endfunction
 
     task automatic status_trial(input realtime distance, output bit set);
         logic [15:0] value;

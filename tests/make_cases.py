@@ -261,12 +261,12 @@ def make_heights():
 
 
 def make_drops():
+    # The lanes fall behind by a few cycles a block at the shortest line blanking, so only
+    # a long noise frame builds up enough backlog to fill every slot
     case = Case("drops")
-    lines = 16
+    lines = 48
     config = Config.default(lines)
-    case.add(frames.noise_frame(lines, seed=400), config, line_blank=SHORT_LINE_BLANK, frame_blank=SHORT_FRAME_BLANK,
-             flags=FRAMING | DROPS, expect="drops")
-    case.add(frames.noise_frame(lines, seed=401), config, line_blank=SHORT_LINE_BLANK,
+    case.add(frames.noise_frame(lines, seed=400), config, line_blank=SHORT_LINE_BLANK,
              flags=FRAMING | DROPS, expect="drops")
     case.add(frames.flat_field(lines, 1000, seed=402), config, flags=MEASURED)
     case.write()
@@ -287,7 +287,10 @@ def make_framing():
     # Short line in an even line, which cuts the precinct it emits
     rows = frames.flat_field(lines, 900, seed=500)
     case.add(rows, config, fault=(4, 600), flags=FRAMING)
-    case.add(frames.flat_field(lines, 900, seed=501), config, flags=MEASURED)
+
+    # Frame blanking of two line times before the next frame
+    case.add(frames.flat_field(lines, 900, seed=501), config, frame_blank=SHORT_FRAME_BLANK, flags=MEASURED)
+    case.add(frames.flat_field(lines, 900, seed=506), config, flags=FRAMING | DROPS, expect="drops")
 
     # fval falls after five lines
     case.add(frames.flat_field(lines, 900, seed=502), config, lines_sent=5, flags=FRAMING)
