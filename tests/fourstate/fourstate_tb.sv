@@ -61,7 +61,8 @@ module fourstate_tb;
     always @(core_clk) begin
         if (checking) begin
             edges++;
-            if ($isunknown({out_valid, out_sop, out_clk, spi_miso, out_data})) begin
+            // Reduce the outputs to one bit, which is unknown when any of them is
+            if ((^{out_valid, out_sop, out_clk, spi_miso, out_data}) === 1'bx) begin
                 unknowns++;
                 if (unknowns <= 10)
                     $display("unknown output at %0.1f ns: out_valid %b out_sop %b out_clk %b spi_miso %b out_data %b",
