@@ -68,7 +68,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=noise",
+      "+test=heights",
+      "+test=drops",
+      "+test=framing",
+      "+test=reset_chip",
+      "+test=reset_soft",
+      "+test=spi",
+      "+test=wrap"
     ]
   },
   "spec": "doc/interface.rst",
