@@ -30,7 +30,7 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - R4
      - A dropped block never saved its contexts, so the block at its position in the next precinct waited forever. One more lane froze in each precinct until all six had stopped.
      - serious
-     - A dropped or aborted block marks its save as done and stores the initial states for its position. Every frame starts from the initial states, and the model and decoder follow the same rule. S2 refines this.
+     - The successor of a dropped or aborted block starts from the initial states, and every frame starts from them, so no block waits on a save that never comes. The model and decoder follow the same rule. S2 refines how this is done.
      - The bench's short-blanking run that drops blocks, followed by a normal frame that must match the model exactly.
    * - R5
      - In shift, the kit's scan flop and clock gate time D and GATE with no condition on the scan enable, so every functional path between stagger groups is held to the stagger. A lane-to-packer path would need about 4 ns of hold delay at the fast corner, about 10 ns at the slow corner, which breaks the 7.5 ns period.
@@ -80,8 +80,8 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - S2
      - A dropped block of precinct ``k`` wrote the initial states into the half of the context store that precincts ``k`` and ``k-2`` share, while the block at its position in precinct ``k-1`` was still queued and had not loaded the states of ``k-2``. That block then coded from the wrong states.
      - serious
-     - The dropped block's initial-state write is deferred until position ``j`` of precinct ``k-1`` has saved, and the drops wait in a queue in closing order.
-     - The dispatch unit test of the deferred drop write. The bench's short-blanking run, compared with the model.
+     - A dropped block writes nothing to the store. The next block at its position is told by its close descriptor to start from the initial states. The closed blocks at one position save strictly in order of a per-position sequence number, so no block can overwrite a half that a queued block still has to load. This also removes a wait that an early frame start could leave unanswered.
+     - The dispatch unit test of drops and of the successor's start from the initial states. The bench's short-blanking run followed by a frame compared with the model.
    * - S3
      - When ``rst_n`` was released during an SPI transfer, the shifter left reset in the middle of the transfer and took the rest of it as the start of a new one, which could end in a false register write.
      - serious
