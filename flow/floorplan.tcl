@@ -9,6 +9,17 @@ read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the wrappers' cells as the RTL has them: scan port buffers, delay lines, clock gates, muxes and latches
+set kept [get_cells -hierarchical *.u_cell]
+set_dont_touch $kept
+puts "floorplan: [llength $kept] wrapper cells kept"
+
+# Join the clock gates to scan_en and free the flops' scan pins
+source flow/scan_pins.tcl
+
+# Remove the buffers that ABC added
+remove_buffers
+
 # Measure cells and macros
 set cell_area 0.0
 set macro_area 0.0
@@ -45,16 +56,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 source flow/pads.tcl
 source flow/macros.tcl
 
-# Keep the wrappers' cells as the RTL has them: scan port buffers, delay lines, clock gates, muxes and latches
-set kept [get_cells -hierarchical *.u_cell]
-set_dont_touch $kept
-puts "floorplan: [llength $kept] wrapper cells kept"
-
-# Join the clock gates to scan_en and free the flops' scan pins
-source flow/scan_pins.tcl
-
-# Remove the buffers that ABC added and spread the tie cells
-remove_buffers
+# Spread the tie cells near their loads
 foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation $::env(TIE_SEPARATION) -max_fanout $::env(TIE_FANOUT) $library/$cell/$pin

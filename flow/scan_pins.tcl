@@ -14,18 +14,21 @@ if {$scan_enable eq "NULL"} {
     error "scan pins: no pad reads port scan_en"
 }
 
-# Tell whether a pin hangs on a tie cell
-proc on_tie {pin} {
-    set net [$pin getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-            return 1
+# Find the nets that tie cells drive
+set tied {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                dict set tied [[$pin getNet] getName] 1
+            }
         }
     }
-    return 0
+}
+proc on_tie {pin} {
+    upvar #0 tied tied
+    set net [$pin getNet]
+    return [expr {$net ne "NULL" && [dict exists $tied [$net getName]]}]
 }
 
 # Join the test enables that synthesis tied low to scan_en

@@ -90,3 +90,52 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
 reason = "scan chains are stitched and the clock gates' test enables joined to scan_en after synthesis; with test_mode and scan_en at 0 the chip works as its RTL"
+
+# Pads driving the board
+[[timing.macro_pin]]
+name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad"]
+reason = "the board's 5 pF load is above the output cells' Liberty limit (2.1 pF, 0.66 pF for the 4 mA cell), which their delay tables reach beyond"
+
+# Crossings, test modes first
+[[crossing]]
+scheme = "other"
+modes = ["capture", "shift"]
+from = ["rst_n", "u_core.u_spi_regs.control", "spi_cs_n"]
+reason = "in test mode the reset synchronizers are bypassed and every reset is rst_n alone, which the tester changes only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_regs.*"]
+reason = "the SPI shifter has no clock outside a transfer, so rst_n resets it directly and it restarts at the first edge of each transfer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_spi_regs.control"]
+reason = "the chip reset and the receiver's soft reset are released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_sensor_rx.u_fifo.write_gray", "u_core.u_sensor_rx.u_fifo.read_gray", "u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.acknowledge_toggle", "spi_cs_n"]
+reason = "Gray pointers of the receiver FIFO, the SPI request and acknowledge toggles, and spi_cs_n, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_sensor_rx.u_fifo.storage"]
+reason = "receiver FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.request_address", "u_core.u_spi_regs.request_data", "u_core.u_spi_regs.request_write"]
+reason = "SPI request fields, held from the toggle of the request until the next transfer and used only when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_hold"]
+reason = "read data, held from the acknowledge until the next request and loaded into the shifter only when the synchronized acknowledge matches"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.shifter_armed"]
+reason = "shifter_armed rises once after reset, while spi_cs_n is high and spi_sclk idle, and only releases the shifter's reset"
