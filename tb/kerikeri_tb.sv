@@ -878,12 +878,34 @@ module kerikeri_tb;
         if ($realtime < reset_release_time + FRAME_GUARD) #(reset_release_time + FRAME_GUARD - $realtime);
     endtask
 
+    bit frames_probe = 0;
+
     task automatic play(input int definition);
         int send;
         guard_after_reset();
         send = new_send(definition, 1);
         note($sformatf("frame %0d: definition %0d, %0d lines", send, definition, field(definition, FIELD_LINES_SENT)));
-        send_frame(send);
+        if (!frames_probe) begin
+            send_frame(send);
+            return;
+        end
+
+        // Read FRAMES with its fetch window placed at random around the frame start
+        fork
+            begin
+                sensor_idle(40, 1'b0);
+                send_frame(send);
+            end
+            begin
+                logic [15:0] value;
+                logic [15:0] count_before;
+                count_before = 16'(frames_since_reset - 1);
+                #(random_time(1000.0));
+                spi_read(REGISTER_FRAMES, value);
+                if (value != count_before && value != count_before + 16'd1)
+                    fail($sformatf("FRAMES read %04h across a frame start, neither %04h nor %04h", value, count_before, count_before + 16'd1));
+            end
+        join
     endtask
 
     function automatic realtime last_line_end();
@@ -1101,6 +1123,7 @@ module kerikeri_tb;
     endtask
 
     task automatic run_heights();
+        frames_probe = 1;
         play_all();
         check_counters(16'd0, "after the frame heights");
     endtask
@@ -1139,6 +1162,7 @@ module kerikeri_tb;
     task automatic run_framing();
         logic [15:0] status;
         configure(0);
+        frames_probe = 1;
         for (int d = 0; d < definition_count; d++) begin
             bit framing;
             play(d);
@@ -1169,6 +1193,8 @@ module kerikeri_tb;
     // Chip reset at its minimum length in mid-traffic, swept across the clock phases
     task automatic run_reset_chip();
         int points;
+        int cut_bits [3];
+        cut_bits = '{4, 20, 31};
         configure(0);
         play(0);
         drain(0);
@@ -1205,22 +1231,52 @@ module kerikeri_tb;
             spi_expect(REGISTER_FRAMES, 16'(frames_since_reset), "FRAMES after a chip reset in mid-frame");
         end
 
-        // Cut an SPI write with a chip reset
-        note("chip reset inside an SPI write");
-        fork
-            spi_write(REGISTER_OFFSET, 16'h0123);
-            begin
-                wait (spi_bit_index == 20);
-                #(3.0);
-                chip_reset();
-            end
-        join
-        spi_expect(REGISTER_OFFSET, 16'd0, "OFFSET after a reset inside its write");
-        spi_expect(REGISTER_LINES, 16'd1024, "LINES after a reset inside a write");
+        // Cut SPI writes with a chip reset early, in the middle and over the last edge
+        foreach (cut_bits[i]) begin
+            note($sformatf("chip reset at bit %0d of an SPI write", cut_bits[i]));
+            fork
+                spi_write(REGISTER_OFFSET, 16'h0123);
+                begin
+                    wait (spi_bit_index == cut_bits[i]);
+                    #(3.0);
+                    chip_reset();
+                end
+            join
+            expect_reset_values("after a reset inside a write");
+        end
+
+        // Reset across each core cycle of a write's crossing into the core
+        note("chip reset swept across the crossing of an SPI write");
+        for (int point = 0; point < 8; point++) begin
+            fork
+                spi_write(REGISTER_LINES, 16'd5);
+                begin
+                    wait (spi_bit_index == 32);
+                    #(real'(point) * (CLOCK_GRID + 7.5) / 8.0 + 0.3);
+                    chip_reset();
+                end
+            join
+            spi_expect(REGISTER_LINES, 16'd1024,
+                       $sformatf("LINES after a reset %0.2f ns after its write's last edge", real'(point) * (CLOCK_GRID + 7.5) / 8.0 + 0.3));
+        end
         configure(0);
         play(0);
         drain(1);
         check_counters(16'd0, "after the chip resets");
+    endtask
+
+    // Read the reset values that the specification gives
+    task automatic expect_reset_values(input string what);
+        spi_expect(REGISTER_ID, ID_VALUE, {"ID ", what});
+        spi_expect(REGISTER_CONTROL, 16'd0, {"CONTROL ", what});
+        spi_expect(REGISTER_LINES, 16'd1024, {"LINES ", what});
+        spi_expect(REGISTER_OFFSET, 16'd0, {"OFFSET ", what});
+        spi_expect(REGISTER_GAIN, 16'd1024, {"GAIN ", what});
+        spi_expect(REGISTER_BUDGET, 16'd1024, {"BUDGET ", what});
+        spi_expect(REGISTER_CAP, 16'd144, {"CAP ", what});
+        spi_expect(REGISTER_STATUS, 16'd0, {"STATUS ", what});
+        spi_expect(REGISTER_DROPS, 16'd0, {"DROPS ", what});
+        spi_expect(REGISTER_FRAMES, 16'd0, {"FRAMES ", what});
     endtask
 
     // Soft resets alone and together, in mid-traffic
