@@ -84,9 +84,20 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 fi
 echo "   built in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
 
+# Read the runs that tb/pending lists as open, as sign-off does
+declare -A PENDING
+if [ -f tb/pending ]; then
+    while read -r key reason; do
+        case "$key" in
+            *:bench:run/*) PENDING["${key#*:bench:run/}"]="$reason" ;;
+        esac
+    done < tb/pending
+fi
+
 # Run each entry from the repository root, with the first clock's period last as sign-off adds it
 passed=0
 failed=0
+open=0
 total=0
 for entry in "${RUNS[@]}"; do
     name=$(echo "$entry" | sed -e 's/^+//' -e 's/ +/,/g')
@@ -101,14 +112,30 @@ for entry in "${RUNS[@]}"; do
     figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$log"; then
         verdict=PASS
-        passed=$((passed + 1))
     else
         verdict=FAIL
-        failed=$((failed + 1))
     fi
+
+    # A listed run stays open while it fails, and its row must go once it passes
+    if [ -n "${PENDING[$name]+listed}" ]; then
+        if [ $verdict = FAIL ]; then
+            verdict=OPEN
+        else
+            verdict=FAIL
+            echo "   $name passes but tb/pending lists it: remove the row"
+        fi
+    fi
+    case $verdict in
+        PASS) passed=$((passed + 1)) ;;
+        OPEN) open=$((open + 1)) ;;
+        FAIL) failed=$((failed + 1)) ;;
+    esac
     printf '   %-22s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$figures"
-    if [ $verdict = FAIL ]; then
+    if [ $verdict != PASS ]; then
         grep -E "BENCH FAIL|%Error|Assertion" "$log" | head -8 | sed 's/^/      /'
+    fi
+    if [ $verdict = OPEN ]; then
+        echo "      open in tb/pending: ${PENDING[$name]}"
     fi
 done
 
@@ -116,6 +143,9 @@ printf '   all runs together %.1f s (limit %d s)\n' "$total" $LIMIT_SECONDS
 if [ "$(echo "$total > $LIMIT_SECONDS" | bc)" = 1 ]; then
     echo "   the runs together exceed the limit"
     failed=$((failed + 1))
+fi
+if [ $open -gt 0 ]; then
+    echo "   open in tb/pending: $open"
 fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -853,7 +853,13 @@ module kerikeri_tb;
         if (receiver) receiver_in_reset = 1;
     endtask
 
+    function automatic void check_out_clk_running(string what);
+        if (last_out_clk_rise < 0.0 || $realtime - last_out_clk_rise > 4.0 * core_period)
+            fail({"out_clk is not running ", what});
+    endfunction
+
     task automatic control_release(input bit core, input bit receiver);
+        check_out_clk_running("at the end of a soft reset");
         if (core) begin
             core_in_reset = 0;
             output_quiet = 0;
@@ -1088,6 +1094,7 @@ module kerikeri_tb;
     task automatic finish_run();
         if (finished) return;
         finished = 1;
+        check_out_clk_running("at the end of the run");
         evaluate();
         if (measured_frames > 0) begin
             $display("FIGURE mpixel_per_s %0.3f", measured_time > 0.0 ? measured_pixels / measured_time * 1000.0 : 0.0);
