@@ -63,6 +63,7 @@ module kerikeri_tb;
     localparam int FLAG_FRAMING = 1;
     localparam int FLAG_DROPS = 2;
     localparam int FLAG_MEASURED = 4;
+    localparam int FLAG_MIDFRAME = 8;
     localparam int ENTRY_PRECINCT = 0;
     localparam int ENTRY_POSITION = 1;
     localparam int ENTRY_ALLOWED = 2;
@@ -72,6 +73,7 @@ module kerikeri_tb;
     localparam int ALLOW_CODED = 1;
     localparam int ALLOW_DROP = 2;
     localparam int ALLOW_ABSENT = 4;
+    localparam int ALLOW_ANY = 8;
 
     // Bench limits
     localparam int MAX_SENDS = 64;
@@ -1040,6 +1042,9 @@ module kerikeri_tb;
                     continue;
                 end
 
+                // Accept any content where the registers changed or were out of range
+                if ((allowed & ALLOW_ANY) != 0) continue;
+
                 // Compare with the form its chain of contexts gives
                 if (!entry_of.exists(entry_key(definition, k, j, last_drop + 1))
                         || (entry_field(entry_of[entry_key(definition, k, j, last_drop + 1)], ENTRY_ALLOWED) & ALLOW_CODED) == 0) begin
@@ -1110,6 +1115,21 @@ module kerikeri_tb;
     task automatic play_all();
         configure(0);
         for (int d = 0; d < definition_count; d++) begin
+            int send;
+            if ((field(d, FIELD_FLAGS) & FLAG_MIDFRAME) != 0) begin
+                // Write the registers once the frame's first line is in
+                drain(0);
+                send = send_count;
+                fork
+                    play(d);
+                    begin
+                        wait (send_count > send && send_lines_done[send] >= 1);
+                        note($sformatf("registers written in mid-frame %0d", send));
+                        configure(d);
+                    end
+                join
+                continue;
+            end
             if (d > 0 && field(d, FIELD_CONFIG_COUNT) > 0) begin
                 drain(0);
                 configure(d);
@@ -1132,7 +1152,9 @@ module kerikeri_tb;
     task automatic run_heights();
         frames_probe = 1;
         play_all();
-        check_counters(16'd0, "after the frame heights");
+
+        // Out-of-range registers may drop blocks
+        check_counters((drop_packets_seen > 0) ? STATUS_DROP : 16'd0, "after the frame heights");
     endtask
 
     task automatic run_wrap();

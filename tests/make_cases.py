@@ -34,10 +34,13 @@ SHORT_FRAME_BLANK = 1088
 FRAMING = 1
 DROPS = 2
 MEASURED = 4
+MIDFRAME = 8
 
 # Entry permissions
 CODED = 1
 DROP = 2
+ABSENT = 4
+ANY = 8
 NONE = 0xFFFFFFFF
 
 
@@ -90,9 +93,16 @@ class Case:
         return writes
 
     def add(self, rows, config, *, lines_sent=None, line_blank=MIN_LINE_BLANK, frame_blank=MIN_FRAME_BLANK,
-            fault=None, flags=0, expect="exact", force=()):
-        """Add a frame definition with its pixels, register writes and expected blocks."""
-        config.check()
+            fault=None, model_fault=None, flags=0, expect="exact", force=(), layout=None, drop_precinct=None):
+        """Add a frame definition with its pixels, register writes and expected blocks.
+
+        expect is "exact", "drops" (every block coded in its chain of contexts, or dropped),
+        "any" (every block coded, content not compared, as after a write in mid-frame) or
+        "undefined" (out-of-range registers: any outcome). layout gives the registers whose
+        blocks the "any" and "undefined" forms list, since the model refuses out-of-range values.
+        """
+        if expect not in ("any", "undefined"):
+            config.check()
         lines_sent = config.lines if lines_sent is None else lines_sent
         rows = [list(map(int, row)) for row in rows]
         if len(rows) < lines_sent:
@@ -102,7 +112,9 @@ class Case:
         # Expected blocks
         entry_start = len(self.entries)
         if expect == "exact":
-            precincts = self._add_exact(rows, config, lines_sent, fault)
+            precincts = self._add_exact(rows, config, lines_sent, model_fault or fault, drop_precinct)
+        elif expect in ("any", "undefined"):
+            precincts = self._add_free(rows, layout, ANY if expect == "any" else ANY | DROP | ABSENT)
         elif expect == "drops":
             precincts = self._add_drops(rows, config)
         elif expect == "none":
@@ -128,7 +140,14 @@ class Case:
         self.entries.append([precinct, position, allowed, chain, len(self.words), len(words), 0, 0])
         self.words += words
 
-    def _add_exact(self, rows, config, lines_sent, fault):
+    def _add_free(self, rows, layout, allowed):
+        # List the blocks that a frame gives, with content left free
+        blocks = group_packets(encode_frames([rows[:layout.lines]], layout))
+        for precinct, position in blocks:
+            self._entry(precinct, position, allowed, 0, [])
+        return 1 + max(precinct for precinct, _ in blocks)
+
+    def _add_exact(self, rows, config, lines_sent, fault, drop_precinct=None):
         # Build the frame as the chip receives it
         if fault is not None:
             frame = AbortedFrame(rows, fault[0], fault[1])
@@ -141,7 +160,8 @@ class Case:
             if len(packets) == 1 and packets[0].dropped:
                 self._entry(precinct, position, DROP, 0, [])
             else:
-                self._entry(precinct, position, CODED, 0, block_words(packets))
+                extra = DROP if precinct == drop_precinct else 0
+                self._entry(precinct, position, CODED | extra, 0, block_words(packets))
         return 1 + max((precinct for precinct, _ in blocks), default=-1)
 
     def _add_drops(self, rows, config):
@@ -257,6 +277,16 @@ def make_heights():
     # Odd height with the budget and cap restored
     config = Config(5, stabilizer.offset, stabilizer.gain, stabilizer.recip, table=list(stabilizer.table))
     case.add(frames.flat_field(5, 1500, seed=302), config, flags=MEASURED)
+
+    # Budget and cap written in mid-frame: every block still ends with a packet
+    changed = Config(5, stabilizer.offset, stabilizer.gain, stabilizer.recip, 500, 60, list(stabilizer.table))
+    case.add(frames.noise_frame(5, seed=303), changed, flags=MIDFRAME, expect="any", layout=config)
+    case.add(frames.noise_frame(5, seed=304), changed, flags=MEASURED)
+
+    # Out-of-range budget and cap code anything but must not stall the next frame
+    wrong = Config(5, stabilizer.offset, stabilizer.gain, stabilizer.recip, 0, 1, list(stabilizer.table))
+    case.add(frames.noise_frame(5, seed=305), wrong, expect="undefined", layout=config)
+    case.add(frames.flat_field(5, 1500, seed=306), config, flags=MEASURED)
     case.write()
 
 
@@ -300,6 +330,10 @@ def make_framing():
     if not _same_abort(rows, config, 6, 300, 301):
         raise RuntimeError("the unequal pair's column changes the expected packets")
     case.add(rows, config, fault=(6, 301), flags=FRAMING)
+
+    # A line of 1,030 pixels, whose own columns are whole; its precinct may be coded or dropped
+    rows = frames.flat_field(lines, 900, seed=507)
+    case.add(rows, config, fault=(6, 1030), model_fault=(6, COLUMNS), flags=FRAMING, drop_precinct=2)
 
     # One line more than LINES
     case.add(frames.flat_field(lines + 1, 900, seed=504), config, lines_sent=lines + 1, flags=FRAMING)
