@@ -5,6 +5,8 @@ include flow/config.mk
 PYTHON ?= python3
 
 DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+DESIGN_INCLUDES := $(foreach folder,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['inc']))"),\
+                     $(wildcard $(folder)/*.svh $(folder)/*.vh))
 SYNTH_DIR = $(FLOW_BUILD)/synth
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 PLACE_DIR = $(FLOW_BUILD)/place
@@ -34,7 +36,7 @@ place: $(PLACE_DIR)/stage.hash
 # Synthesis
 $(SYNTH_DIR)/stage.hash: FORCE
 	@env $(call settings,$(SYNTH_SETTINGS)) STAGE_DIR=$(SYNTH_DIR) SCAN_MAP=flow/scan_map.v \
-	    STAGE_INPUTS="$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl flow/scan_map.v" \
+	    STAGE_INPUTS="$(DESIGN_JSON) $(DESIGN_FILES) $(DESIGN_INCLUDES) flow/synth.tcl flow/scan_map.v" \
 	    STAGE_SETTINGS="$(call settings,$(SYNTH_SETTINGS))" \
 	    flow/stage.sh synth $(SYNTH_DIR) -- yosys -c flow/synth.tcl
 
@@ -57,7 +59,7 @@ ci-flow: place
 	signoff run signoff/kerikeri.toml -j $(NUM_CORES) --early $(PLACED_DB) --out $(FLOW_BUILD)/signoff_early
 	$(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk
 	@echo "check_floorplan: the context store turned to R270 must fail"
-	@if $(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk --orient '*context*' R270 \
+	@if $(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk --orient '*context_store*' R270 \
 	        > $(FLOW_BUILD)/check_floorplan_turned.log 2>&1; then \
 	    echo "check_floorplan: passed a turned context store" >&2; exit 1; \
 	fi

@@ -10,9 +10,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # Place globally, driven by timing at both corners and by congestion
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then legalize.
+# The test pins are freed meanwhile, since the repair leaves nets under case analysis unbuffered.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose
 global_connect

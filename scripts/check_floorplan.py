@@ -30,11 +30,14 @@ json::write aligned 0
 # Put a macro in another orientation where the caller asks, to show that the check sees it
 foreach {pattern orient} $::env(CHECK_ORIENT) {
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
             set x [[$inst getBBox] xMin]
             set y [[$inst getBBox] yMin]
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
             $inst setOrient $orient
             $inst setLocation $x $y
+            $inst setPlacementStatus $status
         }
     }
 }
