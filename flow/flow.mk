@@ -54,15 +54,21 @@ $(PLACE_DIR)/stage.hash: $(FLOORPLAN_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(PLACE_SETTINGS))" \
 	    flow/stage.sh place $(PLACE_DIR) -- $(OPENROAD) flow/place.tcl
 
-# CI: the flow through global placement, the early sign-off and the floorplan check, which must also fail on a turned macro
+# CI: the flow through global placement, the early sign-off and the floorplan check, which must also fail on a turned
+# macro. Every step runs, and the target fails if any of them failed.
 ci-flow: place
-	signoff run signoff/kerikeri.toml -j $(NUM_CORES) --early $(PLACED_DB) --out $(FLOW_BUILD)/signoff_early
-	$(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk
-	@echo "check_floorplan: the context store turned to R270 must fail"
-	@if $(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk --orient '*context_store*' R270 \
+	@failed=""; \
+	signoff run signoff/kerikeri.toml -j $(NUM_CORES) --early $(PLACED_DB) --out $(FLOW_BUILD)/signoff_early \
+	    || failed="$$failed early-signoff"; \
+	$(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk || failed="$$failed check_floorplan"; \
+	echo "check_floorplan: the context store turned to R270 must fail"; \
+	if $(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk --orient '*context_store*' R270 \
 	        > $(FLOW_BUILD)/check_floorplan_turned.log 2>&1; then \
-	    echo "check_floorplan: passed a turned context store" >&2; exit 1; \
-	fi
-	@grep "FAIL orientation" $(FLOW_BUILD)/check_floorplan_turned.log
+	    failed="$$failed turned-macro"; \
+	else \
+	    grep "FAIL orientation" $(FLOW_BUILD)/check_floorplan_turned.log || failed="$$failed turned-macro"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "ci-flow: failed:$$failed" >&2; exit 1; fi; \
+	echo "ci-flow: passed"
 
 FORCE:
