@@ -9,8 +9,10 @@ read_sdc $::env(FLOW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Keep the wrappers' cells as the RTL has them: scan port buffers, delay lines, clock gates, muxes and latches
-set kept [get_cells -hierarchical *.u_cell]
+# Keep the wrappers' buffers and delay cells as the RTL has them: the scan ports and the stagger delay lines.
+# Their clock muxes, clock gates and latches stay free, since repair cannot buffer the pins of a kept cell.
+set kept [concat [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf*" *.u_cell] \
+    [get_cells -hierarchical -filter "ref_name =~ sg13g2_dlygate*" *.u_cell]]
 set_dont_touch $kept
 puts "floorplan: [llength $kept] wrapper cells kept"
 
