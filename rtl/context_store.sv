@@ -191,11 +191,17 @@ module context_store #(
     // Count the save once its last word is written
     assign save_done = burst_active && burst_save && (step == 4'd8);
 
+    // Each count is written through a constant select, as in wavelet_v, so that
+    // the design simulates alike as written and as Yosys reads it.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             saved_count <= '0;
         end else if (save_done) begin
-            saved_count[6*burst_position +: 6] <= saved_count[6*burst_position +: 6] + 6'd1;
+            for (int position = 0; position < 16; position++) begin
+                if (burst_position == 4'(position)) begin
+                    saved_count[6*position +: 6] <= saved_count[6*position +: 6] + 6'd1;
+                end
+            end
         end
     end
 

@@ -498,6 +498,9 @@ module wavelet_v (
     // Gather a group of four columns, then queue its write
     assign group_complete = (first_writes && first_column[1:0] == 2'd3) || (finish_writes && finish_column[1:0] == 2'd3);
 
+    // Each lane is written through a constant select. Yosys turns a part-select
+    // write at a variable offset into a select that starts below bit 0, and the
+    // simulation of the design as Yosys reads it misplaces such a select.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             even_assembly <= '0;
@@ -517,8 +520,12 @@ module wavelet_v (
                     write_first_line <= 1'b1;
                     write_address <= first_column[9:2];
                 end else begin
-                    even_assembly[16 * first_column[1:0] +: 16] <= first_even;
-                    odd_assembly[16 * first_column[1:0] +: 16] <= first_odd;
+                    for (int lane = 0; lane < 3; lane++) begin
+                        if (first_column[1:0] == 2'(lane)) begin
+                            even_assembly[16 * lane +: 16] <= first_even;
+                            odd_assembly[16 * lane +: 16] <= first_odd;
+                        end
+                    end
                 end
             end else if (finish_writes) begin
                 if (finish_column[1:0] == 2'd3) begin
@@ -528,8 +535,12 @@ module wavelet_v (
                     write_first_line <= 1'b0;
                     write_address <= finish_column[9:2];
                 end else begin
-                    even_assembly[16 * finish_column[1:0] +: 16] <= new_even;
-                    odd_assembly[16 * finish_column[1:0] +: 16] <= new_odd;
+                    for (int lane = 0; lane < 3; lane++) begin
+                        if (finish_column[1:0] == 2'(lane)) begin
+                            even_assembly[16 * lane +: 16] <= new_even;
+                            odd_assembly[16 * lane +: 16] <= new_odd;
+                        end
+                    end
                 end
             end
 
