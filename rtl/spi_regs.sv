@@ -61,6 +61,7 @@ module spi_regs (
     logic [15:0] request_data;
 
     // Handshake, core domain
+    logic        chip_select_clear_n;
     logic        chip_select_high;
     logic        shifter_armed;
     logic        request_core;
@@ -187,14 +188,19 @@ module spi_regs (
     end
 
     // Arm the shifter once spi_cs_n is seen high after reset
-    // The synchronizer has no reset and tracks spi_cs_n through the chip reset,
-    // and the arming flop is released by rst_n itself. A transfer that starts
-    // as rst_n rises is then armed within two core cycles, before its first edge.
+    // The synchronizer tracks spi_cs_n through the chip reset, and the arming
+    // flop is released by rst_n itself. A transfer that starts as rst_n rises is
+    // then armed within two core cycles, before its first edge. A fall of
+    // spi_cs_n while rst_n is low clears the synchronizer at once, because its
+    // stages would still show the high level for two cycles and arm a transfer
+    // that began inside the reset.
+    assign chip_select_clear_n = test_mode ? chip_reset_n : chip_reset_n | spi_cs_n;
+
     synchronizer #(
-        .RESET_VALUE (1'b1)
+        .RESET_VALUE (1'b0)
     ) u_chip_select_sync (
         .clock    (clock),
-        .reset_n  (1'b1),
+        .reset_n  (chip_select_clear_n),
         .data_in  (spi_cs_n),
         .data_out (chip_select_high)
     );

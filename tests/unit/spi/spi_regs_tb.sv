@@ -520,9 +520,9 @@ module spi_regs_tb;
         end
 
         // Start a write at each offset of spi_cs_n against the rise of rst_n
-        // A transfer that starts after rst_n rises must be taken, one that has
-        // run for 30 ns or more must be ignored, and none between may write
-        // anything but its own value.
+        // A transfer that starts after rst_n rises must be taken and one that
+        // starts before must be ignored. At the same instant either is right,
+        // but nothing else may be written.
         $display("[spi_regs_tb] spi_cs_n falling around the rise of rst_n");
         for (int step = -24; step <= 8; step++) begin
             realtime offset;
@@ -540,9 +540,9 @@ module spi_regs_tb;
             check_writes = 1'b0;
             check($sformatf("wrong writes at offset %0.1f ns", offset), wrong_writes, 0);
             spi_read(ADDRESS_GAIN, data);
-            if (offset >= 0.0)
+            if (offset > 0.0)
                 check($sformatf("write taken at offset %0.1f ns", offset), data, 16'h0ABC);
-            else if (offset <= -30.0)
+            else if (offset < 0.0)
                 check($sformatf("write ignored at offset %0.1f ns", offset), data, 16'd1024);
             else if (data != 16'h0ABC)
                 check($sformatf("write at offset %0.1f ns", offset), data, 16'd1024);
@@ -550,6 +550,26 @@ module spi_regs_tb;
                 earliest_taken = offset;
         end
         $display("[spi_regs_tb] earliest spi_cs_n fall taken: %0.1f ns from the rise of rst_n", earliest_taken);
+
+        // Start a write in the last two core cycles of rst_n, and just after it
+        // The chip-select synchronizer still shows the high level from before the
+        // fall there, so a write that began inside the reset would be armed.
+        $display("[spi_regs_tb] spi_cs_n falling within two core cycles of the rise of rst_n");
+        for (int step = -32; step <= 8; step++) begin
+            realtime offset;
+            offset = 0.47 * step;
+            if (step == 0)
+                continue;
+            fork
+                chip_reset(RESET_LENGTH);
+                begin
+                    #(RESET_LENGTH + offset);
+                    transfer({32'd0, 1'b0, ADDRESS_LINES, 8'd0, 16'd5}, 32);
+                end
+            join
+            spi_read(ADDRESS_LINES, data);
+            check($sformatf("LINES after a write at offset %0.2f ns", offset), data, offset < 0.0 ? 16'd1024 : 16'd5);
+        end
 
         // Reset in each core cycle of the write handshake
         $display("[spi_regs_tb] rst_n in each cycle of the handshake");
