@@ -39,8 +39,10 @@ PAD_TABLE = doc/pads.rst
 PAD_GAP = 2
 UTILIZATION = 0.54
 ASPECT_RATIO = 1.6
+# The rows are never narrower than the plan's three columns need
 CORE_WIDTH_MIN = 1400
 PAD_RING = 320
+# A 10 um ring on each net, 5 um apart, fills the margin between the pads and the rows
 RING_MARGIN = 30
 MACRO_CHANNEL = 40
 MACRO_HALO = 10
@@ -49,4 +51,5 @@ TIE_FANOUT = 8
 
 # placement
 PLACE_DENSITY = 0.62
+# Metal1 carries the cell pins and rails, so signals are routed from Metal2 up to Metal5
 SIGNAL_LAYERS = Metal2-Metal5

@@ -64,7 +64,7 @@ foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     repair_tie_fanout -separation $::env(TIE_SEPARATION) -max_fanout $::env(TIE_FANOUT) $library/$cell/$pin
 }
 
-# Build the power grid; global connections skip cells that are kept as they are
+# Build the power grid. Global connections skip kept cells, so they are freed meanwhile
 unset_dont_touch $kept
 source flow/pdn.tcl
 set_dont_touch $kept

@@ -43,7 +43,7 @@ proc snap {value step way} {
     return [expr {($way eq "up" ? ceil($value / $step - 1e-9) : floor($value / $step + 1e-9)) * $step}]
 }
 
-# Place one macro by its lower left corner, in microns; callers snap away from the edge that the macro meets
+# Place one macro by its lower left corner in microns, snapped by the caller away from the edge it meets
 proc place_at {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient

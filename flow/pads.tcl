@@ -28,12 +28,12 @@ foreach edge {west east north south} {
     dict set ring $edge [lsort -integer -index 0 [dict get $ring $edge]]
 }
 
-# Take the supply pads by master; pads of one kind are interchangeable, so prefer one named after the edge
+# Take the supply pads by master. Pads of one kind are interchangeable, and one named after the edge goes first
 set supply_left {}
-foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
-    set master [[[$block findInst $inst] getMaster] getName]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
     if {$master in {sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss}} {
-        dict lappend supply_left $master [$block findInst $inst]
+        dict lappend supply_left $master $inst
     }
 }
 proc take_supply {master edge} {
@@ -56,8 +56,8 @@ make_fake_io_site -name IOLibCSite -width 180 -height 180
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset 140
 
 # Place each edge from its start: south to north on the sides, west to east on top and bottom.
-# The sensor and output groups are centred and packed at the pad pitch with the core supply pads at the ends;
-# the north and south pads are spread evenly. A gap of at least one filler separates every two pads.
+# The sensor and output groups are centred and packed at the pad pitch with the core supply pads at the ends.
+# The north and south pads are spread evenly. A gap of at least one filler separates every two pads.
 set row_of {west IO_WEST east IO_EAST north IO_NORTH south IO_SOUTH}
 set pitch [expr {80.0 + $::env(PAD_GAP)}]
 dict for {edge pads} $ring {
@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Fill the corners and the gaps; a filler between every two pads keeps supply pads from abutting
+# Fill the corners and the gaps, so that no supply pad abuts another pad
 place_corners sg13g2_Corner
 set fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 dict for {edge row} $row_of {

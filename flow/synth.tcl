@@ -35,7 +35,7 @@ splitnets
 yosys rename -wire {t:$_*DFF*}
 opt -purge
 
-# Gate every register enable; SCE is tied low until the flow joins it to scan_en
+# Gate every register enable, with SCE tied low until the floorplan joins it to scan_en
 clockgate -pos {*}$::env(CLOCK_GATE) -tie_lo SCE
 
 # Map flops, then replace each with its scan twin

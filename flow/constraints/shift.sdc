@@ -9,7 +9,7 @@ set_case_analysis 1 [get_ports scan_en]
 source flow/constraints/board.sdc
 source flow/constraints/reset.sdc
 
-# Scan inputs and outputs on the shared data pads; the tester drives and strobes the other signal pins alike
+# Scan inputs and outputs on the shared data pads, and the other signal pins, which the tester drives and strobes alike
 set tester_inputs [get_ports {sensor_data[*] sensor_fval sensor_lval spi_cs_n spi_mosi}]
 set tester_outputs [get_ports {out_data[*] out_clk out_valid out_sop spi_miso}]
 set_input_delay -clock core_clk -max 10.0 $tester_inputs

@@ -8,13 +8,14 @@ set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs
 set_output_delay -clock spi_sclk -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# Registers into the core clock.
-# A write reaches the core through a synchronized done flag, and the register it qualifies holds still meanwhile,
-# so these paths need only one core period and no hold.
+# Requests and spi_cs_n into the core clock.
+# A request reaches the core as a toggle through a synchronizer, and its address and data hold still until the next
+# transfer. spi_cs_n arms the shifter through a synchronizer. These paths need only one core period and no hold.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 
-# Status into the SPI clock.
-# Status words pass synchronizers in the SPI clock and are sampled bits later, so one core period and no hold suffice.
+# Read data into the SPI clock.
+# The acknowledge toggle passes a synchronizer, and the read data it qualifies holds still until the next request,
+# so one core period and no hold suffice.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
