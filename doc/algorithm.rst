@@ -155,7 +155,7 @@ A block's bytes are cut into segments of 32 bytes, the last one shorter. A block
 bits     field           value
 =======  ==============  ============================================================
 31:28    position        ``j``
-27       frame           inverts at each frame start; 0 for the first frame after reset
+27       frame           inverts at each frame start; 0 for the first frame after ``rst_n``; a core soft reset does not reset it
 26:21    precinct        ``k`` modulo 64
 20       last            1 on the block's last segment
 19:14    length          payload bytes, 0 to 32

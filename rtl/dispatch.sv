@@ -6,6 +6,7 @@ module dispatch #(
 ) (
     input  logic                 clock,
     input  logic                 reset_n,
+    input  logic                 chip_reset_n,
 
     // L row from u_wavelet_h_low
     input  logic                 low_coef_valid,
@@ -56,6 +57,17 @@ module dispatch #(
         logic [5:0] precinct;
         logic       frame;
     } drop_t;
+
+    // frame bit
+    logic        frame_latest;
+    logic        low_behind;
+    logic        high_behind;
+    logic        low_frame_start_seen;
+    logic        high_frame_start_seen;
+    logic        low_frame_new;
+    logic        high_frame_new;
+    logic        low_frame_bit;
+    logic        high_frame_bit;
 
     // row ports
     logic        low_open_request;
@@ -139,6 +151,8 @@ module dispatch #(
     ) u_low_row (
         .clock            (clock),
         .reset_n          (reset_n),
+        .frame_bit        (low_frame_bit),
+        .frame_start_seen (low_frame_start_seen),
         .coef_valid       (low_coef_valid),
         .coef_kind        (low_coef_kind),
         .coef_block       (low_coef_block),
@@ -175,6 +189,8 @@ module dispatch #(
     ) u_high_row (
         .clock            (clock),
         .reset_n          (reset_n),
+        .frame_bit        (high_frame_bit),
+        .frame_start_seen (high_frame_start_seen),
         .coef_valid       (high_coef_valid),
         .coef_kind        (high_coef_kind),
         .coef_block       (high_coef_block),
@@ -205,6 +221,37 @@ module dispatch #(
         .release_lane     (high_release_lane),
         .release_slot     (high_release_slot)
     );
+
+    // Invert the frame bit at each frame start, so the first frame after rst_n gets 0
+    // The bit is reset by the chip reset alone, so the first frame after a soft
+    // reset inverts it too. A row that has not yet seen the newest frame start
+    // is marked behind and keeps the bit before it. The marks are cleared by the
+    // soft reset, so a frame start that the reset cut in one row counts in both.
+    assign low_frame_new = low_frame_start_seen && !low_behind;
+    assign high_frame_new = high_frame_start_seen && !high_behind;
+    assign low_frame_bit = frame_latest ^ low_behind;
+    assign high_frame_bit = frame_latest ^ high_behind;
+
+    always_ff @(posedge clock or negedge chip_reset_n) begin
+        if (!chip_reset_n) begin
+            frame_latest <= 1'b1;
+        end else if (low_frame_new || high_frame_new) begin
+            frame_latest <= ~frame_latest;
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            low_behind <= 1'b0;
+            high_behind <= 1'b0;
+        end else if (low_frame_new || high_frame_new) begin
+            low_behind <= !low_frame_new;
+            high_behind <= !high_frame_new;
+        end else begin
+            low_behind <= low_behind && !low_frame_start_seen;
+            high_behind <= high_behind && !high_frame_start_seen;
+        end
+    end
 
     // Choose slots for the blocks that open in this cycle
     dispatch_slot_choice #(

@@ -6,6 +6,10 @@ module dispatch_row #(
     input  logic        clock,
     input  logic        reset_n,
 
+    // frame bit for this row's blocks, and its frame starts
+    input  logic        frame_bit,
+    output logic        frame_start_seen,
+
     // coefficient stream
     input  logic        coef_valid,
     input  logic [1:0]  coef_kind,
@@ -87,7 +91,6 @@ module dispatch_row #(
     // starts from the initial states
     logic [5:0]  position_count [8];
     logic [7:0]  position_initial;
-    logic        frame_bit;
 
     // dropped blocks still to report
     logic        drop_pending [4];
@@ -214,16 +217,8 @@ module dispatch_row #(
         end
     end
 
-    // Invert the frame bit at each frame start, so the first frame gets 0
-    always_ff @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            frame_bit <= 1'b1;
-        end else begin
-            if (stage_valid && stage_kind == KIND_FRAME_START) begin
-                frame_bit <= ~frame_bit;
-            end
-        end
-    end
+    // Report each frame start for the frame bit
+    assign frame_start_seen = stage_valid && stage_kind == KIND_FRAME_START;
 
     // Queue each completed pair of a kept block
     assign push = is_coefficient && stage_index[0] && block_open && !channel_dropped[channel];

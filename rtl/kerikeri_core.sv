@@ -395,6 +395,7 @@ module kerikeri_core #(
     ) u_dispatch (
         .clock              (group_clock[2]),
         .reset_n            (pipeline_reset_n),
+        .chip_reset_n       (core_reset_n),
         .low_coef_valid     (low_coef_valid),
         .low_coef_kind      (low_coef_kind),
         .low_coef_block     (low_coef_block),

@@ -19,6 +19,7 @@ module dispatch_tb;
 
     logic clock = 1'b0;
     logic reset_n = 1'b0;
+    logic chip_reset_n = 1'b0;
 
     logic        low_coef_valid = 1'b0;
     logic [1:0]  low_coef_kind = '0;
@@ -55,6 +56,7 @@ module dispatch_tb;
     ) dut (
         .clock              (clock),
         .reset_n            (reset_n),
+        .chip_reset_n       (chip_reset_n),
         .low_coef_valid     (low_coef_valid),
         .low_coef_kind      (low_coef_kind),
         .low_coef_block     (low_coef_block),
@@ -111,6 +113,8 @@ module dispatch_tb;
     int position_frame [16];
     int first_closes = 0;
     int frame_one_closes = 0;
+    int frame_bit_closes [2] = '{0, 0};
+    int low_row_closes [2] = '{0, 0};
 
     // lane model
     logic [31:0] lane_memory [LANES][4][64];
@@ -377,6 +381,10 @@ module dispatch_tb;
                           $sformatf("close_sequence %0d, expected %0d", close_sequence, reference_sequence[close_position]));
                     first_closes += int'(close_first);
                     frame_one_closes += int'(close_frame);
+                    frame_bit_closes[close_frame]++;
+                    if (close_position < 4'd8) begin
+                        low_row_closes[close_frame]++;
+                    end
                     reference_sequence[close_position] = (reference_sequence[close_position] + 1) % 64;
                     reference_initial[close_position] = 0;
                     next_precinct[close_position]++;
@@ -452,6 +460,27 @@ module dispatch_tb;
         return count;
     endfunction
 
+    // Hold the pipeline reset alone, as CONTROL bit 0 does, and clear the model
+    task automatic soft_reset(input int cycles);
+        @(negedge clock);
+        reset_n = 1'b0;
+        low_items.delete();
+        high_items.delete();
+        repeat (cycles) @(negedge clock);
+        for (int position = 0; position < 16; position++) begin
+            reference_sequence[position] = 0;
+            reference_initial[position] = 1;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_queue_count[lane] = 0;
+            for (int slot = 0; slot < 4; slot++) begin
+                model_busy[lane][slot] = 0;
+            end
+        end
+        reset_n = 1'b1;
+        repeat (3) @(negedge clock);
+    endtask
+
     function automatic int dut_busy_slots();
         return $countones(dut.slot_in_use);
     endfunction
@@ -476,6 +505,7 @@ module dispatch_tb;
 
         repeat (5) @(negedge clock);
         reset_n = 1'b1;
+        chip_reset_n = 1'b1;
         repeat (3) @(negedge clock);
 
         // Ties go to the lowest lane and slot
@@ -584,6 +614,52 @@ module dispatch_tb;
         lanes_hold = 0;
         ready_rate = 1.0;
         wait_idle(300);
+
+        // The frame bit runs on through a soft reset
+        $display("test 7: a soft reset between frames keeps the frame bit");
+        start_frame();
+        add_precinct();
+        wait_idle(300);
+        check(driven_frame[0] == 1'b0, "test 7 starts from a frame with bit 0");
+        soft_reset(20);
+        frame_bit_closes = '{0, 0};
+        start_frame();
+        add_precinct();
+        wait_idle(300);
+        check(frame_bit_closes[1] == 16 && frame_bit_closes[0] == 0,
+              $sformatf("after the soft reset %0d blocks closed with frame bit 1 and %0d with 0, expected 16 and 0",
+                        frame_bit_closes[1], frame_bit_closes[0]));
+        $display("  frame bit 0 before the soft reset, %0d blocks with frame bit 1 after it", frame_bit_closes[1]);
+
+        // A frame start that only the H row has seen when the soft reset cuts it
+        // still counts in both rows, so the rows agree on the next frame
+        $display("test 8: a soft reset between the two rows' frame starts");
+        begin
+            item_t item;
+            item.kind = KIND_FRAME_START;
+            item.block = '0;
+            item.index = '0;
+            item.data = '0;
+            high_items.push_back(item);
+            while (high_items.size() != 0) begin
+                @(negedge clock);
+            end
+            repeat (3) @(negedge clock);
+            check(dut.u_low_row.frame_bit != dut.u_high_row.frame_bit, "the H row alone has seen the frame start");
+            driven_frame++;
+            frame_number++;
+        end
+        soft_reset(20);
+        check(dut.u_low_row.frame_bit == dut.u_high_row.frame_bit, "the rows agree on the frame bit after the soft reset");
+        frame_bit_closes = '{0, 0};
+        low_row_closes = '{0, 0};
+        start_frame();
+        add_precinct();
+        wait_idle(300);
+        check(frame_bit_closes[1] == 16 && low_row_closes[1] == 8,
+              $sformatf("after the cut frame start %0d blocks closed with frame bit 1 (%0d in the L row), expected 16 and 8",
+                        frame_bit_closes[1], low_row_closes[1]));
+        $display("  %0d blocks with frame bit 1 in both rows after the cut frame start", frame_bit_closes[1]);
 
         $display("checks %0d, errors %0d, closes %0d, drops %0d, openings checked %0d", checks, errors, closes, drop_packets, choice_checks);
         if (errors == 0) begin
