@@ -1,0 +1,60 @@
+Trial netlist and lane count
+============================
+
+The first synthesis of the whole core, with ``LANES`` at 6, was run with ``make synth`` on commit 05ac4cc and placed with ``make place``. Every flop is a scan flop and every register enable goes through an inferred ``sg13g2_slgcp_1``.
+
+Cell counts
+-----------
+
+=====================================  ===========  =====================================
+figure                                 value        source
+=====================================  ===========  =====================================
+cells after synthesis                  104,064      ``build/flow/synth/stat.txt``
+of which ABC buffers                   52,069
+cells after synthesis, no buffers      about 52,000
+scan flops                             12,126
+clock gates                            929
+cells after placement                  60,539       ``build/flow/place/place.log``
+of which repair buffers                6,291
+cell area                              1.15 mm2
+=====================================  ===========  =====================================
+
+The units synthesized alone give the split below (unit timing runs under ``tests/unit``, slow corner, before placement).
+
+==================  ========  =========  ==============
+unit                cells     flops      worst slack
+==================  ========  =========  ==============
+coder lane          5,070     1,240      +1.40 ns
+dispatch            6,247     1,542      +1.36 ns
+stabilizer          4,802     139        +1.28 ns
+wavelet_h (each)    4,373     501        +1.51 ns
+wavelet_v           2,384     650        +1.51 ns
+context store       1,355     197        +1.53 ns
+sensor_rx           1,231     432        +4.55 ns
+packer              978       167        +1.39 ns
+==================  ========  =========  ==============
+
+Choice of LANES
+---------------
+
+The plan asks for the lane count between 4 and 7 that comes nearest 31,000 placed cells. The six lanes alone hold about 30,000 cells, mostly in their two 32-byte segment buffers and 29 contexts of flops, so no legal count comes near the plan's figure. Four lanes would give about 42,000 cells and five about 47,000, but the schedule model drops blocks with either at the specified rate and minimum blanking:
+
+.. code-block:: text
+
+   python3 -m model.schedule --lanes 4 5 6 7 --lines 8 9 16 17 64 65 --frames 3
+
+====  ==========================  =================================  ===========================
+LANES peak slots (even / odd)     drops per 3 frames (8/16/64 lines) worst latency (line times)
+====  ==========================  =================================  ===========================
+4     16 of 16                    48 / 108 / 474                     3.76
+5     20 of 20                    12 / 42 / 210                      3.78
+6     20 of 24 / 22 of 24         0                                  3.30
+7     22 of 28                    0                                  3.39
+====  ==========================  =================================  ===========================
+
+``LANES`` therefore stays at 6, the smallest count that carries 100 Mpixel/s without a drop. The design is about 1.9 times the plan's cell estimate, which is listed as open. The core was sized from the synthesized area instead of the plan's 0.9 mm2 of cells: rows of 1,543 x 2,469 um (1.60:1) at 55.8% utilization, and a die of 2,244 x 3,170 um.
+
+Placement
+---------
+
+At the slow corner after global placement, with ideal clocks and placement parasitics, ``core_clk`` had a worst slack of -0.47 ns (total -10.0 ns, 65 endpoints), against the issue's bar of 5% of the period (-0.375 ns). The worst paths were long single-cycle logic: the vertical wavelet's row flags into the first horizontal level (about 36 levels), the offset subtract and gain multiply of the stabilizer in one cycle, and the lane's stop flag hanging off the coder loop (-0.29 ns). The coder loop itself, range to range, arrived at 3.33 ns in the lane's own timing run. These paths are being pipelined in the RTL, and the next placement is recorded separately.
