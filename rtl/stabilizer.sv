@@ -26,7 +26,7 @@ module stabilizer (
     output logic         out_stream_last_line
 );
 
-    localparam int STAGES = 4;
+    localparam int STAGES = 5;
     localparam int SIDE_WIDTH = 16;
 
     logic [STAGES-1:0]     valid;
@@ -34,6 +34,7 @@ module stabilizer (
     logic [SIDE_WIDTH-1:0] side [STAGES];
 
     logic [11:0] offset_removed;
+    logic [11:0] offset_level;
     logic [23:0] gain_product;
     logic [11:0] gained;
 
@@ -75,14 +76,24 @@ module stabilizer (
         end
     end
 
-    // Subtract the offset and apply the gain
+    // Subtract the offset
     assign offset_removed = in_stream_data > offset ? in_stream_data - offset : 12'd0;
-    assign gain_product = offset_removed * gain;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            offset_level <= '0;
+        end else if (in_stream_valid) begin
+            offset_level <= offset_removed;
+        end
+    end
+
+    // Apply the gain
+    assign gain_product = offset_level * gain;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             gained <= '0;
-        end else if (in_stream_valid) begin
+        end else if (valid[0]) begin
             gained <= |gain_product[23:22] ? 12'd4095 : gain_product[21:10];
         end
     end
@@ -115,7 +126,7 @@ module stabilizer (
             table_base <= '0;
             table_step <= '0;
             fraction <= '0;
-        end else if (pixel[0]) begin
+        end else if (pixel[1]) begin
             table_base <= table_low;
             table_step <= {1'b0, table_high} - {1'b0, table_low};
             fraction <= gained[6:0];
@@ -129,7 +140,7 @@ module stabilizer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             transformed <= '0;
-        end else if (pixel[1]) begin
+        end else if (pixel[2]) begin
             if (interpolated[13]) begin
                 transformed <= '0;
             end else if (interpolated[12]) begin
@@ -146,7 +157,7 @@ module stabilizer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             out_stream_data <= '0;
-        end else if (pixel[2]) begin
+        end else if (pixel[3]) begin
             out_stream_data <= recip_product[27:16];
         end
     end
