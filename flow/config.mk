@@ -53,3 +53,25 @@ TIE_FANOUT = 8
 PLACE_DENSITY = 0.62
 # Metal1 carries the cell pins and rails, so signals are routed from Metal2 up to Metal5
 SIGNAL_LAYERS = Metal2-Metal5
+
+# scan, clock tree and repair
+SHIFT_SDC = flow/constraints/shift.sdc
+CTS_ROOT_BUFFER = sg13g2_buf_8
+CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+# The kit's fanout limit of 8 holds on clock nets too
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE = 100
+SETUP_MARGIN = 0.0
+HOLD_MARGIN = 0.05
+HOLD_BUFFER_PERCENT = 10
+MAX_UTILIZATION = 70
+
+# routing
+# Metal2 and Metal3 are kept free for pin access, which halves detailed routing on this kit
+ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_BOTTOM_LAYER = Metal1
+ROUTE_TOP_LAYER = Metal5
+DIODE_CELL = sg13g2_antennanp
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTE_ITERATIONS = 64

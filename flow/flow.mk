@@ -1,4 +1,4 @@
-# Kerikeri flow: synthesis, floorplan and global placement
+# Kerikeri flow: synthesis to GDS
 
 include flow/config.mk
 
@@ -13,6 +13,16 @@ PLACE_DIR = $(FLOW_BUILD)/place
 NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_TOP).odb
 PLACED_DB = $(PLACE_DIR)/$(DESIGN_TOP).odb
+SCAN_DIR = $(FLOW_BUILD)/scan
+CTS_DIR = $(FLOW_BUILD)/cts
+GRT_DIR = $(FLOW_BUILD)/grt
+FINAL_DIR = $(FLOW_BUILD)/final
+SCAN_DB = $(SCAN_DIR)/$(DESIGN_TOP).odb
+CTS_DB = $(CTS_DIR)/$(DESIGN_TOP).odb
+GRT_DB = $(GRT_DIR)/$(DESIGN_TOP).odb
+FINAL_DB = $(FINAL_DIR)/$(DESIGN_TOP).odb
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
+SCAN_SCRIPT = $(wildcard flow/scan_chains.tcl)
 FLOW_SDC = flow/constraints/func.sdc
 MODE_SDCS = $(wildcard flow/constraints/*.sdc)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -25,13 +35,24 @@ LAYOUT_SETTINGS = DESIGN_TOP CORE_MODULE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS
 FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) PAD_TABLE PAD_GAP UTILIZATION ASPECT_RATIO CORE_WIDTH_MIN PAD_RING RING_MARGIN MACRO_CHANNEL \
                      MACRO_HALO TIE_SEPARATION TIE_FANOUT SIGNAL_LAYERS
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY SIGNAL_LAYERS
+CTS_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+               CTS_BUFFER_DISTANCE SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION
+GRT_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS ROUTE_ADJUSTMENTS DIODE_CELL
+ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER FILL_CELLS \
+                 ROUTE_ITERATIONS
+GDS_SETTINGS = DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR SRAM_DIR MACROS
 settings = $(foreach name,$(1),$(name)='$($(name))')
 
-.PHONY: synth floorplan place ci-flow FORCE
+.PHONY: synth floorplan place scan cts grt route gds ci-flow FORCE
 
 synth: $(SYNTH_DIR)/stage.hash
 floorplan: $(FLOORPLAN_DIR)/stage.hash
 place: $(PLACE_DIR)/stage.hash
+scan: $(SCAN_DIR)/stage.hash
+cts: $(CTS_DIR)/stage.hash
+grt: $(GRT_DIR)/stage.hash
+route: $(FINAL_DIR)/stage.hash
+gds: $(FINAL_DIR)/gds/stage.hash
 
 # Synthesis
 $(SYNTH_DIR)/stage.hash: FORCE
@@ -53,6 +74,49 @@ $(PLACE_DIR)/stage.hash: $(FLOORPLAN_DIR)/stage.hash FORCE
 	    STAGE_INPUTS="$(FLOORPLAN_DB) flow/setup.tcl flow/place.tcl $(MODE_SDCS)" \
 	    STAGE_SETTINGS="$(call settings,$(PLACE_SETTINGS))" \
 	    flow/stage.sh place $(PLACE_DIR) -- $(OPENROAD) flow/place.tcl
+
+# Scan stitching, or the placement as it is until the stitching script exists
+ifneq ($(SCAN_SCRIPT),)
+$(SCAN_DIR)/stage.hash: $(PLACE_DIR)/stage.hash FORCE
+	@env $(call settings,$(LAYOUT_SETTINGS)) STAGE_DIR=$(SCAN_DIR) PLACED_DB=$(PLACED_DB) SCAN_DB=$(SCAN_DB) \
+	    SCAN_MAP=$(SCAN_DIR)/chains.tsv \
+	    STAGE_INPUTS="$(PLACED_DB) flow/setup.tcl $(SCAN_SCRIPT) $(MODE_SDCS)" \
+	    STAGE_SETTINGS="$(call settings,$(LAYOUT_SETTINGS))" \
+	    flow/stage.sh scan $(SCAN_DIR) -- $(OPENROAD) $(SCAN_SCRIPT)
+else
+$(SCAN_DIR)/stage.hash: $(PLACE_DIR)/stage.hash FORCE
+	@STAGE_INPUTS="$(PLACED_DB)" STAGE_SETTINGS="unstitched" \
+	    flow/stage.sh scan $(SCAN_DIR) -- cp $(PLACED_DB) $(SCAN_DB)
+endif
+
+# Clock trees, the SDC again with the tree built, setup and hold repair
+$(CTS_DIR)/stage.hash: $(SCAN_DIR)/stage.hash FORCE
+	@env $(call settings,$(CTS_SETTINGS)) STAGE_DIR=$(CTS_DIR) SCAN_DB=$(SCAN_DB) \
+	    STAGE_INPUTS="$(SCAN_DB) flow/setup.tcl flow/cts.tcl $(MODE_SDCS)" \
+	    STAGE_SETTINGS="$(call settings,$(CTS_SETTINGS))" \
+	    flow/stage.sh cts $(CTS_DIR) -- $(OPENROAD) flow/cts.tcl
+
+# Global route and antenna repair
+$(GRT_DIR)/stage.hash: $(CTS_DIR)/stage.hash FORCE
+	@env $(call settings,$(GRT_SETTINGS)) STAGE_DIR=$(GRT_DIR) CTS_DB=$(CTS_DB) \
+	    STAGE_INPUTS="$(CTS_DB) flow/setup.tcl flow/global_route.tcl flow/macro_diodes.tcl $(MODE_SDCS)" \
+	    STAGE_SETTINGS="$(call settings,$(GRT_SETTINGS))" \
+	    flow/stage.sh grt $(GRT_DIR) -- $(OPENROAD) flow/global_route.tcl
+
+# Fill cells, detailed route, the final database
+$(FINAL_DIR)/stage.hash: $(GRT_DIR)/stage.hash FORCE
+	@env $(call settings,$(ROUTE_SETTINGS)) STAGE_DIR=$(FINAL_DIR) GRT_DB=$(GRT_DB) \
+	    STAGE_INPUTS="$(GRT_DB) $(GRT_DIR)/$(DESIGN_TOP).guide flow/setup.tcl flow/route.tcl $(MODE_SDCS)" \
+	    STAGE_SETTINGS="$(call settings,$(ROUTE_SETTINGS))" \
+	    flow/stage.sh route $(FINAL_DIR) -- $(OPENROAD) flow/route.tcl
+
+# Stream, seal ring and density fill, and the layout picture
+$(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE
+	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def \
+	    FINAL_GDS=$(FINAL_GDS) PICTURE=runs/layout.png \
+	    STAGE_INPUTS="$(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/picture.py" \
+	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
+	    flow/stage.sh gds $(FINAL_DIR)/gds -- flow/gds.sh
 
 # CI: the flow through global placement, the early sign-off and the floorplan check, which must also fail on a turned
 # macro. Every step runs, and the target fails if any of them failed.

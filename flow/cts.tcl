@@ -1,0 +1,179 @@
+# Kerikeri clock trees and timing repair
+source flow/setup.tcl
+
+# Load the stitched placement and the functional constraints
+read_db $::env(SCAN_DB)
+set_wire_parasitics
+read_sdc $::env(FLOW_SDC)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off their nets.
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their group's flops,
+# so they are hung on a leaf of their group's register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {A_CLK B_CLK} {
+        set pin [$inst findITerm $name]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        lappend sram_clocks $pin [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
+
+# Free the kept wrapper cells while the trees are built, since the builder reconnects their clock inputs
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+    }
+}
+puts "cts: [llength $kept] kept cells freed for the tree"
+
+# Build the trees: core_clk with its four group branches, sensor_clk and spi_sclk.
+# The kit's fanout limit of 8 binds clock nets too, so leaves take at most 8 sinks and the trunk is buffered.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -balance_levels -apply_ndr none -repair_clock_nets
+
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+
+# Find the leaf nets of the tree below a net: those that drive no further clock buffer
+proc tree_leaves {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        set children {}
+        foreach pin [$current getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend children [$out getNet]
+                }
+            }
+        }
+        if {[llength $children] == 0} {
+            lappend leaves $current
+        } else {
+            lappend queue {*}$children
+        }
+    }
+    return $leaves
+}
+
+# Count a net's loads and its distance to a point from the loads' mean
+proc loads_of {net} {
+    set count 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc distance_to {net x y} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [$pin getBBox] ne "NULL"} {
+            lassign [$pin getAvgXY] ok pin_x pin_y
+            if {!$ok} continue
+            set sum_x [expr {$sum_x + $pin_x}]
+            set sum_y [expr {$sum_y + $pin_y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return 1e18
+    }
+    return [expr {abs($sum_x / $count - $x) + abs($sum_y / $count - $y)}]
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its own tree that has room under the fanout limit
+set dbu [$block getDbUnitsPerMicron]
+foreach {pin name} $sram_clocks {
+    set root [$block findNet $name]
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    if {!$ok} {
+        set box [[$pin getInst] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set best $root
+    set best_distance 1e18
+    foreach leaf [tree_leaves $root] {
+        if {[loads_of $leaf] >= $::env(CTS_CLUSTER_SIZE)} continue
+        set distance [distance_to $leaf $pin_x $pin_y]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "cts: %s/%s on %s, %.0f um from its loads" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the constraints again now that the tree is built, with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "== after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_clock_skew
+
+# Repair setup, then hold with a small margin, at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Report hold in shift, whose stagger delays are live, without repairing it.
+# A repair here buffered spi_cs_n's path into the shifter's reset by 19 ns for a removal check that the tester
+# never exercises, and broke that path's functional bound by as much.
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "== shift"
+report_worst_slack -min
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+# Legalize and report in the functional mode
+detailed_placement
+check_placement -verbose
+global_connect
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "== after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+foreach corner $::env(CORNERS) {
+    puts "== timing at the $corner corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Save
+write_db $out/$top.odb
+write_verilog $out/$top.v

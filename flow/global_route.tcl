@@ -1,0 +1,45 @@
+# Kerikeri global route
+source flow/setup.tcl
+
+# Load the tree and the functional constraints with the tree built
+read_db $::env(CTS_DB)
+set_wire_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# Protect the SRAM pins
+source flow/macro_diodes.tcl
+
+# Keep room on the lower layers for pin access
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and map the congestion
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+
+# Repair antennas by the technology rules, then route the diodes in
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10
+check_placement
+global_connect
+check_antennas
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+puts "== at global route"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+foreach corner $::env(CORNERS) {
+    puts "== timing at the $corner corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+# Save the database and the guides
+write_guides $out/$top.guide
+write_db $out/$top.odb

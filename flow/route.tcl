@@ -1,0 +1,43 @@
+# Kerikeri detailed route
+source flow/setup.tcl
+
+# Load the globally routed database and its guides
+read_db $::env(GRT_DB)
+set_wire_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+read_guides [file rootname $::env(GRT_DB)].guide
+
+# Fill the rows before routing, with plain fill cells: the kit's decap cells break M1.b
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Route the signals on Metal1 to Metal5
+detailed_route -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out/route_drc.rpt -verbose 1
+global_connect
+check_antennas
+
+# Save before extraction, which drops the router's patches
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog $out/$top.v
+
+# Report timing on the extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+puts "== after detailed route, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+foreach corner $::env(CORNERS) {
+    puts "== timing at the $corner corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+report_design_area
