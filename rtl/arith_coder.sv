@@ -36,9 +36,8 @@ module arith_coder (
     logic [6:0]  write_lane [4];
     logic        context_write [CONTEXTS];
 
-    // One word of four contexts, shared by the state read and the save
-    logic [2:0]  word_select;
-    logic [27:0] word_contexts;
+    // Word of four contexts for the save
+    logic [27:0] save_contexts;
 
     // State read stage
     logic       read_valid;
@@ -47,8 +46,11 @@ module arith_coder (
     logic       read_last;
     logic [5:0] read_state;
     logic       read_mps;
+    logic [31:0] read_ranges;
+    logic [11:0] read_shifts;
     logic [6:0] stored;
     logic       bypass;
+    logic [5:0] next_read_state;
 
     // Loop registers
     logic [8:0]  range;
@@ -66,27 +68,34 @@ module arith_coder (
     logic [2:0]  shift;
     logic [5:0]  state_next;
     logic        mps_next;
-    logic        cap_reached;
+    logic        margin_low;
+    logic        stop_early;
+    logic        stop_after_lps;
+    logic        stop_after_mps;
     logic        stop_next;
+    logic [10:0] margin_after_lps;
+    logic [10:0] margin_after_mps;
+    logic [10:0] margin_next;
 
     // Read the next bin's state a cycle early
     assign code_bin = read_valid & ~stopped & ~hold;
     assign bypass = code_bin & (bin_context == read_context);
 
-    // Select the word by the next bin while coding, by the store's burst otherwise
-    assign word_select = stopped ? save_word : bin_context[4:2];
-
+    // Select the next bin's context alone
+    // The save has a multiplexer of its own, so the store's burst word, which comes from the far side of the
+    // chip, does not reach the table lookup below.
     always_comb begin
-        word_contexts = 28'd0;
+        stored = 7'd0;
         for (int index = 0; index < CONTEXTS; index++) begin
-            if (word_select == 3'(index / 4)) begin
-                word_contexts[7 * (index % 4) +: 7] = contexts[index];
+            if (bin_context == 5'(index)) begin
+                stored = contexts[index];
             end
         end
     end
 
-    assign stored = word_contexts[7 * bin_context[1:0] +: 7];
+    assign next_read_state = bypass ? state_next : stored[5:0];
 
+    // Register the state with its LPS ranges and shifts for all four quarters, so the loop only selects by the range
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             read_valid <= 1'b0;
@@ -95,6 +104,8 @@ module arith_coder (
             read_last <= 1'b0;
             read_state <= 6'd0;
             read_mps <= 1'b0;
+            read_ranges <= RLPS[31:0];
+            read_shifts <= LPS_SHIFT[11:0];
         end else if (start) begin
             read_valid <= 1'b0;
         end else if (!hold) begin
@@ -102,14 +113,16 @@ module arith_coder (
             read_value <= bin_value;
             read_context <= bin_context;
             read_last <= bin_last;
-            read_state <= bypass ? state_next : stored[5:0];
+            read_state <= next_read_state;
             read_mps <= bypass ? mps_next : stored[6];
+            read_ranges <= RLPS[next_read_state * 32 +: 32];
+            read_shifts <= LPS_SHIFT[next_read_state * 12 +: 12];
         end
     end
 
-    // Look up the LPS range by state and quarter of the range
-    assign lps_range = RLPS[{read_state, range[7:6]} * 8 +: 8];
-    assign lps_shift = LPS_SHIFT[{read_state, range[7:6]} * 3 +: 3];
+    // Select the LPS range by quarter of the range
+    assign lps_range = read_ranges[range[7:6] * 8 +: 8];
+    assign lps_shift = read_shifts[range[7:6] * 3 +: 3];
     assign width = range - {1'b0, lps_range};
     assign is_mps = read_value == read_mps;
 
@@ -129,8 +142,16 @@ module arith_coder (
     end
 
     // Stop before a bin that could pass the byte cap
-    assign cap_reached = (margin[10:3] == 8'd0) & (margin[2:0] < shift);
-    assign stop_next = read_last | ({1'b0, bin_count} + 11'd1 >= budget) | cap_reached;
+    // Prepare the stop and the margin for an LPS and for an MPS, so the subtract only picks one late in the cycle.
+    assign margin_low = margin[10:3] == 8'd0;
+    assign stop_early = read_last | ({1'b0, bin_count} + 11'd1 >= budget);
+    assign stop_after_lps = stop_early | (margin_low & (margin[2:0] < lps_shift));
+    assign stop_after_mps = stop_early | (margin_low & (margin[2:0] == 3'd0) & ~width[8]);
+    assign stop_next = is_mps ? stop_after_mps : stop_after_lps;
+
+    assign margin_after_lps = margin - {8'd0, lps_shift};
+    assign margin_after_mps = width[8] ? margin : margin - 11'd1;
+    assign margin_next = is_mps ? margin_after_mps : margin_after_lps;
 
     // Report the last bin's number once coding has stopped
     assign stop_point = bin_count - 10'd1;
@@ -154,7 +175,7 @@ module arith_coder (
             if (code_bin) begin
                 range <= range_next;
                 bin_count <= bin_count + 10'd1;
-                margin <= margin - {8'd0, shift};
+                margin <= margin_next;
                 if (stop_next) begin
                     stopped <= 1'b1;
                     done <= 1'b1;
@@ -197,8 +218,14 @@ module arith_coder (
 
     // Pack the word the context store asks for
     always_comb begin
+        save_contexts = 28'd0;
+        for (int index = 0; index < CONTEXTS; index++) begin
+            if (save_word == 3'(index / 4)) begin
+                save_contexts[7 * (index % 4) +: 7] = contexts[index];
+            end
+        end
         for (int lane = 0; lane < 4; lane++) begin
-            save_data[8 * lane +: 8] = {1'b0, word_contexts[7 * lane +: 7]};
+            save_data[8 * lane +: 8] = {1'b0, save_contexts[7 * lane +: 7]};
         end
     end
 

@@ -64,6 +64,8 @@ module coder_lane (
     logic        current_empty;
     logic [5:0]  current_sequence;
     logic        take_block;
+    logic [3:0]  next_position;
+    logic [5:0]  next_sequence;
     logic        predecessor_saved;
     logic        load_requesting;
     logic [2:0]  load_words;
@@ -175,7 +177,18 @@ module coder_lane (
     assign modeler_start = take_block & (slot_top[order[0]] != 4'd15);
 
     // Start once every block closed before at this position has saved
-    assign predecessor_saved = saved_count[6 * current_position +: 6] == current_sequence;
+    // The scoreboard is compared a cycle ahead for the block in hand or the one being taken, so a save is seen a
+    // cycle late. A count that equals the sequence cannot move on until this block itself saves.
+    assign next_position = take_block ? slot_position[order[0]] : current_position;
+    assign next_sequence = take_block ? slot_sequence[order[0]] : current_sequence;
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            predecessor_saved <= 1'b0;
+        end else begin
+            predecessor_saved <= saved_count[6 * next_position +: 6] == next_sequence;
+        end
+    end
 
     // Load contexts once the save before has been granted, since the store serves one burst at a time
     assign contexts_free = ~save_requesting & (save_settle == 4'd0);
