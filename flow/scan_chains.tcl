@@ -210,8 +210,7 @@ proc net_location {net} {
     return [center [[lindex [$net getITerms] 0] getInst]]
 }
 
-# Order each group and cut it into its two chains. Falling-edge flops lead the even chain, so that every
-# flop still holds a bit for one whole cycle.
+# Order each group and cut it into its two chains, with the falling-edge flops at the head of the even one
 set chains {}
 foreach group {0 1 2 3} {
     set even [expr {2 * $group}]
@@ -259,46 +258,64 @@ proc place_beside {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-# Stitch each chain. A delayed group takes its scan input through a lockup latch that is open while the
-# group 0 clock is low, so it holds the tester's bit past the edge at which the delayed group samples it.
+# Add a lockup latch, sg13g2_dllrq_1 with its reset tied off, open while the given clock is low
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set latches 0
+proc lockup_latch {name clock data location} {
+    set latch [odb::dbInst_create $::block $::latch_master $name]
+    set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
+    set high [odb::dbNet_create $::block ${name}_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm GATE_N] connect $clock
+    [$latch findITerm D] connect $data
+    set output [odb::dbNet_create $::block ${name}_q]
+    [$latch findITerm Q] connect $output
+    place_beside $latch $location
+    place_beside $tie $location
+    incr ::latches
+    return $output
+}
+
+# Stitch each chain. A delayed group takes its scan input through a lockup latch that is open while the
+# group 0 clock is low, so that it holds the tester's bit past the edge at which the delayed group samples it.
+# A falling-edge flop takes its bit half a cycle after the flop ahead of it, so the falling flops at a chain's
+# head are followed by a latch on their clock pins' net, open while the core clock is high. The next rising
+# flop then takes their bit a whole cycle later, and the chain still shifts one flop a cycle.
 set map [open $::env(SCAN_MAP) w]
 puts $map "chain\tgroup\tposition\tedge\tinstance\tx_um\ty_um"
 foreach chain {0 1 2 3 4 5 6 7} {
     set group [expr {$chain / 2}]
     set flops [dict get $chains $chain]
     set data [dict get $scan_input $chain]
-    set head [lindex $flops 0]
     if {$group > 0} {
-        set latch [odb::dbInst_create $block $latch_master scan_lockup_latch_$chain]
-        set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_$chain]
-        set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
-        [$tie findITerm L_HI] connect $tie_net
-        [$latch findITerm RESET_B] connect $tie_net
-        [$latch findITerm GATE_N] connect $group_0_clock
-        [$latch findITerm D] connect $data
-        set data [odb::dbNet_create $block scan_lockup_$chain]
-        [$latch findITerm Q] connect $data
-        place_beside $latch [lrange $head 1 2]
-        place_beside $tie [lrange $head 1 2]
-        incr latches
+        set data [lockup_latch scan_lockup_latch_$chain $group_0_clock $data [lrange [lindex $flops 0] 1 2]]
     }
 
     set position 0
     set falling_count 0
+    set previous_edge rising
+    set previous_clock NULL
     foreach flop $flops {
         lassign $flop inst x y
-        connect $inst SCD $data
-        set data [output_net $inst scan_chain_${chain}_$position]
         set edge rising
         if {[dict exists $falling_names [$inst getName]]} {
             set edge falling
             incr falling_count
         }
+        if {$previous_edge eq "falling" && $edge eq "rising"} {
+            set data [lockup_latch scan_edge_latch_$chain $previous_clock $data [list $x $y]]
+        }
+        connect $inst SCD $data
+        set data [output_net $inst scan_chain_${chain}_$position]
+        set previous_edge $edge
+        set previous_clock [[$inst findITerm CLK] getNet]
         puts $map [format "%d\t%d\t%d\t%s\t%s\t%.2f\t%.2f" $chain $group $position $edge [$inst getName] $x $y]
         incr position
+    }
+    if {$previous_edge eq "falling"} {
+        error "scan chains: chain $chain ends on a falling-edge flop"
     }
 
     # Free the scan port from its tie cell and drop the tie once it drives nothing. The port's buffer was kept
