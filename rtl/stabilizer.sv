@@ -26,7 +26,7 @@ module stabilizer (
     output logic         out_stream_last_line
 );
 
-    localparam int STAGES = 5;
+    localparam int STAGES = 6;
     localparam int SIDE_WIDTH = 16;
 
     logic [STAGES-1:0]     valid;
@@ -44,6 +44,9 @@ module stabilizer (
     logic [11:0] odd_entry;
     logic [11:0] table_low;
     logic [11:0] table_high;
+    logic [11:0] lower_entry;
+    logic [11:0] upper_entry;
+    logic [6:0]  entry_fraction;
     logic [11:0] table_base;
     logic [12:0] table_step;
     logic [6:0]  fraction;
@@ -123,13 +126,26 @@ module stabilizer (
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
+            lower_entry <= '0;
+            upper_entry <= '0;
+            entry_fraction <= '0;
+        end else if (pixel[1]) begin
+            lower_entry <= table_low;
+            upper_entry <= table_high;
+            entry_fraction <= gained[6:0];
+        end
+    end
+
+    // Form the step between the entries
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             table_base <= '0;
             table_step <= '0;
             fraction <= '0;
-        end else if (pixel[1]) begin
-            table_base <= table_low;
-            table_step <= {1'b0, table_high} - {1'b0, table_low};
-            fraction <= gained[6:0];
+        end else if (pixel[2]) begin
+            table_base <= lower_entry;
+            table_step <= {1'b0, upper_entry} - {1'b0, lower_entry};
+            fraction <= entry_fraction;
         end
     end
 
@@ -140,7 +156,7 @@ module stabilizer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             transformed <= '0;
-        end else if (pixel[2]) begin
+        end else if (pixel[3]) begin
             if (interpolated[13]) begin
                 transformed <= '0;
             end else if (interpolated[12]) begin
@@ -157,7 +173,7 @@ module stabilizer (
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             out_stream_data <= '0;
-        end else if (pixel[3]) begin
+        end else if (pixel[4]) begin
             out_stream_data <= recip_product[27:16];
         end
     end

@@ -4,7 +4,7 @@
 
 module stabilizer_tb;
 
-    localparam int LATENCY = 5;
+    localparam int LATENCY = 6;
 
     logic         clock = 1'b0;
     logic         reset_n = 1'b0;
