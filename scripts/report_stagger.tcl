@@ -1,0 +1,77 @@
+# Stagger report in shift mode at the fast corner
+
+# Load the fast corner alone, since a second corner mixes into clock latencies
+define_corners fast
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(STAGGER_DB)
+set_thread_count $::env(NUM_CORES)
+read_sdc $::env(SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Take extracted parasitics where there are any, else estimate them from placement
+if {[info exists ::env(STAGGER_SPEF)] && $::env(STAGGER_SPEF) ne ""} {
+    read_spef $::env(STAGGER_SPEF)
+    set parasitics "extracted from $::env(STAGGER_SPEF)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# Read each flop's group and edge from the chain map
+set map [open $::env(SCAN_MAP)]
+gets $map header
+if {$header ne "chain\tgroup\tposition\tedge\tinstance\tx_um\ty_um"} {
+    error "stagger: $::env(SCAN_MAP) is not a chain map"
+}
+set total 0
+foreach group {0 1 2 3} {
+    dict set flops $group 0
+    dict set arrivals $group {}
+}
+while {[gets $map line] >= 0} {
+    lassign [split $line \t] chain group position edge instance
+    dict incr flops $group
+    incr total
+
+    # Time only the rising-edge flops: the falling ones switch half a period away
+    if {$edge ne "rising"} {
+        continue
+    }
+    set pin [get_pins -quiet "$instance/CLK"]
+    if {[llength $pin] != 1} {
+        error "stagger: no clock pin on $instance"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "stagger: the shift clock does not reach $instance"
+    }
+    dict lappend arrivals $group $arrival
+}
+close $map
+
+# Measure each delay line where it enters its group's clock mux, which the tree below does not load
+foreach group {0 1 2 3} {
+    dict set line_arrival $group [get_property [get_pins "u_core.u_group_clock_mux_$group.u_cell/A1"] arrival_max_rise]
+}
+
+# Write one line a group
+set report [open $::env(STAGGER_REPORT) w]
+puts $report "# stagger in shift mode at the fast corner, propagated clocks, parasitics $parasitics"
+puts $report "# database $::env(STAGGER_DB)"
+puts $report "group  flops  share   line_ns  earliest_ns  mean_ns  latest_ns"
+foreach group {0 1 2 3} {
+    set times [dict get $arrivals $group]
+    if {[llength $times] == 0} {
+        error "stagger: group $group has no rising-edge flop"
+    }
+    set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+    set line [format "%5d  %5d  %6.4f  %7.3f  %11.3f  %7.3f  %9.3f" $group [dict get $flops $group] \
+        [expr {double([dict get $flops $group]) / $total}] [dict get $line_arrival $group] \
+        [::tcl::mathfunc::min {*}$times] $mean [::tcl::mathfunc::max {*}$times]]
+    puts $report $line
+    puts "stagger: $line"
+}
+close $report
