@@ -84,14 +84,16 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 fi
 echo "   built in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
 
-# Read the runs that tb/pending lists as open, as sign-off does
+# Read the runs that the open list names, as sign-off does
 declare -A PENDING
-if [ -f tb/pending ]; then
+PENDING_FILE=signoff/pending
+[ -f tb/pending ] && PENDING_FILE=tb/pending
+if [ -f $PENDING_FILE ]; then
     while read -r key reason; do
         case "$key" in
             *:bench:run/*) PENDING["${key#*:bench:run/}"]="$reason" ;;
         esac
-    done < tb/pending
+    done < $PENDING_FILE
 fi
 
 # Run each entry from the repository root, with the first clock's period last as sign-off adds it
@@ -122,7 +124,7 @@ for entry in "${RUNS[@]}"; do
             verdict=OPEN
         else
             verdict=FAIL
-            echo "   $name passes but tb/pending lists it: remove the row"
+            echo "   $name passes but $PENDING_FILE lists it: remove the row"
         fi
     fi
     case $verdict in
@@ -135,7 +137,7 @@ for entry in "${RUNS[@]}"; do
         grep -E "BENCH FAIL|%Error|Assertion" "$log" | head -8 | sed 's/^/      /'
     fi
     if [ $verdict = OPEN ]; then
-        echo "      open in tb/pending: ${PENDING[$name]}"
+        echo "      open in $PENDING_FILE: ${PENDING[$name]}"
     fi
 done
 
@@ -145,7 +147,7 @@ if [ "$(echo "$total > $LIMIT_SECONDS" | bc)" = 1 ]; then
     failed=$((failed + 1))
 fi
 if [ $open -gt 0 ]; then
-    echo "   open in tb/pending: $open"
+    echo "   open in $PENDING_FILE: $open"
 fi
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

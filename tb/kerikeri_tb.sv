@@ -1280,6 +1280,8 @@ module kerikeri_tb;
             fork
                 spi_write(REGISTER_LINES, 16'd5);
                 begin
+                    // Wait for this write's own last edge, not the index left by the read before
+                    wait (spi_bit_index != 32);
                     wait (spi_bit_index == 32);
                     #(real'(point) * (CLOCK_GRID + 7.5) / 8.0 + 0.3);
                     chip_reset();
