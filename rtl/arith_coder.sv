@@ -36,7 +36,8 @@ module arith_coder (
     logic [6:0]  write_lane [4];
     logic        context_write [CONTEXTS];
 
-    // Word of four contexts for the save
+    // Contexts padded to 32 for the state read, and the word of four for the save
+    logic [6:0]  context_table [32];
     logic [27:0] save_contexts;
 
     // State read stage
@@ -83,15 +84,18 @@ module arith_coder (
 
     // Select the next bin's context alone
     // The save has a multiplexer of its own, so the store's burst word, which comes from the far side of the
-    // chip, does not reach the table lookup below.
+    // chip, does not reach the table lookup below. An indexed read gives a balanced multiplexer tree, where a
+    // loop of compares became a chain.
     always_comb begin
-        stored = 7'd0;
+        for (int index = 0; index < 32; index++) begin
+            context_table[index] = 7'd0;
+        end
         for (int index = 0; index < CONTEXTS; index++) begin
-            if (bin_context == 5'(index)) begin
-                stored = contexts[index];
-            end
+            context_table[index] = contexts[index];
         end
     end
+
+    assign stored = context_table[bin_context];
 
     assign next_read_state = bypass ? state_next : stored[5:0];
 

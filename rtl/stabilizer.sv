@@ -48,8 +48,8 @@ module stabilizer (
     logic [11:0] upper_entry;
     logic [6:0]  entry_fraction;
     logic [11:0] table_base;
-    logic [12:0] table_step;
-    logic [6:0]  fraction;
+    logic [18:0] lower_scaled;
+    logic [18:0] upper_scaled;
 
     logic [19:0] step_scaled;
     logic [13:0] interpolated;
@@ -136,21 +136,22 @@ module stabilizer (
         end
     end
 
-    // Form the step between the entries
+    // Scale both entries by the fraction
+    // The difference of the two products is the step times the fraction, so no subtract sits before a multiply.
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             table_base <= '0;
-            table_step <= '0;
-            fraction <= '0;
+            lower_scaled <= '0;
+            upper_scaled <= '0;
         end else if (pixel[2]) begin
             table_base <= lower_entry;
-            table_step <= {1'b0, upper_entry} - {1'b0, lower_entry};
-            fraction <= entry_fraction;
+            lower_scaled <= lower_entry * entry_fraction;
+            upper_scaled <= upper_entry * entry_fraction;
         end
     end
 
     // Interpolate and limit to 0 to 4,095
-    assign step_scaled = $signed(table_step) * $signed({1'b0, fraction});
+    assign step_scaled = {1'b0, upper_scaled} - {1'b0, lower_scaled};
     assign interpolated = $signed({2'b00, table_base}) + $signed(step_scaled[19:7]);
 
     always_ff @(posedge clock or negedge reset_n) begin

@@ -25,6 +25,13 @@ module wavelet_h (
     logic       take_column;
     logic       take_event;
 
+    // Row item with its column number, registered ahead of the first level
+    logic       sample_valid;
+    logic       sample_event;
+    logic [1:0] sample_kind;
+    logic [15:0] sample_data;
+    logic [9:0] sample_index;
+
     logic       level_1_valid;
     logic       level_1_event;
     logic [1:0] level_1_kind;
@@ -87,17 +94,36 @@ module wavelet_h (
         end
     end
 
+    // Register the item, so the column number does not lengthen the first predict
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            sample_valid <= 1'b0;
+            sample_event <= 1'b0;
+            sample_kind <= '0;
+            sample_data <= '0;
+            sample_index <= '0;
+        end else begin
+            sample_valid <= take_column;
+            sample_event <= take_event;
+            if (row_valid) begin
+                sample_kind <= row_kind;
+                sample_data <= row_data;
+                sample_index <= column;
+            end
+        end
+    end
+
     // Lift three levels
     lifting_stage #(
         .LENGTH (1024)
     ) u_level_1 (
         .clock     (clock),
         .reset_n   (reset_n),
-        .in_valid  (take_column),
-        .in_event  (take_event),
-        .in_kind   (row_kind),
-        .in_data   (row_data),
-        .in_index  (column),
+        .in_valid  (sample_valid),
+        .in_event  (sample_event),
+        .in_kind   (sample_kind),
+        .in_data   (sample_data),
+        .in_index  (sample_index),
         .out_valid (level_1_valid),
         .out_event (level_1_event),
         .out_kind  (level_1_kind),
