@@ -64,6 +64,7 @@ module kerikeri_tb;
     localparam int FLAG_DROPS = 2;
     localparam int FLAG_MEASURED = 4;
     localparam int FLAG_MIDFRAME = 8;
+    localparam int FLAG_ZERO_LEAD = 16;
     localparam int ENTRY_PRECINCT = 0;
     localparam int ENTRY_POSITION = 1;
     localparam int ENTRY_ALLOWED = 2;
@@ -318,7 +319,9 @@ module kerikeri_tb;
     bit epoch_known [MAX_EPOCHS];
     int epoch_base [MAX_EPOCHS];
     int epoch_previous_send [MAX_EPOCHS];
+    bit epoch_between_frames [MAX_EPOCHS];
     int frames_since_reset = 0;
+    bit soft_reset_between_frames = 0;
     realtime reset_release_time = 0.0;
     bit receiver_in_reset = 0;
 
@@ -340,6 +343,7 @@ module kerikeri_tb;
             return;
         end
         epoch_previous_send[epoch + 1] = known ? -1 : last_started_send();
+        epoch_between_frames[epoch + 1] = !known && soft_reset_between_frames;
         epoch++;
         epoch_known[epoch] = known;
         epoch_base[epoch] = 0;
@@ -436,9 +440,13 @@ module kerikeri_tb;
         sensor_busy = 1;
         send_sending[send] = 1;
 
-        // Raise fval one pair ahead of the first line
-        sensor_pair(1'b1, 1'b0, 12'd0, 1'b1, 1'b0, 12'd0);
-        send_start_time[send] = $realtime - SENSOR_PERIOD / 2.0 - DRIVE_DELAY;
+        // Raise fval one pair ahead of the first line, or with its first pixel
+        if ((field(definition, FIELD_FLAGS) & FLAG_ZERO_LEAD) == 0) begin
+            sensor_pair(1'b1, 1'b0, 12'd0, 1'b1, 1'b0, 12'd0);
+            send_start_time[send] = $realtime - SENSOR_PERIOD / 2.0 - DRIVE_DELAY;
+        end else begin
+            send_start_time[send] = $realtime + SENSOR_PERIOD / 2.0 - DRIVE_DELAY;
+        end
 
         for (int y = 0; y < lines; y++) begin
             int base;
@@ -755,11 +763,16 @@ module kerikeri_tb;
                 epoch_base[send_epoch[send]] = frame_bit ^ (send_parity[send] & 1);
                 previous = epoch_previous_send[send_epoch[send]];
                 previous_bit = previous >= 0 ? send_frame_bit(previous) : -1;
-                // Accept a restart at 0 or the next inversion, the two readings of the specification
-                if (previous_bit == 1 && epoch_base[send_epoch[send]] == 1)
-                    fail("the first frame after a soft reset has frame bit 1, as the frame before it");
-                if (previous_bit >= 0 && previous_bit == epoch_base[send_epoch[send]])
-                    note($sformatf("the first frame after a soft reset restarts at frame bit 0, as the frame before it"));
+                // The soft reset keeps the frame bit, so the next frame inverts that of the frame before.
+                // A reset in mid-frame may cut that frame's start before it reached the lanes, so
+                // there either reading passes.
+                if (previous_bit >= 0 && previous_bit == epoch_base[send_epoch[send]]) begin
+                    if (epoch_between_frames[send_epoch[send]])
+                        fail($sformatf("the first frame after a soft reset between frames has frame bit %0d, as the frame before it",
+                                       frame_bit));
+                    else
+                        note("the first frame after a soft reset in mid-frame has the frame bit of the frame before it");
+                end
             end
 
             // Check that its lines had been sent
@@ -1290,6 +1303,32 @@ module kerikeri_tb;
             spi_expect(REGISTER_LINES, 16'd1024,
                        $sformatf("LINES after a reset %0.2f ns after its write's last edge", real'(point) * (CLOCK_GRID + 7.5) / 8.0 + 0.3));
         end
+
+        // Transfers whose spi_cs_n falls 15 ns or more before rst_n rises are ignored to their end
+        note("SPI transfers starting inside a chip reset");
+        for (int point = 0; point < 10; point++) begin
+            realtime lead;
+            lead = 15.0 + real'(point) * (RESET_LENGTH - 20.0) / 9.0;
+            #(SPI_GAP + CLOCK_GRID - grid_phase($realtime) + random_time(CLOCK_GRID));
+            fork
+                chip_reset();
+                begin
+                    logic [15:0] value;
+                    #(RESET_LENGTH - lead);
+                    spi_no_jitter = 1;
+                    if (point % 2 == 0) begin
+                        spi_write(REGISTER_LINES, 16'd5);
+                    end else begin
+                        spi_read(REGISTER_ID, value);
+                        if (value != 16'd0)
+                            fail($sformatf("a read whose spi_cs_n fell %0.2f ns before rst_n rose returned %04h", lead, value));
+                    end
+                    spi_no_jitter = 0;
+                end
+            join
+            spi_expect(REGISTER_LINES, 16'd1024,
+                       $sformatf("LINES after a write whose spi_cs_n fell %0.2f ns before rst_n rose", lead));
+        end
         configure(0);
         play(0);
         drain(1);
@@ -1384,6 +1423,19 @@ module kerikeri_tb;
             play(0);
             drain(0);
         end
+
+        // An odd height whose last precinct the next frame cuts, then CONTROL 1 between frames
+        note("odd height cut by a frame under one line time later, then CONTROL 1 between frames");
+        drain(0);
+        configure(1);
+        play(1);
+        play(2);
+        drain(0);
+        soft_reset_between_frames = 1;
+        control_pulse(2'b01);
+        soft_reset_between_frames = 0;
+        play(3);
+        play(3);
         drain(1);
 
         // The soft resets leave framing and drop bits to the cut frames, so read only these

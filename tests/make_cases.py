@@ -29,12 +29,14 @@ MIN_LINE_BLANK = 64
 MIN_FRAME_BLANK = 2176
 SHORT_LINE_BLANK = 2
 SHORT_FRAME_BLANK = 1088
+FLUSH_FRAME_BLANK = 300
 
 # Definition flags
 FRAMING = 1
 DROPS = 2
 MEASURED = 4
 MIDFRAME = 8
+ZERO_LEAD = 16
 
 # Entry permissions
 CODED = 1
@@ -93,13 +95,15 @@ class Case:
         return writes
 
     def add(self, rows, config, *, lines_sent=None, line_blank=MIN_LINE_BLANK, frame_blank=MIN_FRAME_BLANK,
-            fault=None, model_fault=None, flags=0, expect="exact", force=(), layout=None, drop_precinct=None):
+            fault=None, model_fault=None, flags=0, expect="exact", force=(), layout=None, drop_precinct=None, cut_precinct=None):
         """Add a frame definition with its pixels, register writes and expected blocks.
 
         expect is "exact", "drops" (every block coded in its chain of contexts, or dropped),
         "any" (every block coded, content not compared, as after a write in mid-frame) or
         "undefined" (out-of-range registers: any outcome). layout gives the registers whose
         blocks the "any" and "undefined" forms list, since the model refuses out-of-range values.
+        drop_precinct allows a drop packet for each block of that precinct, and cut_precinct
+        also allows no packet, for a last precinct whose emission the next frame cuts.
         """
         if expect not in ("any", "undefined"):
             config.check()
@@ -112,7 +116,7 @@ class Case:
         # Expected blocks
         entry_start = len(self.entries)
         if expect == "exact":
-            precincts = self._add_exact(rows, config, lines_sent, model_fault or fault, drop_precinct)
+            precincts = self._add_exact(rows, config, lines_sent, model_fault or fault, drop_precinct, cut_precinct)
         elif expect in ("any", "undefined"):
             precincts = self._add_free(rows, layout, ANY if expect == "any" else ANY | DROP | ABSENT)
         elif expect == "drops":
@@ -147,7 +151,7 @@ class Case:
             self._entry(precinct, position, allowed, 0, [])
         return 1 + max(precinct for precinct, _ in blocks)
 
-    def _add_exact(self, rows, config, lines_sent, fault, drop_precinct=None):
+    def _add_exact(self, rows, config, lines_sent, fault, drop_precinct=None, cut_precinct=None):
         # Build the frame as the chip receives it
         if fault is not None:
             frame = AbortedFrame(rows, fault[0], fault[1])
@@ -161,6 +165,7 @@ class Case:
                 self._entry(precinct, position, DROP, 0, [])
             else:
                 extra = DROP if precinct == drop_precinct else 0
+                extra |= DROP | ABSENT if precinct == cut_precinct else 0
                 self._entry(precinct, position, CODED | extra, 0, block_words(packets))
         return 1 + max((precinct for precinct, _ in blocks), default=-1)
 
@@ -239,6 +244,19 @@ def make_workload():
     case.write()
 
 
+def empty_mix_frames(lines, seed):
+    """Return two frames whose empty blocks sit between coded ones in coding order.
+
+    The first repeats one noise line, so every H row block is empty. The second holds
+    noise in alternate quarters of each four lines, so whole rows and single bands are empty.
+    """
+    noise = frames.noise_frame(lines, seed)
+    repeated = [list(noise[0]) for _ in range(lines)]
+    quarters = [[noise[y // 4][x] if (x // 256 + y // 4) % 2 == 0 else 2000 for x in range(COLUMNS)]
+                for y in range(lines)]
+    return repeated, quarters
+
+
 def make_noise():
     case = Case("noise")
     for seed, cap in ((200, 144), (201, 120)):
@@ -250,6 +268,19 @@ def make_noise():
               flush=True)
         if budget == 0 or (cap < 144 and capped == 0):
             raise RuntimeError("the noise frame misses the budget or the cap")
+        case.add(rows, config, flags=MEASURED)
+
+    # Empty blocks next to coded ones in a lane, long at the reset cap and within one segment at a low cap
+    repeated, quarters = empty_mix_frames(16, seed=202)
+    for rows, cap in ((repeated, 144), (quarters, 144), (quarters, 24)):
+        config = busy_config(16)
+        config.cap = cap
+        blocks = group_packets(encode_frames([rows], config))
+        empty = sum(1 for packets in blocks.values() if packets[-1].top == 15)
+        longest = max(len(packets) for packets in blocks.values())
+        print(f"  mixed frame, cap {cap}: {empty} of {len(blocks)} blocks empty, up to {longest} segments a block", flush=True)
+        if empty < 32 or empty == len(blocks):
+            raise RuntimeError("the mixed frame does not mix empty and coded blocks")
         case.add(rows, config, flags=MEASURED)
     case.write()
 
@@ -322,6 +353,14 @@ def make_framing():
     case.add(frames.flat_field(lines, 900, seed=501), config, frame_blank=SHORT_FRAME_BLANK, flags=MEASURED)
     case.add(frames.flat_field(lines, 900, seed=506), config, flags=FRAMING | DROPS, expect="drops")
 
+    # Frame blanking under one line time, which cuts the emission of the last precinct
+    case.add(frames.flat_field(lines, 900, seed=508), config, frame_blank=FLUSH_FRAME_BLANK, flags=FRAMING,
+             cut_precinct=lines // 2 - 1)
+    case.add(frames.flat_field(lines, 900, seed=509), config, flags=FRAMING | DROPS, expect="drops")
+
+    # fval and lval rising on the same edge
+    case.add(frames.flat_field(lines, 900, seed=510), config, flags=MEASURED | ZERO_LEAD)
+
     # fval falls after five lines
     case.add(frames.flat_field(lines, 900, seed=502), config, lines_sent=5, flags=FRAMING)
 
@@ -344,6 +383,13 @@ def make_framing():
 def make_resets(name):
     case = Case(name)
     case.add(frames.flat_field(2, 1200, seed=600), Config.default(2), flags=MEASURED, force=(ADDRESS["lines"],))
+    if name == "reset_soft":
+        # An odd height, whose last precinct has no H row, cut by a frame under one line time later
+        config = Config.default(3)
+        case.add(frames.flat_field(3, 1200, seed=601), config, frame_blank=FLUSH_FRAME_BLANK, flags=FRAMING,
+                 cut_precinct=1)
+        case.add(frames.flat_field(3, 1200, seed=602), config, flags=FRAMING | DROPS, expect="drops")
+        case.add(frames.flat_field(3, 1200, seed=603), config, flags=MEASURED)
     case.write()
 
 
