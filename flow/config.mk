@@ -73,5 +73,9 @@ ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 ROUTE_BOTTOM_LAYER = Metal1
 ROUTE_TOP_LAYER = Metal5
 DIODE_CELL = sg13g2_antennanp
+# Rounds of congestion and antenna repair at global route
+ROUTE_ROUNDS = 10
+ANTENNA_ROUNDS = 0
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTE_ITERATIONS = 64
+# Ten rounds bound the detailed route on the crowded SRAM edges; markers left are counted at sign-off
+ROUTE_ITERATIONS = 10

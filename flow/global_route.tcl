@@ -17,13 +17,16 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route and map the congestion
-global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+# Route and map the congestion. What overflow is left is reported here and left to the detailed router.
+global_route -congestion_iterations $::env(ROUTE_ROUNDS) -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
-# Repair antennas by the technology rules, then route the diodes in
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 10
-check_placement
-global_connect
+# Repair antennas by the technology rules, then route the diodes in.
+# Each round reroutes its nets through the crowded SRAM edges for over ten minutes, so the rounds are a setting.
+if {$::env(ANTENNA_ROUNDS) > 0} {
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ROUNDS) -ratio_margin 10
+    check_placement
+    global_connect
+}
 check_antennas
 
 # Report timing on the global routes

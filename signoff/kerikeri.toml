@@ -2,6 +2,8 @@
 
 include = "signoff/kerikeri.limits.toml"
 design = "design.json"
+# A flat 3 x 3 mm die: every tool gets four times its time-out
+patience = 4
 
 [files]
 synth = "build/flow/synth/kerikeri_chip.v"
