@@ -109,7 +109,7 @@ module wavelet_v (
     logic [2:0]  compute_mode;
     logic [9:0]  compute_column;
     logic        compute_first;
-    logic [1:0]  compute_lane;
+    logic [3:0]  compute_select;
     logic signed [15:0] stored_even;
     logic signed [15:0] stored_odd;
     logic signed [17:0] sample;
@@ -302,6 +302,15 @@ module wavelet_v (
         end
     end
 
+    // Decode the lane of the column a stage ahead, so the word select needs no decoder
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            compute_select <= 4'b0001;
+        end else if (delay_valid[DELAY-2]) begin
+            compute_select <= 4'(1 << delay_column[DELAY-2][1:0]);
+        end
+    end
+
     // Read both words of a group as its first column enters
     assign read_request = enter_valid && enter_mode >= MODE_ODD && enter_column[1:0] == 2'd0;
     assign read_even = enter_mode >= MODE_EVEN;
@@ -374,9 +383,15 @@ module wavelet_v (
     assign compute_mode = delay_mode[DELAY-1];
     assign compute_column = delay_column[DELAY-1];
     assign compute_first = delay_first[DELAY-1];
-    assign compute_lane = compute_column[1:0];
-    assign stored_even = even_word[16 * compute_lane +: 16];
-    assign stored_odd = odd_word[16 * compute_lane +: 16];
+
+    always_comb begin
+        stored_even = '0;
+        stored_odd = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+            stored_even = stored_even | (compute_select[lane] ? even_word[16 * lane +: 16] : 16'd0);
+            stored_odd = stored_odd | (compute_select[lane] ? odd_word[16 * lane +: 16] : 16'd0);
+        end
+    end
     assign sample = {6'd0, delay_data[DELAY-1]};
 
     always_comb begin
