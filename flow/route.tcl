@@ -19,8 +19,8 @@ check_placement
 global_connect
 
 # Route the signals on Metal1 to Metal5
-detailed_route -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out/route_drc.rpt -verbose 1
+set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out/route_drc.rpt -verbose 1
 global_connect
 check_antennas
 
