@@ -191,7 +191,9 @@ proc end_off_first_stage {flops} {
 
 # Find the scan inputs, scan ports and the scan enable
 set scan_enable [pad_net scan_en]
-set group_0_clock [[[$block findInst u_core.u_group_clock_mux_0.u_cell] findITerm X] getNet]
+foreach group {0 1 2} {
+    dict set group_clock $group [[[$block findInst u_core.u_group_clock_mux_$group.u_cell] findITerm X] getNet]
+}
 foreach chain {0 1 2 3 4 5 6 7} {
     dict set scan_input $chain [pad_net "sensor_data\[$chain\]"]
     set port [$block findInst "u_core.u_scan_port_$chain.u_cell"]
@@ -210,26 +212,28 @@ proc net_location {net} {
     return [center [[lindex [$net getITerms] 0] getInst]]
 }
 
-# Order each group and cut it into its two chains, with the falling-edge flops at the head of the even one
+# Order each group and cut it into its two chains. The falling-edge flops follow the first flop of the even
+# chain, so that the chain's head is a rising flop like every other and they take their bit half a cycle
+# after it.
 set chains {}
 foreach group {0 1 2 3} {
     set even [expr {2 * $group}]
     set odd [expr {$even + 1}]
     set order [best_serpentine [dict get $rising $group]]
-    set leading [best_serpentine [dict get $falling $group]]
-    set total [expr {[llength $order] + [llength $leading]}]
-    set cut [expr {($total + 1) / 2 - [llength $leading]}]
-    if {$cut < 1} {
+    set falling_flops [best_serpentine [dict get $falling $group]]
+    set total [expr {[llength $order] + [llength $falling_flops]}]
+    set cut [expr {($total + 1) / 2 - [llength $falling_flops]}]
+    if {$cut < 2} {
         error "scan chains: group $group has more falling-edge flops than half a chain"
     }
 
-    set even_start [net_location [dict get $scan_input $even]]
-    if {[llength $leading] > 0} {
-        set leading [orient $leading $even_start [lrange [lindex $order 0] 1 2]]
-        set even_start [lrange [lindex $leading end] 1 2]
+    set even_flops [orient [lrange $order 0 [expr {$cut - 1}]] [net_location [dict get $scan_input $even]] \
+        [center [dict get $scan_port $even]]]
+    if {[llength $falling_flops] > 0} {
+        set falling_flops [orient $falling_flops [lrange [lindex $even_flops 0] 1 2] [lrange [lindex $even_flops 1] 1 2]]
+        set even_flops [concat [lrange $even_flops 0 0] $falling_flops [lrange $even_flops 1 end]]
     }
-    set even_flops [orient [lrange $order 0 [expr {$cut - 1}]] $even_start [center [dict get $scan_port $even]]]
-    dict set chains $even [end_off_first_stage [concat $leading $even_flops]]
+    dict set chains $even [end_off_first_stage $even_flops]
     set odd_flops [orient [lrange $order $cut end] [net_location [dict get $scan_input $odd]] [center [dict get $scan_port $odd]]]
     dict set chains $odd [end_off_first_stage $odd_flops]
 }
@@ -278,19 +282,21 @@ proc lockup_latch {name clock data location} {
     return $output
 }
 
-# Stitch each chain. A delayed group takes its scan input through a lockup latch that is open while the
-# group 0 clock is low, so that it holds the tester's bit past the edge at which the delayed group samples it.
-# A falling-edge flop takes its bit half a cycle after the flop ahead of it, so the falling flops at a chain's
-# head are followed by a latch on their clock pins' net, open while the core clock is high. The next rising
-# flop then takes their bit a whole cycle later, and the chain still shifts one flop a cycle.
+# Stitch each chain. A delayed group takes its scan input through one lockup latch for each earlier group, each
+# open while that group's clock is low. The group 0 latch holds the tester's bit half a period past the edge,
+# and each further latch hands it on one stagger step later. At the slow corner group 3 samples more than half
+# a period after group 0, which a single latch cannot cover.
+# The falling-edge flops are followed by a latch on their clock pins' net, open while the core clock is high.
+# The next rising flop then takes their bit a whole cycle later, and the chain still shifts one flop a cycle.
 set map [open $::env(SCAN_MAP) w]
 puts $map "chain\tgroup\tposition\tedge\tinstance\tx_um\ty_um"
 foreach chain {0 1 2 3 4 5 6 7} {
     set group [expr {$chain / 2}]
     set flops [dict get $chains $chain]
     set data [dict get $scan_input $chain]
-    if {$group > 0} {
-        set data [lockup_latch scan_lockup_latch_$chain $group_0_clock $data [lrange [lindex $flops 0] 1 2]]
+    for {set earlier 0} {$earlier < $group} {incr earlier} {
+        set data [lockup_latch scan_lockup_latch_${chain}_$earlier [dict get $group_clock $earlier] $data \
+            [lrange [lindex $flops 0] 1 2]]
     }
 
     set position 0

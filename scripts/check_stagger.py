@@ -87,7 +87,8 @@ def main():
             if gap < MINIMUM_STEP_NS:
                 verdict = f"FAIL under {MINIMUM_STEP_NS:.1f} ns"
                 failed = True
-            print(f"stagger: group {later} after group {earlier} by {gap:.3f} ns: {verdict}")
+            step = rows[later]["mean"] - rows[earlier]["mean"]
+            print(f"stagger: group {later} after group {earlier} by {gap:.3f} ns, means {step:.3f} ns apart: {verdict}")
 
     print("stagger: FAIL" if failed else "stagger: PASS")
     return 1 if failed else 0

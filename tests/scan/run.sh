@@ -7,9 +7,9 @@ folder=${SCAN_DIR:-build/scan}
 netlist=${SCAN_NETLIST:-$folder/kerikeri_chip.v}
 chain_map=${SCAN_MAP:-$folder/chains.tsv}
 sim=$folder/sim
-# Delay of one kit delay cell in the stagger lines: the slow corner's, which brings group 3 closest to the
-# falling edge at which its lockup latch opens again
-stagger_cell_delay=${STAGGER_CELL_DELAY:-0.58}
+# Delay of one kit delay cell in the stagger lines, a little over the slow corner's 0.63 ns, so that group 3
+# samples more than half a period after group 0 as it does there
+stagger_cell_delay=${STAGGER_CELL_DELAY:-0.7}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
