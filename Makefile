@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 SIGNOFF_CONFIG = signoff/kerikeri.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all test model-test tables unit bench fourstate function ci signoff
+.PHONY: all test model-test tables unit bench fourstate function ci signoff picture
 
 all: test
 
@@ -37,6 +37,12 @@ fourstate:
 # Sign-off's function checks on the RTL
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff_function
+
+# Placement picture of the clocked database, for the README
+picture:
+	mkdir -p build/picture
+	PICTURE_DB=build/flow/cts/kerikeri_chip.odb PICTURE_BOXES=build/picture/boxes.txt openroad -no_init -no_splash -exit scripts/placement_boxes.tcl
+	PICTURE_BOXES=build/picture/boxes.txt PICTURE=runs/placement.png klayout -zz -r scripts/placement_picture.py
 
 test: model-test tables unit bench fourstate
 
