@@ -40,7 +40,7 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - R6
      - The coder loop as first planned (context multiplexer, LPS table, 9-bit subtract, leading-zero renormalization) adds up to 8.09 ns at the slow corner with OCV, scan-flop setup and uncertainty, before wires.
      - serious
-     - The next context state is read a cycle early with a bypass, and the LPS shift comes from the table, which leaves a one-bit shift after the subtract. The loop is then estimated at 5.4 ns.
+     - The next context state is read a cycle early with a bypass, with its LPS ranges and shifts for all four range quarters, so the loop only selects by two range bits. The LPS shift comes from the table, which leaves a one-bit shift after the subtract. The loop is then estimated at 5.4 ns. After placement its range-to-range path has +1.24 ns of slack at the slow corner.
      - Placed slow-corner timing of every lane's loop on the trial netlist, within 5% of the period, then sign-off setup.
    * - R7
      - A lane that codes its slots in the order they were opened makes blocks that close in mid-line wait behind the L3 and H3 blocks that close at the line's end. A schedule model gave 3.83 to 4.06 line times of latency and 22 slots in use.

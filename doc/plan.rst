@@ -48,7 +48,7 @@ unit                    clock                     function                      
 ``spi_regs``            ``spi_sclk``, core        SPI shifter, register file, status and soft resets              flops
 ======================  ========================  ==============================================================  ==============================
 
-Each lane's coder loop reads a context state, subtracts and compares the interval, renormalizes and updates the probability in one cycle, so that the next bin sees the updated state. The next state is read a cycle early with a bypass, and the renormalization shift of the less probable symbol comes from the table, which leaves a one-bit shift after the subtract. The loop is estimated at 5.4 ns of the 7.5 ns period at the slow corner before wires, from the kit's slow-corner cell delays. Its six copies, each beside its own SRAM, set the clock.
+Each lane's coder loop reads a context state, subtracts and compares the interval, renormalizes and updates the probability in one cycle, so that the next bin sees the updated state. The next state is read a cycle early with a bypass, together with its LPS ranges and shifts for all four range quarters, and the renormalization shift of the less probable symbol comes from the table, which leaves a one-bit shift after the subtract. The loop is estimated at 5.4 ns of the 7.5 ns period at the slow corner before wires, from the kit's slow-corner cell delays. Its six copies, each beside its own SRAM, set the clock.
 
 Clocks
 ------
@@ -278,7 +278,7 @@ The specification's static IR-drop limit is 2% on each core rail at 1.25 times t
 Shift
 ~~~~~
 
-The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes about 0.33 ns at the fast corner and 0.72 ns at the slow corner at a light load, so a stagger step of 2 ns at the fast corner needs about seven cells, which give 2.3 ns fast and 5.0 ns slow. Group 3 then sees its edge about 6.9 ns after group 0 at the fast corner and about 15 ns after it at the slow corner. These step figures are estimates from the kit's cell tables without wires. A scan output of group 3 still leaves 40 - 15 - 10 = 15 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is therefore ten cells, at least 2.44 ns at the fast corner and about 5.8 ns at the slow corner. Group 3 then sees its edge about 7.3 ns after group 0 at the fast corner and about 17 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. A scan output of group 3 still leaves 40 - 17 - 10 = 13 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
 
 Estimates
 ---------
@@ -291,7 +291,7 @@ latency, about 3.3 line times                     the same schedule model
 block overhead of 40 cycles                       allowance of the plan, to be checked by the schedule model
 coder loop, about 5.4 ns                          kit slow-corner cell delays of the loop, before wires
 standard-cell area, about 0.9 mm2                 cell count times an average cell area
-stagger step of seven delay cells                 kit cell tables at a light load, before wires
+stagger step of ten delay cells                   kit cell tables at a light load, before wires
 ================================================  ==================================================================
 
 Refinements by the specification
