@@ -70,14 +70,14 @@ Code blocks
 
 Each band of a row is cut into code blocks of 128 coefficients in column order, which gives eight blocks a row and 16 a precinct. A block's position ``j`` (0 to 15) is:
 
-====  ====================  ====  ====================
-j     block                 j     block
-====  ====================  ====  ====================
-0     L row, L3             8     H row, L3
-1     L row, H3             9     H row, H3
-2, 3  L row, H2 halves      10,11 H row, H2 halves
-4..7  L row, H1 quarters    12..15 H row, H1 quarters
-====  ====================  ====  ====================
+======  ====================  ======  ====================
+j       block                 j       block
+======  ====================  ======  ====================
+0       L row, L3             8       H row, L3
+1       L row, H3             9       H row, H3
+2, 3    L row, H2 halves      10, 11  H row, H2 halves
+4 to 7  L row, H1 quarters    12..15  H row, H1 quarters
+======  ====================  ======  ====================
 
 The coefficients of a block are ``c[0..127]``, with magnitudes ``m[i] = |c[i]|``.
 

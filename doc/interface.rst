@@ -139,8 +139,8 @@ reset                   effect                                                  
 ======================  ==============================================================  ==================
 ``rst_n`` low           resets every register and every domain at once. The SPI         100 ns
                         shifter stays in reset after ``rst_n`` rises until
-                        ``spi_cs_n`` has been seen high, so a transfer that was running
-                        is ignored to its end.
+                        ``spi_cs_n`` has been seen high, so a transfer that was
+                        running is ignored to its end.
 ``CONTROL`` bit 0       holds the stabilizer, wavelet, dispatcher, lanes, context       one SPI transfer
                         store and packer in reset. Packets not yet sent are lost and
                         ``out_valid`` is 0. Pixels are discarded, and coding resumes

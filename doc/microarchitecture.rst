@@ -13,10 +13,10 @@ module              function                                                    
                     domain, Gray-pointer FIFO into the core domain, line count against
                     ``LINES``, pixel stream out
 ``stabilizer``      offset, gain, table and interpolation, quantization                  flops
-``wavelet_v``       vertical level over line pairs, last precinct from blanking         two ``sram_1p_256x64``
+``wavelet_v``       vertical level over line pairs, last precinct after the frame        two ``sram_1p_256x64``
 ``wavelet_h``       three horizontal levels of one row (two instances, L and H)          flops
 ``dispatch``        slot choice, coefficient writes, top plane, close descriptors,       flops
-                    drops and their deferred context writes, drop packets
+                    sequence numbers, drops and drop packets
 ``context_store``   saved context states, request arbiter, save scoreboard               one ``sram_1p_256x32``
 ``coder_lane``      slot queue, context load and save, ``context_modeler``,              one ``sram_2p_256x32``
                     ``arith_coder``, ``byte_buffer``
@@ -32,17 +32,17 @@ Pixel stream
 
 ``sensor_rx`` sends the pixels and the frame events to ``stabilizer``, which passes the same stream to ``wavelet_v`` with ``data`` replaced by the quantized sample after a fixed latency. At most one item is sent per cycle.
 
-====================  =====  ===================================================================
-signal                bits   meaning
-====================  =====  ===================================================================
-``stream_valid``      1      an item in this cycle
-``stream_kind``       2      0 pixel, 1 frame start, 2 frame end, 3 frame abort
-``stream_data``       12     pixel value
-``stream_line``       11     line number ``y`` within the frame
-``stream_line_start`` 1      first pixel of a line
-``stream_line_end``   1      last pixel of a line (column 1,023)
-``stream_last_line``  1      the line is line ``LINES - 1``
-====================  =====  ===================================================================
+=====================  =====  ===================================================================
+signal                 bits   meaning
+=====================  =====  ===================================================================
+``stream_valid``       1      an item in this cycle
+``stream_kind``        2      0 pixel, 1 frame start, 2 frame end, 3 frame abort
+``stream_data``        12     pixel value
+``stream_line``        11     line number ``y`` within the frame
+``stream_line_start``  1      first pixel of a line
+``stream_line_end``    1      last pixel of a line (column 1,023)
+``stream_last_line``   1      the line is line ``LINES - 1``
+=====================  =====  ===================================================================
 
 A frame is a frame start, its lines in order, and then a frame end after the last pixel of line ``LINES - 1``, or a frame abort at any point after the frame start. A frame abort is sent in order behind every pixel that came before the fault. No pixel arrives outside a frame.
 
