@@ -15,3 +15,4 @@ The plan gives the chip's units, clocks, floorplan and budgets. The chapters *In
    pads
    integration
    design_review
+   verification
