@@ -77,5 +77,6 @@ DIODE_CELL = sg13g2_antennanp
 ROUTE_ROUNDS = 10
 ANTENNA_ROUNDS = 0
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# One round bounds the detailed route on the crowded SRAM edges (a round took 6 to 8 minutes, and the third cleared only 12%); markers left are counted at sign-off
+# The last detailed-route round, counted from 0: rounds take 7 to 8 minutes on the crowded SRAM edges and the third cleared
+# only 12% of the markers, so the first routed database stops after round 1; markers left are counted at sign-off
 ROUTE_ITERATIONS = 1

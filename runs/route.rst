@@ -22,4 +22,4 @@ Pin access took 3 minutes and each round 7 to 8 on 8 threads. The third round cl
 Second run: one round
 ---------------------
 
-The first routed database is taken after one round (``ROUTE_ITERATIONS = 1``), to carry the stream, seal ring, fill and sign-off through once. Its figures are in the table of runs.
+The first routed database is taken after rounds 0 and 1 (``ROUTE_ITERATIONS = 1`` is the last round's number), to carry the stream, seal ring, fill and sign-off through once. The first run's figures after round 1, 7,136 router markers, are what it should reach.

@@ -14,6 +14,12 @@ grt         20 rounds               not read                                    
 grt         antenna reroute         stopped                                                                                   global_route.rst
 grt         10 rounds, no antenna   -13.78     -4.93      -1,867      -1.06      3,496       152 nets                             global_route.rst
                                                                                              antenna
+route       10 rounds               stopped                                                  29,809,
+                                                                                             7,136,
+                                                                                             6,263 [2]                                route.rst
+route       rounds 0 and 1          running at the end of the session                                                             route.rst
 ==========  ======================  =========  =========  ==========  =========  ==========  ==========  =======================  ======================
 
 [1] A lockup latch's D input in the functional mode.
+
+[2] Router markers after rounds 0, 1 and 2.
