@@ -11,7 +11,7 @@ figure                                 value        source
 =====================================  ===========  =====================================
 cells after synthesis                  104,064      ``build/flow/synth/stat.txt``
 of which ABC buffers                   52,069
-cells after synthesis, no buffers      about 52,000
+cells after synthesis, no buffers      52,000
 scan flops                             12,126
 clock gates                            929
 cells after placement                  60,539       ``build/flow/place/place.log``
@@ -43,18 +43,18 @@ The plan asks for the lane count between 4 and 7 that comes nearest 31,000 place
 
    python3 -m model.schedule --lanes 4 5 6 7 --lines 8 9 16 17 64 65 --frames 3
 
-====  ==========================  =================================  ===========================
-LANES peak slots (even / odd)     drops per 3 frames (8/16/64 lines) worst latency (line times)
-====  ==========================  =================================  ===========================
-4     16 of 16                    48 / 108 / 474                     3.76
-5     20 of 20                    12 / 42 / 210                      3.78
-6     20 of 24 / 22 of 24         0                                  3.30
-7     22 of 28                    0                                  3.39
-====  ==========================  =================================  ===========================
+=====  ==========================  ==================================  ===========================
+LANES  peak slots (even / odd)     drops per 3 frames (8/16/64 lines)  worst latency (line times)
+=====  ==========================  ==================================  ===========================
+4      16 of 16                    48 / 108 / 474                      3.76
+5      20 of 20                    12 / 42 / 210                       3.78
+6      20 of 24 / 22 of 24         0                                   3.30
+7      22 of 28                    0                                   3.39
+=====  ==========================  ==================================  ===========================
 
 ``LANES`` therefore stays at 6, the smallest count that carries 100 Mpixel/s without a drop. The design is about 1.9 times the plan's cell estimate, which is listed as open. The core was sized from the synthesized area instead of the plan's 0.9 mm2 of cells: rows of 1,543 x 2,469 um (1.60:1) at 55.8% utilization, and a die of 2,244 x 3,170 um.
 
 Placement
 ---------
 
-At the slow corner after global placement, with ideal clocks and placement parasitics, ``core_clk`` had a worst slack of -0.47 ns (total -10.0 ns, 65 endpoints), against the issue's bar of 5% of the period (-0.375 ns). The worst paths were long single-cycle logic: the vertical wavelet's row flags into the first horizontal level (about 36 levels), the offset subtract and gain multiply of the stabilizer in one cycle, and the lane's stop flag hanging off the coder loop (-0.29 ns). The coder loop itself, range to range, arrived at 3.33 ns in the lane's own timing run. These paths are being pipelined in the RTL, and the next placement is recorded separately.
+At the slow corner after global placement, with ideal clocks and placement parasitics, ``core_clk`` had a worst slack of -0.47 ns (total -10.0 ns, 65 endpoints), against the trial netlist's bar of 5% of the period (-0.375 ns). The worst paths were long single-cycle logic: the vertical wavelet's row flags into the first horizontal level (about 36 levels), the offset subtract and gain multiply of the stabilizer in one cycle, and the lane's stop flag hanging off the coder loop (-0.29 ns). The coder loop itself, range to range, arrived at 3.33 ns in the lane's own timing run. These paths were then pipelined in the RTL. On the final commit's placement (the CI flow of commit 39a3836) each of them has +0.49 ns or more, and the worst path is the dispatcher's slot choice at -0.41 ns, which is listed as open.
