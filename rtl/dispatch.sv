@@ -118,6 +118,8 @@ module dispatch #(
 
     // slots
     logic [4*LANES-1:0] slot_in_use;
+    logic [4*LANES-1:0] low_taken;
+    logic [4*LANES-1:0] high_taken;
     logic [LANES-1:0]   free_seen;
     logic [2*LANES-1:0] free_slot_seen;
 
@@ -265,7 +267,9 @@ module dispatch #(
         .low_slot     (low_open_slot),
         .high_granted (high_open_granted),
         .high_lane    (high_open_lane),
-        .high_slot    (high_open_slot)
+        .high_slot    (high_open_slot),
+        .low_taken    (low_taken),
+        .high_taken   (high_taken)
     );
 
     // Register the free reports
@@ -295,10 +299,7 @@ module dispatch #(
                     if (high_release_valid && high_release_lane == 3'(lane) && high_release_slot == 2'(slot)) begin
                         slot_in_use[4*lane + slot] <= 1'b0;
                     end
-                    if (low_open_granted && low_open_lane == 3'(lane) && low_open_slot == 2'(slot)) begin
-                        slot_in_use[4*lane + slot] <= 1'b1;
-                    end
-                    if (high_open_granted && high_open_lane == 3'(lane) && high_open_slot == 2'(slot)) begin
+                    if (low_taken[4*lane + slot] || high_taken[4*lane + slot]) begin
                         slot_in_use[4*lane + slot] <= 1'b1;
                     end
                 end

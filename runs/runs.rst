@@ -26,6 +26,16 @@ Each row is one run that decided something, at the slow corner for setup and at 
      -
      - 60,397; 2.149 mm2, 56%
      - trial_netlist.rst
+   * - place
+     - one-hot slot choice
+     - -13.86
+     - +0.18
+     - -93.3
+     - -0.40
+     -
+     -
+     -
+     - trial_netlist.rst
    * - cts
      - shift hold repaired
      - -25.68

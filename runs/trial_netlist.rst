@@ -57,4 +57,28 @@ LANES  peak slots (even / odd)     drops per 3 frames (8/16/64 lines)  worst lat
 Placement
 ---------
 
-At the slow corner after global placement, with ideal clocks and placement parasitics, ``core_clk`` had a worst slack of -0.47 ns (total -10.0 ns, 65 endpoints), against the trial netlist's bar of 5% of the period (-0.375 ns). The worst paths were long single-cycle logic: the vertical wavelet's row flags into the first horizontal level (about 36 levels), the offset subtract and gain multiply of the stabilizer in one cycle, and the lane's stop flag hanging off the coder loop (-0.29 ns). The coder loop itself, range to range, arrived at 3.33 ns in the lane's own timing run. These paths were then pipelined in the RTL. On the final commit's placement (the CI flow of commit 39a3836) each of them has +0.49 ns or more, and the worst path is the dispatcher's slot choice at -0.41 ns, which is listed as open.
+At the slow corner after global placement, with ideal clocks and placement parasitics, ``core_clk`` had a worst slack of -0.47 ns (total -10.0 ns, 65 endpoints), against the trial netlist's bar of 5% of the period (-0.375 ns). The worst paths were long single-cycle logic: the vertical wavelet's row flags into the first horizontal level (about 36 levels), the offset subtract and gain multiply of the stabilizer in one cycle, and the lane's stop flag hanging off the coder loop (-0.29 ns). The coder loop itself, range to range, arrived at 3.33 ns in the lane's own timing run. These paths were then pipelined in the RTL. On the final commit's placement (the CI flow of commit 39a3836) each of them has +0.49 ns or more, and the worst path is the dispatcher's slot choice at -0.41 ns.
+
+Slot choice
+-----------
+
+The slot choice ran from ``slot_in_use`` back to ``slot_in_use`` in about 35 gate levels: a count of used slots per lane, a tree of pairwise compares that found the best and the runner-up lane, the compare that lets the high row take the best lane again, the lane and slot multiplexers, and a decoder of the chosen lane and slot into the 24 slot bits.
+
+.. code-block:: text
+
+   Startpoint: u_core.u_dispatch.slot_in_use[4]$_DFFE_PN0P_
+   Endpoint: u_core.u_dispatch.slot_in_use[0]$_DFFE_PN0P_
+                                     7.332   data arrival time
+                                     6.919   data required time
+                                    -0.414   slack (VIOLATED)
+
+The choice now compares every pair of lanes at once and keeps the best lane, the runner-up and the high row's lane one-hot, and ``dispatch`` sets the slot bits from one-hot masks of the slots taken, so no compare tree and no decoder remain in the loop. The new module was proved equal to the old one by a SAT miter in Yosys (``sat -prove``) at ``LANES`` of 4, 6 and 7, on every output and on the slot masks against the old module's decoded grants; a deliberately wrong compare in the new module made the proof fail. The dispatcher's unit bench and the chip bench pass unchanged.
+
+=======================================  ===========  ===========
+slow corner, ideal clocks, placement     before       after
+=======================================  ===========  ===========
+``core_clk`` worst slack                 -0.41 ns     +0.18 ns
+worst endpoint                           slot choice  lane 4 byte buffer, from the packer's write pointer
+=======================================  ===========  ===========
+
+The trial netlist therefore places within its bar, with no negative slack on ``core_clk``.

@@ -12,7 +12,7 @@ The design is **not signed off**. The table gives the state of each target and t
 | --- | --- | --- | --- |
 | throughput, no block dropped | 100 Mpixel/s | 100.0 Mpixel/s | bench `+test=workload`, sign-off `bench` in CI |
 | latency | at most 4 line times | 3.24 line times | bench `+test=workload` |
-| core clock, slow corner, OCV 5% | 7.5 ns, slack 0 or better | -0.41 ns at placement with ideal clocks (dispatch slot choice), against a bar of 5% of the period for the trial netlist; +0.80 ns after the clock tree and repair on an earlier netlist | `make place` on commit 39a3836 (CI flow); `runs/cts.rst` |
+| core clock, slow corner, OCV 5% | 7.5 ns, slack 0 or better | +0.18 ns at placement with ideal clocks; +0.80 ns after the clock tree and repair on an earlier netlist | `make place` after the one-hot slot choice (`runs/trial_netlist.rst`); `runs/cts.rst` |
 | hold, both corners | 0 ns or better | +0.05 ns after repair, before routing (functional mode) | `runs/cts.rst` |
 | placed cells | about 31,000 | 60,397 at placement, 69,629 after the tree and repair | `runs/trial_netlist.rst`, `runs/runs.rst` |
 | SRAM macros | ten | ten | synthesis |
