@@ -161,10 +161,10 @@ The flops fall into four clock groups for the staggered shift. In operation and 
 ======  ==============================================================
 group   units
 ======  ==============================================================
-0       ``packer`` and the highest lanes (latest in the data flow)
-1       middle lanes
-2       lowest lanes, ``dispatch``, ``context_store``
+0       ``packer``, the highest lanes (latest in the data flow), byte buffer of lane 0
+1       middle lanes, byte buffer of lane 1
+2       lowest lanes without their byte buffers, ``dispatch``, ``context_store``
 3       ``sensor_rx``, ``stabilizer``, ``wavelet_v``, ``wavelet_h``, ``spi_regs``
 ======  ==============================================================
 
-The lane split is set from the flop counts of the synthesized netlist, so that no group holds more than 27% of the flops.
+The lane split is set from the flop counts of the synthesized netlist, so that no group holds more than 27% of the flops. Whole lanes cannot do that at ``LANES`` = 6 (the best split leaves 30.2% in one group), so ``coder_lane`` takes a second clock, ``buffer_clock``, for its ``byte_buffer``. The byte buffers of the group 2 lanes run on group 0 and group 1 in turn (``buffer_group`` in ``kerikeri_core``). The buffer is about half of a lane's flops, and its paths from the coder run from a later shift edge to an earlier one.

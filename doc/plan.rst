@@ -76,13 +76,13 @@ For the staggered shift the flops fall into four clock groups, one branch of the
 ======  ==========================================================  ===================
 group   units                                                       shift edge
 ======  ==========================================================  ===================
-0       ``packer`` and the highest lanes                            first
-1       the middle lanes                                            at least 2 ns later
+0       ``packer``, the highest lanes, a byte buffer                first
+1       the middle lanes, a byte buffer                             at least 2 ns later
 2       the lowest lanes, ``dispatch``, ``context_store``           at least 4 ns later
 3       ``sensor_rx``, ``stabilizer``, the wavelet, ``spi_regs``    at least 6 ns later
 ======  ==========================================================  ===================
 
-The lane split is set from the flop counts of the first synthesis for the chosen ``LANES``, at about 25% of the flops a group and never over 27%, against the specification's limit of 30%. If you change ``LANES``, the groups and the core size are set again from the new netlist.
+The lane split is set from the flop counts of the first synthesis for the chosen ``LANES``, at about 25% of the flops a group and never over 27%, against the specification's limit of 30%. At six lanes no split of whole lanes meets that, so the byte buffers of the two lowest lanes run in groups 0 and 1. If you change ``LANES``, the groups and the core size are set again from the new netlist.
 
 Test
 ----
@@ -278,7 +278,7 @@ The specification's static IR-drop limit is 2% on each core rail at 1.25 times t
 Shift
 ~~~~~
 
-The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is therefore ten cells, at least 2.44 ns at the fast corner and about 5.8 ns at the slow corner. Group 3 then sees its edge about 7.3 ns after group 0 at the fast corner and about 17 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. A scan output of group 3 still leaves 40 - 17 - 10 = 13 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3 then sees its edge about 8.8 ns after group 0 at the fast corner and about 21 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. A scan output of group 3 still leaves 40 - 21 - 10 = 9 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
 
 Estimates
 ---------
@@ -291,7 +291,7 @@ latency, about 3.3 line times                     the same schedule model
 block overhead of 40 cycles                       allowance of the plan, to be checked by the schedule model
 coder loop, about 5.4 ns                          kit slow-corner cell delays of the loop, before wires
 standard-cell area, about 0.9 mm2                 cell count times an average cell area
-stagger step of ten delay cells                   kit cell tables at a light load, before wires
+stagger step of twelve delay cells                kit cell tables at a light load, before wires
 ================================================  ==================================================================
 
 Refinements by the specification

@@ -2,6 +2,7 @@
 
 module coder_lane (
     input  logic        clock,
+    input  logic        buffer_clock,
     input  logic        reset_n,
     input  logic        shift,
     input  logic [10:0] budget,
@@ -373,7 +374,7 @@ module coder_lane (
     );
 
     byte_buffer u_buffer (
-        .clock           (clock),
+        .clock           (buffer_clock),
         .reset_n         (reset_n),
         .token_push      (token_push),
         .token_has_first (token_has_first),

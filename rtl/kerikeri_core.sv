@@ -28,9 +28,9 @@ module kerikeri_core #(
     output logic [7:0]  scan_out
 );
 
-    // Ten kit delay cells make one stagger step. Each takes at least 0.244 ns at
-    // the fast corner, so a step is 2.44 ns there and about 5.8 ns at the slow corner.
-    localparam int STAGGER_STAGES = 10;
+    // Twelve kit delay cells make one stagger step. Each takes at least 0.244 ns at the fast corner, so a step is
+    // 2.93 ns there, which leaves room for the spread of each group's tree inside the 2 ns gap.
+    localparam int STAGGER_STAGES = 12;
 
     // Lanes from the highest index down fill groups 0 and 1, the rest go to group 2
     function automatic int lane_group(input int lane);
@@ -39,6 +39,15 @@ module kerikeri_core #(
         if (lane >= LANES - GROUP_0_LANES - GROUP_1_LANES)
             return 1;
         return 2;
+    endfunction
+
+    // Byte buffers of the group 2 lanes go to groups 0 and 1 in turn, which keeps every group near a quarter of the
+    // flops. Their paths from the coder run from the later edge to the earlier one in shift, like the lanes' paths to
+    // the packer.
+    function automatic int buffer_group(input int lane);
+        if (lane_group(lane) != 2)
+            return lane_group(lane);
+        return lane % 2;
     endfunction
 
     // Clocks
@@ -449,6 +458,7 @@ module kerikeri_core #(
     for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
         coder_lane u_coder_lane (
             .clock              (group_clock[lane_group(lane)]),
+            .buffer_clock       (group_clock[buffer_group(lane)]),
             .reset_n            (pipeline_reset_n),
             .shift              (shift),
             .budget             (budget),

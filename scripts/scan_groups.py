@@ -10,11 +10,14 @@ from collections import Counter
 SHARE_LIMIT = 0.30
 PLAN_SHARE = 0.27
 LANE = re.compile(r"^u_core\.u_lane\\?\[(\d+)\\?\]\.")
+BUFFER = re.compile(r"^u_core\.u_lane\\?\[\d+\\?\]\.u_coder_lane\.u_buffer\.")
 UNIT = re.compile(r"^u_core\.([^.\\]+)")
 
 
 def unit_of(instance):
     lane = LANE.match(instance)
+    if lane and BUFFER.match(instance):
+        return f"u_lane[{lane.group(1)}] byte buffer"
     if lane:
         return f"u_lane[{lane.group(1)}]"
     unit = UNIT.match(instance)
@@ -89,7 +92,7 @@ def main():
             worst = max(counts[group] for group in range(4)) / total
             options.append((worst, group_0, group_1, [counts[group] for group in range(4)]))
     options.sort()
-    print(f"lane splits for LANES = {lanes}, other units held in their groups")
+    print(f"lane splits for LANES = {lanes}, byte buffers and other units held in their groups")
     print("GROUP_0_LANES  GROUP_1_LANES  group shares                   largest")
     for worst, group_0, group_1, counts in options[:6]:
         shares = "  ".join(f"{100.0 * count / total:5.1f}%" for count in counts)

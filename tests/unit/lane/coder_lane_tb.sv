@@ -57,6 +57,7 @@ module coder_lane_tb;
 
     coder_lane dut (
         .clock              (clock),
+        .buffer_clock       (clock),
         .reset_n            (reset_n),
         .shift              (shift),
         .budget             (budget),
