@@ -32,6 +32,10 @@ module kerikeri_core #(
     // 2.93 ns there, which leaves room for the spread of each group's tree inside the 2 ns gap.
     localparam int STAGGER_STAGES = 12;
 
+    // Group 3 takes three more cells. Its tree reached its first flops 0.6 ns sooner after its line than group 2's
+    // did after its own, which left 1.69 ns between the groups at the fast corner on a trial tree.
+    localparam int GROUP_3_EXTRA_STAGES = 3;
+
     // Lanes from the highest index down fill groups 0 and 1, the rest go to group 2
     function automatic int lane_group(input int lane);
         if (lane >= LANES - GROUP_0_LANES)
@@ -175,7 +179,7 @@ module kerikeri_core #(
     );
 
     stagger_delay #(
-        .STAGES (3 * STAGGER_STAGES)
+        .STAGES (3 * STAGGER_STAGES + GROUP_3_EXTRA_STAGES)
     ) u_stagger_delay_3 (
         .clock_in  (core_clk),
         .clock_out (delayed_clock[3])

@@ -150,7 +150,7 @@ def elaborate():
     for name, count in sorted(counts.items()):
         say(f"elaborate: {count:4d} {name}")
     wanted = {"pads": (pads, 64), "SRAM macros": (srams, 10), "scan ports": (counts.get("sg13g2_buf_1", 0), 8),
-              "delay cells": (counts.get("sg13g2_dlygate4sd3_1", 0), 72)}
+              "delay cells": (counts.get("sg13g2_dlygate4sd3_1", 0), 75)}
     good = code == 0
     for name, (seen, expected) in wanted.items():
         if seen != expected:
