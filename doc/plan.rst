@@ -148,13 +148,15 @@ The data flow runs west to east through three columns, and the SRAMs are placed 
 =========  ========  =====================================================================================
 column     width     contents
 =========  ========  =====================================================================================
-west       380 um    the line buffers, the receiver at the sensor pads, the stabilizer, the wavelet, the
-                     dispatcher and the context store
-centre     783 um    the six lanes from north to south as horizontal bands, between two 40 um channels
-east       200 um    the output FIFO at the output pads, the packer north and south of it
+west       470 um    the line buffers, the receiver at the sensor pads, the stabilizer, the wavelet, the
+                     dispatcher, and the context store at the top beside the upper line buffer
+centre     783 um    an 80 um channel kept free of cells, then the six lanes from north to south as
+                     horizontal bands
+east       307 um    the packer in a 170 um channel in front of the FIFO's pins, and the output FIFO on
+                     the east edge at the output pads
 =========  ========  =====================================================================================
 
-The columns and the two 17.5 um margins of the core ring add to about 1,400 um, which leaves about 50 um of the core width to spread between them. The centre column is the SRAM width of 703 um and two vertical channels of 40 um, one at each end of the SRAMs, which carry the clock trunk, scan and control wiring because only Metal5 crosses an SRAM.
+The core is 1,558 um wide at 54% utilization. Only Metal5 crosses an SRAM, so every signal between the west column and a lane band, and the clock trunk, scan and control wiring, runs north to south in the channel west of the lane SRAMs, which a soft placement blockage keeps free. The lanes' segments and the FIFO's 370 pins, its tied test and mask pins included, meet in the packer channel. The first trial placement, with 40 um channels at both ends of the lane column, the FIFO on the east edge and the context store in the middle of the west column, left 3,496 units of global-route overflow, most of it where nets had to cross the SRAM pairs, the FIFO and the context store. The record of the runs in ``runs/floorplan.rst`` gives the steps from there.
 
 =================  =======================================  =====  ===========================  ===========================================================
 macro              kit cell                                 count  orientation                  place
@@ -162,7 +164,7 @@ macro              kit cell                                 count  orientation  
 line buffers       ``RM_IHPSG13_1P_256x64_c2_bm_bist``      2      ``R90``, pins east           west core edge, one above and one below the receiver
 lane buffers       ``RM_IHPSG13_2P_256x32_c2_bm_bist``      6      ``R0`` (pins south) and      centre column, three pairs
                                                                    ``MX`` (pins north)
-context store      ``RM_IHPSG13_1P_256x32_c2_bm_bist``      1      ``R90``, pins east           west column, beside the dispatcher
+context store      ``RM_IHPSG13_1P_256x32_c2_bm_bist``      1      ``R90``, pins east           top of the west column, beside the upper line buffer
 output FIFO        ``RM_IHPSG13_2P_256x32_c2_bm_bist``      1      ``R270``, pins west          east core edge, centred on the output pads
 =================  =======================================  =====  ===========================  ===========================================================
 
@@ -278,7 +280,7 @@ The specification's static IR-drop limit is 2% on each core rail at 1.25 times t
 Shift
 ~~~~~
 
-The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3 then sees its edge about 8.8 ns after group 0 at the fast corner and about 21 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. A scan output of group 3 still leaves 40 - 21 - 10 = 9 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3's line has three cells more, because its tree reached its first flops about 0.6 ns sooner after its line than group 2's did, which left 1.69 ns between those groups on a trial tree. Group 3 then sees its edge about 9.5 ns after group 0 at the fast corner and about 23 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. A scan output of group 3 still leaves 40 - 23 - 10 = 7 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
 
 Estimates
 ---------
@@ -297,7 +299,7 @@ stagger step of twelve delay cells                kit cell tables at a light loa
 Refinements by the specification
 --------------------------------
 
-The other chapters refine this plan in five places.
+The specification refines the plan in seven places.
 
 ==========================  ================================================================================  ==========================================
 item                        refinement                                                                        where
@@ -313,6 +315,11 @@ deferred drop write         a dropped block's initial states are written only af
                             states
 SPI reset arming            after ``rst_n`` rises the SPI shifter stays in reset until ``spi_cs_n`` has been  *Interface*, Resets
                             seen high, so a transfer that was running is ignored to its end
+floorplan columns           an 80 um channel west of the lane SRAMs, a 170 um packer channel east of them     *Plan*, Columns and macros
+                            and the context store at the top of the west column, since the planned 40 um
+                            channels left 3,496 units of global-route overflow
+stagger groups              the byte buffers of lanes 0 and 1 run in groups 0 and 1, and a stagger step is    *Plan*, Clocks; *Microarchitecture*
+                            twelve delay cells, with three more for group 3
 ==========================  ================================================================================  ==========================================
 
 Targets

@@ -44,7 +44,10 @@ CORE_WIDTH_MIN = 1400
 PAD_RING = 320
 # A 10 um ring on each net, 5 um apart, fills the margin between the pads and the rows
 RING_MARGIN = 30
-MACRO_CHANNEL = 40
+# The channel west of the lane column carries the buses from the dispatcher past the SRAM pairs, which block every
+# vertical layer. The packer fills the wider one east of it, in front of the FIFO's pins.
+MACRO_CHANNEL = 80
+PACKER_CHANNEL = 170
 MACRO_HALO = 10
 TIE_SEPARATION = 50
 TIE_FANOUT = 8
@@ -69,14 +72,13 @@ MAX_UTILIZATION = 70
 
 # routing
 # Metal2 and Metal3 are kept free for pin access, which halves detailed routing on this kit
-ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15
 ROUTE_BOTTOM_LAYER = Metal1
 ROUTE_TOP_LAYER = Metal5
 DIODE_CELL = sg13g2_antennanp
 # Rounds of congestion and antenna repair at global route
 ROUTE_ROUNDS = 10
-ANTENNA_ROUNDS = 0
+ANTENNA_ROUNDS = 3
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# The last detailed-route round, counted from 0: rounds take 7 to 8 minutes on the crowded SRAM edges and the third cleared
-# only 12% of the markers, so the first routed database stops after round 1; markers left are counted at sign-off
-ROUTE_ITERATIONS = 1
+# The last detailed-route round, counted from 0. The router stops earlier once no marker is left.
+ROUTE_ITERATIONS = 64

@@ -145,15 +145,20 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# Report hold in shift, whose stagger delays are live, without repairing it.
-# A repair here buffered spi_cs_n's path into the shifter's reset by 19 ns for a removal check that the tester
-# never exercises, and broke that path's functional bound by as much.
+# Repair hold in shift, whose stagger delays are live. Only scan paths are timed there, so the buffers go on
+# chain links, lockup latch inputs and the scan input pads' branches, which no functional path uses.
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-puts "== shift"
+puts "== shift before repair"
 report_worst_slack -min
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+puts "== shift after repair"
+report_worst_slack -min
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay min -scenes slow -group_path_count 10 -format end
 
 # Legalize and report in the functional mode
 detailed_placement

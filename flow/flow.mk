@@ -32,7 +32,7 @@ SYNTH_SETTINGS = DESIGN_JSON DESIGN_TOP SLOW_LIBS ABC_SCRIPT ABC_CLOCK_PS ABC_DR
                  CLOCK_GATE TIE_HIGH TIE_LOW
 LAYOUT_SETTINGS = DESIGN_TOP CORE_MODULE TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS CORNERS NUM_CORES FLOW_SDC \
                   PLATFORM_DIR
-FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) PAD_TABLE PAD_GAP UTILIZATION ASPECT_RATIO CORE_WIDTH_MIN PAD_RING RING_MARGIN MACRO_CHANNEL \
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) PAD_TABLE PAD_GAP UTILIZATION ASPECT_RATIO CORE_WIDTH_MIN PAD_RING RING_MARGIN MACRO_CHANNEL PACKER_CHANNEL \
                      MACRO_HALO TIE_SEPARATION TIE_FANOUT SIGNAL_LAYERS
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY SIGNAL_LAYERS
 CTS_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
@@ -136,3 +136,20 @@ ci-flow: place
 	echo "ci-flow: passed"
 
 FORCE:
+
+# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of every mode
+HANDOFF_DIR = build/handoff
+HANDOFF_SETTINGS = $(LAYOUT_SETTINGS)
+.PHONY: handoff
+handoff: gds
+	@mkdir -p $(HANDOFF_DIR)/sdc
+	@for corner in slow fast; do \
+	    echo "handoff: $$corner corner, log in $(HANDOFF_DIR)/$$corner.log"; \
+	    env $(call settings,$(HANDOFF_SETTINGS)) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	        FINAL_DB=$(FINAL_DB) STAGE_DIR=$(HANDOFF_DIR) \
+	        $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 20 $(HANDOFF_DIR)/$$corner.log; echo "handoff: $$corner corner failed" >&2; exit 1; }; \
+	done
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	@cp flow/constraints/*.sdc $(HANDOFF_DIR)/sdc/
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc

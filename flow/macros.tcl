@@ -68,15 +68,17 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_middle [expr {($core_y0 + $core_y1) / 2.0}]
 
-# Output FIFO on the east edge at the output pads, rotated so that its pins face west
+# Output FIFO on the east edge at the output pads, rotated so that its pins face west. Nothing is placed east of
+# it: a channel there drew the packer's output logic across the FIFO, which only Metal5 crosses, between supply vias.
 lassign [size_of [lindex $output_fifos 0]] fifo_length fifo_depth
-place_at [lindex $output_fifos 0] [snap [expr {$core_x1 - $fifo_depth}] 0.48 down] \
-    [snap [expr {$core_middle - $fifo_length / 2.0}] 0.42 down] R270
+set fifo_x [snap [expr {$core_x1 - $fifo_depth}] 0.48 down]
+place_at [lindex $output_fifos 0] $fifo_x [snap [expr {$core_middle - $fifo_length / 2.0}] 0.42 down] R270
 
-# Lane buffers in the centre column, one channel west of the east column, in back-to-back pairs.
-# The first of a pair faces its pins down and the second up, so that both lanes' logic lies between them.
+# Lane buffers in the centre column, in back-to-back pairs. The first of a pair faces its pins down and the second
+# up, so that both lanes' logic lies between them. The packer sits between the column and the FIFO's pins, where the
+# lanes' segments arrive and the FIFO's 370 pins, tied ones included, are reached without turning.
 lassign [size_of [lindex $lane_buffers 0]] lane_length lane_depth
-set lane_x [snap [expr {$core_x1 - $fifo_depth - 2 * $channel - $lane_length}] 0.48 down]
+set lane_x [snap [expr {$fifo_x - $::env(PACKER_CHANNEL) - $lane_length}] 0.48 down]
 set pairs [expr {($lanes + 1) / 2}]
 set pair_height [expr {($core_y1 - $core_y0) / $pairs}]
 set index 0
@@ -96,20 +98,18 @@ lassign [size_of [lindex $line_buffers 0]] line_length line_depth
 place_at [lindex $line_buffers 0] [snap $core_x0 0.48 up] [snap [expr {$core_y1 - $line_length}] 0.42 down] R90
 place_at [lindex $line_buffers 1] [snap $core_x0 0.48 up] [snap $core_y0 0.42 up] R90
 
-# Context store in the middle of the west column, rotated so that its pins face the dispatcher east of it
+# Context store at the top of the west column beside the upper line buffer, rotated so that its pins face the
+# dispatcher east of it. There it blocks none of the wiring from the west column into the lane bands.
 lassign [size_of [lindex $context_stores 0]] context_length context_depth
-set west_free_start [expr {$core_x0 + $line_depth}]
-set west_free_end [expr {$lane_x - $channel}]
-set context_x [snap [expr {($west_free_start + $west_free_end - $context_depth) / 2.0}] 0.48 down]
-place_at [lindex $context_stores 0] $context_x [snap [expr {$core_middle - $context_length / 2.0}] 0.42 down] R90
+set context_x [snap [expr {$core_x0 + $line_depth + 2 * $halo}] 0.48 up]
+place_at [lindex $context_stores 0] $context_x [snap [expr {$core_y1 - $context_length}] 0.42 down] R90
 
 # Keep cells a halo away from every macro by cutting the rows there
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Keep the channels at both ends of the lane column free for the clock trunk, scan and control wiring
-foreach x [list [expr {$lane_x - $channel}] [expr {$lane_x + $lane_length}]] {
-    set x0 [expr {round(($x + $halo) * $dbu)}]
-    set x1 [expr {round(($x + $channel - $halo) * $dbu)}]
-    set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
-    $blockage setSoft
-}
+# Keep the channel at the west end of the lane column free for the buses from the dispatcher and the context store,
+# the clock trunk, scan and control wiring
+set x0 [expr {round(($lane_x - $channel + $halo) * $dbu)}]
+set x1 [expr {round(($lane_x - $halo) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
+$blockage setSoft

@@ -93,6 +93,11 @@ hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
 reason = "scan chains are stitched and the clock gates' test enables joined to scan_en after synthesis; with test_mode and scan_en at 0 the chip works as its RTL"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*", "scan_edge_latch_*"]
+reason = "lockup latches that the scan stitching adds: one ahead of each delayed group's first flop for each earlier stagger group, and one after the falling-edge flops of a chain; they are transparent only in shift"
+
 # Pads driving the board
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad"]

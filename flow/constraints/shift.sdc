@@ -17,6 +17,10 @@ set_input_delay -clock core_clk -min 0.0 $tester_inputs
 set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
+# In test mode spi_cs_n resets the SPI shifter directly, like rst_n, and the tester changes it only with the shift
+# clock stopped, so its reset pins have no removal check
+set_false_path -hold -from [get_ports spi_cs_n]
+
 # Find the scan flops and clock gates by cell type
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *]
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
