@@ -10,9 +10,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails under TopMetal1 and TopMetal2 straps, inside a ring that the twelve core supply pads feed.
-# The ring is 10 um wide on TopMetal2, so it keeps 5 um between its two nets (the kit's TM2.bR).
+# The ring is 10 um wide on TopMetal1 and 4.8 um on TopMetal2. A wider TopMetal2 ring would need 5 um to every strap
+# that runs beside it (the kit's TM2.bR), and the last strap fell 4.5 um from it on one core height.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 2.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 4.8} -spacings {5.0 5.0} -core_offsets 2.5 \
+    -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -spacing 21.0 -offset 12.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -spacing 21.0 -offset 12.0 -extend_to_core_ring
