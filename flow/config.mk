@@ -76,9 +76,13 @@ ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15
 ROUTE_BOTTOM_LAYER = Metal1
 ROUTE_TOP_LAYER = Metal5
 DIODE_CELL = sg13g2_antennanp
-# Rounds of congestion and antenna repair at global route
+# Rounds of congestion repair at global route. Antennas are repaired on the detailed routes instead: at global route
+# the reroute of the 795 nets around the first 310 diodes and 157 jumpers had taken 12 minutes and was not done.
 ROUTE_ROUNDS = 10
-ANTENNA_ROUNDS = 3
-FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ANTENNA_ROUNDS = 0
+ROUTE_ANTENNA_ROUNDS = 2
+# Decap cells first: they carry the Activ and GatPoly that the rows need for the kit's density rules (35% and 15%),
+# and placed before the detailed route they leave Metal1 clean
+FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 # The last detailed-route round, counted from 0. The router stops earlier once no marker is left.
 ROUTE_ITERATIONS = 64

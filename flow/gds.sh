@@ -16,9 +16,12 @@ echo "gds: seal ring on a die of $width x $height um"
 klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$height" -rd height="$width" \
     -rd input="$work/stream.gds" -rd output="$work/sealed.gds"
 
-# Fill the metals inside the seal ring. The kit's Activ and poly fill had not ended after half an hour on a die
-# of this size, so it is left out.
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$FINAL_GDS" -rd no_activ "$work/sealed.gds"
+# Fill Activ and GatPoly outside the cells, before the metal fill adds instances of its own. The kit's fill of these
+# two had not ended after half an hour on a die of this size, so a script of our own does it.
+FILL_INPUT=$work/sealed.gds FILL_OUTPUT=$work/activ.gds klayout -zz -r flow/activ_fill.py
+
+# Fill the metals inside the seal ring with the kit's script
+klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$FINAL_GDS" -rd no_activ "$work/activ.gds"
 echo "gds: wrote $FINAL_GDS, $(du -m "$FINAL_GDS" | cut -f1) MB"
 
 # Draw the picture

@@ -13,7 +13,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 read_guides [file rootname $::env(GRT_DB)].guide
 
-# Fill the rows before routing, with plain fill cells: the kit's decap cells break M1.b
+# Fill the rows before routing, decap cells first, so that the router sees their Metal1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -22,6 +22,21 @@ global_connect
 set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out/route_drc.rpt -verbose 1
 global_connect
+
+# Repair antennas on the routed wires with diodes and jumpers, and route what changed
+for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
+    set violations [check_antennas]
+    puts "route: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} break
+    # Take the fill out while the diodes are placed, and put it back before the router mends the wiring
+    remove_fillers
+    repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out/route_drc_$round.rpt -verbose 1
+    global_connect
+}
 check_antennas
 
 # Save before extraction, which drops the router's patches
