@@ -36,7 +36,7 @@ fourstate:
 
 # Sign-off's function checks on the RTL
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # Placement picture of the clocked database, for the README
 picture:

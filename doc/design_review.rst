@@ -60,7 +60,7 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - R10
      - Stagger groups made of lane pairs hold 33% of the flops when ``LANES`` is 4 or 7, over the 30% limit.
      - minor
-     - Groups are assigned by flop count after synthesis, at most 27% each.
+     - Groups are assigned by flop count after synthesis, at most 27% each. At six lanes whole lanes could not do that (33.7% in one group), so the byte buffers of lanes 0 and 1 run in groups 0 and 1, which gives 26.3, 25.0, 23.4 and 25.2%.
      - The stagger script on the final layout.
    * - R11
      - ``spi_miso`` launched on the falling edge of ``spi_sclk`` leaves 5 ns for two pads and the clock tree against the 20 ns output delay, where 4.7 to 5.2 ns are needed.

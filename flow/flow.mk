@@ -21,6 +21,9 @@ SCAN_DB = $(SCAN_DIR)/$(DESIGN_TOP).odb
 CTS_DB = $(CTS_DIR)/$(DESIGN_TOP).odb
 GRT_DB = $(GRT_DIR)/$(DESIGN_TOP).odb
 FINAL_DB = $(FINAL_DIR)/$(DESIGN_TOP).odb
+ECO_DIR = $(FLOW_BUILD)/eco
+ECO_DB = $(ECO_DIR)/$(DESIGN_TOP).odb
+ECO_GDS = $(ECO_DIR)/$(DESIGN_TOP).gds
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
 SCAN_SCRIPT = $(wildcard flow/scan_chains.tcl)
 FLOW_SDC = flow/constraints/func.sdc
@@ -40,10 +43,11 @@ CTS_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SHIFT_SDC CTS_ROOT_BUFFER CTS_BU
 GRT_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS ROUTE_ADJUSTMENTS DIODE_CELL ROUTE_ROUNDS ANTENNA_ROUNDS
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS ROUTE_ADJUSTMENTS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER FILL_CELLS DIODE_CELL \
                  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
+ECO_SETTINGS = $(ROUTE_SETTINGS) SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION
 GDS_SETTINGS = DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR SRAM_DIR MACROS
 settings = $(foreach name,$(1),$(name)='$($(name))')
 
-.PHONY: synth floorplan place scan cts grt route gds ci-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco gds ci-flow FORCE
 
 synth: $(SYNTH_DIR)/stage.hash
 floorplan: $(FLOORPLAN_DIR)/stage.hash
@@ -52,6 +56,7 @@ scan: $(SCAN_DIR)/stage.hash
 cts: $(CTS_DIR)/stage.hash
 grt: $(GRT_DIR)/stage.hash
 route: $(FINAL_DIR)/stage.hash
+eco: $(ECO_DIR)/stage.hash
 gds: $(FINAL_DIR)/gds/stage.hash
 
 # Synthesis
@@ -110,7 +115,15 @@ $(FINAL_DIR)/stage.hash: $(GRT_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(ROUTE_SETTINGS))" \
 	    flow/stage.sh route $(FINAL_DIR) -- $(OPENROAD) flow/route.tcl
 
-# Stream, seal ring and density fill, and the layout picture
+# ECO on the routed database: slew, capacitance, setup and hold repair on the extracted wires and a new route of
+# what changed. It does not yet reach the GDS: its detailed route stops on diagonal wire pieces (DRT-1010).
+$(ECO_DIR)/stage.hash: $(FINAL_DIR)/stage.hash FORCE
+	@env $(call settings,$(ECO_SETTINGS)) STAGE_DIR=$(ECO_DIR) FINAL_DB=$(FINAL_DB) FINAL_DIR=$(FINAL_DIR) \
+	    STAGE_INPUTS="$(FINAL_DB) flow/setup.tcl flow/eco.tcl $(MODE_SDCS) flow/constraints/test/scan_data.sdc" \
+	    STAGE_SETTINGS="$(call settings,$(ECO_SETTINGS))" \
+	    flow/stage.sh eco $(ECO_DIR) -- $(OPENROAD) flow/eco.tcl
+
+# Stream, seal ring and density fill, and the layout picture, of the routed database
 $(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def \
 	    FINAL_GDS=$(FINAL_GDS) PICTURE=runs/layout.png \

@@ -39,18 +39,23 @@ The FIFO went back onto the east edge, so no cell can lie east of it, and the pa
    Total          3306778        718674           21.73%             8 /  8 / 906
    [INFO GRT-0018] Total wirelength: 6790348 um
 
-======================================  ==========  ===========  ============  ===========
-overflow (units, 10 rounds)             first run   wide         packer        FIFO on
-                                                    channels     channel       the edge
-======================================  ==========  ===========  ============  ===========
-output FIFO                             2,094       1,852        1,750         383
-lane SRAMs                              2,053       404          473           115
-context store                           1,161       111          98            94
-line buffers                            (open core) 170          98            94
-packer channel and open core            1,056       367          483           220
-total                                   3,496 [1]   2,904        2,902         906
-======================================  ==========  ===========  ============  ===========
+======================================  ============  ===========  ============  ===========
+overflow (units, 10 rounds)             first run     wide         packer        FIFO on
+                                                      channels     channel       the edge
+======================================  ============  ===========  ============  ===========
+output FIFO                             2,094         1,852        1,750         383
+lane SRAMs                              2,053         404          473           115
+context store                           1,161         111          98            94
+line buffers                            (open core)   170          98            94
+packer channel and open core            1,056         367          483           220
+total                                   3,496 [1]     2,904        2,902         906
+======================================  ============  ===========  ============  ===========
 
 [1] The first run's rows come from its 20-round congestion report (9,463 units in all); its 10-round total was 3,496.
 
 What is left lies at the pin edges of the rotated FIFO, line buffers and context store, in grid cells inside the macros with no horizontal capacity, and in the packer channel at the ends of the FIFO. The detailed router reaches those pins directly, so this database went on to antenna repair and detailed routing.
+
+Timing at global route
+----------------------
+
+The same global route estimated ``core_clk`` at -4.91 ns (total -1,256 ns), where the tree stage had +1.81 ns on placement estimates. The worst paths run inside lane 4 and lane 5, between their bands and gates that the placer spread toward the packer channel and the west column, and their routes are longer than their placement estimate because the nets cannot cross the SRAM pairs. This figure was not acted on before the detailed route; the ECO stage repairs those paths on the extracted layout, and a placement that keeps each lane's logic inside its band is the fix that remains (see ``signoff/pending``).

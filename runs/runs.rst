@@ -117,6 +117,85 @@ Each row is one run that decided something, at the slow corner for setup and at 
      -
      - route.rst
 
+   * - grt
+     - wide channels (trial)
+     - -13.61
+     -
+     -
+     -
+     - 2,904
+     -
+     -
+     - floorplan.rst
+   * - grt
+     - packer channel (trial)
+     -
+     -
+     -
+     -
+     - 2,902
+     -
+     -
+     - floorplan.rst
+   * - place
+     - reworked floorplan
+     - -13.80
+     - +0.12
+     - -93.0
+     - -0.41
+     -
+     -
+     - 2.170 mm2, 56%
+     - floorplan.rst
+   * - cts
+     - shift hold repaired
+     - -13.52
+     - +1.81
+     - -100.7
+     - +0.04
+     -
+     -
+     - 2.332 mm2, 60%
+     - floorplan.rst
+   * - grt
+     - reworked floorplan
+     - -13.66
+     - -4.91
+     - -1,256
+     - -1.55
+     - 906
+     -
+     - 2.350 mm2, 61%
+     - floorplan.rst
+   * - route
+     - three passes
+     - -13.63 [3]
+     - -10.08 [3]
+     -
+     - -1.59 [3]
+     -
+     - 6 [4]
+     - 75,447; 2.353 mm2, 61%
+     - route.rst
+   * - signoff
+     - routed database, every check
+     - -13.63
+     - -10.08
+     - 1,059 endpoints
+     - -3.18 [5]
+     -
+     - 4,136 [6]
+     - 75,301; 1.444 mm2 cells, 60.6%
+     - signoff.rst
+
 [1] A lockup latch's D input in the functional mode.
 
 [2] Router markers after rounds 0, 1 and 2.
+
+[3] Sign-off's timing of the routed database at the slow corner (hold at the slow corner too); the route stage's own figures had no wire parasitics annotated.
+
+[4] Router markers; sign-off's DRC and LVS are in ``signoff.rst``.
+
+[5] Worst hold over every mode and corner, at the chain-head lockup latches in shift at the slow corner; in func -1.59 ns.
+
+[6] Markers of the kit's DRC deck; LVS found 1 short.

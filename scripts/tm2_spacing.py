@@ -50,7 +50,7 @@ def main():
         return 1
 
     # Run the spacing script on TopMetal2
-    report = out / "tm2_spacing.lyrdb"
+    report = (out / "tm2_spacing.lyrdb").resolve()
     report.unlink(missing_ok=True)
     command = ["klayout", "-b", "-r", str(ROOT / "scripts" / "tm2_spacing.drc"), "-rd", f"input={gds}",
                "-rd", f"topcell={args.topcell}", "-rd", f"report={report}"]

@@ -5,19 +5,23 @@ design = "design.json"
 # A flat 3 x 3 mm die: every tool gets four times its time-out
 patience = 4
 
+# The routed database, or the ECO stage's with -D stage=eco
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth/kerikeri_chip.v"
-odb = "build/flow/final/kerikeri_chip.odb"
-gds = "build/flow/final/kerikeri_chip.gds"
+odb = "build/flow/$stage/kerikeri_chip.odb"
+gds = "build/flow/$stage/kerikeri_chip.gds"
 
 # Modes, the main one first
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/func.sdc"]
+sdc = ["flow/constraints/func.sdc", "flow/constraints/test/scan_data.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["flow/constraints/capture.sdc"]
+sdc = ["flow/constraints/capture.sdc", "flow/constraints/test/scan_data.sdc"]
 
 [[mode]]
 name = "shift"
@@ -121,6 +125,18 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "u_core.u_spi_regs.control"]
 reason = "the chip reset and the receiver's soft reset are released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_regs.u_chip_select_sync.first_stage", "u_core.u_spi_regs.u_chip_select_sync.second_stage"]
+reason = "spi_cs_n low while rst_n is low clears the chip-select synchronizer, so that a transfer begun inside the reset is not armed; the clear reaches the synchronizer's two stages alone and is released with rst_n"
+
+[[crossing]]
+scheme = "other"
+from = ["sensor_data"]
+to = ["scan_lockup_latch_*"]
+reason = "a lockup latch at a chain head feeds only a scan flop's SCD input, which the flop takes only while scan_en is 1; in shift the scan input is timed against core_clk, and in operation and capture nothing that reaches the latch is captured"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,158 @@
+# Kerikeri ECO on the routed database
+source flow/setup.tcl
+
+# Load the routed database with the functional constraints and the tree built
+read_db $::env(FINAL_DB)
+set_wire_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+read_sdc flow/constraints/test/scan_data.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Extract the routed wires and annotate them at both corners. An extraction alone is not annotated to the timer, and
+# the global routes' estimate missed up to 250 fF on the nets that sign-off found slow.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $out/$top.routed.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/$top.routed.spef
+}
+
+# Open the global routes for change, and note every cell's master and place
+remove_fillers
+global_route -start_incremental -allow_congestion
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+puts "== before the ECO, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Find the signal nets that the router left markers on, in the marker report of its last pass
+set newest ""
+foreach path [glob $::env(FINAL_DIR)/route_drc*.rpt] {
+    if {$newest eq "" || [file mtime $path] > [file mtime $newest]} {
+        set newest $path
+    }
+}
+puts "eco: router markers from $newest"
+set marked {}
+set report [open $newest]
+while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} {
+                lappend marked $name
+            }
+        }
+    }
+}
+close $report
+puts "eco: [llength $marked] signal nets with router markers: $marked"
+
+# Repair slew, capacitance, fanout, setup and hold at both corners. Long nets across the lane bands loaded some gates
+# with 400 fF after routing. The repair leaves out spi_cs_n into the core clock, which no layout meets against its
+# 20 ns budget, and the output ports, whose forwarded clock takes a mix of both corners' latencies in this session,
+# since it would stop at those paths first.
+set_false_path -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
+
+# The repair leaves out the setup of SCD inputs as well: at the heads of the group 0 chains the shift hold buffers
+# stand between the sensor pads and SCD, which the functional crossing bound of 7.5 ns cannot take.
+set_false_path -setup -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] \
+    -filter "lib_pin_name == SCD"]
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+
+# Delay the scan input into each chain head's first lockup latch. The latch closes on the group 0 edge, about 1.6 ns
+# after the tester's edge at the fast corner, and the tester may change the pin at its edge. The functional
+# constraints leave these paths out, and the shift constraints cannot be repaired in the same session.
+set delay_cells 6
+foreach latch [get_cells scan_lockup_latch_*_0] {
+    set name [get_full_name $latch]
+    for {set stage 0} {$stage < $delay_cells} {incr stage} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/D] \
+            -buffer_name ${name}_hold_$stage -net_name ${name}_hold_net_$stage
+    }
+}
+puts "eco: $delay_cells delay cells ahead of [llength [get_cells scan_lockup_latch_*_0]] chain-head latches"
+detailed_placement
+# Unroute every net of a cell that the ECO added, changed or moved, and the nets with router markers
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+# The nets between the pads and the core are routed again too: a repair on one of them left a diagonal wire piece
+# (DRT-1010) in the ring
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name $marked {
+    if {[$block findNet $name] eq "NULL"} {
+        error "eco: net $name of the router's report is not in the database"
+    }
+    dict set touched $name 1
+}
+foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets unrouted for the new route"
+global_route -end_incremental -allow_congestion
+
+# Refill the rows and route what changed
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+set_routing_layers -signal $::env(ROUTE_BOTTOM_LAYER)-$::env(ROUTE_TOP_LAYER)
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $out/eco_drc.rpt -verbose 1
+global_connect
+check_antennas
+
+# Save before extraction, which drops the router's patches
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog $out/$top.v
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $out/$top.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out/$top.spef
+}
+puts "== after the ECO, extracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+foreach corner $::env(CORNERS) {
+    puts "== timing at the $corner corner"
+    report_checks -path_delay min_max -scenes $corner -format end
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
