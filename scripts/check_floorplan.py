@@ -205,7 +205,9 @@ class Check:
 def check_size(check, facts, settings):
     core = facts["core"][0]["box"]
     width, height = core[2] - core[0], core[3] - core[1]
-    cells = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in facts["instance"] if i["type"] == "cell")
+    # Fill and decap cells fill the rows after placement and are not counted
+    cells = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in facts["instance"]
+                if i["type"] == "cell" and not re.match(r"sg13g2_(fill|decap)_", i.get("master", "")))
     macros = sum((i["box"][2] - i["box"][0]) * (i["box"][3] - i["box"][1]) for i in facts["instance"] if i["type"] == "macro")
     utilization = 100.0 * (cells + macros) / (width * height)
     target = 100.0 * float(settings["UTILIZATION"])

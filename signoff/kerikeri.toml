@@ -130,7 +130,7 @@ reason = "the chip reset and the receiver's soft reset are released through each
 scheme = "reset"
 from = ["spi_cs_n"]
 to = ["u_core.u_spi_regs.u_chip_select_sync.first_stage", "u_core.u_spi_regs.u_chip_select_sync.second_stage"]
-reason = "spi_cs_n low while rst_n is low clears the chip-select synchronizer, so that a transfer begun inside the reset is not armed; the clear reaches the synchronizer's two stages alone and is released with rst_n"
+reason = "spi_cs_n enters the core through the chip-select synchronizer, and while rst_n is low spi_cs_n low also clears it, so that a transfer begun inside the reset is not armed; both reach the synchronizer's two stages alone, and the clear is released with rst_n"
 
 [[crossing]]
 scheme = "other"
@@ -140,8 +140,8 @@ reason = "a lockup latch at a chain head feeds only a scan flop's SCD input, whi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_sensor_rx.u_fifo.write_gray", "u_core.u_sensor_rx.u_fifo.read_gray", "u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.acknowledge_toggle", "spi_cs_n"]
-reason = "Gray pointers of the receiver FIFO, the SPI request and acknowledge toggles, and spi_cs_n, each through a two-flop synchronizer"
+from = ["u_core.u_sensor_rx.u_fifo.write_gray", "u_core.u_sensor_rx.u_fifo.read_gray", "u_core.u_spi_regs.request_toggle", "u_core.u_spi_regs.acknowledge_toggle"]
+reason = "Gray pointers of the receiver FIFO and the SPI request and acknowledge toggles, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -17,15 +17,15 @@ The design is **not signed off**. The RTL is frozen: coverage is measured in CI,
 | routing | no marker, no antenna | 2 Metal5 shorts of one net; 0 antenna violations | `runs/signoff.rst` |
 | DRC and LVS | kit decks clean | DRC 4,136 markers (fill end caps, SRAM well spacing, metal density); LVS 1 short (the same net) | `runs/signoff.rst` |
 | static IR drop, functional | 1.6% at 1 x (2% at 1.25 x) | 0.645% (7.7 mV) at 86.2 mW | `runs/signoff.rst` |
-| static IR drop, random-fill shift | 2% at 1.25 x | IR_SHIFT_FIGURE | `make signoff-scripts` (`scripts/ir_drop.py`) |
+| static IR drop, random-fill shift | 2% at 1.25 x | VDD 0.710%, VSS 0.540% at 1.25 x (77.0 mW at 1 x, every net toggling with probability one half, estimated parasitics) | `make signoff-scripts` (`scripts/ir_drop.py`) |
 | stagger | 4 groups, 2 ns apart, none over 30% | 26.3, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.45 ns at the fast corner (placement-estimated parasitics) | `make signoff-scripts` |
 | hold buffers | under 8% of cell area | 1.67% (1,476 cells), both modes' repairs together | `make signoff-scripts` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | TM2_FIGURE | `make signoff-scripts` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer (5,179 TopMetal2 shapes, 282 wide parts) | `make signoff-scripts` |
 | placed cells | about 31,000 | 75,301 after routing (105,965 synthesized, 52,788 logic cells) | sign-off `size` and `placement` |
 | SRAM macros | ten | ten | synthesis |
-| core outline | portrait near 1.6:1 at 54% | 1,558 x 2,493 um, 54% at the floorplan, 61% after routing | `runs/floorplan.rst` |
+| core outline | portrait near 1.6:1 at 54% | 1,558 x 2,493 um, 54% at the floorplan, 60.6% after routing (outside the floorplan check's 4-point band) | `runs/floorplan.rst`, `make signoff-scripts` |
 
-Every miss stands in `signoff/pending` with its figure. The figures above come from the commit that this README belongs to.
+Every miss stands in `signoff/pending` with its figure. The sign-off figures come from one whole run (`runs/signoff.rst`) on the routed database that the flow of commit 0de02f7 builds; the crossing entries and the scan-data constraints were added after that run and checked by a partial run of the timing and crossing checks. The scan shift simulation passes on all eight chains of the final netlist.
 
 ## Documents
 
