@@ -53,3 +53,8 @@ What was not run
 ----------------
 
 The run reads the routed database without the ECO. No recording run (``--record``) was made. The hold-buffer share, the stagger gaps, the shift IR drop, the TopMetal2 spacing, the floorplan check and the scan shift simulation are the project's own checks; their results are in the README's table.
+
+RTL freeze
+----------
+
+The RTL of this run is frozen: the last changes were the one-hot slot choice, the byte buffers' group clocks and the stagger steps, each with its report in this folder. Coverage (98.6% of lines, 97.3% of branches) now runs in CI with the bench and mutants. At 54% utilization the outline is a core of 1,558 x 2,493 um (3.884 mm2) in a die of 2,259 x 3,194 um (7.215 mm2), the figures that the goal on ``die_area_um2`` can take.
