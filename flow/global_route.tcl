@@ -31,6 +31,33 @@ check_antennas
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
+puts "== at global route, before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair slew, capacitance and fanout on the global routes' parasitics, with the test pins freed as at placement,
+# then legalize and reroute the nets that changed
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Repair setup and then hold on the global routes, and reroute again
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
 puts "== at global route"
 report_worst_slack -max
 report_worst_slack -min

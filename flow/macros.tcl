@@ -81,14 +81,19 @@ lassign [size_of [lindex $lane_buffers 0]] lane_length lane_depth
 set lane_x [snap [expr {$fifo_x - $::env(PACKER_CHANNEL) - $lane_length}] 0.48 down]
 set pairs [expr {($lanes + 1) / 2}]
 set pair_height [expr {($core_y1 - $core_y0) / $pairs}]
+# Pairs that meet back to back keep their wells 1.8 um apart (NW.b1), so each SRAM stands a little off the boundary.
+set well_gap 1.8
 set index 0
 foreach inst $lane_buffers {
     set pair [expr {$index / 2}]
     set pair_top [expr {$core_y1 - $pair * $pair_height}]
+    set pair_bottom [expr {$pair_top - $pair_height}]
     if {$index % 2 == 0} {
-        place_at $inst $lane_x [snap [expr {$pair_top - $lane_depth}] 0.42 down] R0
+        set upper [expr {$pair == 0 ? $pair_top : $pair_top - $well_gap / 2.0}]
+        place_at $inst $lane_x [snap [expr {$upper - $lane_depth}] 0.42 down] R0
     } else {
-        place_at $inst $lane_x [snap [expr {$pair_top - $pair_height}] 0.42 up] MX
+        set lower [expr {$pair == $pairs - 1 ? $pair_bottom : $pair_bottom + $well_gap / 2.0}]
+        place_at $inst $lane_x [snap $lower 0.42 up] MX
     }
     incr index
 }

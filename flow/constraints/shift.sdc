@@ -18,7 +18,9 @@ set_output_delay -clock core_clk -max 10.0 $tester_outputs
 set_output_delay -clock core_clk -min 0.0 $tester_outputs
 
 # In test mode spi_cs_n resets the SPI shifter directly, like rst_n, and the tester changes it only with the shift
-# clock stopped, so its reset pins have no removal check
+# clock stopped, so its reset pins have no removal check. It is bound instead like an asynchronous input with a
+# board budget, by its 10 ns tester budget plus one core period of the functional modes.
+set_max_delay 17.5 -ignore_clock_latency -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
 
 # Find the scan flops and clock gates by cell type

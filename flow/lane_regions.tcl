@@ -1,0 +1,140 @@
+# Lane placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo $::env(MACRO_HALO)
+set east_reach [expr {round($::env(PACKER_CHANNEL) / 2.0 * $dbu)}]
+
+# Name the unit of every named cell: each lane, or another unit of the core
+proc unit_of {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^u_core\.u_lane\[(\d+)\]\.} $name -> lane]} {
+        return lane$lane
+    }
+    if {[regexp {^u_core\.(u_[a-z_0-9]+)} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+# Number the core cells and label those whose names give their unit
+set cells {}
+set label {}
+set index {}
+set lane_srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set unit [unit_of [$inst getName]]
+    if {[$master isBlock]} {
+        if {[string match lane* $unit]} {
+            dict set lane_srams $unit $inst
+        }
+        continue
+    }
+    if {![$master isCore]} continue
+    dict set index $inst [llength $cells]
+    lappend cells $inst
+    lappend label $unit
+}
+set lanes [lsort -dictionary [dict keys $lane_srams]]
+puts "lane regions: [llength $cells] cells, [llength $lanes] lane SRAMs"
+
+# Join cells that share a signal net. Nets with many pins (clocks, resets, enables) would tie every unit together.
+set neighbours [lrepeat [llength $cells] {}]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > 16} continue
+    set members {}
+    foreach pin $pins {
+        set inst [$pin getInst]
+        if {[dict exists $index $inst]} {
+            lappend members [dict get $index $inst]
+        }
+    }
+    foreach member $members {
+        lset neighbours $member [concat [lindex $neighbours $member] $members]
+    }
+}
+
+# Give each unnamed cell the unit that most of its neighbours have, wave by wave out from the named cells.
+# A cell whose neighbours are split evenly between units stays free.
+for {set round 1} {$round <= 12} {incr round} {
+    set changes {}
+    for {set cell 0} {$cell < [llength $cells]} {incr cell} {
+        if {[lindex $label $cell] ne ""} continue
+        set votes {}
+        foreach other [lindex $neighbours $cell] {
+            set unit [lindex $label $other]
+            if {$other != $cell && $unit ne ""} {
+                dict incr votes $unit
+            }
+        }
+        if {[dict size $votes] == 0} continue
+        set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+        if {[dict size $votes] > 1 && [lindex $ranked 1] == [lindex $ranked 3]} continue
+        lappend changes $cell [lindex $ranked 0]
+    }
+    foreach {cell unit} $changes {
+        lset label $cell $unit
+    }
+    puts "lane regions: round $round labels [expr {[llength $changes] / 2}] more cells"
+    if {[llength $changes] == 0} break
+}
+
+# Fence each lane's cells into the band along its SRAM's pin edge, out to halfway to the SRAM that faces it.
+# The band reaches halfway across the packer channel, towards which the lane's bytes leave.
+set core [$block getCoreArea]
+foreach lane $lanes {
+    set sram [dict get $lane_srams $lane]
+    set box [$sram getBBox]
+    set facing_up [expr {[$sram getOrient] eq "MX"}]
+    if {$facing_up} {
+        set y0 [expr {[$box yMax] + $halo * $dbu}]
+        set limit [$core yMax]
+        dict for {other inst} $lane_srams {
+            set other_box [$inst getBBox]
+            if {[$other_box yMin] >= [$box yMax] && [$other_box yMin] < $limit} {
+                set limit [$other_box yMin]
+            }
+        }
+        set y1 [expr {([$box yMax] + $limit) / 2}]
+    } else {
+        set y1 [expr {[$box yMin] - $halo * $dbu}]
+        set limit [$core yMin]
+        dict for {other inst} $lane_srams {
+            set other_box [$inst getBBox]
+            if {[$other_box yMax] <= [$box yMin] && [$other_box yMax] > $limit} {
+                set limit [$other_box yMax]
+            }
+        }
+        set y0 [expr {([$box yMin] + $limit) / 2}]
+    }
+    set x0 [$box xMin]
+    set x1 [expr {[$box xMax] + $east_reach}]
+    set region [odb::dbRegion_create $block ${lane}_band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${lane}_cells]
+    set members 0
+    set area 0.0
+    for {set cell 0} {$cell < [llength $cells]} {incr cell} {
+        if {[lindex $label $cell] ne $lane} continue
+        set inst [lindex $cells $cell]
+        $group addInst $inst
+        incr members
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set band_area [expr {($x1 - $x0) * double($y1 - $y0)}]
+    puts [format "lane regions: %s, %d cells in (%.1f %.1f) to (%.1f %.1f), %.0f%% of the band" $lane $members \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        [expr {100.0 * $area / $band_area}]]
+}
+set free 0
+foreach unit $label {
+    if {$unit eq ""} {
+        incr free
+    }
+}
+puts "lane regions: $free cells belong to no unit"
