@@ -1,4 +1,4 @@
-# Lane placement regions
+# Placement regions of the lanes and columns
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -82,9 +82,51 @@ for {set round 1} {$round <= 12} {incr round} {
     if {[llength $changes] == 0} break
 }
 
+# Shrink a box onto whole sites and rows
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc on_rows {x0 y0 x1 y1} {
+    set core $::core
+    set x0 [expr {[$core xMin] + int(ceil(($x0 - [$core xMin]) / double($::site_width))) * $::site_width}]
+    set x1 [expr {[$core xMin] + int(floor(($x1 - [$core xMin]) / double($::site_width))) * $::site_width}]
+    set y0 [expr {[$core yMin] + int(ceil(($y0 - [$core yMin]) / double($::row_height))) * $::row_height}]
+    set y1 [expr {[$core yMin] + int(floor(($y1 - [$core yMin]) / double($::row_height))) * $::row_height}]
+    return [list $x0 $y0 $x1 $y1]
+}
+
+# Split the rows at a band's sides. The placer counts the parts of a row outside a region as blocked area inside it,
+# which a band only part of the row's length would overfill (GPL-0301).
+proc split_rows {x0 y0 x1 y1} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+        set cuts {}
+        foreach x [list $x0 $x1] {
+            if {$x > [$box xMin] && $x < [$box xMax]} {
+                lappend cuts $x
+            }
+        }
+        if {[llength $cuts] == 0} continue
+        set site [$row getSite]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        set spacing [$row getSpacing]
+        set start [$box xMin]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set piece 0
+        foreach x [concat $cuts [$box xMax]] {
+            odb::dbRow_create $::block ${name}_$piece $site $start $y $orient $direction [expr {($x - $start) / $spacing}] $spacing
+            set start $x
+            incr piece
+        }
+    }
+}
+
 # Fence each lane's cells into the band along its SRAM's pin edge, out to halfway to the SRAM that faces it.
 # The band reaches halfway across the packer channel, towards which the lane's bytes leave.
-set core [$block getCoreArea]
 foreach lane $lanes {
     set sram [dict get $lane_srams $lane]
     set box [$sram getBBox]
@@ -112,6 +154,8 @@ foreach lane $lanes {
     }
     set x0 [$box xMin]
     set x1 [expr {[$box xMax] + $east_reach}]
+    lassign [on_rows $x0 $y0 $x1 $y1] x0 y0 x1 y1
+    split_rows $x0 $y0 $x1 $y1
     set region [odb::dbRegion_create $block ${lane}_band]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -131,10 +175,30 @@ foreach lane $lanes {
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
         [expr {100.0 * $area / $band_area}]]
 }
+# Fence the front end into the west column up to the channel, and the packer into the east column from the bands'
+# end. Cells of no unit, the scan ports and the clock muxes stay free.
+set channel_x [expr {[[dict get $lane_srams [lindex $lanes 0]] getBBox] xMin] - round($::env(MACRO_CHANNEL) * $dbu)}]
+set front_units {u_sensor_rx u_stabilizer u_wavelet_v u_wavelet_h_low u_wavelet_h_high u_dispatch u_context_store u_spi_regs}
+foreach {name units x0 x1} [list front $front_units [$core xMin] $channel_x packer u_packer $x1 [$core xMax]] {
+    lassign [on_rows $x0 [$core yMin] $x1 [$core yMax]] x0 y0 x1 y1
+    split_rows $x0 $y0 $x1 $y1
+    set region [odb::dbRegion_create $block ${name}_column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region ${name}_cells]
+    set members 0
+    for {set cell 0} {$cell < [llength $cells]} {incr cell} {
+        if {[lindex $label $cell] ni $units} continue
+        $group addInst [lindex $cells $cell]
+        incr members
+    }
+    puts [format "lane regions: %s column, %d cells in (%.1f %.1f) to (%.1f %.1f)" $name $members \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
 set free 0
-foreach unit $label {
-    if {$unit eq ""} {
+foreach inst $cells {
+    if {[$inst getGroup] eq "NULL"} {
         incr free
     }
 }
-puts "lane regions: $free cells belong to no unit"
+puts "lane regions: $free cells free"

@@ -112,9 +112,6 @@ place_at [lindex $context_stores 0] $context_x [snap [expr {$core_y1 - $context_
 # Keep cells a halo away from every macro by cutting the rows there
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Keep the channel at the west end of the lane column free for the buses from the dispatcher and the context store,
-# the clock trunk, scan and control wiring
-set x0 [expr {round(($lane_x - $channel + $halo) * $dbu)}]
-set x1 [expr {round(($lane_x - $halo) * $dbu)}]
-set blockage [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [$core yMax]]
-$blockage setSoft
+# The channel at the west end of the lane column stays free for the buses from the dispatcher and the context store,
+# the clock trunk, scan and control wiring. The placement regions of the columns and lanes keep their cells out of
+# it, in place of a soft blockage, whose area the placer would count as taken inside every region (GPL-0301).

@@ -7,11 +7,20 @@ set_wire_parasitics
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
-# Keep each lane's cells in the band beside its own SRAM
+# Keep each lane's cells in the band beside its own SRAM, and the front end and packer in their columns
 source flow/lane_regions.tcl
 
 # Place globally, driven by timing at both corners and by congestion
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# Drop the regions once the cells lie in them. Repair and tree buffers join no group, and the legalizer would
+# otherwise push them out of every region.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Repair slew, capacitance and fanout, then legalize.
 # The test pins are freed meanwhile, since the repair leaves nets under case analysis unbuffered.
