@@ -177,7 +177,7 @@ foreach lane $lanes {
 }
 # Fence the front end into the west column up to the channel, and the packer into the east column from the bands'
 # end. Cells of no unit, the scan ports and the clock muxes stay free.
-set channel_x [expr {[[dict get $lane_srams [lindex $lanes 0]] getBBox] xMin] - round($::env(MACRO_CHANNEL) * $dbu)}]
+set channel_x [expr {[[[dict get $lane_srams [lindex $lanes 0]] getBBox] xMin] - round($::env(MACRO_CHANNEL) * $dbu)}]
 set front_units {u_sensor_rx u_stabilizer u_wavelet_v u_wavelet_h_low u_wavelet_h_high u_dispatch u_context_store u_spi_regs}
 foreach {name units x0 x1} [list front $front_units [$core xMin] $channel_x packer u_packer $x1 [$core xMax]] {
     lassign [on_rows $x0 [$core yMin] $x1 [$core yMax]] x0 y0 x1 y1
