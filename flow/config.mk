@@ -59,6 +59,8 @@ SIGNAL_LAYERS = Metal2-Metal5
 
 # scan, clock tree and repair
 SHIFT_SDC = flow/constraints/shift.sdc
+# Hold of the scan data inputs is cut outside shift, as sign-off reads the functional and capture modes
+SCAN_DATA_SDC = flow/constraints/test/scan_data.sdc
 CTS_ROOT_BUFFER = sg13g2_buf_8
 CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 # The kit's fanout limit of 8 holds on clock nets too

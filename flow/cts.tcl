@@ -1,10 +1,11 @@
 # Kerikeri clock trees and timing repair
 source flow/setup.tcl
 
-# Load the stitched placement and the functional constraints
+# Load the stitched placement and the functional constraints, with the scan data paths as sign-off reads them
 read_db $::env(SCAN_DB)
 set_wire_parasitics
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(SCAN_DATA_SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set block [ord::get_db_block]
 
@@ -145,27 +146,10 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
-# Repair hold in shift, whose stagger delays are live. Only scan paths are timed there, so the buffers go on
-# chain links, lockup latch inputs and the scan input pads' branches, which no functional path uses.
-read_sdc $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "== shift before repair"
-report_worst_slack -min
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-puts "== shift after repair"
-report_worst_slack -min
-report_checks -path_delay min -scenes fast -group_path_count 10 -format end
-report_checks -path_delay min -scenes slow -group_path_count 10 -format end
-
-# Legalize and report in the functional mode
+# Legalize and report in the functional mode. Hold in capture and shift is repaired in sessions of their own.
 detailed_placement
 check_placement -verbose
 global_connect
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "== after repair"
 report_worst_slack -max

@@ -6,6 +6,7 @@ read_db $::env(CTS_DB)
 set_wire_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(SCAN_DATA_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
