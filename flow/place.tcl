@@ -10,8 +10,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # Keep each lane's cells in the band beside its own SRAM, and the front end and packer in their columns
 source flow/lane_regions.tcl
 
-# Place globally, driven by timing at both corners and by congestion
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# Place globally, driven by congestion.
+# The timing-driven mode stops with the regions in place: its first non-virtual repair (at an overflow of 0.63)
+# buffers 6,835 cells and then fails in its rebuffering pass on an inverter of lane 0 that drives 14 gates
+# (RSZ-2008, wire step options empty). The design is repaired after legalization instead.
+global_placement -routability_driven -density $::env(PLACE_DENSITY)
 
 # Drop the regions once the cells lie in them. Repair and tree buffers join no group, and the legalizer would
 # otherwise push them out of every region.
