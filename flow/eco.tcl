@@ -6,7 +6,7 @@ read_db $::env(FINAL_DB)
 set_wire_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-read_sdc flow/constraints/test/scan_data.sdc
+read_sdc $::env(SCAN_DATA_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -100,10 +100,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The nets between the pads and the core are routed again too: a repair on one of them left a diagonal wire piece
-# (DRT-1010) in the ring
+# The nets on pad and SRAM pins are routed again too. The router reaches their pins off its tracks by a short
+# diagonal piece of wire, which it then cannot read back (DRT-1010).
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+    set master [$inst getMaster]
+    if {![$master isPad] && ![$master isBlock]} continue
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
