@@ -25,17 +25,17 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Repair slew, capacitance and fanout, then legalize.
+# Repair slew, capacitance and fanout.
 # The test pins are freed meanwhile, since the repair leaves nets under case analysis unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # Legalize. Where a cell finds no site within the default search, search wider and say so.
 if {[catch {detailed_placement} message]} {
     puts "place: $message, legalizing again with a search of 2,000 sites and 400 rows"
     detailed_placement -max_displacement {2000 400}
-}
 }
 check_placement -verbose
 global_connect
