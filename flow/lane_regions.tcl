@@ -57,28 +57,33 @@ foreach net [$block getNets] {
     }
 }
 
-# Give each unnamed cell the unit that most of its neighbours have, wave by wave out from the named cells.
-# A cell whose neighbours are split evenly between units stays free.
-for {set round 1} {$round <= 12} {incr round} {
+# Give each unnamed cell the unit of its neighbours where they all agree, wave by wave out from the named cells.
+# A cell between units, such as the packer's selection among the lanes' bytes, stays free for good, and so does one
+# whose neighbours come to disagree in a later wave.
+set named {}
+foreach unit $label {
+    lappend named [expr {$unit ne ""}]
+}
+for {set round 1} {$round <= 40} {incr round} {
     set changes {}
     for {set cell 0} {$cell < [llength $cells]} {incr cell} {
-        if {[lindex $label $cell] ne ""} continue
-        set votes {}
+        if {[lindex $named $cell] || [lindex $label $cell] eq "mixed"} continue
+        set units {}
         foreach other [lindex $neighbours $cell] {
             set unit [lindex $label $other]
-            if {$other != $cell && $unit ne ""} {
-                dict incr votes $unit
+            if {$other != $cell && $unit ne "" && $unit ne "mixed"} {
+                dict set units $unit 1
             }
         }
-        if {[dict size $votes] == 0} continue
-        set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
-        if {[dict size $votes] > 1 && [lindex $ranked 1] == [lindex $ranked 3]} continue
-        lappend changes $cell [lindex $ranked 0]
+        set unit [expr {[dict size $units] == 0 ? "" : [dict size $units] == 1 ? [lindex [dict keys $units] 0] : "mixed"}]
+        if {$unit ne [lindex $label $cell]} {
+            lappend changes $cell $unit
+        }
     }
     foreach {cell unit} $changes {
         lset label $cell $unit
     }
-    puts "lane regions: round $round labels [expr {[llength $changes] / 2}] more cells"
+    puts "lane regions: round $round changes [expr {[llength $changes] / 2}] labels"
     if {[llength $changes] == 0} break
 }
 
@@ -176,11 +181,20 @@ foreach lane $lanes {
         [expr {100.0 * $area / $band_area}]]
 }
 # Fence the front end into the west column up to the channel, and the packer into the east column from the bands'
-# end. Cells of no unit, the scan ports and the clock muxes stay free.
+# end, within a channel's width of the FIFO. Cells of no unit, the scan ports and the clock muxes stay free.
 set channel_x [expr {[[[dict get $lane_srams [lindex $lanes 0]] getBBox] xMin] - round($::env(MACRO_CHANNEL) * $dbu)}]
 set front_units {u_sensor_rx u_stabilizer u_wavelet_v u_wavelet_h_low u_wavelet_h_high u_dispatch u_context_store u_spi_regs}
-foreach {name units x0 x1} [list front $front_units [$core xMin] $channel_x packer u_packer $x1 [$core xMax]] {
-    lassign [on_rows $x0 [$core yMin] $x1 [$core yMax]] x0 y0 x1 y1
+set fifo_box {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [unit_of [$inst getName]] eq "u_packer"} {
+        set fifo_box [$inst getBBox]
+    }
+}
+set packer_reach [expr {round($::env(PACKER_CHANNEL) * $dbu)}]
+foreach {name units x0 y0 x1 y1} [list front $front_units [$core xMin] [$core yMin] $channel_x [$core yMax] \
+                                     packer u_packer $x1 [expr {[$fifo_box yMin] - $packer_reach}] \
+                                     [$core xMax] [expr {[$fifo_box yMax] + $packer_reach}]] {
+    lassign [on_rows $x0 $y0 $x1 $y1] x0 y0 x1 y1
     split_rows $x0 $y0 $x1 $y1
     set region [odb::dbRegion_create $block ${name}_column]
     $region setRegionType INCLUSIVE
