@@ -180,20 +180,14 @@ foreach lane $lanes {
         [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
         [expr {100.0 * $area / $band_area}]]
 }
-# Fence the front end into the west column up to the channel, and the packer into the east column from the bands'
-# end, within a channel's width of the FIFO. Cells of no unit, the scan ports and the clock muxes stay free.
+
+# Fence the front end into the west column up to the channel. The dispatcher, the context store and the SPI
+# registers, which serve every lane, stay free with the packer, whose output registers stand along the east pads,
+# and with the cells of no unit or of several. With them fenced in the column too, the context store's selection
+# stretched over its height and placed at -8.8 ns.
 set channel_x [expr {[[[dict get $lane_srams [lindex $lanes 0]] getBBox] xMin] - round($::env(MACRO_CHANNEL) * $dbu)}]
-set front_units {u_sensor_rx u_stabilizer u_wavelet_v u_wavelet_h_low u_wavelet_h_high u_dispatch u_context_store u_spi_regs}
-set fifo_box {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [unit_of [$inst getName]] eq "u_packer"} {
-        set fifo_box [$inst getBBox]
-    }
-}
-set packer_reach [expr {round($::env(PACKER_CHANNEL) * $dbu)}]
-foreach {name units x0 y0 x1 y1} [list front $front_units [$core xMin] [$core yMin] $channel_x [$core yMax] \
-                                     packer u_packer $x1 [expr {[$fifo_box yMin] - $packer_reach}] \
-                                     [$core xMax] [expr {[$fifo_box yMax] + $packer_reach}]] {
+set front_units {u_sensor_rx u_stabilizer u_wavelet_v u_wavelet_h_low u_wavelet_h_high}
+foreach {name units x0 y0 x1 y1} [list front $front_units [$core xMin] [$core yMin] $channel_x [$core yMax]] {
     lassign [on_rows $x0 $y0 $x1 $y1] x0 y0 x1 y1
     split_rows $x0 $y0 $x1 $y1
     set region [odb::dbRegion_create $block ${name}_column]

@@ -7,14 +7,17 @@ set_wire_parasitics
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
-# Keep each lane's cells in the band beside its own SRAM, and the front end and packer in their columns
+# Keep each lane's cells in the band beside its own SRAM, and the front end in the west column
 source flow/lane_regions.tcl
 
-# Place globally, driven by congestion.
-# The timing-driven mode stops with the regions in place: its first non-virtual repair (at an overflow of 0.63)
-# buffers 6,835 cells and then fails in its rebuffering pass on an inverter of lane 0 that drives 14 gates
-# (RSZ-2008, wire step options empty). The design is repaired after legalization instead.
-global_placement -routability_driven -density $::env(PLACE_DENSITY)
+# Place globally, driven by timing at both corners and by congestion.
+# The timing-driven mode stopped once in its rebuffering pass, on an inverter of lane 0 that drives 14 gates
+# (RSZ-2008, wire step options empty), after its first repair at an overflow of 0.63. Should it stop again, the
+# cells are placed again by congestion alone and repaired after legalization.
+if {[catch {global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)} message]} {
+    puts "place: timing-driven placement stopped ($message), placing by congestion alone"
+    global_placement -routability_driven -density $::env(PLACE_DENSITY)
+}
 
 # Drop the regions once the cells lie in them. Repair and tree buffers join no group, and the legalizer would
 # otherwise push them out of every region.
