@@ -1,66 +1,178 @@
 Verification
 ============
 
-The chip is verified against the chapters *Interface* and *Coding algorithm* at three levels: the reference model against a direct transform and its own decoder, each unit against the model, and the whole chip at its pads. This chapter lists what each level runs and what it leaves out. The figures come from the runs named in the README.
+The Kerikeri-Codec is verified against the chapters *Interface* and *Coding algorithm* at four levels. The reference model is checked against a direct transform and its own decoder. Each unit is checked against the model in its own bench. The chip bench drives the pads and compares every packet with the model, on the RTL and on the netlists. Sign-off and a few checks of the project's own judge the layout. This chapter lists what each level ran, the run behind each figure, and what was not run.
+
+Four runs give the figures below:
+
+===========================  ===========================================================================================
+run                          what it is
+===========================  ===========================================================================================
+``make test``                the model's tests, the unit benches, the chip bench and the four-state check on the frozen
+                             RTL. CI runs it with every change, and its figures repeat exactly from run to run
+sign-off run                 ``signoff run`` on the routed database and its GDS, every check, every mode, three corners.
+                             Its record is *Sign-off of the routed database*
+own checks                   ``make signoff-scripts`` on the same routed database
+CI function checks           ``make function``: sign-off's bench, mutant and coverage checks on the RTL, run in CI
+===========================  ===========================================================================================
+
+Figures that rest on the kit's SRAM views beyond timing are marked as estimates. The kit gives each SRAM a Liberty view at the slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -55 C) corners, a LEF abstract, a GDS and a netlist for LVS. Power is computed at the typical corner only, the IR analysis draws each SRAM's current at the supply pins of its LEF abstract, DRC and LVS treat the SRAMs as black boxes, and the fast SRAM view is 15 C colder than the fast corner of the cells.
 
 Reference model
 ---------------
 
-``make model-test`` runs the model's own tests (``python3 -m model.selftest``, 45 tests). They compare the line-buffer form of the vertical level with a direct 5/3 transform on frame heights 2 to 12, 15 to 17, 31 to 33, 64, 65, 100 and 127 to 129. They decode 600 random blocks, including blocks cut by the budget and the cap, and check that the decoded bins and states equal the coded ones. They rebuild whole frames exactly, and check that a decoder which loads the initial states at each change of the frame bit follows streams with frames cut short. ``make tables`` regenerates ``rtl/coder_tables.svh`` and ``rtl/stabilizer_defaults.svh`` and fails if they differ from the committed files.
+``make model-test`` runs the model's 45 tests, and all pass in ``make test``. They compare the line-buffer form of the vertical level with a direct 5/3 transform on frame heights 2 to 12, 15 to 17, 31 to 33, 64, 65, 100 and 127 to 129. They code and decode 600 random blocks at budgets of 1 to 1,024 and caps of 2 to 255, and 256 more cut by the budget or the cap, and check that the decoded bins and states equal the coded ones. They rebuild whole frames exactly, follow streams with frames cut short through the frame bit, and run the schedule model, in which six lanes keep up at the full budget and four drop blocks. ``make tables`` regenerates the coder and stabilizer tables and fails if they differ from the RTL's.
 
 Unit benches
 ------------
 
-``make unit`` runs one self-checking bench for each unit group, in Verilator and, where the code allows, in Icarus.
+``make unit`` runs one self-checking bench for each group of units, in Verilator and, where the code allows, in Icarus. All pass in ``make test``.
 
-================  ========================================================================================
-unit              what the bench checks
-================  ========================================================================================
-coder lane        124 blocks bit-exact against the model: packets, stop points and saved contexts; budgets
-                  of 1 to 1,024, caps of 2 to 255, sign bins cut by the stop, stalls, context bypass,
-                  sequence wrap; 1,049 cycles for a 1,024-bin block
-front end         the stabilizer over all 4,096 pixel values in seven configurations; both wavelet levels
-                  and the receiver against the model on heights 2, 3, 4, 5, 8 and 13, aborts, extra lines
-                  and back-to-back frames
-back end          slot choice and ties, drops, successor start from the initial states, sequence numbers,
-                  store bursts and scoreboard, packer order, whole-packet commit and ``out_phase`` timing,
-                  at ``LANES`` 4, 6 and 7
-SPI registers     every register, short transfers, STATUS and DROPS collisions, ``rst_n`` at each bit of a
-                  transfer and swept across the rise of ``rst_n``
-chip              outputs known after reset, ``out_clk`` rate, soft resets, test-mode reset bypass and scan
-                  output multiplexers
-================  ========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - unit
+     - what the bench checks
+   * - coder lane
+     - 124 blocks in 51 groups, 75,232 bins, bit-exact against the model: packets, stop points and saved contexts. Budgets of 1 to 1,024, caps of 2 to 255, sign bins cut by the stop, stalls from the packer (3,297 hold cycles), the context bypass (32,864 bypassed reads) and the wrap of the precinct and sequence numbers. A 1,024-bin block takes 1,049 cycles back to back, 25 cycles of overhead against the plan's 40.
+   * - front end
+     - The stabilizer on 32,872 items in seven configurations. Both wavelet levels and the receiver against the model on frame heights 2 to 6, 8 and 13, with aborts, extra lines and back-to-back frames. The receiver with two resets in mid-traffic and a receiver overflow, reached by slowing the core clock to a 60 ns period.
+   * - back end
+     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, a slow drop stream, and soft resets that keep the frame bit. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO.
+   * - SPI registers
+     - 1,793 checks, from flops at zeros, at ones and at three random states in Verilator, and in Icarus. Every register, short and long transfers, the ``STATUS`` and ``DROPS`` collisions of the chapter *Interface* forced in their exact cycle, saturation of ``DROPS`` and wrap of ``FRAMES``, ``FRAMES`` read while it counts every cycle, ``rst_n`` at each of 40 bits of a transfer and in each core cycle of a write's and a read's crossing, and ``spi_cs_n`` falling from 60 ns before to 20 ns after the rise of ``rst_n``.
+   * - chip
+     - 37 checks on the chip with its pads: outputs known after reset, the ``out_clk`` rate, soft resets, the test-mode reset bypass, the scan output multiplexers and the sensor and SPI domains shifting on ``core_clk``. The elaborated chip has ten SRAMs, 64 pads and 75 stagger delay cells.
 
 Chip bench
 ----------
 
-``make bench`` builds ``tb/kerikeri_tb.sv`` with the RTL and runs each of its nine runs. The bench drives the sensor port, SPI and resets at the pads, and compares every packet with the model's packets for the same frames (``tests/make_cases.py`` writes the cases). Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking.
+``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its nine runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. All nine pass in ``make test`` and in the sign-off run.
 
-================  ========================================================================================
-run               covers
-================  ========================================================================================
-``workload``      three 16-line flat-field frames with shot noise at 100 Mpixel/s and the minimum blanking,
-                  every lane busy; prints ``FIGURE mpixel_per_s`` and ``FIGURE latency_lines``
-``noise``         noise frames at the full budget and at a lowered cap, empty blocks among long ones
-``heights``       heights 2, 3, 5 and 8, changed stabilizer settings, registers written in mid-frame
-``drops``         too-short line blanking that drops blocks, then a frame that must match the model
-``framing``       short and long lines, early ``sensor_fval`` fall, unequal pairs, extra lines, a frame
-                  start that cuts the last precinct, ``sensor_lval`` rising with ``sensor_fval``
-``reset_chip``    ``rst_n`` at its minimum length in mid-traffic across clock phases, the first SPI
-                  transfer after it, ``rst_n`` inside a write and across its crossing into the core
-``reset_soft``    ``CONTROL`` bits 0 and 1 alone and together, the frame bit after a soft reset
-``spi``           reset values, read and write, unused addresses, clear-on-write registers
-``wrap``          a 129-line frame whose precinct count wraps, then a 2-line frame
-================  ========================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
 
-Sign-off runs the same bench as its ``bench`` check and draws 50 mutants for its ``mutants`` check. CI runs both. Four survivors remain: a read enable held during SRAM writes, a stagger delay tap (it acts only in shift), a reset of a lane flop that is written before it is read, and two drop-ordering conditions that need drops from both rows in one cycle.
+   * - run
+     - covers
+     - figures
+   * - ``workload``
+     - three 16-line flat-field frames with shot noise at 100 Mpixel/s and the minimum blanking, every lane busy
+     - 100.0 Mpixel/s, 3.24 line times
+   * - ``noise``
+     - noise frames at the full budget and at a lowered cap, empty blocks among long ones
+     - 3.07 line times
+   * - ``heights``
+     - heights 2, 3, 5 and 8, changed stabilizer settings, registers written in mid-frame and out of range, ``FRAMES`` read across a frame start
+     - 2.94 line times
+   * - ``drops``
+     - too-short line blanking that drops blocks, then a frame that must match the model, ``DROPS`` and ``STATUS`` against the drop packets
+     - 2.40 line times
+   * - ``framing``
+     - short and long lines, an early fall of ``sensor_fval``, unequal pairs, extra lines, ``sensor_lval`` outside a frame and rising with ``sensor_fval``, a frame start that cuts the last precinct
+     - 2.39 line times
+   * - ``reset_chip``
+     - ``rst_n`` at its minimum length in mid-traffic at eight clock phases, an SPI transfer starting 0.5 ns after each release, ``rst_n`` inside a write at bits 4, 20 and 31 and at eight points of its crossing, transfers whose ``spi_cs_n`` falls 15 to 95 ns before ``rst_n`` rises
+     - 2.24 line times
+   * - ``reset_soft``
+     - ``CONTROL`` bits 0 and 1 alone and together for one transfer in mid-traffic, bit 1 held across a frame start and released in mid-frame, bits 0 and 1 under ``rst_n``, a frame 200 ns after each release, the frame bit after a soft reset
+     - 2.24 line times
+   * - ``spi``
+     - reset values, read and write of every register, unused addresses, short transfers, clear-on-write registers, a ``STATUS`` clear swept across a framing event in 1 ns steps
+     -
+   * - ``wrap``
+     - a 129-line frame whose precinct count wraps, then a 2-line frame
+     - 2.49 line times
 
-Other checks
-------------
+The throughput and latency figures are the workload run's. Sign-off's ``goals`` check reads the same figures (100.0 Mpixel/s against at least 100, 3.24 line times against at most 4).
 
-``make fourstate`` runs the chip in Icarus with four-state logic and fails if any control output or ``out_data`` is unknown after reset. It is also run once without the reset, where it must fail. ``tests/scan/run.sh`` flushes a random pattern through all eight scan chains of the stitched netlist at the 40 ns shift clock, with the functional inputs and SRAM outputs toggling at random, which is the assertion behind the shift-mode false paths. ``scripts/check_floorplan.py`` holds the placed database to the floorplan (macro places and orientations, keep-outs, pad sides and order, utilization, supply pins, TopMetal2 spacing and routing layers) and must fail on a turned macro.
+Gate-level simulation and equivalence
+-------------------------------------
 
-What is not verified
+The sign-off run simulated all nine bench runs on the synthesized netlist and on the netlist of the routed database, each from three random states and from all ones, with zero-delay cells and ``test_mode`` and ``scan_en`` at 0. All 18 passed. Its equivalence checks proved the routed netlist equal to the synthesized one (20 outputs, the next states, clocks and resets of 12,809 registers, 2,874 SRAM inputs) and to the RTL, both with ``test_mode`` and ``scan_en`` at 0.
+
+Mutants and coverage
 --------------------
 
-Gate-level simulation, coverage and equivalence have not been run on a final netlist, since the routed layout is not finished. The ``DROPS`` rule that a write wins against a drop, the exact cycle of the STATUS collision rule, a receiver overflow and the 16-bit wrap of ``FRAMES`` and ``DROPS`` are tested only in the unit benches, because the pads cannot time them.
+Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in control logic, and the chip bench must catch them. In the sign-off run it caught 27 of 30 (90%, against 26 needed), after three more were proved equivalent and replaced, and 19 of 20 in control logic (95%, against 14). Four survive:
+
+- the line buffer's read enable held during writes, which the bench cannot see because the read data of a write cycle is never used,
+- an inverted tap in the group 3 stagger line, which acts only in shift,
+- a lost reset of lane 0's ``slot_first`` flops, which are written before they are read,
+- the dispatcher's drop-queue preference toggling in every cycle, which only reorders drop packets from both rows, and their order is free.
+
+Sign-off's ``coverage`` check measured 98.6% of lines (1,901 of 1,928) and 97.3% of branches (863 of 887) over the nine bench runs, against 90% each. The check is part of ``make function``, so CI repeats it. Most of what the bench does not reach is test-mode logic, which the chip bench never enables, and the receiver's overflow, which the pads cannot cause at the specified clocks. Both are covered by the unit benches instead.
+
+Four-state check
+----------------
+
+``make fourstate`` runs the RTL with the kit's models in Icarus with four-state logic. After a 100 ns ``rst_n``, it writes ``LINES``, reads ``ID`` and sends one frame of two lines, and it fails if ``out_valid``, ``out_sop``, ``out_clk``, ``spi_miso`` or any bit of ``out_data`` is unknown on any core edge. It passes in ``make test``. The same run without the reset must fail, and it does, with 23,461 unknown samples.
+
+Scan shift simulation
+---------------------
+
+The own checks simulate shift on the netlist of the routed database in Icarus, with the kit's cell models given a 0.1 ns clock-to-output delay and the stagger delay cells 0.7 ns each, so that group 3 samples about 27 ns after group 0, more than half a period late, as at the slow corner. The simulation shifts a random pattern through all eight chains for 3,374 cycles of 40 ns, drives each bit 5 ns after the rising edge and strobes 5 ns before the next. Meanwhile every functional input and every SRAM output changes at random every 1 to 6 ns, and an SRAM clock edge with an enable high fails the run. This is the assertion behind the false paths of the ``shift`` constraints.
+
+All eight chains passed, with 1,687, 1,687, 1,603, 1,603, 1,501, 1,500, 1,614 and 1,614 flops. The two faulty runs, ``scan_en`` low for one edge and every length one too long, failed as they must. That netlist had lockup latches at the chain heads. The head and tail registers that replace them have not yet been simulated on a final netlist.
+
+Layout
+------
+
+The sign-off run judged every check on the routed database. Its verdict is ``SIGNOFF FAIL``, with 21 checks passed and 9 failed. The own checks judge the targets that sign-off does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - target
+     - measured
+     - run
+   * - setup, slow corner, 5% OCV
+     - ``func``: -13.63 ns at ``spi_cs_n`` (a conflict of two limits) and -10.08 ns on ``core_clk``, 1,059 endpoints. ``shift``: -5.52 ns at ``spi_miso`` and the group 3 scan outputs
+     - sign-off run, failed
+   * - hold, slow and fast corners
+     - ``func``: -1.59 ns (slow) and -0.97 ns (fast) at scan-flop SCD pins. ``shift``: -3.18 ns at the chain-head lockup latches. Hold at SRAM pins at the fast corner is an estimate, from the SRAM view at -55 C
+     - sign-off run, failed
+   * - routing
+     - 2 Metal5 shorts of one net over a lane SRAM, 0 antenna violations. The SRAMs' obstructions come from their LEF abstracts
+     - sign-off run, failed
+   * - DRC and LVS
+     - DRC 4,136 markers (fill end caps, SRAM well spacing, metal density), LVS 1 short (the same net). Both exclude the inside of the SRAMs, which are black boxes
+     - sign-off run, failed
+   * - power, functional workload
+     - 86.2 mW at the typical corner, 13.0 mW of it in the SRAMs (estimate)
+     - sign-off run
+   * - static IR drop, functional
+     - VDD 0.645% (7.7 mV), VSS 0.630% at 1 x, against 1.6% (estimate)
+     - sign-off run
+   * - static IR drop, random-fill shift
+     - VDD 0.71%, VSS 0.54% at 1.25 x, from 77.0 mW at the typical corner with placement parasitics (estimate)
+     - own checks
+   * - stagger
+     - 26.3, 25.0, 23.4 and 25.2% of the flops. Gaps of 3.03, 2.69 and 2.45 ns at the fast corner with placement parasitics, against 2 ns
+     - own checks
+   * - hold buffers
+     - 1.67% of cell area (1,476 cells), both modes' repairs together, against 8%
+     - own checks
+   * - TopMetal2 spacing
+     - 0 pairs closer than 5 um (5,179 shapes, 282 wide parts)
+     - own checks
+   * - utilization
+     - 60.6% after routing against 54% at the floorplan, outside the floorplan check's band of 4 points
+     - own checks, failed
+
+The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views. Every miss stands in the project's list of open items with its figure.
+
+What was not run
+----------------
+
+- The ECO stage's database has not been through sign-off, since its detailed route does not finish. No recording run of sign-off was made.
+- The chain head and tail registers have not yet been through the flow, so the scan shift simulation, the stagger check and the shift timing of the final chains are still to run.
+- No test patterns were generated, so the fault coverage of the scan chains is not known. Capture is checked only by static timing.
+- The gate-level runs use zero-delay cells. No simulation with back-annotated delays was run.
+- The hand-off views were built but not checked against the database, and no typical view is built.
+- The chip bench starts its first frame 1 us after ``rst_n`` rises and 200 ns after the write that ends a soft reset. The shorter bounds of the chapter *Interface* (80 ns after ``rst_n``, and the 32nd edge of the clearing write for the core pipeline) are derived from the RTL and not simulated.
+- The 15 ns window around the rise of ``rst_n``, inside which a transfer may be accepted or ignored, is derived from the constraints. The benches run the RTL with zero delays, where the boundary lies exactly at the rise.
+- The replacement of a drop record that has not yet entered the drop queue is reached by no bench.
+- A receiver overflow, the exact cycle of the ``STATUS`` and ``DROPS`` collisions, the saturation of ``DROPS`` and the wrap of ``FRAMES`` are tested only in the unit benches, because the pads cannot time or reach them.
