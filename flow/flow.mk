@@ -153,11 +153,11 @@ FORCE:
 
 # Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of every mode
 HANDOFF_DIR = build/handoff
-HANDOFF_SETTINGS = $(LAYOUT_SETTINGS)
+HANDOFF_SETTINGS = $(LAYOUT_SETTINGS) TYP_LIBS SCAN_DATA_SDC
 .PHONY: handoff
 handoff: gds
-	@mkdir -p $(HANDOFF_DIR)/sdc
-	@for corner in slow fast; do \
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow typ fast; do \
 	    echo "handoff: $$corner corner, log in $(HANDOFF_DIR)/$$corner.log"; \
 	    env $(call settings,$(HANDOFF_SETTINGS)) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
 	        FINAL_DB=$(FINAL_DB) STAGE_DIR=$(HANDOFF_DIR) \
@@ -165,5 +165,7 @@ handoff: gds
 	        || { tail -n 20 $(HANDOFF_DIR)/$$corner.log; echo "handoff: $$corner corner failed" >&2; exit 1; }; \
 	done
 	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
-	@cp flow/constraints/*.sdc $(HANDOFF_DIR)/sdc/
-	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/sdc
+	@mkdir -p $(HANDOFF_DIR)/flow/constraints/test
+	@cp flow/constraints/*.sdc $(HANDOFF_DIR)/flow/constraints/
+	@cp flow/constraints/test/*.sdc $(HANDOFF_DIR)/flow/constraints/test/
+	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/flow/constraints $(HANDOFF_DIR)/flow/constraints/test

@@ -17,6 +17,7 @@ set out $::env(HANDOFF_DIR)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+read_sdc $::env(SCAN_DATA_SDC)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and write the parasitics of this corner
