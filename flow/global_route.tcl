@@ -47,8 +47,11 @@ global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
 
-# Repair setup and then hold on the global routes, and reroute again
+# Repair setup and then hold on the global routes, and reroute again.
+# The output ports are left out: in a session with both corners the forwarded clock takes a mix of their latencies,
+# and the repair would stop at those paths first. Sign-off times them one corner at a time.
 estimate_parasitics -global_routing
+set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

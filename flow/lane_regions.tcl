@@ -1,4 +1,4 @@
-# Placement regions of the lanes and columns
+# Placement regions of the lanes
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -181,28 +181,10 @@ foreach lane $lanes {
         [expr {100.0 * $area / $band_area}]]
 }
 
-# Fence the front end into the west column up to the channel. The dispatcher, the context store and the SPI
-# registers, which serve every lane, stay free with the packer, whose output registers stand along the east pads,
-# and with the cells of no unit or of several. With them fenced in the column too, the context store's selection
-# stretched over its height and placed at -8.8 ns.
-set channel_x [expr {[[[dict get $lane_srams [lindex $lanes 0]] getBBox] xMin] - round($::env(MACRO_CHANNEL) * $dbu)}]
-set front_units {u_sensor_rx u_stabilizer u_wavelet_v u_wavelet_h_low u_wavelet_h_high}
-foreach {name units x0 y0 x1 y1} [list front $front_units [$core xMin] [$core yMin] $channel_x [$core yMax]] {
-    lassign [on_rows $x0 $y0 $x1 $y1] x0 y0 x1 y1
-    split_rows $x0 $y0 $x1 $y1
-    set region [odb::dbRegion_create $block ${name}_column]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region ${name}_cells]
-    set members 0
-    for {set cell 0} {$cell < [llength $cells]} {incr cell} {
-        if {[lindex $label $cell] ni $units} continue
-        $group addInst [lindex $cells $cell]
-        incr members
-    }
-    puts [format "lane regions: %s column, %d cells in (%.1f %.1f) to (%.1f %.1f)" $name $members \
-        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
-}
+# Leave the front end, the dispatcher, the context store, the SPI registers and the packer free. Fenced into the
+# west column, the front end shut the dispatcher out of it, which the placer then put at the FIFO, with 6,551 units
+# of overflow at global route; fenced in with the front end, the dispatcher and context store stretched the lane
+# logic between them and the packer, to -12.4 ns at placement.
 set free 0
 foreach inst $cells {
     if {[$inst getGroup] eq "NULL"} {

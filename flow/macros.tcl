@@ -112,6 +112,5 @@ place_at [lindex $context_stores 0] $context_x [snap [expr {$core_y1 - $context_
 # Keep cells a halo away from every macro by cutting the rows there
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The channel at the west end of the lane column stays free for the buses from the dispatcher and the context store,
-# the clock trunk, scan and control wiring. The placement regions of the columns and lanes keep their cells out of
-# it, in place of a soft blockage, whose area the placer would count as taken inside every region (GPL-0301).
+# The channel at the west end of the lane column is left to the placer, where it puts the dispatcher beside the lane
+# bands that it feeds. A soft blockage there would be counted as taken area inside every lane region (GPL-0301).

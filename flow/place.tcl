@@ -7,7 +7,7 @@ set_wire_parasitics
 read_sdc $::env(FLOW_SDC)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
-# Keep each lane's cells in the band beside its own SRAM, and the front end in the west column
+# Keep each lane's cells in the band beside its own SRAM
 source flow/lane_regions.tcl
 
 # Place globally, driven by timing at both corners and by congestion.
