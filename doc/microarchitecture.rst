@@ -168,3 +168,5 @@ group   units
 ======  ==============================================================
 
 The lane split is set from the flop counts of the synthesized netlist, so that no group holds more than 27% of the flops. Whole lanes cannot do that at ``LANES`` = 6 (the best split leaves 30.2% in one group), so ``coder_lane`` takes a second clock, ``buffer_clock``, for its ``byte_buffer``. The byte buffers of the group 2 lanes run on group 0 and group 1 in turn (``buffer_group`` in ``kerikeri_core``). The buffer is about half of a lane's flops, and its paths from the coder run from a later shift edge to an earlier one.
+
+The scan stitching adds, after placement, a head and a tail register to every chain on the branch of group 0, and a gate that holds ``spi_miso`` at 0 while ``scan_en`` is 1. The RTL has none of them, and with ``scan_en`` at 0 they change no function. The chapter *Plan* describes them under Test and gives their margins under Shift.

@@ -87,7 +87,9 @@ The lane split is set from the flop counts of the first synthesis for the chosen
 Test
 ----
 
-Every flop is a scan flop, and every register enable is a kit clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The flops form eight chains. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``, and each chain stays inside one clock group, so no chain crosses a stagger step. A scan input that feeds the first flop of a delayed group passes through a lockup latch.
+Every flop is a scan flop, and every register enable is a kit clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The flops form eight chains. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``. Between its head and its tail each chain stays inside one clock group, so no chain crosses a stagger step.
+
+The scan stitching gives every chain a head and a tail register. Both hang on the branch of group 0, whose clock mux takes ``core_clk`` on both inputs, so they are clocked ahead of every delay line. The head samples the scan input on the falling edge, half a period after the tester changes it, and hands the bit to the chain's first flop at that flop's next rising edge. The tail takes the bit of the chain's last flop at the next rising edge of group 0 and drives the scan output multiplexer. In shift every register at a port is then on group 0, and each tail shares its leaf of the tree with the packer register that drives the same ``out_data`` pad. AND gates with ``scan_en`` hold the heads' and tails' inputs, and the heads' outputs, at 0 in ``func`` and ``capture``, so no path of those modes reaches or leaves them. A chain shifts one bit a cycle through every register but its head, which samples in the cycle in which the tester drives the bit.
 
 =============  ==============  ============  ==========================================================
 mode           ``test_mode``   ``scan_en``   clocks
@@ -97,9 +99,9 @@ mode           ``test_mode``   ``scan_en``   clocks
 ``shift``      1               1             ``core_clk`` at 25 MHz for every flop, staggered by group
 =============  ==============  ============  ==========================================================
 
-In ``test_mode`` the sensor and SPI flops take ``core_clk`` of group 3 during shift, the reset synchronizers are bypassed so that ``rst_n`` is driven from the tester, and the SRAM enables are forced off while ``scan_en`` is 1.
+In ``test_mode`` the sensor and SPI flops take ``core_clk`` of group 3 during shift, the reset synchronizers are bypassed so that ``rst_n`` is driven from the tester, and the SRAM enables are forced off while ``scan_en`` is 1. The SPI shifter and its chip-select synchronizer are then reset by ``rst_n`` alone, so ``spi_cs_n`` changes no register. The stitching holds ``spi_miso`` at 0 while ``scan_en`` is 1, since its register shifts with group 3 and the tester reads only the scan outputs.
 
-The kit's scan flops and clock gates time D and GATE with no condition on the scan enable. In shift every functional path between two groups would then be held to the stagger, which needs about 4 ns of hold delay at the fast corner on a lane-to-packer path and about 10 ns at the slow corner. The ``shift`` constraints therefore set ``test_mode`` and ``scan_en`` by case analysis and declare false paths, each with its reason, to the D pins of scan flops, the GATE pins of clock gates and the SRAM inputs. Only the scan-in, chain, lockup and scan-out paths stay timed. The scan shift simulation on the final netlist toggles the functional inputs and the SRAM outputs at random during shift and is the assertion behind these false paths.
+The kit's scan flops and clock gates time D and GATE with no condition on the scan enable. In shift every functional path between two groups would then be held to the stagger, which needs about 4 ns of hold delay at the fast corner on a lane-to-packer path and about 10 ns at the slow corner. The ``shift`` constraints therefore set ``test_mode`` and ``scan_en`` by case analysis and declare false paths, each with its reason, to the D pins of scan flops, the GATE pins of clock gates and the SRAM inputs. Only the scan-in, chain and scan-out paths stay timed. The scan shift simulation on the final netlist toggles the functional inputs and the SRAM outputs at random during shift and is the assertion behind these false paths.
 
 Resets
 ------
@@ -280,7 +282,20 @@ The specification's static IR-drop limit is 2% on each core rail at 1.25 times t
 Shift
 ~~~~~
 
-The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3's line has three cells more, because its tree reached its first flops about 0.6 ns sooner after its line than group 2's did, which left 1.69 ns between those groups on a trial tree. Group 3 then sees its edge about 9.5 ns after group 0 at the fast corner and about 23 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. A scan output of group 3 still leaves 40 - 23 - 10 = 7 ns at the slow corner for its flop, the scan output path and the pad against the 10 ns output delay of shift. No group holds more than 27% of the flops, so no shift edge switches more than that share of them.
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3's line has three cells more, because its tree reached its first flops about 0.6 ns sooner after its line than group 2's did, which left 1.69 ns between those groups on a trial tree. Group 3 then sees its edge about 9.5 ns after group 0 at the fast corner and about 23 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. No group holds more than 27% of the flops, counting the heads and tails in group 0, so no shift edge switches more than that share of them.
+
+The chain ends take their margins from the half period of 20 ns and the stagger ``S`` of the chain's group ``g`` behind group 0.
+
+====================  ==========================  ==========================  ====================================
+link                  launch                      capture                     margin
+====================  ==========================  ==========================  ====================================
+scan input to head    tester, 0 to 10 ns          group 0, falling edge       setup 20 - 10 ns, hold 20 ns
+head to first flop    group 0, falling edge       group ``g``, rising edge    hold 20 - ``S``, setup 20 + ``S``
+last flop to tail     group ``g``, rising edge    group 0, next rising edge   setup 40 - ``S``, hold ``S``
+tail to scan output   group 0, rising edge        tester strobe               setup 40 - 10 ns
+====================  ==========================  ==========================  ====================================
+
+Each margin loses the difference of the clock latencies and the delay of the path's cells, wires and pad. At the slow corner group 3 samples about 24 ns after group 0, more than half a period, so the hold repair of the tree stage puts about 4 ns of delay cells between the heads of chains 6 and 7 and their first flops. The AND gate after each head keeps that delay out of ``func`` and ``capture``, where the link would be a half-period path.
 
 Estimates
 ---------

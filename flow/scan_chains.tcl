@@ -95,28 +95,20 @@ if {$flop_count == 0} {
     error "scan chains: no scan flop in the design"
 }
 
-# Report each group's share against the specification's limit
-set share_limit 0.30
-foreach group {0 1 2 3} {
-    set count [expr {[llength [dict get $rising $group]] + [llength [dict get $falling $group]]}]
-    set share [expr {double($count) / $flop_count}]
-    puts [format "scan chains: group %d holds %d of %d flops (%.1f%%), %d on the falling edge" \
-        $group $count $flop_count [expr {100.0 * $share}] [llength [dict get $falling $group]]]
-    if {$share > $share_limit} {
-        puts [format "scan chains: group %d is over the limit of %.0f%%" $group [expr {100.0 * $share_limit}]]
-    }
-}
-
 # Find the core side of a pad by the port on its pad pin
-proc pad_net {port} {
+proc pad_pin {port master_pattern pin_name} {
     set net [[$::block findBTerm $port] getNet]
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
-        if {[[$inst getMaster] getName] eq "sg13g2_IOPadIn" && [[$pin getMTerm] getName] eq "pad"} {
-            return [[$inst findITerm p2c] getNet]
+        if {[string match $master_pattern [[$inst getMaster] getName]] && [[$pin getMTerm] getName] eq "pad"} {
+            return [$inst findITerm $pin_name]
         }
     }
-    error "scan chains: no input pad reads port $port"
+    error "scan chains: no $master_pattern pad on port $port"
+}
+
+proc pad_net {port} {
+    return [[pad_pin $port sg13g2_IOPadIn p2c] getNet]
 }
 
 proc distance {a b} {
@@ -191,9 +183,6 @@ proc end_off_first_stage {flops} {
 
 # Find the scan inputs, scan ports and the scan enable
 set scan_enable [pad_net scan_en]
-foreach group {0 1 2} {
-    dict set group_clock $group [[[$block findInst u_core.u_group_clock_mux_$group.u_cell] findITerm X] getNet]
-}
 foreach chain {0 1 2 3 4 5 6 7} {
     dict set scan_input $chain [pad_net "sensor_data\[$chain\]"]
     set port [$block findInst "u_core.u_scan_port_$chain.u_cell"]
@@ -202,6 +191,25 @@ foreach chain {0 1 2 3 4 5 6 7} {
     }
     dict set scan_port $chain $port
 }
+
+# Find the undelayed branch, the group clock mux that takes core_clk on both inputs. Every chain head and tail
+# hangs on it, beside the output port registers.
+set common_clock NULL
+foreach name [dict keys $roots] {
+    set mux [$block findInst $name]
+    if {[[$mux findITerm A0] getNet] ne [[$mux findITerm A1] getNet]} {
+        continue
+    }
+    if {$common_clock ne "NULL"} {
+        error "scan chains: more than one group clock mux takes the same clock on both inputs"
+    }
+    set common_clock [[$mux findITerm X] getNet]
+    set common_group [dict get $roots $name]
+}
+if {$common_clock eq "NULL"} {
+    error "scan chains: no group clock mux takes the same clock on both inputs"
+}
+puts "scan chains: heads and tails on the branch of group $common_group, [$common_clock getName]"
 
 proc net_location {net} {
     foreach pin [$net getITerms] {
@@ -213,8 +221,7 @@ proc net_location {net} {
 }
 
 # Order each group and cut it into its two chains. The falling-edge flops follow the first flop of the even
-# chain, so that the chain's head is a rising flop like every other and they take their bit half a cycle
-# after it.
+# chain, so that they take their bit half a cycle after a rising flop of their own group.
 set chains {}
 foreach group {0 1 2 3} {
     set even [expr {2 * $group}]
@@ -262,44 +269,137 @@ proc place_beside {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-# Add a lockup latch, sg13g2_dllrq_1 with its reset tied off, open while the given clock is low
-set latch_master [$db findMaster sg13g2_dllrq_1]
-set tie_master [$db findMaster sg13g2_tiehi]
-set latches 0
-proc lockup_latch {name clock data location} {
-    set latch [odb::dbInst_create $::block $::latch_master $name]
-    set tie [odb::dbInst_create $::block $::tie_master ${name}_tie]
+# Add a cell of the given type beside a point
+set added 0
+proc add_cell {type name location} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $type] $name]
+    place_beside $inst $location
+    incr ::added
+    return $inst
+}
+
+# Tie a reset pin high with its own sg13g2_tiehi
+proc tie_reset {inst location} {
+    set name [$inst getName]
+    set tie [add_cell sg13g2_tiehi ${name}_tie $location]
     set high [odb::dbNet_create $::block ${name}_high]
     [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
+    [$inst findITerm RESET_B] connect $high
+}
+
+# Pass a chain bit through an AND with scan_en, so that it is 0 in operation and capture
+proc shift_gate {name data location} {
+    set gate [add_cell sg13g2_and2_1 $name $location]
+    [$gate findITerm A] connect $data
+    [$gate findITerm B] connect $::scan_enable
+    set output [odb::dbNet_create $::block ${name}_x]
+    [$gate findITerm X] connect $output
+    return $output
+}
+
+# Add a chain head: a flop on the falling edge of the undelayed branch, gated by scan_en on both sides
+proc chain_head {chain data location} {
+    set name scan_head_$chain
+    set inverter [add_cell sg13g2_inv_1 ${name}_clock $location]
+    set clock [odb::dbNet_create $::block ${name}_clock_y]
+    [$inverter findITerm A] connect $::common_clock
+    [$inverter findITerm Y] connect $clock
+    set flop [add_cell sg13g2_dfrbpq_1 $name $location]
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm D] connect [shift_gate ${name}_in $data $location]
+    tie_reset $flop $location
+    return [shift_gate ${name}_out [output_net $flop ${name}_q] $location]
+}
+
+# Find the register that drives an output pad in operation, through buffers and the arm of the scan output mux that
+# the scan port does not drive
+proc pad_register {port scan_port} {
+    set scan_net [[$scan_port findITerm X] getNet]
+    set net [[pad_pin $port sg13g2_IOPadOut* c2p] getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_sdf* {
+                return $inst
+            }
+            sg13g2_buf_* {
+                set net [[$inst findITerm A] getNet]
+            }
+            sg13g2_mux2_* {
+                if {[[$inst findITerm A1] getNet] eq $scan_net} {
+                    set net [[$inst findITerm A0] getNet]
+                } elseif {[[$inst findITerm A0] getNet] eq $scan_net} {
+                    set net [[$inst findITerm A1] getNet]
+                } else {
+                    error "scan chains: the mux [$inst getName] before $port does not take [$scan_port getName]"
+                }
+            }
+            default {
+                error "scan chains: $port is driven through $master [$inst getName]"
+            }
+        }
+    }
+    error "scan chains: no register drives $port in operation"
+}
+
+# Add a chain tail: a flop on the rising edge of the undelayed branch, its input gated by scan_en. It is placed beside
+# the register that drives its pad in operation and takes that register's clock net, behind the packer's output
+# clock gate, which scan_en holds open in shift. A tail hung straight on group 0 reached its leaf about 0.9 ns before
+# the packer's output registers on a trial tree, over the 0.5 ns port skew limit of capture.
+proc chain_tail {chain data} {
+    set name scan_tail_$chain
+    set neighbour [pad_register "out_data\[$chain\]" [dict get $::scan_port $chain]]
+    set location [center $neighbour]
+    set clock [[$neighbour findITerm CLK] getNet]
+    lassign [clock_group [$neighbour findITerm CLK]] group inverted
+    if {$group != $::common_group || $inverted} {
+        error "scan chains: [$neighbour getName], which drives out_data\[$chain\], is not on the rising edge of group $::common_group"
+    }
+    set flop [add_cell sg13g2_dfrbpq_1 $name $location]
+    [$flop findITerm CLK] connect $clock
+    [$flop findITerm D] connect [shift_gate ${name}_in $data $location]
+    tie_reset $flop $location
+    return [output_net $flop ${name}_q]
+}
+
+# Add a lockup latch, sg13g2_dllrq_1 with its reset tied off, open while the given clock is low
+proc lockup_latch {name clock data location} {
+    set latch [add_cell sg13g2_dllrq_1 $name $location]
+    tie_reset $latch $location
     [$latch findITerm GATE_N] connect $clock
     [$latch findITerm D] connect $data
     set output [odb::dbNet_create $::block ${name}_q]
     [$latch findITerm Q] connect $output
-    place_beside $latch $location
-    place_beside $tie $location
-    incr ::latches
     return $output
 }
 
-# Stitch each chain. A delayed group takes its scan input through one lockup latch for each earlier group, each
-# open while that group's clock is low. The group 0 latch holds the tester's bit half a period past the edge,
-# and each further latch hands it on one stagger step later. At the slow corner group 3 samples more than half
-# a period after group 0, which a single latch cannot cover.
+# Stitch each chain from its head through its flops to its tail.
+# The head takes the tester's bit half a period after the tester's edge, and a group g flop takes it from the head
+# half a period less the stagger later. The tail takes the last flop's bit on the next edge of the undelayed branch,
+# which no group precedes.
 # The falling-edge flops are followed by a latch on their clock pins' net, open while the core clock is high.
 # The next rising flop then takes their bit a whole cycle later, and the chain still shifts one flop a cycle.
 set map [open $::env(SCAN_MAP) w]
 puts $map "chain\tgroup\tposition\tedge\tinstance\tx_um\ty_um"
+foreach group {0 1 2 3} {
+    dict set group_count $group 0
+    dict set group_falling $group 0
+}
 foreach chain {0 1 2 3 4 5 6 7} {
     set group [expr {$chain / 2}]
     set flops [dict get $chains $chain]
-    set data [dict get $scan_input $chain]
-    for {set earlier 0} {$earlier < $group} {incr earlier} {
-        set data [lockup_latch scan_lockup_latch_${chain}_$earlier [dict get $group_clock $earlier] $data \
-            [lrange [lindex $flops 0] 1 2]]
-    }
+    set location [lrange [lindex $flops 0] 1 2]
+    set data [chain_head $chain [dict get $scan_input $chain] $location]
+    puts $map [format "%d\t%d\t0\tfalling\tscan_head_%d\t%.2f\t%.2f" $chain $common_group $chain {*}$location]
+    dict incr group_count $common_group
+    dict incr group_falling $common_group
 
-    set position 0
+    set position 1
     set falling_count 0
     set previous_edge rising
     set previous_clock NULL
@@ -309,6 +409,7 @@ foreach chain {0 1 2 3 4 5 6 7} {
         if {[dict exists $falling_names [$inst getName]]} {
             set edge falling
             incr falling_count
+            dict incr group_falling $group
         }
         if {$previous_edge eq "falling" && $edge eq "rising"} {
             set data [lockup_latch scan_edge_latch_$chain $previous_clock $data [list $x $y]]
@@ -318,15 +419,21 @@ foreach chain {0 1 2 3 4 5 6 7} {
         set previous_edge $edge
         set previous_clock [[$inst findITerm CLK] getNet]
         puts $map [format "%d\t%d\t%d\t%s\t%s\t%.2f\t%.2f" $chain $group $position $edge [$inst getName] $x $y]
+        dict incr group_count $group
         incr position
     }
     if {$previous_edge eq "falling"} {
         error "scan chains: chain $chain ends on a falling-edge flop"
     }
 
+    # End the chain in its tail
+    set data [chain_tail $chain $data]
+    puts $map [format "%d\t%d\t%d\trising\tscan_tail_%d\t%.2f\t%.2f" $chain $common_group $position $chain \
+        {*}[center [$block findInst scan_tail_$chain]]]
+    dict incr group_count $common_group
+
     # Free the scan port from its tie cell and drop the tie once it drives nothing. The port's buffer was kept
-    # untouched only until its chain reaches it, and is released so that repair can buffer the long wire from a
-    # west group's tail to the east pads.
+    # untouched only until its chain reaches it, and is released so that repair can size it.
     set port [dict get $scan_port $chain]
     set old [[$port findITerm A] getNet]
     $port setDoNotTouch 0
@@ -343,6 +450,34 @@ foreach chain {0 1 2 3 4 5 6 7} {
         [wire_length $flops] $chain $chain]
 }
 close $map
+
+# Report each group's share against the specification's limit, heads and tails with their branch
+set share_limit 0.30
+set total [::tcl::mathop::+ {*}[dict values $group_count]]
+foreach group {0 1 2 3} {
+    set count [dict get $group_count $group]
+    set share [expr {double($count) / $total}]
+    puts [format "scan chains: group %d holds %d of %d flops (%.1f%%), %d on the falling edge" \
+        $group $count $total [expr {100.0 * $share}] [dict get $group_falling $group]]
+    if {$share > $share_limit} {
+        puts [format "scan chains: group %d is over the limit of %.0f%%" $group [expr {100.0 * $share_limit}]]
+    }
+}
+
+# Hold spi_miso low in shift. Its flops shift with group 3, so it would leave from a port register one stagger
+# away from the scan ports, and the tester does not read it while scan_en is 1.
+set miso_pin [pad_pin spi_miso sg13g2_IOPadOut* c2p]
+set miso_net [$miso_pin getNet]
+set miso_gate [add_cell sg13g2_nor2b_1 spi_miso_shift_gate [center [[net_driver $miso_net] getInst]]]
+[$miso_gate findITerm A] connect $scan_enable
+[$miso_gate findITerm B_N] connect $miso_net
+set miso_pad_net [odb::dbNet_create $::block spi_miso_shift_gate_y]
+[$miso_gate findITerm Y] connect $miso_pad_net
+set miso_pad [$miso_pin getInst]
+set kept [$miso_pad isDoNotTouch]
+$miso_pad setDoNotTouch 0
+connect $miso_pad c2p $miso_pad_net
+$miso_pad setDoNotTouch $kept
 
 # Join every scan flop's SCE to scan_en, and any clock gate that is not on its buffer tree yet
 set enable_nets [dict create [$scan_enable getName] 1]
@@ -374,7 +509,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "scan chains: $flop_count flops on 8 chains, $latches lockup latches, $joined_gates clock gates joined to scan_en"
+puts "scan chains: $flop_count flops on 8 chains, $added cells added, $joined_gates clock gates joined to scan_en"
 
 # Buffer scan_en and the chain nets, then legalize the new cells.
 # The test pins are freed meanwhile, since the repair leaves nets under case analysis unbuffered.

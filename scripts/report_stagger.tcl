@@ -27,6 +27,7 @@ if {$header ne "chain\tgroup\tposition\tedge\tinstance\tx_um\ty_um"} {
     error "stagger: $::env(SCAN_MAP) is not a chain map"
 }
 set total 0
+set ends [dict create head {} tail {}]
 foreach group {0 1 2 3} {
     dict set flops $group 0
     dict set arrivals $group {}
@@ -36,10 +37,6 @@ while {[gets $map line] >= 0} {
     dict incr flops $group
     incr total
 
-    # Time only the rising-edge flops: the falling ones switch half a period away
-    if {$edge ne "rising"} {
-        continue
-    }
     set pin [get_pins -quiet "$instance/CLK"]
     if {[llength $pin] != 1} {
         error "stagger: no clock pin on $instance"
@@ -48,7 +45,15 @@ while {[gets $map line] >= 0} {
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         error "stagger: the shift clock does not reach $instance"
     }
-    dict lappend arrivals $group $arrival
+
+    # Keep the chain heads and tails apart as well, and time only the rising-edge flops in the groups, since the
+    # falling ones switch half a period away
+    if {[regexp {^scan_(head|tail)_} $instance -> end]} {
+        dict lappend ends $end $arrival
+    }
+    if {$edge eq "rising"} {
+        dict lappend arrivals $group $arrival
+    }
 }
 close $map
 
@@ -71,6 +76,19 @@ foreach group {0 1 2 3} {
     set line [format "%5d  %5d  %6.4f  %7.3f  %11.3f  %7.3f  %9.3f" $group [dict get $flops $group] \
         [expr {double([dict get $flops $group]) / $total}] [dict get $line_arrival $group] \
         [::tcl::mathfunc::min {*}$times] $mean [::tcl::mathfunc::max {*}$times]]
+    puts $report $line
+    puts "stagger: $line"
+}
+
+# Note where the heads' falling edge and the tails' rising edge arrive, the heads counted from the falling edge
+set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+foreach end {head tail} offset [list $half 0.0] {
+    set times [lmap time [dict get $ends $end] {expr {$time - $offset}}]
+    if {[llength $times] == 0} {
+        error "stagger: the chain map has no chain ${end}s"
+    }
+    set line [format "# %d chain %ss on the undelayed branch, edges %.3f to %.3f ns" [llength $times] $end \
+        [::tcl::mathfunc::min {*}$times] [::tcl::mathfunc::max {*}$times]]
     puts $report $line
     puts "stagger: $line"
 }

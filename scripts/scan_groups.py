@@ -9,12 +9,16 @@ from collections import Counter
 
 SHARE_LIMIT = 0.30
 PLAN_SHARE = 0.27
+HEAD_GROUP = 0
 LANE = re.compile(r"^u_core\.u_lane\\?\[(\d+)\\?\]\.")
 BUFFER = re.compile(r"^u_core\.u_lane\\?\[\d+\\?\]\.u_coder_lane\.u_buffer\.")
 UNIT = re.compile(r"^u_core\.([^.\\]+)")
+END = re.compile(r"^scan_(head|tail)_\d+$")
 
 
 def unit_of(instance):
+    if END.match(instance):
+        return "chain heads and tails"
     lane = LANE.match(instance)
     if lane and BUFFER.match(instance):
         return f"u_lane[{lane.group(1)}] byte buffer"
@@ -46,6 +50,28 @@ def lane_groups(lanes, group_0, group_1):
     return groups
 
 
+def chain_faults(chain, rows):
+    """Faults of one chain's rows, in the order of the map."""
+    faults = []
+    rows = sorted(rows, key=lambda row: int(row["position"]))
+    if [int(row["position"]) for row in rows] != list(range(len(rows))):
+        faults.append("positions are not 0 to the chain's length")
+    if len(rows) < 3:
+        return faults + [f"only {len(rows)} rows"]
+    head, tail = rows[0], rows[-1]
+    if not (head["instance"].startswith("scan_head_") and head["edge"] == "falling" and int(head["group"]) == HEAD_GROUP):
+        faults.append(f"starts at {head['instance']} ({head['edge']} edge, group {head['group']}), not at a "
+                      f"falling-edge head in group {HEAD_GROUP}")
+    if not (tail["instance"].startswith("scan_tail_") and tail["edge"] == "rising" and int(tail["group"]) == HEAD_GROUP):
+        faults.append(f"ends at {tail['instance']} ({tail['edge']} edge, group {tail['group']}), not at a "
+                      f"rising-edge tail in group {HEAD_GROUP}")
+    strays = [row for row in rows[1:-1] if int(row["group"]) != chain // 2 or END.match(row["instance"])]
+    if strays:
+        faults.append(f"{len(strays)} rows between head and tail are not flops of group {chain // 2}, the first "
+                      f"{strays[0]['instance']} in group {strays[0]['group']}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chain_map", help="chains.tsv written by flow/scan_chains.tcl")
@@ -53,7 +79,7 @@ def main():
 
     rows = read_map(args.chain_map)
     total = len(rows)
-    print(f"scan groups: {total} scan flops in {args.chain_map}")
+    print(f"scan groups: {total} flops in {args.chain_map}, chain heads and tails included")
 
     # Count flops by group, chain and unit
     by_group = Counter(int(row["group"]) for row in rows)
@@ -65,9 +91,11 @@ def main():
         by_unit[unit] += 1
         unit_group.setdefault(unit, set()).add(int(row["group"]))
 
-    print("chain  group  flops")
+    # A chain shifts one bit a cycle through every row but its head, which takes the tester's bit half a cycle
+    # after it is driven
+    print("chain  group  rows  shift_cycles")
     for chain in sorted(by_chain):
-        print(f"{chain:5d}  {chain // 2:5d}  {by_chain[chain]:5d}")
+        print(f"{chain:5d}  {chain // 2:5d}  {by_chain[chain]:4d}  {by_chain[chain] - 1:12d}")
     print("group  flops  share")
     for group in range(4):
         print(f"{group:5d}  {by_group[group]:5d}  {100.0 * by_group[group] / total:5.1f}%")
@@ -108,14 +136,27 @@ def main():
               f"unit than a lane must change group.")
 
     # Judge the groups as stitched
-    over = [group for group in range(4) if by_group[group] > SHARE_LIMIT * total]
-    for group in over:
-        print(f"scan groups: FAIL group {group} holds {100.0 * by_group[group] / total:.1f}% of the flops, "
-              f"over {100 * SHARE_LIMIT:.0f}%")
+    failed = False
+    for group in range(4):
+        share = by_group[group] / total
+        if share > SHARE_LIMIT:
+            print(f"scan groups: FAIL group {group} holds {100.0 * share:.1f}% of the flops, over {100 * SHARE_LIMIT:.0f}%")
+            failed = True
+        elif share > PLAN_SHARE:
+            print(f"scan groups: group {group} holds {100.0 * share:.1f}% of the flops, over the plan's "
+                  f"{100 * PLAN_SHARE:.0f}% but within {100 * SHARE_LIMIT:.0f}%")
     if len(by_group) != 4 or any(by_chain[chain] == 0 for chain in range(8)):
         print("scan groups: FAIL a group or chain is empty")
         return 1
-    if over:
+
+    # Judge each chain: a falling-edge head and a rising-edge tail on the undelayed branch, and between them only
+    # flops of the chain's own group
+    for chain in range(8):
+        faults = chain_faults(chain, [row for row in rows if int(row["chain"]) == chain])
+        for fault in faults:
+            print(f"scan groups: FAIL chain {chain}: {fault}")
+        failed = failed or bool(faults)
+    if failed:
         return 1
     print("scan groups: PASS")
     return 0

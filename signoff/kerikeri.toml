@@ -40,7 +40,8 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
-# In shift the tester drives and strobes the other signal pins with the scan pins' budgets
+# In shift the tester drives and strobes the other data pins with the scan pins' budgets. spi_cs_n has none there: in
+# test mode it reaches no reset, and the shift constraints bound it like rst_n.
 [[timing.port]]
 name = "sensor_fval"
 modes = ["shift"]
@@ -48,11 +49,6 @@ input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "sensor_lval"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "spi_cs_n"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 
@@ -95,12 +91,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[inserted]]
 hold = { test_mode = 0, scan_en = 0 }
 stage = "layout"
-reason = "scan chains are stitched and the clock gates' test enables joined to scan_en after synthesis; with test_mode and scan_en at 0 the chip works as its RTL"
+reason = "scan chains with their head and tail flops are stitched, the clock gates' test enables joined to scan_en, and spi_miso held low while scan_en is 1, all after synthesis; the heads' and tails' inputs and the heads' outputs pass AND gates with scan_en, so with test_mode and scan_en at 0 the chip works as its RTL"
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_latch_*", "scan_edge_latch_*"]
-reason = "lockup latches that the scan stitching adds: one ahead of each delayed group's first flop for each earlier stagger group, and one after the falling-edge flops of a chain; they are transparent only in shift"
+names = ["scan_edge_latch_*"]
+reason = "the lockup latch that the scan stitching adds after the falling-edge flops of a chain, open while the core clock is high, so that the next rising flop takes their bit a whole cycle later"
 
 # Pads driving the board
 [[timing.macro_pin]]
@@ -131,12 +127,6 @@ scheme = "reset"
 from = ["spi_cs_n"]
 to = ["u_core.u_spi_regs.u_chip_select_sync.first_stage", "u_core.u_spi_regs.u_chip_select_sync.second_stage"]
 reason = "spi_cs_n enters the core through the chip-select synchronizer, and while rst_n is low spi_cs_n low also clears it, so that a transfer begun inside the reset is not armed; both reach the synchronizer's two stages alone, and the clear is released with rst_n"
-
-[[crossing]]
-scheme = "other"
-from = ["sensor_data"]
-to = ["scan_lockup_latch_*"]
-reason = "a lockup latch at a chain head feeds only a scan flop's SCD input, which the flop takes only while scan_en is 1; in shift the scan input is timed against core_clk, and in operation and capture nothing that reaches the latch is captured"
 
 [[crossing]]
 scheme = "synchroniser"

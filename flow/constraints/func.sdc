@@ -11,4 +11,3 @@ source flow/constraints/sensor.sdc
 source flow/constraints/spi.sdc
 source flow/constraints/output.sdc
 source flow/constraints/reset.sdc
-source flow/constraints/scan_heads.sdc

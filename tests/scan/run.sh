@@ -7,9 +7,10 @@ folder=${SCAN_DIR:-build/scan}
 netlist=${SCAN_NETLIST:-$folder/kerikeri_chip.v}
 chain_map=${SCAN_MAP:-$folder/chains.tsv}
 sim=$folder/sim
-# Delay of one kit delay cell in the stagger lines, a little over the slow corner's 0.63 ns, so that group 3
-# samples more than half a period after group 0 as it does there
-stagger_cell_delay=${STAGGER_CELL_DELAY:-0.7}
+# Delay of one kit delay cell, in the stagger lines and in the hold repair, near the slow corner's 0.56 to 0.61 ns.
+# Group 3 then samples more than half a period after the heads launch, as it does there, and only the delay cells
+# that the tree stage put after the heads of chains 6 and 7 keep their bits for the next edge.
+stagger_cell_delay=${STAGGER_CELL_DELAY:-0.6}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
@@ -40,10 +41,13 @@ delayed=$(grep -c "buf #(0.1) (Q," "$sim/sg13g2_stdcell.v")
 echo "scan shift: cell models with a Q delay on $delayed cells, $stagger_cell_delay ns a stagger delay cell"
 [[ $delayed -gt 0 ]] || { echo "scan shift: FAIL no flop model took the Q delay" >&2; exit 1; }
 
-# Read the chain lengths from the map
+# Read the chain lengths from the map. The head takes the tester's bit on the falling edge of the cycle that drives
+# it, so a chain shifts through every row but its head.
 lengths=()
 for chain in 0 1 2 3 4 5 6 7; do
-    length=$(awk -F'\t' -v chain=$chain 'NR > 1 && $1 == chain { count++ } END { print count + 0 }' "$chain_map")
+    length=$(awk -F'\t' -v chain=$chain '
+        NR > 1 && $1 == chain && !($3 == 0 && $4 == "falling") { count++ }
+        END { print count + 0 }' "$chain_map")
     [[ $length -gt 0 ]] || { echo "scan shift: FAIL chain $chain is empty in $chain_map" >&2; exit 1; }
     lengths+=("+chain_length_$chain=$length")
 done
@@ -69,8 +73,8 @@ simulate() {
     grep -q "^scan shift: PASS" "$sim/$name.log"
 }
 
-# Shift a random pattern through every chain, then show that a capture edge in the middle of the shift and a
-# wrong length are both caught
+# Shift a random pattern through every chain, then show that a capture edge in the middle of the shift, a wrong
+# length and a wrong level of spi_miso are each caught
 failed=""
 simulate shift || failed="$failed shift"
 shortest=$(printf '%s\n' "${lengths[@]}" | sed 's/.*=//' | sort -n | head -n 1)
@@ -80,8 +84,11 @@ fi
 if simulate length_offset +length_offset=1 +stop_errors=5; then
     failed="$failed length_offset-passed"
 fi
+if simulate miso_level +miso_level=1 +stop_errors=5; then
+    failed="$failed miso_level-passed"
+fi
 if [[ -n $failed ]]; then
     echo "scan shift: FAIL:$failed"
     exit 1
 fi
-echo "scan shift: PASS, and both faulty runs fail as they must"
+echo "scan shift: PASS, and the three faulty runs fail as they must"

@@ -57,6 +57,8 @@ module scan_shift_tb;
     int          checked [8];
     int          errors [8];
     int          total_errors;
+    int          miso_errors;
+    logic        miso_level;
     logic [7:0]  pattern [MAX_CYCLES];
     logic [7:0]  expected;
     logic [7:0]  seen;
@@ -91,6 +93,8 @@ module scan_shift_tb;
             scan_en_low = -1;
         if (!$value$plusargs("stop_errors=%d", stop_errors))
             stop_errors = 50;
+        if (!$value$plusargs("miso_level=%b", miso_level))
+            miso_level = 1'b0;
         cycles = 0;
         for (int chain = 0; chain < 8; chain++) begin
             chain_length[chain] += length_offset;
@@ -132,6 +136,13 @@ module scan_shift_tb;
             core_clk = 1'b0;
             #(PERIOD / 2 - 5);
             seen = out_data[7:0];
+            if (scan_en && spi_miso !== miso_level) begin
+                miso_errors++;
+                total_errors++;
+                if (miso_errors <= 3)
+                    $display("scan shift: cycle %0d: spi_miso is %b with scan_en high, expected %b",
+                             cycle, spi_miso, miso_level);
+            end
             for (int chain = 0; chain < 8; chain++) begin
                 if (cycle >= chain_length[chain]) begin
                     expected = pattern[cycle - chain_length[chain]];
@@ -160,6 +171,8 @@ module scan_shift_tb;
                      chain, chain_length[chain], checked[chain], errors[chain]);
         if (memory_enables > 0)
             $display("scan shift: FAIL %0d SRAM clock edges with an enable high during shift", memory_enables);
+        if (miso_errors > 0)
+            $display("scan shift: FAIL spi_miso was not %b at %0d strobes with scan_en high", miso_level, miso_errors);
         if (total_errors > 0 || memory_enables > 0) begin
             $display("scan shift: FAIL");
             $fatal(1);
