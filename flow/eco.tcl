@@ -59,33 +59,15 @@ close $report
 puts "eco: [llength $marked] signal nets with router markers: $marked"
 
 # Repair slew, capacitance, fanout, setup and hold at both corners. Long nets across the lane bands loaded some gates
-# with 400 fF after routing. The repair leaves out spi_cs_n into the core clock, which no layout meets against its
-# 20 ns budget, and the output ports, whose forwarded clock takes a mix of both corners' latencies in this session,
-# since it would stop at those paths first.
-set_false_path -from [get_ports spi_cs_n] -to [get_clocks core_clk]
+# with 400 fF after routing. The repair leaves out the output ports, whose forwarded clock takes a mix of both
+# corners' latencies in this session, since it would stop at those paths first. Sign-off times them one corner at a
+# time.
 set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
-
-# The repair leaves out the setup of SCD inputs as well: at the heads of the group 0 chains the shift hold buffers
-# stand between the sensor pads and SCD, which the functional crossing bound of 7.5 ns cannot take.
-set_false_path -setup -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] \
-    -filter "lib_pin_name == SCD"]
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 
-# Delay the scan input into each chain head's first lockup latch. The latch closes on the group 0 edge, about 1.6 ns
-# after the tester's edge at the fast corner, and the tester may change the pin at its edge. The functional
-# constraints leave these paths out, and the shift constraints cannot be repaired in the same session.
-set delay_cells 6
-foreach latch [get_cells scan_lockup_latch_*_0] {
-    set name [get_full_name $latch]
-    for {set stage 0} {$stage < $delay_cells} {incr stage} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $name/D] \
-            -buffer_name ${name}_hold_$stage -net_name ${name}_hold_net_$stage
-    }
-}
-puts "eco: $delay_cells delay cells ahead of [llength [get_cells scan_lockup_latch_*_0]] chain-head latches"
 detailed_placement
 # Unroute every net of a cell that the ECO added, changed or moved, and the nets with router markers
 set touched [dict create]

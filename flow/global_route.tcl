@@ -38,13 +38,21 @@ report_worst_slack -min
 report_tns -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Legalize, with a wider search where a cell finds no site within the default one
+proc legalize {} {
+    if {[catch {detailed_placement} message]} {
+        puts "grt: $message, legalizing again with a search of 2,000 sites and 400 rows"
+        detailed_placement -max_displacement {2000 400}
+    }
+}
+
 # Repair slew, capacitance and fanout on the global routes' parasitics, with the test pins freed as at placement,
 # then legalize and reroute the nets that changed
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental -allow_congestion
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion
 
 # Repair setup and then hold on the global routes, and reroute again.
@@ -56,7 +64,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental -allow_congestion
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
 check_placement -verbose
 global_connect

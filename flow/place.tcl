@@ -10,6 +10,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # Keep each lane's cells in the band beside its own SRAM
 source flow/lane_regions.tcl
 
+# Hold the tie cells where the floorplan spread them beside their loads. The placer otherwise drew some of those
+# of the FIFO's tied pins into the lane column, and their nets across the SRAM pairs.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        $inst setPlacementStatus FIRM
+        lappend ties $inst
+    }
+}
+
 # Place globally, driven by timing at both corners and by congestion.
 # The timing-driven mode stopped once in its rebuffering pass, on an inverter of lane 0 that drives 14 gates
 # (RSZ-2008, wire step options empty), after its first repair at an overflow of 0.63. Should it stop again, the
@@ -17,6 +27,10 @@ source flow/lane_regions.tcl
 if {[catch {global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)} message]} {
     puts "place: timing-driven placement stopped ($message), placing by congestion alone"
     global_placement -routability_driven -density $::env(PLACE_DENSITY)
+}
+
+foreach inst $ties {
+    $inst setPlacementStatus PLACED
 }
 
 # Drop the regions once the cells lie in them. Repair and tree buffers join no group, and the legalizer would

@@ -2,7 +2,10 @@
 import os
 import pya
 
-colors = {"die": 0xffffff, "pad": 0x808080, "macro": 0x3060c0, "cell": 0xd08030}
+colors = {"die": 0xffffff, "pad": 0x808080, "macro": 0x303030, "cell": 0xc0c0c0, "front": 0x2ca02c,
+          "dispatch": 0xd62728, "context_store": 0x8c564b, "spi_regs": 0x7f7f7f, "packer": 0x9467bd,
+          "lane0": 0x1f77b4, "lane1": 0xff7f0e, "lane2": 0x17becf, "lane3": 0xbcbd22, "lane4": 0xe377c2,
+          "lane5": 0x6baed6}
 
 # Read the boxes dumped from the database
 layout = pya.Layout()

@@ -1,0 +1,71 @@
+Lane regions
+============
+
+The routed database of the first whole sign-off run (``signoff.rst``) missed setup by 10.08 ns in lane 4, with 503 slew and 172 capacitance violations. Its placement, drawn by unit, showed why: the lanes' cells lay scrambled across the centre column, the logic of lanes 0 to 4 mixed in the two upper bands and the dispatcher in the band of lanes 4 and 5, so that lane nets crossed the SRAM pairs, which only Metal5 crosses. The global route had already read -4.91 ns.
+
+Each lane's cells are now fenced, during global placement, into the band along its own SRAM's pin edge, out to halfway to the SRAM that faces it and halfway across the packer channel (``flow/lane_regions.tcl``). Flops carry their unit in their names. The combinational cells, which synthesis names by number, take the unit of their neighbours where all the labelled neighbours agree, wave by wave out from the flops. A cell between units, such as the packer's selection among the lanes' bytes, stays free. The regions are dropped after global placement, so that repair and tree buffers legalize where they stand.
+
+Each trial below was judged at placement, with ideal clocks, at the slow corner, after the placement stage's own slew and fanout repair. The ``core_clk`` figure leaves out the output ports, whose forwarded clock is ideal at this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - regions
+     - placement
+     - ``core_clk`` (ns)
+     - TNS (ns)
+     - worst path
+   * - none (previous floorplan run)
+     - timing-driven
+     - +0.12
+     - -93.0 [1]
+     - lanes scrambled across the column
+   * - lanes, front-end column, packer column of full height
+     - timing-driven
+     - stopped
+     -
+     - RSZ-2008 in the placer's first repair
+   * - the same, majority labels
+     - congestion only
+     - -13.49
+     - -3,385
+     - packer selection split across the lane bands
+   * - lanes, front-end column, packer within 170 um of the FIFO, unanimous labels
+     - congestion only
+     - -8.84
+     - -1,883
+     - context store request selection stretched over the west column
+   * - lanes, column of front end, dispatcher, context store and SPI registers
+     - timing-driven
+     - -12.38
+     - -3,216
+     - lane 4 coder loop stretched between dispatcher and packer
+   * - the same
+     - congestion only
+     - -6.86
+     - -2,498
+     -
+   * - lanes, column of the front end alone
+     - timing-driven
+     - +0.10
+     - -52
+     - dispatcher placed at the FIFO; 6,551 units of overflow at global route
+   * - lanes alone
+     - timing-driven
+     - -2.79
+     - -119
+     - lane 1 bin count into a clock gate; chosen
+
+[1] That row's TNS includes ``spi_cs_n``, then bound by 7.5 ns.
+
+The timing-driven mode stopped once, in its first repair at an overflow of 0.63, in the rebuffering pass on an inverter of lane 0 that drives 14 gates::
+
+   [INFO GPL-0100] Timing-driven iteration 1/2, virtual: false.
+   [INFO RSZ-0038] Inserted 6835 buffers in 1644 nets.
+   [CRITICAL RSZ-2008] buffering pin _154634_/Y: wire step options empty
+
+It did not stop again in the four later timing-driven trials with other regions. The placement stage catches the error and places again by congestion alone, and says so in its log.
+
+Two faults of the placer's region handling decided the form of the regions. The placer counts every placement blockage, soft or hard, as taken area inside every region, so the 60 um soft blockage of the west channel read as 150,657 um2 taken inside each 210,654 um2 lane band (``GPL-0301 Utilization 196.789 % exceeds 100%``). The channel is therefore no longer blocked. And the placer keeps every cell outside a region out of all regions, so a column fenced for the front end shut the dispatcher out of the west column, and it went to the FIFO.
+
+With the lanes alone fenced, the dispatcher lies in the west channel beside the bands that it feeds and around the FIFO, the front end and the SPI registers in the west column, and every lane in its own band.
