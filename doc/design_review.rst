@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults found in the plan of the Kerikeri-Codec and what became of them. Findings R1 to R12 come from a review of the plan and S1 to S4 from a second review of the plan. Each finding has a failing case, and each was fixed in the plan or in the specification without relaxing a target. The last column names the test or run that must show that the fix holds.
+This table keeps the faults found in the plan of the Kerikeri-Codec and what became of them. Findings R1 to R12 come from a review of the plan and S1 to S4 from a second review of the plan. T1 is a later change to the architecture, the heads and tails of the scan chains, with the failing case that called for it, and T2 to T6 come from the review of that change. Each finding has a failing case. R1 to S4 were fixed in the plan or in the specification without relaxing a target, and where a later finding has no fix the fourth column gives the reason. The last column names the test or run that must show that the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -10,7 +10,7 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - id
      - failing case
      - severity
-     - fix
+     - fix, or reason for none
      - covered by
    * - R1
      - At the bottom of a frame the line buffers hold ``2*x[2K+1] - x[2K]`` and ``4*x[2K] + H[K-1] + 2`` after the last odd line, which cannot give ``H[K] = x[2K+1] - x[2K]``. The frame end was only seen when ``sensor_fval`` fell, after ``x[2K]`` had been overwritten, and at the top the mirrored ``H[-1]`` was missing.
@@ -92,3 +92,33 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
      - serious
      - The header has a frame bit that inverts at each frame start and a 6-bit precinct count, and the decoder loads the initial states when the frame bit changes.
      - The model's decoder test over consecutive frames. The bench's long-frame run of more than 128 precincts.
+   * - T1
+     - In the first whole sign-off run, shift failed at the ends of the chains. Hold was -3.18 ns at the lockup latches at the chain heads, where the tester's edge met a group 0 edge 1.6 to 4 ns later. Setup was -5.52 ns at the group 3 scan outputs and at ``spi_miso`` at the slow corner, and the shift port skew was 12.36 ns against 1.2 ns, because the port registers lay in stagger groups 2 to 9 ns apart.
+     - serious
+     - Each chain starts in a head flop on the falling edge of the undelayed branch of group 0 and ends in a tail flop on the packer's output clock gate, beside the packer register of the same ``out_data`` pad. AND gates with ``scan_en`` hold the heads' and tails' inputs and the heads' outputs at 0 outside shift, and ``spi_miso`` is held low in shift. On the tree-stage database at the slow corner, shift hold at the heads is +16.2 ns, scan output setup +20.8 ns and the shift port skew 1.07 ns.
+     - Sign-off shift timing at both corners and its shift port skew. The scan shift simulation on the final netlist. Sign-off equivalence in ``func``.
+   * - T2
+     - At the slow corner the heads switch on the falling edge 24.01 to 24.41 ns after the pad's rising edge, and group 3's first flops at 25.31 ns, 0.89 ns later at nominal delays. With the 5% derates the two windows overlap. The heads' edge follows the half period rather than the delay lines, and the stagger check looked only at rising-edge flops at the fast corner, where the gap is 9.2 ns.
+     - minor
+     - No change to the design. The heads are 8 flops of about 12,825 (0.06%) and make no measurable current step, so the plan keeps them, and the receiver's 14 falling-edge flops, as edges of their own outside the 2 ns rule. The stagger report lists every falling-edge flop with its gap to the nearest group at both corners.
+     - The stagger script on the final layout at both corners. On the tree-stage database its late arrivals put the heads 1.98 ns before group 3 and the receiver's flops 1.44 ns before group 1 at the slow corner.
+   * - T3
+     - The check that a chain runs through flops of its own group alone compared the map's group column with the chain number, and the stitching writes that column from the chain number, so the check could never fail on a stitched map. Its faulty copy edited the column by hand and tested only the parser.
+     - minor
+     - The stagger report traces every flop's clock pin in the database back to the delay line of its group. The stagger check holds every flop of a chain to the chain's group, every flop to exactly one chain, and each flop's clock latency to the span of its group's delay line. The faulty copy swaps two flops between chains 2 and 6 and leaves the group column as it was.
+     - The stagger script. The swapped map and a mistimed flop table fail, and the stitched map passes at both corners.
+   * - T4
+     - The pending rows of sign-off still described the lockup latches that T1 removed. The constrained-paths row named the latches' false path and a ``spi_cs_n`` bound that now passes, so sign-off would find nothing under that row and fail instead of reporting it open. The slack and clocks rows cited the shift figures of T1's failing case, which no longer exist.
+     - minor
+     - Remove the constrained-paths row once the full run shows nothing under it, and delete the shift figures from the slack and clocks rows.
+     - ``make signoff``, which fails a pending row with nothing under it.
+   * - T5
+     - Three statements disagreed with the netlist. The plan said that no path of ``func`` or ``capture`` leaves the tails, but in ``capture`` the scan output multiplexers select them, and ``scan_tail_<k>`` to ``out_data[k]`` is timed against ``out_clk`` (setup 0.70 to 0.88 ns, hold 6.26 to 6.42 ns at the slow corner). The plan and the scan chain notes said that each tail shares its leaf of the tree with its packer register, but after the tree chains 1, 4 and 6 are on other leaves. The plan gave group 3's offset at the slow corner as about 23 ns and as about 24 ns.
+     - minor
+     - The tails drive ``out_data[7:0]`` in ``capture`` with their D inputs held at 0, so their outputs are timed but constant. Each tail shares the clock gate of its packer register. Group 3's offset is given once, about 23 ns, from the tree-stage database with parasitics estimated from placement.
+     - Sign-off output timing in ``capture`` and its port skew check.
+   * - T6
+     - Not shown to fail. Shift hold from the heads of chains 6 and 7 into their first flops is +0.535 and +0.210 ns at the slow corner on the tree-stage database, and rests on the delay cells of the tree stage's hold repair (-3.34 ns without them). With every wire's R and C scaled by 1.11, near sign-off's extraction, the slack falls to +0.411 and +0.091 ns, and no later stage repairs shift hold.
+     - minor
+     - None yet, because no routed database of the change exists. The 13 delay cells take 212 um2, well within the hold buffer limit.
+     - Sign-off shift hold at the slow corner on the routed database, with extracted parasitics.

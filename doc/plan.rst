@@ -87,9 +87,9 @@ The lane split is set from the flop counts of the first synthesis for the chosen
 Test
 ----
 
-Every flop is a scan flop, and every register enable is a kit clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The flops form eight chains. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``. Between its head and its tail each chain stays inside one clock group, so no chain crosses a stagger step.
+Every flop is a scan flop, and every register enable is a kit clock gate (``sg13g2_slgcp_1``) whose test enable is ``scan_en``. The flops form eight chains. Chain ``i`` enters at ``sensor_data[i]`` and leaves at ``out_data[i]``. Between its head and its tail each chain stays inside one clock group, so no chain crosses a stagger step. The stagger check traces every flop's clock pin back to the delay line of its group and holds each chain to that group.
 
-The scan stitching gives every chain a head and a tail register. Both hang on the branch of group 0, whose clock mux takes ``core_clk`` on both inputs, so they are clocked ahead of every delay line. The head samples the scan input on the falling edge, half a period after the tester changes it, and hands the bit to the chain's first flop at that flop's next rising edge. The tail takes the bit of the chain's last flop at the next rising edge of group 0 and drives the scan output multiplexer. In shift every register at a port is then on group 0, and each tail shares its leaf of the tree with the packer register that drives the same ``out_data`` pad. AND gates with ``scan_en`` hold the heads' and tails' inputs, and the heads' outputs, at 0 in ``func`` and ``capture``, so no path of those modes reaches or leaves them. A chain shifts one bit a cycle through every register but its head, which samples in the cycle in which the tester drives the bit.
+The scan stitching gives every chain a head and a tail register. Both hang on the branch of group 0, whose clock mux takes ``core_clk`` on both inputs, so they are clocked ahead of every delay line. The head samples the scan input on the falling edge, half a period after the tester changes it, and hands the bit to the chain's first flop at that flop's next rising edge. The tail takes the bit of the chain's last flop at the next rising edge of group 0 and drives the scan output multiplexer. In shift every register at a port is then on group 0, and each tail is clocked through the same clock gate as the packer register that drives the same ``out_data`` pad. AND gates with ``scan_en`` hold the heads' and tails' D inputs, and the heads' outputs, at 0 in ``func`` and ``capture``, so no path of those modes reaches a head or a tail or leaves a head. In ``capture`` the scan output multiplexers select the tails, which then drive ``out_data[7:0]`` with their D inputs held at 0. Their outputs are timed against ``out_clk`` but constant, since a tail keeps its last shifted bit until the packer's output clock gate first passes an edge and holds 0 after that. A chain shifts one bit a cycle through every register but its head, which samples in the cycle in which the tester drives the bit.
 
 =============  ==============  ============  ==========================================================
 mode           ``test_mode``   ``scan_en``   clocks
@@ -282,7 +282,7 @@ The specification's static IR-drop limit is 2% on each core rail at 1.25 times t
 Shift
 ~~~~~
 
-The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3's line has three cells more, because its tree reached its first flops about 0.6 ns sooner after its line than group 2's did, which left 1.69 ns between those groups on a trial tree. Group 3 then sees its edge about 9.5 ns after group 0 at the fast corner and about 23 ns after it at the slow corner. These step figures are estimates from the cell tables, before the tree is built. No group holds more than 27% of the flops, counting the heads and tails in group 0, so no shift edge switches more than that share of them.
+The shift clock is 40 ns (25 MHz). The kit delay cell ``sg13g2_dlygate4sd3_1`` takes 0.244 to 0.254 ns at the fast corner and 0.56 to 0.61 ns at the slow corner in a chain, from the kit's cell tables with and without 2 fF of wire. A stagger step is twelve cells, at least 2.93 ns at the fast corner and about 7.0 ns at the slow corner. The step is longer than 2 ns because the gap is counted from the last edge of one group to the first edge of the next, and each group's tree spreads its edges over about 0.5 ns (ten cells left gaps of 1.85 to 2.18 ns at the fast corner on a trial tree). Group 3's line has three cells more, because its tree reached its first flops about 0.6 ns sooner after its line than group 2's did, which left 1.69 ns between those groups on a trial tree. Group 3 then sees its edge about 9.5 ns after group 0 at the fast corner. These step figures are estimates from the cell tables, before the tree is built. At the slow corner group 3's flops see the edge about 23 ns after group 0's, measured on the tree-stage database with parasitics estimated from placement (3.2 to 4.3 ns after the pad's edge for group 0, 25.3 to 27.7 ns for group 3, at nominal delays). No group holds more than 27% of the flops, counting the heads and tails in group 0, so no shift edge switches more than that share of them.
 
 The chain ends take their margins from the half period of 20 ns and the stagger ``S`` of the chain's group ``g`` behind group 0.
 
@@ -295,7 +295,9 @@ last flop to tail     group ``g``, rising edge    group 0, next rising edge   se
 tail to scan output   group 0, rising edge        tester strobe               setup 40 - 10 ns
 ====================  ==========================  ==========================  ====================================
 
-Each margin loses the difference of the clock latencies and the delay of the path's cells, wires and pad. At the slow corner group 3 samples about 24 ns after group 0, more than half a period, so the hold repair of the tree stage puts about 4 ns of delay cells between the heads of chains 6 and 7 and their first flops. The AND gate after each head keeps that delay out of ``func`` and ``capture``, where the link would be a half-period path.
+Each margin loses the difference of the clock latencies and the delay of the path's cells, wires and pad. At the slow corner group 3 samples more than half a period after group 0, so the hold repair of the tree stage puts about 4 ns of delay cells between the heads of chains 6 and 7 and their first flops. The AND gate after each head keeps that delay out of ``func`` and ``capture``, where the link would be a half-period path.
+
+Only the rising-edge flops are held to the 2 ns rule. The eight chain heads switch on the falling edge of group 0's branch, and the receiver's 14 falling-edge flops half a period after group 3's edge. Their edges are tied to the half period rather than to the delay lines, so at the slow corner they come close to a group. On the tree-stage database the heads switch 0.9 ns before group 3's first flops and the receiver's flops 2.3 ns before group 1's, at nominal delays. With the late arrivals of the stagger report, which take the constraints' 5% derate, these gaps read 2.0 and 1.4 ns. At the fast corner both are more than 9 ns from every group. The heads are 8 flops of about 12,825 and the receiver's flops another 14, together 0.17%, which makes no measurable current step. They therefore form edges of their own outside the 2 ns rule. The stagger report lists every falling-edge flop with its gap to the nearest group at both corners, so a change that moves more flops onto a falling edge shows there.
 
 Estimates
 ---------

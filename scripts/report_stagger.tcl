@@ -1,9 +1,10 @@
-# Stagger report in shift mode at the fast corner
+# Stagger report in shift mode
 
-# Load the fast corner alone, since a second corner mixes into clock latencies
-define_corners fast
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
+# Load one corner alone, since a second corner mixes into clock latencies
+set corner $::env(STAGGER_CORNER)
+define_corners $corner
+foreach lib $::env(STAGGER_LIBS) {
+    read_liberty -corner $corner $lib
 }
 read_db $::env(STAGGER_DB)
 set_thread_count $::env(NUM_CORES)
@@ -19,52 +20,127 @@ if {[info exists ::env(STAGGER_SPEF)] && $::env(STAGGER_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+set block [ord::get_db_block]
+set period [get_property [get_clocks core_clk] period]
 
-# Read each flop's group and edge from the chain map
-set map [open $::env(SCAN_MAP)]
-gets $map header
-if {$header ne "chain\tgroup\tposition\tedge\tinstance\tx_um\ty_um"} {
-    error "stagger: $::env(SCAN_MAP) is not a chain map"
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return NULL
 }
+
+# Follow a net back through buffers to the net that no buffer drives
+proc source_net {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Name each group by the delay line on its clock mux's A1, the arm that shift selects
+foreach group {0 1 2 3} {
+    set mux [$block findInst "u_core.u_group_clock_mux_$group.u_cell"]
+    if {$mux eq "NULL"} {
+        error "stagger: no clock mux of group $group"
+    }
+    set line [source_net [[$mux findITerm A1] getNet]]
+    if {$line eq "NULL"} {
+        error "stagger: the shift input of group $group's clock mux is not driven"
+    }
+    dict set line_group [$line getName] $group
+    dict set line_arrival $group [get_property [get_pins "u_core.u_group_clock_mux_$group.u_cell/A1"] arrival_max_rise]
+}
+if {[dict size $line_group] != 4} {
+    error "stagger: the four group clock muxes do not take four delay lines"
+}
+
+# Trace a clock pin back to a clock mux, counting inversions. Any mux whose A1 comes from a group's delay line
+# belongs to that group, the sensor and SPI muxes included.
+proc clock_group {pin} {
+    set inverted 0
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_mux2_* {
+                set line [source_net [[$inst findITerm A1] getNet]]
+                if {$line eq "NULL" || ![dict exists $::line_group [$line getName]]} {
+                    error "stagger: the clock mux [$inst getName] takes no group's delay line"
+                }
+                return [list [dict get $::line_group [$line getName]] $inverted]
+            }
+            sg13g2_inv_* {
+                set inverted [expr {!$inverted}]
+                set net [[$inst findITerm A] getNet]
+            }
+            sg13g2_buf_* {
+                set net [[$inst findITerm A] getNet]
+            }
+            sg13g2_slgcp_* {
+                set net [[$inst findITerm CLK] getNet]
+            }
+            default {
+                error "stagger: the clock of [[$pin getInst] getName] passes through $master [$inst getName]"
+            }
+        }
+    }
+    error "stagger: the clock of [[$pin getInst] getName] reaches no clock mux"
+}
+
+# Trace and time every flop. A falling-edge flop's arrival is that of its clock pin's rising edge, half a period
+# after the pad's rising edge, and its latency leaves that half period out.
+set flop_table [open $::env(STAGGER_FLOPS) w]
+puts $flop_table "instance\tgroup\tedge\tlatency_ns"
 set total 0
-set ends [dict create head {} tail {}]
 foreach group {0 1 2 3} {
     dict set flops $group 0
     dict set arrivals $group {}
 }
-while {[gets $map line] >= 0} {
-    lassign [split $line \t] chain group position edge instance
+set falling {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_sdf* $master] && ![string match sg13g2_df* $master]} {
+        continue
+    }
+    set name [$inst getName]
+    lassign [clock_group [$inst findITerm CLK]] group inverted
+    set arrival [get_property [get_pins "$name/CLK"] arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "stagger: the shift clock does not reach $name"
+    }
     dict incr flops $group
     incr total
-
-    set pin [get_pins -quiet "$instance/CLK"]
-    if {[llength $pin] != 1} {
-        error "stagger: no clock pin on $instance"
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-        error "stagger: the shift clock does not reach $instance"
-    }
-
-    # Keep the chain heads and tails apart as well, and time only the rising-edge flops in the groups, since the
-    # falling ones switch half a period away
-    if {[regexp {^scan_(head|tail)_} $instance -> end]} {
-        dict lappend ends $end $arrival
-    }
-    if {$edge eq "rising"} {
+    if {$inverted} {
+        lappend falling [list $name $group $arrival]
+        set edge falling
+        set latency [expr {$arrival - $period / 2.0}]
+    } else {
         dict lappend arrivals $group $arrival
+        set edge rising
+        set latency $arrival
     }
+    puts $flop_table [format "%s\t%d\t%s\t%.3f" $name $group $edge $latency]
 }
-close $map
-
-# Measure each delay line where it enters its group's clock mux, which the tree below does not load
-foreach group {0 1 2 3} {
-    dict set line_arrival $group [get_property [get_pins "u_core.u_group_clock_mux_$group.u_cell/A1"] arrival_max_rise]
+close $flop_table
+if {$total == 0} {
+    error "stagger: no flop in $::env(STAGGER_DB)"
 }
 
-# Write one line a group
+# Write one line a group, from its rising-edge flops
 set report [open $::env(STAGGER_REPORT) w]
-puts $report "# stagger in shift mode at the fast corner, propagated clocks, parasitics $parasitics"
+puts $report "# stagger in shift mode at the $corner corner, propagated clocks, parasitics $parasitics"
 puts $report "# database $::env(STAGGER_DB)"
 puts $report "group  flops  share   line_ns  earliest_ns  mean_ns  latest_ns"
 foreach group {0 1 2 3} {
@@ -72,24 +148,38 @@ foreach group {0 1 2 3} {
     if {[llength $times] == 0} {
         error "stagger: group $group has no rising-edge flop"
     }
+    set earliest [::tcl::mathfunc::min {*}$times]
+    set latest [::tcl::mathfunc::max {*}$times]
+    dict set window $group [list $earliest $latest]
     set mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
     set line [format "%5d  %5d  %6.4f  %7.3f  %11.3f  %7.3f  %9.3f" $group [dict get $flops $group] \
-        [expr {double([dict get $flops $group]) / $total}] [dict get $line_arrival $group] \
-        [::tcl::mathfunc::min {*}$times] $mean [::tcl::mathfunc::max {*}$times]]
+        [expr {double([dict get $flops $group]) / $total}] [dict get $line_arrival $group] $earliest $mean $latest]
     puts $report $line
     puts "stagger: $line"
 }
 
-# Note where the heads' falling edge and the tails' rising edge arrive, the heads counted from the falling edge
-set half [expr {[get_property [get_clocks core_clk] period] / 2.0}]
-foreach end {head tail} offset [list $half 0.0] {
-    set times [lmap time [dict get $ends $end] {expr {$time - $offset}}]
-    if {[llength $times] == 0} {
-        error "stagger: the chain map has no chain ${end}s"
+# Give each falling-edge flop's edge within the period and its distance to the nearest group's window, taking the
+# windows of the cycles before and after as well. The distance is negative inside a window.
+if {[llength $falling] == 0} {
+    error "stagger: no falling-edge flop, so the chain heads are missing"
+}
+puts $report "falling_edge_flop                                 group  edge_ns  nearest_group  gap_ns"
+foreach flop [lsort -index 0 -dictionary $falling] {
+    lassign $flop name group arrival
+    set edge [expr {fmod($arrival, $period)}]
+    set nearest {}
+    foreach other {0 1 2 3} {
+        lassign [dict get $window $other] earliest latest
+        foreach shift [list [expr {-$period}] 0.0 $period] {
+            set gap [expr {max($earliest + $shift - $edge, $edge - $latest - $shift)}]
+            if {$nearest eq {} || $gap < [lindex $nearest 1]} {
+                set nearest [list $other $gap]
+            }
+        }
     }
-    set line [format "# %d chain %ss on the undelayed branch, edges %.3f to %.3f ns" [llength $times] $end \
-        [::tcl::mathfunc::min {*}$times] [::tcl::mathfunc::max {*}$times]]
+    set line [format "%-48s  %5d  %7.3f  %13d  %6.3f" $name $group $edge {*}$nearest]
     puts $report $line
     puts "stagger: $line"
 }
 close $report
+puts "stagger: $total flops, [llength $falling] on the falling edge, traced to their groups in $::env(STAGGER_FLOPS)"

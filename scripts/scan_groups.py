@@ -9,7 +9,6 @@ from collections import Counter
 
 SHARE_LIMIT = 0.30
 PLAN_SHARE = 0.27
-HEAD_GROUP = 0
 LANE = re.compile(r"^u_core\.u_lane\\?\[(\d+)\\?\]\.")
 BUFFER = re.compile(r"^u_core\.u_lane\\?\[\d+\\?\]\.u_coder_lane\.u_buffer\.")
 UNIT = re.compile(r"^u_core\.([^.\\]+)")
@@ -50,8 +49,8 @@ def lane_groups(lanes, group_0, group_1):
     return groups
 
 
-def chain_faults(chain, rows):
-    """Faults of one chain's rows, in the order of the map."""
+def chain_faults(rows):
+    """Faults of one chain's order: its positions, a head first, a tail last and neither between."""
     faults = []
     rows = sorted(rows, key=lambda row: int(row["position"]))
     if [int(row["position"]) for row in rows] != list(range(len(rows))):
@@ -59,16 +58,13 @@ def chain_faults(chain, rows):
     if len(rows) < 3:
         return faults + [f"only {len(rows)} rows"]
     head, tail = rows[0], rows[-1]
-    if not (head["instance"].startswith("scan_head_") and head["edge"] == "falling" and int(head["group"]) == HEAD_GROUP):
-        faults.append(f"starts at {head['instance']} ({head['edge']} edge, group {head['group']}), not at a "
-                      f"falling-edge head in group {HEAD_GROUP}")
-    if not (tail["instance"].startswith("scan_tail_") and tail["edge"] == "rising" and int(tail["group"]) == HEAD_GROUP):
-        faults.append(f"ends at {tail['instance']} ({tail['edge']} edge, group {tail['group']}), not at a "
-                      f"rising-edge tail in group {HEAD_GROUP}")
-    strays = [row for row in rows[1:-1] if int(row["group"]) != chain // 2 or END.match(row["instance"])]
-    if strays:
-        faults.append(f"{len(strays)} rows between head and tail are not flops of group {chain // 2}, the first "
-                      f"{strays[0]['instance']} in group {strays[0]['group']}")
+    if not (head["instance"].startswith("scan_head_") and head["edge"] == "falling"):
+        faults.append(f"starts at {head['instance']} ({head['edge']} edge), not at a falling-edge head")
+    if not (tail["instance"].startswith("scan_tail_") and tail["edge"] == "rising"):
+        faults.append(f"ends at {tail['instance']} ({tail['edge']} edge), not at a rising-edge tail")
+    ends = [row for row in rows[1:-1] if END.match(row["instance"])]
+    if ends:
+        faults.append(f"{len(ends)} heads or tails stand between its ends, the first {ends[0]['instance']}")
     return faults
 
 
@@ -149,10 +145,10 @@ def main():
         print("scan groups: FAIL a group or chain is empty")
         return 1
 
-    # Judge each chain: a falling-edge head and a rising-edge tail on the undelayed branch, and between them only
-    # flops of the chain's own group
+    # Judge the order of each chain. The group column is the stitcher's own label, so which group clocks each flop
+    # is judged by scripts/check_stagger.py against the database instead.
     for chain in range(8):
-        faults = chain_faults(chain, [row for row in rows if int(row["chain"]) == chain])
+        faults = chain_faults([row for row in rows if int(row["chain"]) == chain])
         for fault in faults:
             print(f"scan groups: FAIL chain {chain}: {fault}")
         failed = failed or bool(faults)
