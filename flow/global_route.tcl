@@ -61,8 +61,6 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
-    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental -allow_congestion
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repaired.rpt
