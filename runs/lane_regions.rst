@@ -69,3 +69,43 @@ It did not stop again in the four later timing-driven trials with other regions.
 Two faults of the placer's region handling decided the form of the regions. The placer counts every placement blockage, soft or hard, as taken area inside every region, so the 60 um soft blockage of the west channel read as 150,657 um2 taken inside each 210,654 um2 lane band (``GPL-0301 Utilization 196.789 % exceeds 100%``). The channel is therefore no longer blocked. And the placer keeps every cell outside a region out of all regions, so a column fenced for the front end shut the dispatcher out of the west column, and it went to the FIFO.
 
 With the lanes alone fenced, the dispatcher lies in the west channel beside the bands that it feeds and around the FIFO, the front end and the SPI registers in the west column, and every lane in its own band.
+
+Global route
+------------
+
+The chosen placement went through the scan stitching, with the chain heads and tails of the design review's row T1, and the tree stage to global route. A first pass, before the tie cells were held in place, read 5,265 units of overflow, 2,617 of them at the FIFO and the east pads and 1,369 over the lane 3 and 4 SRAM pair. The nets there were the tie nets of the FIFO's tied pins: the placer had drawn their tie cells into the lane column. With the tie cells held where the floorplan spreads them beside their loads, the overflow fell to 1,539.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          359645        154878           43.06%             1 /  3 / 145
+   Metal3          897504        301552           33.60%             4 /  1 / 578
+   Metal4          881480        216448           24.56%             0 /  6 / 436
+   Metal5         1166295        147689           12.66%             4 /  1 / 380
+   Total          3304924        820567           24.83%             9 / 11 / 1539
+   [INFO GRT-0018] Total wirelength: 7704417 um
+
+Of the 1,539 units, 1,012 lie in grid cells without capacity, at the FIFO's pin edge, in the pad ring and at the pin edges of the line buffers and context store, which the detailed router reaches directly, as in the previous run (906 units, routed to 6 markers). The remainder lies in the packer channel and at the lane 3 and 4 SRAM pair. The database went to detailed routing with this overflow, against the rule of starting only at zero, because no run in this session could both remove it and leave time for the route and the sign-off run.
+
+Two runs of the global-route stage differed in its hold repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global-route stage
+     - setup before repair (ns)
+     - setup after (ns)
+     - hold after (ns)
+     - run time
+   * - setup and hold repair
+     - -1.995 on ``core_clk``
+     - -3.26 (dispatcher queue)
+     - -1.07
+     - 40 min
+   * - setup repair alone
+     - -1.995 on ``core_clk``
+     - -0.89 (lane 4 ``predecessor_saved``), TNS -7.39
+     - -3.15
+     - 7 min
+
+The hold repair found 1,525 endpoints at -3.15 ns, ran 33 minutes on its first pass, inserted 4 buffers and pushed data paths of the dispatcher's queue to -3.26 ns of setup. The worst hold path (dispatcher ``queue[133]``) is a skew: its capture flop hangs on the tree below clock gate ``_184621_``, six buffer levels deep and 1.7 ns later at the fast corner than the launching flop's two-level gated branch. The tree stage had repaired hold to +0.05 ns on placement estimates of the same tree, so the global routes' clock wires moved it. The run with setup repair alone went on to the detailed route; its hold misses are the tree's (``kerikeri:clocks`` and ``kerikeri:slack``).
