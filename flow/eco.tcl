@@ -23,7 +23,9 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out/$top.routed.spef
 }
 
-# Open the global routes for change, and note every cell's master and place
+# Open the global routes for change, and note every cell's master and place. The routes of the nets with router
+# markers went through the pad bodies, which the new routes keep out of.
+source flow/pad_keepout.tcl
 remove_fillers
 global_route -start_incremental -allow_congestion
 set before [dict create]

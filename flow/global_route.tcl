@@ -18,6 +18,9 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Keep the signal routes out of the pad bodies
+source flow/pad_keepout.tcl
+
 # Route and map the congestion. What overflow is left is reported here and left to the detailed router.
 global_route -congestion_iterations $::env(ROUTE_ROUNDS) -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
