@@ -1,7 +1,7 @@
 Plan
 ====
 
-The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and medical camera heads. It sits between a 1,024-column, 12-bit sensor and the camera head's link FPGA. Pixels arrive at 100 Mpixel/s on a double-data-rate port. The chip stabilizes their noise, transforms each pair of lines into a wavelet precinct, codes the precinct's code blocks of 128 coefficients in six arithmetic-coder lanes and sends length-tagged packets on a 16-bit port with a forwarded clock. It is a flat IHP SG13G2 chip with its own pad ring, about 31,000 placed cells and ten SRAM macros, a 133.3 MHz core and full scan with a staggered shift.
+The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and medical camera heads. It sits between a 1,024-column, 12-bit sensor and the camera head's link FPGA. Pixels arrive at 100 Mpixel/s on a double-data-rate port. The chip stabilizes their noise, transforms each pair of lines into a wavelet precinct, codes the precinct's code blocks of 128 coefficients in six arithmetic-coder lanes and sends length-tagged packets on a 16-bit port with a forwarded clock. It is a flat IHP SG13G2 chip with its own pad ring, about 77,000 placed cells and ten SRAM macros, a 133.3 MHz core and full scan with a staggered shift.
 
 This chapter gives the units, clocks, test structure and floorplan, and derives the sizes and margins that the design must keep. The chapters *Interface*, *Coding algorithm* and *Microarchitecture* are more specific, and where they differ from this plan they decide.
 
@@ -20,7 +20,7 @@ chip reset                      ``rst_n``, asynchronous assert, active low
 lane count                      ``LANES``, 6 by default, 4 to 7 allowed
 ==============================  ===================================================
 
-The chip is hardened as one flat level. At 31,000 cells and ten macros one run of the flow fits in a working session, and a partition of the lanes would add abstract views, a shared IR budget and a second set of chains without removing the real risk, which is the coder loop beside each SRAM. The lanes are kept apart by placement regions instead.
+The chip is hardened as one flat level. At about 77,000 cells and ten macros one run of the flow to the routed database takes about three hours, and a partition of the lanes would add abstract views, a shared IR budget and a second set of chains without removing the real risk, which is the coder loop beside each SRAM. The lanes are kept apart by placement regions instead.
 
 Data path
 ---------
@@ -141,6 +141,26 @@ kit cell                                 size (um)           count  area (mm2)
 =======================================  ==================  =====  ===========
 
 The standard cells are estimated at 0.9 mm2 for about 31,000 placed cells, an average of 29 um2 a cell with the scan flops. At 54% utilization, counted as cell and macro area over core area, the core needs (0.910 + 0.9) / 0.54 = 3.35 mm2. A portrait ratio of 1.6 gives a core of about 1,450 x 2,320 um (3.36 mm2, 53.8%) and a die of about 2,090 x 2,960 um. The core is resized from the cell count of the first synthesis.
+
+The estimate of 31,000 placed cells did not hold. ``LANES`` is 6, the smallest count that carries 100 Mpixel/s with no block dropped (four and five lanes drop blocks in the schedule model), and the six lanes alone place about 36,000 cells. The planned size is therefore the measured one, about 77,000 placed cells, with 1.45 mm2 of standard cells. The first synthesis gave 1.21 mm2, and the core was sized from it at 54% (a core of 1,558 x 2,493 um, 3.884 mm2, in a die of 2,259 x 3,194 um). Placement and its fanout and slew repair added 0.07 mm2, and the clock trees, the timing and hold repair and the antenna diodes about 0.17 mm2 more. The split below counts the routed database of the lane-region run (``runs/lane_regions.rst``) without fill and decap cells, by the units that the placement regions use: a cell takes the unit of its name, or else the unit of all its labelled neighbours where they agree.
+
+======================================  ======  =====
+unit                                     cells  share
+======================================  ======  =====
+six coder lanes (5,903 to 6,150 each)   36,316  47.2%
+dispatcher                               7,826  10.2%
+clock trees and cells of no unit         6,234   8.1%
+cells between units                      5,362   7.0%
+SPI registers                            3,959   5.1%
+vertical wavelet                         3,683   4.8%
+horizontal wavelet, two rows             6,311   8.2%
+stabilizer                               2,548   3.3%
+context store                            1,770   2.3%
+packer                                   1,492   1.9%
+receiver                                 1,369   1.8%
+stagger delay lines and others             104   0.1%
+total                                   76,974
+======================================  ======  =====
 
 Columns and macros
 ~~~~~~~~~~~~~~~~~~
@@ -356,5 +376,5 @@ hold buffers        under 8% of cell area in each mode                          
 latency             at most four line times                                           testbench figure
 throughput          100 Mpixel/s with no block dropped                                testbench figure
 utilization         54%, portrait near 1.6:1                                          own script, outline in the limits at RTL freeze
-size                about 31,000 placed cells, ten SRAMs                              own script, ``LANES`` set after first synthesis
+size                about 77,000 placed cells (planned at 31,000), ten SRAMs          sign-off ``size``, ``LANES`` set after first synthesis
 ==================  ================================================================  ===============================================

@@ -109,3 +109,20 @@ Two runs of the global-route stage differed in its hold repair.
      - 7 min
 
 The hold repair found 1,525 endpoints at -3.15 ns, ran 33 minutes on its first pass, inserted 4 buffers and pushed data paths of the dispatcher's queue to -3.26 ns of setup. The worst hold path (dispatcher ``queue[133]``) is a skew: its capture flop hangs on the tree below clock gate ``_184621_``, six buffer levels deep and 1.7 ns later at the fast corner than the launching flop's two-level gated branch. The tree stage had repaired hold to +0.05 ns on placement estimates of the same tree, so the global routes' clock wires moved it. The run with setup repair alone went on to the detailed route; its hold misses are the tree's (``kerikeri:clocks`` and ``kerikeri:slack``).
+
+Detailed route
+--------------
+
+The route stage ran the detailed router to its 65th round, then two rounds of antenna repair, each followed by a new detailed route, in 2 hours 5 minutes on 8 threads. The markers fell from 29,814 after the first round to 672 after the fourth, but from there they stayed between 250 and 600, where the previous floorplan's run had reached 14 by the sixteenth round.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 273.        (65th round)
+   [INFO ANT-0002] Found 269 net violations.
+   route: antenna round 1, 269 nets over the ratio          (ends at 464 markers)
+   route: antenna round 2, 26 nets over the ratio           (ends at 631 markers)
+   [INFO ANT-0002] Found 3 net violations.
+
+Of the 631 markers, 618 are shorts, and 621 lie outside the core: 555 inside the pad bodies of the east edge and 66 in the ring margin between the core and the pads. Six nets carry them, and they short with ``IOVSS``, ``IOVDD`` and the core supply rails of the pads. They are nets of the packer and of the output registers north and south of the FIFO. The FIFO blocks Metal1 to Metal4 over 700 um of the east edge, so the global router took their routes through the 30 um ring margin and into the pads, whose supply rails cross every pad on Metal3 to Metal5. The 10 markers in the core lie at the FIFO's pin edge and over the lane 3 and 4 SRAM pair.
+
+The global router now keeps out of the pad bodies on Metal2 to Metal5, except for the 15 um of each pad nearest the core, where its pin lies (``flow/pad_keepout.tcl``). On the same tree the global route then ends with 1,256 units of overflow against 1,539, and none in the pad ring. That change came after this run and has not been through a detailed route.
