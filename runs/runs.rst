@@ -187,6 +187,66 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 4,136 [6]
      - 75,301; 1.444 mm2 cells, 60.6%
      - signoff.rst
+   * - place
+     - lane regions, tie cells held
+     - -3.53 [7]
+     - -2.79
+     - -215.9
+     - -0.39
+     -
+     -
+     - 2.180 mm2, 56%
+     - lane_regions.rst
+   * - cts
+     - chain heads and tails, hold in each mode
+     - -4.63 [7]
+     - 0.00
+     - -78.5
+     - +0.05
+     -
+     -
+     - 2.356 mm2, 61%
+     - lane_regions.rst
+   * - grt
+     - setup and hold repair
+     - -3.26
+     - -3.26
+     - -248.0
+     - -1.07 [8]
+     - 1,539
+     -
+     - 2.413 mm2, 62%
+     - lane_regions.rst
+   * - grt
+     - setup repair alone
+     - -0.89
+     - -0.89
+     - -7.4
+     - -3.15 [8]
+     - 1,539
+     -
+     - 2.379 mm2, 61%
+     - lane_regions.rst
+   * - grt
+     - pad bodies kept out (trial)
+     -
+     -
+     -
+     -
+     - 1,256
+     -
+     -
+     - lane_regions.rst
+   * - route
+     - lane regions
+     -
+     -
+     -
+     -
+     -
+     - 631 [9]
+     - 76,974 cells
+     - lane_regions.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -199,3 +259,9 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [5] Worst hold over every mode and corner, at the chain-head lockup latches in shift at the slow corner; in func -1.59 ns.
 
 [6] Markers of the kit's DRC deck; LVS found 1 short.
+
+[7] The output ports, whose forwarded clock is ideal at placement and takes a mix of both corners' latencies in the tree stage's session; ``core_clk`` is the column beside.
+
+[8] Read with both corners loaded in one session, which mixes their clock latencies; one corner at a time the same database reads -0.51 ns at the slow corner and -0.25 ns at the fast corner (``clock_tree.rst``).
+
+[9] Router markers, 618 of them shorts of six nets in the pad bodies and the ring margin.
