@@ -38,10 +38,11 @@ fourstate:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff_function
 
-# Placement picture of the clocked database, for the README
+# Placement picture of the clocked database, each unit in its own colour
 picture:
 	mkdir -p build/picture
-	PICTURE_DB=build/flow/cts/kerikeri_chip.odb PICTURE_BOXES=build/picture/boxes.txt openroad -no_init -no_splash -exit scripts/placement_boxes.tcl
+	PICTURE_DB=build/flow/cts/kerikeri_chip.odb PICTURE_BOXES=build/picture/boxes.txt MACRO_HALO=$(MACRO_HALO) \
+	    PACKER_CHANNEL=$(PACKER_CHANNEL) openroad -no_init -no_splash -exit scripts/placement_boxes.tcl
 	PICTURE_BOXES=build/picture/boxes.txt PICTURE=runs/placement.png klayout -zz -r scripts/placement_picture.py
 
 test: model-test tables unit bench fourstate

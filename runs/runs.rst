@@ -247,6 +247,16 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 631 [9]
      - 76,974 cells
      - lane_regions.rst
+   * - signoff
+     - lane-region database, killed before its end
+     - -1.30
+     - -1.30
+     - 480 endpoints
+     - -3.17 [10]
+     -
+     - 43 [11]
+     - 76,974 cells, 61.4%
+     - signoff2.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -265,3 +275,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [8] Read with both corners loaded in one session, which mixes their clock latencies; one corner at a time the same database reads -0.51 ns at the slow corner and -0.25 ns at the fast corner (``clock_tree.rst``).
 
 [9] Router markers, 618 of them shorts of six nets in the pad bodies and the ring margin.
+
+[10] Func hold at the slow corner; shift passes at both corners.
+
+[11] The density deck alone; the main DRC deck and LVS did not end.
