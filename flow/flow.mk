@@ -128,7 +128,7 @@ $(ECO_DIR)/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 $(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def \
 	    FINAL_GDS=$(FINAL_GDS) PICTURE=runs/layout.png \
-	    STAGE_INPUTS="$(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/picture.py" \
+	    STAGE_INPUTS="$(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
 	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
 	    flow/stage.sh gds $(FINAL_DIR)/gds -- flow/gds.sh
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Kerikeri GDS: stream, seal ring, metal fill and picture
+# Kerikeri GDS: stream, seal ring, fill and picture
 set -euo pipefail
 
 work=$STAGE_DIR/gds
@@ -20,8 +20,15 @@ klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd width="$height" -rd height="
 # two had not ended after half an hour on a die of this size, so a script of our own does it.
 FILL_INPUT=$work/sealed.gds FILL_OUTPUT=$work/activ.gds klayout -zz -r flow/activ_fill.py
 
-# Fill the metals inside the seal ring with the kit's script
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$FINAL_GDS" -rd no_activ "$work/activ.gds"
+# Fill the metals inside the seal ring, one process for each metal and four at a time, and merge the fill
+metals="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2"
+printf '%s\n' $metals | xargs -P 4 -I '{}' env FILL_METAL='{}' FILL_INPUT="$work/activ.gds" \
+    FILL_OUTPUT="$work/fill_{}.gds" klayout -zz -r flow/metal_fill.py
+parts=""
+for metal in $metals; do
+    parts="$parts $work/fill_$metal.gds"
+done
+FILL_INPUT=$work/activ.gds FILL_PARTS=$parts FILL_OUTPUT=$FINAL_GDS klayout -zz -r flow/fill_merge.py
 echo "gds: wrote $FINAL_GDS, $(du -m "$FINAL_GDS" | cut -f1) MB"
 
 # Draw the picture
