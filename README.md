@@ -26,7 +26,7 @@ The design is **not signed off**. The RTL is frozen, and the outline of RTL free
 | SRAM macros | ten | ten | sign-off `macros` |
 | core outline | portrait near 1.6:1 at 54% | 1,558 x 2,493 um (1.60:1), 54% at the floorplan, 61.4% after routing | `make signoff-scripts` |
 
-Every miss stands in `signoff/pending` with its figure and cause. What is closed: the scan heads and tails (shift passes setup and hold at both corners), the `spi_cs_n` crossing bound, the crossings and the constraints in every mode, and the routed setup of the lanes, which the lane regions took from -10.08 ns to inside the period (the worst path is now the dispatcher's, at -1.30 ns). What is open: hold in func and capture, which comes from the skew of the clock trees below the clock gates (`runs/clock_tree.rst`); clock-pin slew, the port skews and the output setup that the late output registers cost; the router's shorts of six nets through the pad bodies east of the FIFO, fixed in the flow after this run by a keep-out at global route (`runs/lane_regions.rst`); the metal density and the own GatPoly fill; the ECO stage; and utilization.
+Every miss stands in `signoff/pending` with its figure and cause. What is closed: the scan heads and tails (shift passes setup and hold at both corners), the `spi_cs_n` crossing bound, the crossings and the constraints in every mode, and the routed setup of the lanes, which the lane regions took from -10.08 ns to inside the period (the worst path is now the dispatcher's, at -1.30 ns). What is open: hold in func and capture, which comes from the skew of the clock trees below the clock gates (`runs/clock_tree.rst`); clock-pin slew, the port skews and the output setup that the late output registers cost; the router's shorts of six nets through the pad bodies east of the FIFO, fixed in the flow after this run by a keep-out at global route (`runs/lane_regions.rst`); the metal density and the GatPoly fill, which a new fill clears on the kit's deck but no sign-off run has read (`runs/fill.rst`); the ECO stage; and utilization.
 
 ## Documents
 
