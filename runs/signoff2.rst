@@ -70,3 +70,5 @@ What was not run
 DRC (except density), LVS, routing, IR drop, RTL equivalence, goals and the record. The project's own checks on the same database all ran (``make signoff-scripts``): the scan shift simulation passes on all eight chains and its three faulty runs fail, the stagger passes at both corners (smallest gap 2.12 ns at the fast corner, shares 26.4, 25.0, 23.4 and 25.2%), hold buffers take 2.21% of the cell area, the shift IR drop is 0.743% (VDD) and 0.537% (VSS) at 1.25 x, TopMetal2 spacing has no pair closer than 5 um, the four-state check passes and fails without its reset, and the floorplan check fails on utilization alone (61.4% against 54% within 4 points).
 
 The ECO stage was tried on this database with the pad-body keep-out. It read the routed database past the point where ``DRT-1010`` had stopped it before, since the nets on pad and SRAM pins are now routed again, but it unrouted 12,225 nets for the new route, and the detailed router's first round ended with 859,233 markers (177,066 of them Metal2 minimum area). It was stopped there.
+
+A partial run after the kill (``signoff run ... --only routing,ir,equiv,rtl,goals`` with its own output folder, the run then no sign-off) passed equiv (6 of 6), rtl (6 of 6, with ``test_mode`` and ``scan_en`` at 0) and ir (2 of 2, static, every core supply pad a source). Its routing and goals checks had not ended when this record was written.

@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the sign-off run of commit 624225d (`runs/signoff2.rst`) and the project's own checks on the same database, unless it names another run. That run was killed by the out-of-memory handler before its DRC, LVS, routing, IR and record checks ended, so it gave no verdict, and the rows of those checks name the first whole run (`runs/signoff.rst`, commit 0de02f7). `runs/runs.rst` lists every run.
+The design is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the sign-off run of commit 624225d (`runs/signoff2.rst`) and the project's own checks on the same database, unless it names another run. That run was killed by the out-of-memory handler before its DRC, LVS, routing, IR and record checks ended, so it gave no verdict; a partial run then passed IR and RTL equivalence, and the rows of the other unjudged checks name the first whole run (`runs/signoff.rst`, commit 0de02f7). `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -16,7 +16,7 @@ The design is **not signed off**. The RTL is frozen, and the outline of RTL free
 | hold, slow and fast corners | 0 ns or better | func -3.17 ns (slow) and -1.51 ns (fast) at the dispatcher queue, removal -2.86 ns; shift +1.48 ns (slow), +0.57 ns (fast) | sign-off `slack` |
 | routing | no marker, no antenna | 631 router markers, 618 of them shorts of six nets through the pad bodies east of the FIFO (not judged by sign-off); 3 antenna nets | route log, sign-off `antenna` |
 | DRC and LVS | kit decks clean | density deck 43 markers (metal fill coverage, Metal2 global density); main deck and LVS did not end; first run: 4,136 DRC markers, 1 LVS short | sign-off `drc` and `lvs` |
-| static IR drop, functional | 1.6% at 1 x (2% at 1.25 x) | 0.645% (7.7 mV) at 86.2 mW in the first run; not judged in this one | sign-off `ir` and `power`, `runs/signoff.rst` |
+| static IR drop, functional | 1.6% at 1 x (2% at 1.25 x) | passes (partial run); 0.645% (7.7 mV) at 86.2 mW in the first run | sign-off `ir` and `power` |
 | static IR drop, random-fill shift | 2% at 1.25 x | VDD 0.743%, VSS 0.537% at 1.25 x (79.4 mW at 1 x with every net toggling at probability one half, estimated parasitics) | `make signoff-scripts` (`scripts/ir_drop.py`) |
 | stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.12 ns at the fast corner (estimated parasitics) | `make signoff-scripts` |
 | hold buffers | under 8% of cell area | 2.21% (1,997 cells), every mode's repair together | `make signoff-scripts` |
