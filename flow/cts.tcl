@@ -126,8 +126,17 @@ foreach {pin name} $sram_clocks {
         [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
-# Legalize the tree buffers
+# Legalize the tree buffers, then move each to the loads that it drives and legalize again
+source flow/clock_placement.tcl
+clock_placement::report $block "as built"
 detailed_placement
+clock_placement::report $block "legalized"
+clock_placement::place $block
+clock_placement::repeat_delay_lines $block 1000
+clock_placement::invert_at_root $block [[[$block findInst u_core.u_sensor_clock_mux.u_cell] findITerm X] getNet] \
+    $::env(CTS_CLUSTER_SIZE)
+detailed_placement
+clock_placement::report $block "moved to their loads"
 
 # Read the constraints again now that the tree is built, with propagated clocks
 set ::clock_tree_built 1
@@ -139,6 +148,14 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_clock_skew
+
+# Bring the output registers to the core clock's mean latency
+set output_ports {out_valid out_sop}
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend output_ports out_data\[$bit\]
+}
+clock_placement::hoist_port_gates $block core_clk $output_ports $::env(CTS_CLUSTER_SIZE)
+estimate_parasitics -placement
 
 # Repair setup, then hold with a small margin, at both corners
 repair_design

@@ -98,7 +98,7 @@ endif
 # Clock trees, the SDC again with the tree built, setup and hold repair
 $(CTS_DIR)/stage.hash: $(SCAN_DIR)/stage.hash FORCE
 	@env $(call settings,$(CTS_SETTINGS)) STAGE_DIR=$(CTS_DIR) SCAN_DB=$(SCAN_DB) \
-	    STAGE_INPUTS="$(SCAN_DB) flow/setup.tcl flow/tree.sh flow/cts.tcl flow/hold_modes.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_INPUTS="$(SCAN_DB) flow/setup.tcl flow/tree.sh flow/cts.tcl flow/clock_placement.tcl flow/hold_modes.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
 	    STAGE_SETTINGS="$(call settings,$(CTS_SETTINGS))" \
 	    flow/stage.sh cts $(CTS_DIR) -- flow/tree.sh
 

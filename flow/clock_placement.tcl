@@ -1,0 +1,349 @@
+# Kerikeri clock buffer placement after the tree builder
+#
+# The builder places its buffers on the points of an H-tree over each group's sinks. Where such a point falls on the
+# lane SRAM column, legalization pushes the buffer to the edge of the SRAM pair, and on the lane-region placement
+# 616 of 5,954 clock drivers stood over 100 um from the loads they drive, leaves among them (980 um at worst).
+# The routed slew misses, the late gated branch of the dispatcher's queue and the hold misses that it causes come
+# from those wires (runs/clock_tree.rst). This pass moves each tree buffer, leaves first, to the centre of the pins
+# that it drives, so that each net of the tree spans its own loads and the long wire, if any, is driven by the buffer
+# above on a net with few loads. The builder's repeaters on long trunks keep their places. A buffer that is the only load of a clock gate or a clock mux is put beside that
+# cell instead, since those cells drive weakly (sg13g2_slgcp_1). The caller legalizes afterwards.
+
+namespace eval clock_placement {}
+
+# The output net of an instance, or NULL
+proc clock_placement::output_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
+    }
+    return NULL
+}
+
+# The centre of an instance's box
+proc clock_placement::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The mean place of the loads of a net
+proc clock_placement::load_centre {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [clock_placement::centre [$pin getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The distances of the tree buffers from their loads' centre, in um: count over 50 and 100 um, and the worst
+proc clock_placement::report {block label} {
+    set dbu [$block getDbUnitsPerMicron]
+    set over_50 0
+    set over_100 0
+    set worst 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set net [clock_placement::output_net $inst]
+        if {$net eq "NULL"} continue
+        set target [clock_placement::load_centre $net]
+        if {$target eq {}} continue
+        lassign [clock_placement::centre $inst] x y
+        set distance [expr {(abs([lindex $target 0] - $x) + abs([lindex $target 1] - $y)) / double($dbu)}]
+        incr count
+        if {$distance > 50} {incr over_50}
+        if {$distance > 100} {incr over_100}
+        if {$distance > $worst} {set worst $distance}
+    }
+    puts [format "clock placement %s: %d tree buffers, %d over 50 um and %d over 100 um from their loads, worst %.0f um" \
+        $label $count $over_50 $over_100 $worst]
+}
+
+# Move the tree buffers. Returns the number moved.
+proc clock_placement::place {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    # Height of each tree buffer above its leaves: 0 for a buffer that drives no tree buffer
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf* [$inst getName]] && [clock_placement::output_net $inst] ne "NULL"} {
+            lappend buffers $inst
+        }
+    }
+    set height [dict create]
+    set changed 1
+    foreach inst $buffers {
+        dict set height [$inst getName] 0
+    }
+    while {$changed} {
+        set changed 0
+        foreach inst $buffers {
+            set level 0
+            foreach pin [[clock_placement::output_net $inst] getITerms] {
+                if {![$pin isInputSignal]} continue
+                set load [$pin getInst]
+                if {[dict exists $height [$load getName]]} {
+                    set level [expr {max($level, [dict get $height [$load getName]] + 1)}]
+                }
+            }
+            if {$level > [dict get $height [$inst getName]]} {
+                dict set height [$inst getName] $level
+                set changed 1
+            }
+        }
+    }
+    set order {}
+    foreach inst $buffers {
+        lappend order [list [dict get $height [$inst getName]] $inst]
+    }
+    set moved 0
+    foreach entry [lsort -integer -index 0 $order] {
+        set inst [lindex $entry 1]
+        if {[$inst isFixed]} continue
+        # A buffer that is the only load of a clock gate or mux goes beside it
+        set input_net NULL
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                set input_net [$pin getNet]
+            }
+        }
+        set target {}
+        if {$input_net ne "NULL"} {
+            set driver NULL
+            set loads 0
+            foreach pin [$input_net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver [$pin getInst]
+                } elseif {[$pin isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$driver ne "NULL" && $loads == 1 && [[$driver getMaster] getType] eq "CORE"
+                    && [regexp {slgcp|lgcp|mux2} [[$driver getMaster] getName]]} {
+                set target [clock_placement::centre $driver]
+            }
+        }
+        # A repeater of the builder's, with one tree buffer as its load, keeps its place on the trunk
+        if {$target eq {}} {
+            set net [clock_placement::output_net $inst]
+            set loads [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+            if {[llength $loads] == 1 && [string match clkbuf* [[[lindex $loads 0] getInst] getName]]} continue
+            set target [clock_placement::load_centre $net]
+        }
+        if {$target eq {}} continue
+        lassign [clock_placement::centre $inst] x y
+        if {abs([lindex $target 0] - $x) + abs([lindex $target 1] - $y) < 20 * $dbu} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {[lindex $target 0] - [$master getWidth] / 2}] \
+            [expr {[lindex $target 1] - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "clock placement: $moved tree buffers moved to their loads"
+    return $moved
+}
+
+# Drive a clock's inverted sinks from inverters at the clock's root, one sg13g2_inv_4 for each cluster of at most
+# eight sinks, beside them. Synthesis gives the sensor's falling-edge registers one inverter, which the tree builder
+# takes for a sink: an sg13g2_inv_1 at the bottom of the tree with 15 loads across 350 um, which added 0.67 ns to
+# the falling branch at the slow corner on top of the pad's falling edge, 0.58 ns behind its rising one. From the
+# root, the inverted branch skips the builder's buffer levels instead.
+proc clock_placement::invert_at_root {block root cluster_size} {
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_inv_4]
+    set leaves [list $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal] || ![string match clkbuf* [[$pin getInst] getName]]} continue
+            set next [clock_placement::output_net [$pin getInst]]
+            if {$next ne "NULL"} {
+                lappend leaves $next
+                lappend queue $next
+            }
+        }
+    }
+    set count 0
+    foreach net $leaves {
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inverter [$pin getInst]
+            if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} continue
+            set output [clock_placement::output_net $inverter]
+            if {$output eq "NULL"} continue
+            set loads [lsort -integer -index 1 [lmap load [$output getITerms] {
+                if {![$load isInputSignal]} continue
+                list $load [lindex [clock_placement::centre [$load getInst]] 1]
+            }]]
+            if {[llength $loads] == 0} continue
+            set clusters [expr {([llength $loads] + $cluster_size - 1) / $cluster_size}]
+            set share [expr {([llength $loads] + $clusters - 1) / $clusters}]
+            for {set first 0} {$first < [llength $loads]} {incr first $share} {
+                set name clkinv_[$inverter getName]_$count
+                set new [odb::dbInst_create $block $master $name]
+                set new_net [odb::dbNet_create $block ${name}_net]
+                $new_net setSigType CLOCK
+                [$new findITerm A] connect $root
+                [$new findITerm Y] connect $new_net
+                set cluster {}
+                foreach entry [lrange $loads $first [expr {$first + $share - 1}]] {
+                    set load [lindex $entry 0]
+                    $load disconnect
+                    $load connect $new_net
+                    lappend cluster $load
+                }
+                lassign [clock_placement::load_centre $new_net] x y
+                $new setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                $new setPlacementStatus PLACED
+                puts "clock placement: $name drives [llength $cluster] sinks from [$root getName]"
+                incr count
+            }
+            foreach load [$inverter getITerms] {
+                $load disconnect
+            }
+            odb::dbInst_destroy $inverter
+            odb::dbNet_destroy $output
+        }
+    }
+    return $count
+}
+
+# Clock the registers behind output ports near the clock's mean latency, which sets the port budgets.
+# The packer's output registers load through a clock gate, and the gate with the tree below it put them 1.5 ns after
+# the core clock's mean at the slow corner, against a port skew limit of 0.5 ns. Each such gate is moved up its own
+# tree, never past the group's clock mux, to the net whose arrival brings the registers closest to the mean.
+# The registers behind an output port, through its pad, buffers and the scan-out selection
+proc clock_placement::port_registers {block port} {
+    set found {}
+    set queue [list [list [[$block findBTerm $port] getNet] 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net depth
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {![$pin isOutputSignal] || [string match bondpad* [[$inst getMaster] getName]]} continue
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend found $inst
+                continue
+            }
+            if {$depth >= 6} continue
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] in [list NULL $net]} continue
+                if {[[$input getNet] getSigType] in {POWER GROUND}} continue
+                lappend queue [list [$input getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+proc clock_placement::hoist_port_gates {block clock ports cluster_size} {
+    set latencies {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lappend latencies [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set gates [dict create]
+    set registers {}
+    foreach port $ports {
+        set behind [clock_placement::port_registers $block $port]
+        if {[llength $behind] == 0} {
+            puts "clock placement: no register found behind $port"
+        }
+        lappend registers {*}$behind
+    }
+    foreach inst [lsort -unique $registers] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        while {[$net getFirstOutput] ne "NULL" && [string match clkbuf* [[[$net getFirstOutput] getInst] getName]]} {
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+        dict lappend gates [[$driver getInst] getName] [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    dict for {name arrivals} $gates {
+        set gate [$block findInst $name]
+        set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set gate_arrival [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+        set best NULL
+        set best_error [expr {abs($registers - $mean)}]
+        set net [[$gate findITerm CLK] getNet]
+        while {[$net getFirstOutput] ne "NULL" && [string match clkbuf* [[[$net getFirstOutput] getInst] getName]]} {
+            set buffer [[$net getFirstOutput] getInst]
+            set net [[$buffer findITerm A] getNet]
+            set arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+            set error [expr {abs($registers - $gate_arrival + $arrival - $mean)}]
+            set loads [llength [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]]
+            if {$error < $best_error && $loads < $cluster_size} {
+                set best $net
+                set best_error $error
+            }
+        }
+        puts [format "clock placement: %s with %d port registers at %.2f ns against a mean of %.2f ns" $name \
+            [llength $arrivals] $registers $mean]
+        if {$best eq "NULL"} continue
+        set old [[$gate findITerm CLK] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $best
+        puts [format "clock placement: %s moves to %s, registers expected %.2f ns from the mean" $name [$best getName] \
+            $best_error]
+        # Remove buffers left without loads
+        while {$old ne "NULL" && [llength [lmap pin [$old getITerms] {if {![$pin isInputSignal]} continue; set pin}]] == 0} {
+            set driver [$old getFirstOutput]
+            if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
+            set buffer [$driver getInst]
+            set above [[$buffer findITerm A] getNet]
+            foreach pin [$buffer getITerms] {
+                $pin disconnect
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $old
+            set old $above
+        }
+    }
+}
+
+# Repeat the long nets from the stagger delay lines to their group clock muxes. A line's last delay cell drove up to
+# 1,470 um of wire to its mux (418 fF against the limit of 300 fF at the slow corner), so a buffer halves the wire.
+proc clock_placement::repeat_delay_lines {block reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
+        set net [clock_placement::output_net $inst]
+        if {$net eq "NULL"} continue
+        set loads [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+        if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] eq "sg13g2_dlygate4sd3_1"} continue
+        lassign [clock_placement::centre $inst] x y
+        lassign [clock_placement::centre [[lindex $loads 0] getInst]] load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) < $reach * $dbu} continue
+        set name clkrepeat_[string map {\\ {} [ _ ] _ . _} [$inst getName]]
+        set buffer [odb::dbInst_create $block $master $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $new_net setSigType CLOCK
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $new_net
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $new_net
+        $buffer setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock placement: %s repeats %s, %.0f um to its load" $name [$net getName] \
+            [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]]
+        incr count
+    }
+    return $count
+}
