@@ -6,6 +6,8 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG = signoff/kerikeri.toml
 SIGNOFF_CORES ?= 8
+# --record for a run that renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test model-test tables unit bench fourstate function ci signoff signoff-scripts picture
 
@@ -53,7 +55,7 @@ SIGNOFF_OUT = build/signoff/kerikeri
 CHECKS_OUT = build/checks
 signoff: gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: passed"

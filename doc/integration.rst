@@ -146,7 +146,7 @@ The four groups see the shift edge one after another, at least 2 ns apart at the
 Chain lengths
 ~~~~~~~~~~~~~
 
-A chain's length in shift cycles is its flop count plus one for its tail. The head adds no cycle, since it takes the tester's bit in the cycle in which the tester drives it. The table gives the flops of each chain in the routed database of the sign-off run (12,809 flops), which had lockup latches at the chain heads instead of the head and tail registers. Take the lengths for the tester from the chain map that the stitching of the final database writes.
+Each chain starts at a head register on the falling edge of the undelayed shift clock and ends at a tail register on its rising edge, with the flops of one stagger group between them. A chain's length in shift cycles is its flop count plus one for its tail. The head adds no cycle, since it takes the tester's bit in the cycle in which the tester drives it. The table gives the flops between head and tail in the release database (12,809 flops in all). The stitching stage writes the chain map of the database that it stitched (``build/flow/scan/chains.tsv``), and the tester's pattern lengths must be taken from that map.
 
 =====  =====  ==================  ===============  ======  ===========
 chain  group  scan input          scan output      flops   group share

@@ -67,7 +67,7 @@ clock              source                            period        modes        
                    through the east pad                            ``capture``
 =================  ================================  ============  ==================  ==============================================
 
-The sensor domain enters the core through the receiver's FIFO, and the SPI shifter through the register file. Every crossing goes through a ``synchronizer`` cell and is bounded in the constraints by a maximum delay of one core period.
+The sensor domain enters the core through the receiver's FIFO, and the SPI shifter through the register file. Every crossing goes through a ``synchronizer`` cell and is bounded in the constraints by a maximum delay of one core period. The one exception is ``spi_cs_n`` into its chip-select synchronizer, which is bounded by its 20 ns board budget plus one core period (27.5 ns), because the host drives it with no relation to any clock of the chip.
 
 ``out_clk`` is made by a single flop and leaves through an output pad like the data. The output data change on the core edge at which ``out_clk`` falls, so the FPGA captures them on the rising edge with half an ``out_clk`` period on either side. ``spi_miso`` changes just after a rising edge of ``spi_sclk``, so the host samples each bit a full period after it was launched.
 
@@ -208,6 +208,13 @@ TopMetal2      horizontal  supply straps, core ring
 =============  ==========  =================================================================================
 
 Signals route on Metal1 to Metal5. The core ring on TopMetal1 and TopMetal2 is fed by the twelve core supply pads. An SRAM's supply pins are Metal4 stripes across its short side. On the unrotated lane SRAMs they run north to south, and the Metal5 straps cross them. On the rotated line buffers, context store and FIFO the stripes run east to west, parallel to Metal5, so these macros are fed from TopMetal1 straps with stacked vias down to Metal4. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in the straps and the ring too, as the kit's rule TM2.bR requires.
+
+Clock trees
+~~~~~~~~~~~
+
+``core_clk`` enters at the north pad and splits at the four group clock multiplexers, below which the tree builder of the flow builds one tree for each group's clock gates and one for its ungated flops, with at most eight sinks on a leaf, since the kit's fanout limit of 8 binds clock nets too. ``sensor_clk`` and ``spi_sclk`` get trees of their own from their pads. The SRAM clock pins are taken off their nets while the trees are built and then hung on the nearest leaf of their own group that has room, so that an SRAM is clocked with the flops that write it and not on a macro tree of its own, clocked well ahead.
+
+The builder places its buffers on an H-tree over each group's sinks, and where such a point falls on the lane SRAM column, legalization pushes the buffer to the edge of the SRAM pair. The tree stage therefore moves every tree buffer, leaves first, to the centre of the pins that it drives, and puts a buffer that is a clock gate's only load beside that gate, whose ``sg13g2_slgcp_1`` output drives weakly. The long wire of a branch is then driven by the buffer above it, on a net with few loads. The sensor's falling-edge registers are driven by ``sg13g2_inv_4`` inverters at the sensor clock's root, one for each eight registers, so that both edges' capture flops see nearly the same latency. A buffer halves the long net from the group 2 delay line to its clock multiplexer. After the constraints are read with the trees built, the clock pin of the packer's output register gate is moved up its own tree to the net whose latency is nearest the core clock's mean, which sets the port skew of ``out_data``, ``out_valid`` and ``out_sop``. The record of the clock trees in ``runs/`` gives the figures.
 
 Sizes and margins
 -----------------

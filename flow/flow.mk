@@ -169,3 +169,9 @@ handoff: gds
 	@cp flow/constraints/*.sdc $(HANDOFF_DIR)/flow/constraints/
 	@cp flow/constraints/test/*.sdc $(HANDOFF_DIR)/flow/constraints/test/
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/flow/constraints $(HANDOFF_DIR)/flow/constraints/test
+	@echo "handoff: reading the views back, log in $(HANDOFF_DIR)/read_back.log"
+	@{ $(PYTHON) scripts/read_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(FINAL_DIR)/$(DESIGN_TOP).def \
+	    && env $(call settings,$(HANDOFF_SETTINGS)) HANDOFF_DIR=$(HANDOFF_DIR) \
+	        openroad -no_init -no_splash -exit scripts/read_handoff.tcl; } > $(HANDOFF_DIR)/read_back.log 2>&1 \
+	    || { tail -n 30 $(HANDOFF_DIR)/read_back.log; echo "handoff: read-back failed" >&2; exit 1; }
+	@grep -E "^(PASS|FAIL)|read-back" $(HANDOFF_DIR)/read_back.log

@@ -60,3 +60,51 @@ The trial tree gives each group one tap for each floorplan tile (23 taps, cut wh
      - 2.55, 2.65, 3.11 ns
 
 The tiled tree halves the slew misses, meets the ``sensor_clk`` port skew, narrows the latency range and needs fewer hold buffers, but it was not adopted. In every trial a clock gate cloned during repair was left with its clock pin unconnected, which leaves 16 flops of the vertical wavelet's assembly unclocked, and the rule that hangs each SRAM clock pin on the nearest ungated-register leaf of its own group, with repeaters, put 188 of the 198 slow-corner hold misses on SRAM inputs. Hanging the SRAM pins by the registers that launch into them was tried first and failed: the best leaf held only 4 to 12 of those registers, and all six lane SRAMs' A ports went beside one leaf, 2.5 mm away from some of them. A tree stage that adopts the trial needs a check that fails on any clock gate with an unconnected clock pin, and a rule for the SRAM pins that does not add hold misses. Padding with chained ``sg13g2_dlygate4sd3_1`` cells gives 0.58 to 0.68 ns a stage at the slow corner, and the stagger report must accept those cells on clock paths.
+
+Buffers moved to their loads
+----------------------------
+
+The builder's own placement was the larger cause. On the lane-region placement it put 606 of its 4,997 tree buffers more than 100 um from the centre of the pins that they drive (worst 1,220 um), leaves among them, and legalization added seven more. The routed hold miss of -3.17 ns at the dispatcher's queue came from two such wires: clock gate ``_184621_`` (``sg13g2_slgcp_1``) drove 327 um (411 fF, 1.9 ns of slew) to the root of its tree, and a leaf buffer 300 um from the queue flops drove 553 fF.
+
+The tree stage now runs ``flow/clock_placement.tcl`` after the builder. It moves each tree buffer, leaves first, to the centre of its loads, puts a buffer that is the only load of a clock gate or clock mux beside that cell, and leaves the builder's repeaters on the trunks where they are (1,716 buffers moved, 225 left over 100 um, nearly all repeaters). It drives the sensor's 15 falling-edge registers from two ``sg13g2_inv_4`` at the sensor clock's root instead of one ``sg13g2_inv_1`` at the bottom of the tree, adds a buffer halfway along the 1,437 um net from the group 2 delay line to its clock mux (418 fF before), and, once the constraints are read with propagated clocks, moves the clock pin of the output registers' gate (``_184680_``, 26 registers, 1.49 ns after the core clock's mean) up its own tree to the net that brings them nearest the mean.
+
+The figures below were read one corner at a time, on the previous run's stitched placement with placement parasitics (tree stage) and on this run's global routes (global-route stage, ``build/flow/grt``). The stagger figures are from ``tests/scan/stagger.sh`` on the tree-stage database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - builder's placement
+     - buffers moved
+   * - clock pins over 150 ps, slow, tree stage
+     - 522
+     - 274
+   * - ``core_clk`` latency spread, slow, tree stage
+     - 5.32 ns
+     - 2.31 ns
+   * - ``sensor_clk`` port skew, slow and fast, tree stage
+     - 1.05 ns
+     - 0.31 and 0.125 ns
+   * - ``core_clk`` port skew, slow, tree stage
+     - 1.51 ns
+     - 0.16 ns
+   * - ``out_data`` setup, slow, tree stage
+     - -0.49 ns
+     - +1.39 ns
+   * - func setup after repair, slow, global route
+     - +0.02 ns
+     - +0.21 ns
+   * - func hold, slow, global route
+     - -0.51 ns on 31 endpoints (dispatcher queue)
+     - -0.18 ns, TNS -2.03 ns (context store ``A_DIN``)
+   * - func hold, fast, global route
+     - -0.25 ns on 67 endpoints
+     - -0.10 ns, TNS -1.97 ns
+   * - overflow at global route
+     - 1,256
+     - 1,146
+   * - smallest stagger gap, fast corner
+     - 2.12 ns (group 2 to 3)
+     - 2.22 ns (group 2 to 3)
+
+Without the delay-line buffer the smallest gap fell to 1.99 ns, since moving group 2's clock buffers to their loads made that group later. The buffer takes 1.4 mm of wire off the last cell of group 2's delay line, so the group's clock arrives earlier and the gap to group 3 widens. The stage's own reports, which time both corners in one session, still read -3.43 ns at ``out_data`` and -1.16 ns of removal at the dispatcher's queue, because such a session mixes the corners' clock latencies, as found above.

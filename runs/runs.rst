@@ -257,6 +257,26 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 43 [11]
      - 76,974 cells, 61.4%
      - signoff2.rst
+   * - cts
+     - tree buffers moved to their loads
+     - -3.43 [7]
+     - -0.25
+     - -57.8
+     - +0.05 [8]
+     -
+     -
+     - 2.360 mm2, 61%
+     - clock_tree.rst
+   * - grt
+     - tree buffers moved to their loads
+     - +0.21 [12]
+     - +0.21
+     - 0.00
+     - -0.18 [12]
+     - 1,146
+     -
+     - 2.381 mm2, 61%
+     - clock_tree.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -279,3 +299,5 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [10] Func hold at the slow corner; shift passes at both corners.
 
 [11] The density deck alone; the main DRC deck and LVS did not end.
+
+[12] One corner at a time on the global routes; hold -0.18 ns at the slow corner and -0.10 ns at the fast corner. The stage's own session, with both corners, reads -0.13 ns of setup and -1.16 ns of removal.

@@ -2,10 +2,13 @@
 """Static IR drop of the final layout for one workload, at 1.25 times its power, against 2% of the supply."""
 
 import argparse
+import csv
 import os
 import re
+import struct
 import subprocess
 import sys
+import zlib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -13,6 +16,69 @@ SUPPLY_V = 1.2
 POWER_FACTOR = 1.25
 LIMIT_PCT = 2.0
 REPORT = re.compile(r"Net\s*:\s*(\S+).*?Total power\s*:\s*(\S+) W.*?Worstcase IR drop\s*:\s*(\S+) V", re.S)
+
+
+def worst_node(voltage_file, supply):
+    """The node with the largest drop from its rail's supply: drop in V, instance, x and y in um"""
+    worst = None
+    with open(voltage_file) as table:
+        for row in csv.DictReader(table, skipinitialspace=True):
+            drop = abs(supply - float(row["Voltage"]))
+            if worst is None or drop > worst[0]:
+                worst = (drop, row["Instance"], float(row["X location"]), float(row["Y location"]))
+    if worst is None:
+        raise ValueError(f"{voltage_file} holds no node")
+    return worst
+
+
+RAMP = [(0.0, (255, 255, 255)), (0.33, (255, 220, 0)), (0.66, (230, 40, 0)), (1.0, (110, 0, 0))]
+
+
+def colour(level):
+    for (low, low_rgb), (high, high_rgb) in zip(RAMP, RAMP[1:]):
+        if level <= high:
+            share = (level - low) / (high - low)
+            return [int(a + (b - a) * share) for a, b in zip(low_rgb, high_rgb)]
+    return list(RAMP[-1][1])
+
+
+def write_map(voltage_files, picture, bin_um=10.0):
+    """Draw the largest drop of every 10 um square of both rails side by side, white at 0 and dark red at the worst"""
+    grids = []
+    for voltage_file, supply in voltage_files:
+        cells = {}
+        with open(voltage_file) as table:
+            for row in csv.DictReader(table, skipinitialspace=True):
+                key = (int(float(row["X location"]) // bin_um), int(float(row["Y location"]) // bin_um))
+                cells[key] = max(cells.get(key, 0.0), abs(supply - float(row["Voltage"])))
+        grids.append(cells)
+    width = max(key[0] for cells in grids for key in cells) + 1
+    height = max(key[1] for cells in grids for key in cells) + 1
+    worst = max(value for cells in grids for value in cells.values()) or 1.0
+    gap = 4
+    rows = []
+    for y in range(height - 1, -1, -1):
+        row = bytearray([0])
+        for index, cells in enumerate(grids):
+            if index:
+                row += bytes([255, 255, 255]) * gap
+            for x in range(width):
+                if (x, y) not in cells:
+                    row += bytes([235, 235, 235])
+                    continue
+                row += bytes(colour(cells[(x, y)] / worst))
+        rows.append(bytes(row))
+    total_width = len(grids) * width + (len(grids) - 1) * gap
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+
+    with open(picture, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n")
+        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", total_width, height, 8, 2, 0, 0, 0)))
+        image.write(chunk(b"IDAT", zlib.compress(b"".join(rows), 9)))
+        image.write(chunk(b"IEND", b""))
+    return worst
 
 
 def main():
@@ -55,12 +121,20 @@ def main():
 
     # Scale the drop with the power: the grid is linear, so 1.25 times the current gives 1.25 times the drop
     failed = False
+    supplies = {"VDD": SUPPLY_V, "VSS": 0.0}
     for net, (power, drop) in sorted(rails.items()):
         scaled = 100.0 * POWER_FACTOR * abs(drop) / SUPPLY_V
         verdict = "pass" if scaled <= LIMIT_PCT else "FAIL"
         failed |= verdict == "FAIL"
+        node_drop, instance, x, y = worst_node(out / f"{net}.voltage.csv", supplies[net])
         print(f"ir: {verdict} {net}: {1000 * power:.1f} mW, worst drop {1000 * abs(drop):.2f} mV at 1 x, "
-              f"{scaled:.3f}% of {SUPPLY_V} V at {POWER_FACTOR} x, limit {LIMIT_PCT}%")
+              f"{scaled:.3f}% of {SUPPLY_V} V at {POWER_FACTOR} x, limit {LIMIT_PCT}%; "
+              f"worst cell {instance} at ({x:.0f}, {y:.0f}) um, {1000 * node_drop:.2f} mV")
+
+    # Draw the drop map, VDD on the left and VSS on the right
+    picture = out / f"ir_{args.workload}.png"
+    worst = write_map([(out / f"{net}.voltage.csv", supplies[net]) for net in ("VDD", "VSS")], picture)
+    print(f"ir: drop map in {picture}, dark red at {1000 * worst:.2f} mV")
     print("ir: FAIL" if failed else "ir: PASS")
     return 1 if failed else 0
 
