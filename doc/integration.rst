@@ -164,27 +164,31 @@ chain  group  scan input          scan output      flops   group share
 Views
 -----
 
-``make handoff`` builds the views from the final database into ``build/handoff``, after the flow has run to the GDS. The database is the routed one, without the ECO stage.
+``make handoff`` builds the views from the final database into ``build/handoff``, after the flow has run to the GDS, and then reads them back. The database is the routed one, without the ECO stage.
 
 =========  ================================  ========================================================================================
 view       files                             contents
 =========  ================================  ========================================================================================
 GDS        ``kerikeri_chip.gds``             the whole die, 2,259 x 3,194 um: pad ring and bond pads, the kit's SRAM layouts, the
-                                             seal ring, Activ and GatPoly fill and the kit's metal fill
+                                             seal ring, Activ and GatPoly fill and metal fill
 LEF        ``kerikeri_chip.lef``             the die's outline as one block, its 42 signal pins and the supply nets VDD, VSS, IOVDD
                                              and IOVSS with one port on each bond pad (70 x 70 um on TopMetal2), and an obstruction
                                              over the die on Metal1 to TopMetal2
-Liberty    ``kerikeri_chip.slow.lib``,       a timing model of the chip at its pads in the functional mode, with propagated clocks,
-           ``kerikeri_chip.fast.lib``        one for each corner
+Liberty    ``kerikeri_chip.slow.lib``,       a timing model of the chip at its pads in the functional mode, with propagated clocks
+           ``kerikeri_chip.typ.lib``,        and the scan-data exceptions, one for each corner
+           ``kerikeri_chip.fast.lib``
 netlist    ``kerikeri_chip.v``               flat Verilog of the routed chip: pad cells, SRAMs, clock trees, scan chains, repair
                                              buffers, decap and fill cells
 SPEF       ``kerikeri_chip.slow.spef``,      the parasitics of the routed wires from the kit's extraction rules. The rules hold one
-           ``kerikeri_chip.fast.spef``       process corner, so both files carry the same extraction
-SDC        ``sdc/*.sdc``                     ``func.sdc``, ``capture.sdc`` and ``shift.sdc`` with the clock, board, port, reset and
-                                             scan files that they read
+           ``kerikeri_chip.typ.spef``,       process corner, so the three files carry the same extraction
+           ``kerikeri_chip.fast.spef``
+SDC        ``flow/constraints/*.sdc``,       ``func.sdc``, ``capture.sdc`` and ``shift.sdc`` with the clock, board, port, reset and
+           ``flow/constraints/test/*.sdc``   scan files that they read, and the scan-data exceptions
 =========  ================================  ========================================================================================
 
-The Liberty and SPEF views are built at the slow corner (1.08 V core, 3.0 V pads, 125 C) and the fast corner (1.32 V, 3.6 V, -40 C). The kit's SRAM views of the fast corner are for -55 C. Sign-off also judges the typical corner (1.20 V, 3.3 V, 25 C), where it computes power and clock slew, but no typical view is built. The mode files read the others by their path in the repository (``flow/constraints``), so read them from the repository root. Sign-off adds the scan-data exceptions of ``flow/constraints/test`` to ``func`` and ``capture``. Those are not among the copied files.
+The views are built at the slow corner (1.08 V core, 3.0 V pads, 125 C), the typical corner (1.20 V, 3.3 V, 25 C) and the fast corner (1.32 V, 3.6 V, -40 C). The kit's SRAM views of the fast corner are for -55 C. Each corner's timing model is written in an OpenROAD session that loads that corner alone, since a session with several corners mixes their clock latencies into the model. The mode files read the others by their path from the repository root, and the copies in ``build/handoff`` keep that layout, so read them from ``build/handoff``. Sign-off adds the scan-data exceptions of ``flow/constraints/test/scan_data.sdc`` to ``func`` and ``capture``.
+
+The read-back (``build/handoff/read_back.log``) opens the GDS in KLayout and compares its top cell's box with the DEF's die area and its labels with the LEF's signal pins, compares the LEF's outline with the die and its pins with the netlist's ports, finds every netlist port in each corner's Liberty model, and links the netlist in OpenROAD and annotates each corner's SPEF to it.
 
 What integration must not change
 --------------------------------

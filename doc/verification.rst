@@ -116,6 +116,25 @@ The own checks simulate shift on the netlist of the routed database in Icarus, w
 
 All eight chains passed, with 1,687, 1,687, 1,603, 1,603, 1,501, 1,500, 1,614 and 1,614 flops. The two faulty runs, ``scan_en`` low for one edge and every length one too long, failed as they must. That netlist had lockup latches at the chain heads. The head and tail registers that replace them have not yet been simulated on a final netlist.
 
+Timing exceptions inside one clock
+----------------------------------
+
+Three exceptions of the constraints lie between registers of one clock, and each rests on a test or a proof.
+
+==========================================  ==========================================  ==========================================================
+exception                                   where                                       what holds it
+==========================================  ==========================================  ==========================================================
+hold multicycle of 1 from ``core_clk`` to   ``flow/constraints/output.sdc``, ``func``   the packer bench fails if an output changes at a core
+the output ports, against ``out_clk``       and ``capture``                             edge at which ``out_clk`` does not fall, and the chip
+                                                                                        bench checks ``out_clk`` at half the core rate
+false paths to scan-flop D, clock-gate      ``flow/constraints/shift.sdc``              the scan shift simulation on the final netlist, with every
+GATE and SRAM inputs in ``shift``                                                       functional input and SRAM output changing at random
+false hold paths to scan-flop SCD pins      ``flow/constraints/test/scan_data.sdc``,    sign-off's equivalence of the final netlist with the RTL
+in ``func`` and ``capture``                 ``func`` and ``capture``                    and the gate-level bench runs, both with ``scan_en`` at 0
+==========================================  ==========================================  ==========================================================
+
+The other exceptions bound asynchronous inputs and crossings between clocks (``rst_n``, ``spi_cs_n``, the sensor FIFO and the SPI requests), and sign-off's crossing check judges those.
+
 Layout
 ------
 
