@@ -114,7 +114,7 @@ Scan shift simulation
 
 The own checks simulate shift on the netlist of the routed database in Icarus, with the kit's cell models given a 0.1 ns clock-to-output delay and the stagger delay cells 0.7 ns each, so that group 3 samples about 27 ns after group 0, more than half a period late, as at the slow corner. The simulation shifts a random pattern through all eight chains for 3,374 cycles of 40 ns, drives each bit 5 ns after the rising edge and strobes 5 ns before the next. Meanwhile every functional input and every SRAM output changes at random every 1 to 6 ns, and an SRAM clock edge with an enable high fails the run. This is the assertion behind the false paths of the ``shift`` constraints.
 
-All eight chains passed, with 1,687, 1,687, 1,603, 1,603, 1,501, 1,500, 1,614 and 1,614 flops. The two faulty runs, ``scan_en`` low for one edge and every length one too long, failed as they must. That netlist had lockup latches at the chain heads. The head and tail registers that replace them have not yet been simulated on a final netlist.
+In the release run all eight chains passed on the routed netlist, with their head and tail registers and 1,687, 1,687, 1,603, 1,603, 1,501, 1,500, 1,614 and 1,614 flops between them. The three faulty runs, ``scan_en`` low for one edge, every length one too long and ``spi_miso`` expected high in shift, failed as they must.
 
 Timing exceptions inside one clock
 ----------------------------------
@@ -138,59 +138,18 @@ The other exceptions bound asynchronous inputs and crossings between clocks (``r
 Layout
 ------
 
-The sign-off run judged every check on the routed database. Its verdict is ``SIGNOFF FAIL``, with 21 checks passed and 9 failed. The own checks judge the targets that sign-off does not measure.
+The release run judged every check on the routed database, and its record in ``runs/`` gives each figure. Its verdict is ``SIGNOFF OPEN``: 23 checks passed, and routing, antenna, LVS, slack, clocks and electrical failed, each on the project's list of open items. DRC passed with the kit's decks, and the functional IR drop passed at 0.73% (VDD) and 0.60% (VSS) at 1.25 times 71.3 mW. The own checks passed but for utilization (61.4% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the routed netlist, the stagger (smallest gap 2.21 ns at the fast corner), the hold-buffer share (2.45%), the shift IR drop (0.742% and 0.541% at 1.25 x), the TopMetal2 spacing and the four-state check.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 45 30
-
-   * - target
-     - measured
-     - run
-   * - setup, slow corner, 5% OCV
-     - ``func``: -13.63 ns at ``spi_cs_n`` (a conflict of two limits) and -10.08 ns on ``core_clk``, 1,059 endpoints. ``shift``: -5.52 ns at ``spi_miso`` and the group 3 scan outputs
-     - sign-off run, failed
-   * - hold, slow and fast corners
-     - ``func``: -1.59 ns (slow) and -0.97 ns (fast) at scan-flop SCD pins. ``shift``: -3.18 ns at the chain-head lockup latches. Hold at SRAM pins at the fast corner is an estimate, from the SRAM view at -55 C
-     - sign-off run, failed
-   * - routing
-     - 2 Metal5 shorts of one net over a lane SRAM, 0 antenna violations. The SRAMs' obstructions come from their LEF abstracts
-     - sign-off run, failed
-   * - DRC and LVS
-     - DRC 4,136 markers (fill end caps, SRAM well spacing, metal density), LVS 1 short (the same net). Both exclude the inside of the SRAMs, which are black boxes
-     - sign-off run, failed
-   * - power, functional workload
-     - 86.2 mW at the typical corner, 13.0 mW of it in the SRAMs (estimate)
-     - sign-off run
-   * - static IR drop, functional
-     - VDD 0.645% (7.7 mV), VSS 0.630% at 1 x, against 1.6% (estimate)
-     - sign-off run
-   * - static IR drop, random-fill shift
-     - VDD 0.71%, VSS 0.54% at 1.25 x, from 77.0 mW at the typical corner with placement parasitics (estimate)
-     - own checks
-   * - stagger
-     - 26.3, 25.0, 23.4 and 25.2% of the flops. Gaps of 3.03, 2.69 and 2.45 ns at the fast corner with placement parasitics, against 2 ns
-     - own checks
-   * - hold buffers
-     - 1.67% of cell area (1,476 cells), both modes' repairs together, against 8%
-     - own checks
-   * - TopMetal2 spacing
-     - 0 pairs closer than 5 um (5,179 shapes, 282 wide parts)
-     - own checks
-   * - utilization
-     - 60.6% after routing against 54% at the floorplan, outside the floorplan check's band of 4 points
-     - own checks, failed
-
-The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views. Every miss stands in the project's list of open items with its figure.
+The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views and on placement-estimated parasitics, and so do the stagger gaps.
 
 What was not run
 ----------------
 
-- The ECO stage's database has not been through sign-off, since its detailed route does not finish. No recording run of sign-off was made.
-- The chain head and tail registers have not yet been through the flow, so the scan shift simulation, the stagger check and the shift timing of the final chains are still to run.
+- The ECO stage's database has not been through sign-off, since its detailed route does not finish.
+- The stagger gaps were not measured on extracted parasitics: OpenROAD stopped with signal 11 reading the hand-off SPEF in the stagger script.
 - No test patterns were generated, so the fault coverage of the scan chains is not known. Capture is checked only by static timing.
 - The gate-level runs use zero-delay cells. No simulation with back-annotated delays was run.
-- The hand-off views were built but not checked against the database, and no typical view is built.
+- The hand-off SPEF has 1,172 drivers without parasitics and an empty port section, which were not looked into.
 - The chip bench starts its first frame 1 us after ``rst_n`` rises and 200 ns after the write that ends a soft reset. The shorter bounds of the chapter *Interface* (80 ns after ``rst_n``, and the 32nd edge of the clearing write for the core pipeline) are derived from the RTL and not simulated.
 - The 15 ns window around the rise of ``rst_n``, inside which a transfer may be accepted or ignored, is derived from the constraints. The benches run the RTL with zero delays, where the boundary lies exactly at the rise.
 - The replacement of a drop record that has not yet entered the drop queue is reached by no bench.

@@ -277,6 +277,26 @@ Each row is one run that decided something, at the slow corner for setup and at 
      -
      - 2.381 mm2, 61%
      - clock_tree.rst
+   * - route
+     - release, two antenna rounds
+     -
+     -
+     -
+     -
+     -
+     - 19 [13]
+     - 2.384 mm2, 61%
+     - release.rst
+   * - signoff
+     - release 1.0, every check
+     - -1.89 [14]
+     - -1.35
+     - 487 endpoints
+     - -1.54 [15]
+     -
+     - 0
+     - 1.474 mm2 cells, 61.4%
+     - release.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -301,3 +321,9 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [11] The density deck alone; the main DRC deck and LVS did not end.
 
 [12] One corner at a time on the global routes; hold -0.18 ns at the slow corner and -0.10 ns at the fast corner. The stage's own session, with both corners, reads -0.13 ns of setup and -1.16 ns of removal.
+
+[13] Router markers, all Metal5 shorts of three nets with the supply straps over the lane 2 and 3 SRAMs.
+
+[14] Capture recovery from ``rst_n``; func setup is the ``core_clk`` column.
+
+[15] Func removal at the slow corner at the dispatcher queue; func hold -1.04 ns (slow) and -0.82 ns (fast).

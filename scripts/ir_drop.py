@@ -89,10 +89,25 @@ def main():
     parser.add_argument("--scope", default="", help="instance of the chip in that VCD")
     parser.add_argument("--out", required=True)
     parser.add_argument("--only-pads", nargs="*", default=[], help="feed the rails at these pads alone")
+    parser.add_argument("--voltages", default="", help="draw the map of VDD.voltage.csv and VSS.voltage.csv in this "
+                        "folder, written by another run, and run nothing")
     args = parser.parse_args()
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    supplies = {"VDD": SUPPLY_V, "VSS": 0.0}
+    if args.voltages:
+        files = [(Path(args.voltages) / f"{net}.voltage.csv", supplies[net]) for net in ("VDD", "VSS")]
+        for (path, supply), net in zip(files, ("VDD", "VSS")):
+            if not path.is_file():
+                print(f"ir: FAIL, no {path}")
+                return 1
+            node_drop, instance, x, y = worst_node(path, supply)
+            print(f"ir: {net} worst cell {instance} at ({x:.0f}, {y:.0f}) um, {1000 * node_drop:.2f} mV at 1 x")
+        picture = out / f"ir_{args.workload}.png"
+        worst = write_map(files, picture)
+        print(f"ir: drop map in {picture}, dark red at {1000 * worst:.2f} mV")
+        return 0
     if not Path(args.db).is_file():
         print(f"ir: FAIL, no database at {args.db}")
         return 1
@@ -121,7 +136,6 @@ def main():
 
     # Scale the drop with the power: the grid is linear, so 1.25 times the current gives 1.25 times the drop
     failed = False
-    supplies = {"VDD": SUPPLY_V, "VSS": 0.0}
     for net, (power, drop) in sorted(rails.items()):
         scaled = 100.0 * POWER_FACTOR * abs(drop) / SUPPLY_V
         verdict = "pass" if scaled <= LIMIT_PCT else "FAIL"
