@@ -170,11 +170,11 @@ The data flow runs west to east through three columns, and the SRAMs are placed 
 =========  ========  =====================================================================================
 column     width     contents
 =========  ========  =====================================================================================
-west       470 um    the line buffers, the receiver at the sensor pads, the stabilizer, the wavelet, the
+west       410 um    the line buffers, the receiver at the sensor pads, the stabilizer, the wavelet, the
                      dispatcher, and the context store at the top beside the upper line buffer
 centre     783 um    an 80 um channel kept free of cells, then the six lanes from north to south as
                      horizontal bands
-east       307 um    the packer in a 170 um channel in front of the FIFO's pins, and the output FIFO on
+east       367 um    the packer in a 230 um channel in front of the FIFO's pins, and the output FIFO on
                      the east edge at the output pads
 =========  ========  =====================================================================================
 
@@ -212,7 +212,7 @@ Signals route on Metal1 to Metal5. The core ring on TopMetal1 and TopMetal2 is f
 Clock trees
 ~~~~~~~~~~~
 
-``core_clk`` enters at the north pad and splits at the four group clock multiplexers, below which the tree builder of the flow builds one tree for each group's clock gates and one for its ungated flops, with at most eight sinks on a leaf, since the kit's fanout limit of 8 binds clock nets too. ``sensor_clk`` and ``spi_sclk`` get trees of their own from their pads. The SRAM clock pins are taken off their nets while the trees are built and then hung on the nearest leaf of their own group that has room, so that an SRAM is clocked with the flops that write it and not on a macro tree of its own, clocked well ahead.
+``core_clk`` enters at the north pad and splits at the four group clock multiplexers, below which the tree builder of the flow builds one tree for each group's clock gates and one for its ungated flops, with at most eight sinks on a leaf, since the kit's fanout limit of 8 binds clock nets too. ``sensor_clk`` and ``spi_sclk`` get trees of their own from their pads. The SRAM clock pins are taken off their nets while the trees are built and then hung on the nearest leaf of their own group that has room, so that an SRAM is clocked with the flops that write it and not on a macro tree of its own, clocked well ahead. Before the trees are built, a clock gate whose registers lie both west and east of the lane SRAM column gets a twin with the same enable, test enable and clock, which takes the registers on the far side; each gate then stands in the middle of its own registers, so that no net below a gate crosses the SRAMs.
 
 The builder places its buffers on an H-tree over each group's sinks, and where such a point falls on the lane SRAM column, legalization pushes the buffer to the edge of the SRAM pair. The tree stage therefore moves every tree buffer, leaves first, to the centre of the pins that it drives, and puts a buffer that is a clock gate's only load beside that gate, whose ``sg13g2_slgcp_1`` output drives weakly. The long wire of a branch is then driven by the buffer above it, on a net with few loads. The sensor's falling-edge registers are driven by ``sg13g2_inv_4`` inverters at the sensor clock's root, one for each eight registers, so that both edges' capture flops see nearly the same latency. A buffer halves the long net from the group 2 delay line to its clock multiplexer. After the constraints are read with the trees built, the clock pin of the packer's output register gate is moved up its own tree to the net whose latency is nearest the core clock's mean, which sets the port skew of ``out_data``, ``out_valid`` and ``out_sop``. The record of the clock trees in ``runs/`` gives the figures.
 
@@ -359,7 +359,7 @@ deferred drop write         a dropped block's initial states are written only af
                             states
 SPI reset arming            after ``rst_n`` rises the SPI shifter stays in reset until ``spi_cs_n`` has been  *Interface*, Resets
                             seen high, so a transfer that was running is ignored to its end
-floorplan columns           an 80 um channel west of the lane SRAMs, a 170 um packer channel east of them     *Plan*, Columns and macros
+floorplan columns           an 80 um channel west of the lane SRAMs, a 230 um packer channel east of them     *Plan*, Columns and macros
                             and the context store at the top of the west column, since the planned 40 um
                             channels left 3,496 units of global-route overflow
 stagger groups              the byte buffers of lanes 0 and 1 run in groups 0 and 1, and a stagger step is    *Plan*, Clocks; *Microarchitecture*

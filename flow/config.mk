@@ -51,13 +51,20 @@ RING_MARGIN = 30
 # The channel west of the lane column carries the buses from the dispatcher past the SRAM pairs, which block every
 # vertical layer. The packer fills the wider one east of it, in front of the FIFO's pins.
 MACRO_CHANNEL = 80
-PACKER_CHANNEL = 170
+PACKER_CHANNEL = 230
 MACRO_HALO = 10
 TIE_SEPARATION = 50
 TIE_FANOUT = 8
 
 # placement
 PLACE_DENSITY = 0.62
+# Repairs leave out the weakest buffer, and split any net longer than this, in um. At 500 um placement repair added
+# 2,244 buffers and global route overflowed by 1,091; at 1,000 um, 884 buffers and 747 (runs/wire_estimate.rst).
+# The resizer reads repeaters on nets under 1,257 um as slower than the bare wire (RSZ-0065).
+REPAIR_DONT_USE = sg13g2_buf_1
+MAX_WIRE_LENGTH = 1000
+# The platform's wire capacitance per layer is multiplied by this before every estimate (runs/wire_estimate.rst)
+WIRE_CAP_SCALE = 1.3
 # Metal1 carries the cell pins and rails, so signals are routed from Metal2 up to Metal5
 SIGNAL_LAYERS = Metal2-Metal5
 

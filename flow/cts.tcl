@@ -24,6 +24,89 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 
+# Give each clock gate whose registers lie on both sides of the lane SRAM column a twin on the far side.
+# On the release database the dispatcher's queue gates drove registers 900 um apart across the lane 3 and 4 SRAM
+# pair; their trees had leaves with loads on both sides, clock-pin slew up to 927 ps, and hold and removal misses
+# of -1.04 and -1.54 ns at the queue (runs/release.rst). The twin takes the same enable, test enable and clock, and
+# each gate goes to the middle of its own registers; the caller's legalization finds it a site.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc move_to_loads {inst pins} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [centre_of [$pin getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+}
+set column_west 1e18
+set column_east -1e18
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match -nocase *lane* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set column_west [expr {min($column_west, [$box xMin])}]
+    set column_east [expr {max($column_east, [$box xMax])}]
+}
+set column_middle [expr {($column_west + $column_east) / 2}]
+set twins 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm GATE] eq "NULL"} continue
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set west {}
+    set east {}
+    set far_west 0
+    set far_east 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        lassign [centre_of [$pin getInst]] x y
+        if {$x < $column_middle} {
+            lappend west $pin
+        } else {
+            lappend east $pin
+        }
+        if {$x < $column_west} {
+            set far_west 1
+        } elseif {$x > $column_east} {
+            set far_east 1
+        }
+    }
+    if {!$far_west || !$far_east} continue
+    # The gate keeps the larger side, and the twin drives the other
+    if {[llength $west] >= [llength $east]} {
+        set keep $west
+        set move $east
+    } else {
+        set keep $east
+        set move $west
+    }
+    set twin [odb::dbInst_create $block $master "[$gate getName]_twin"]
+    foreach term {GATE SCE CLK} {
+        set term_net [[$gate findITerm $term] getNet]
+        if {$term_net ne "NULL"} {
+            [$twin findITerm $term] connect $term_net
+        }
+    }
+    set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+    [$twin findITerm GCLK] connect $twin_net
+    foreach pin $move {
+        $pin disconnect
+        $pin connect $twin_net
+    }
+    move_to_loads $gate $keep
+    move_to_loads $twin $move
+    puts "cts: clock gate [$gate getName] keeps [llength $keep] registers, its twin takes [llength $move]"
+    incr twins
+}
+puts "cts: $twins clock gates spanning the lane column twinned"
+
 # Free the kept wrapper cells while the trees are built, since the builder reconnects their clock inputs
 set kept {}
 foreach inst [$block getInsts] {
@@ -158,7 +241,7 @@ clock_placement::hoist_port_gates $block core_clk $output_ports $::env(CTS_CLUST
 estimate_parasitics -placement
 
 # Repair setup, then hold with a small margin, at both corners
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
     -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)

@@ -52,7 +52,7 @@ proc legalize {} {
 # Repair slew, capacitance and fanout on the global routes' parasitics, with the test pins freed as at placement,
 # then legalize and reroute the nets that changed
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental -allow_congestion
 legalize

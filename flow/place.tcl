@@ -46,7 +46,7 @@ foreach region [$block getRegions] {
 # The test pins are freed meanwhile, since the repair leaves nets under case analysis unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Legalize. Where a cell finds no site within the default search, search wider and say so.

@@ -515,7 +515,7 @@ puts "scan chains: $flop_count flops on 8 chains, $added cells added, $joined_ga
 # The test pins are freed meanwhile, since the repair leaves nets under case analysis unbuffered.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 check_placement -verbose

@@ -174,6 +174,11 @@ Hold, removal and clock slew fail at one place. The dispatcher's high row queue 
 
 The global route's estimate of the same tree put the queue's hold within 0.1 ns, so the detailed routes of these clock nets came out much longer than their global routes. The next fix is to clone the gate for each side of the pair, beside its flops, before the tree is built, so that no clock net below a gate crosses the SRAMs, or to keep the queue on one side by a placement region.
 
+Wire estimate
+-------------
+
+The global-route stage ended at -0.13 ns of functional setup, and sign-off read -1.35 ns on the routed layout. Read with its global-route guides and sign-off's slow-corner parasitics, the release database's nets over 30 fF carry 1.4 to 1.5 times their estimated wire capacitance in sum, and one in ten over twice (``wire_estimate.rst``, with the figures and the method's weakness). Placement repair's buffers of one drive (``sg13g2_buf_1``) drove 160 to 290 fF each of that routed wire in about 1 ns, on the reset tree (recovery -0.39 ns) and on the slot state into the lanes' clock gates (setup -1.35 ns).
+
 What was not run
 ----------------
 

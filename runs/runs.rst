@@ -297,6 +297,46 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.474 mm2 cells, 61.4%
      - release.rst
+   * - place
+     - wire capacitance x 1.3, no buf_1, nets split at 500 um
+     - -3.57
+     -
+     -
+     - -0.51
+     -
+     -
+     - 2.248 mm2, 58%
+     - wire_estimate.rst
+   * - grt
+     - the same, clock gates twinned across the lane column
+     - -0.78 [16]
+     - -0.78
+     - -4.3
+     - -1.34 [16]
+     - 1,091
+     -
+     - 2.494 mm2, 64%
+     - wire_estimate.rst
+   * - place
+     - nets split at 1,000 um
+     - -4.10
+     -
+     -
+     - -0.49
+     -
+     -
+     - 2.215 mm2, 57%
+     - wire_estimate.rst
+   * - grt
+     - nets split at 1,000 um
+     - -0.73 [16]
+     - -0.73
+     - -3.3
+     - -0.70 [17]
+     - 747
+     -
+     - 2.436 mm2, 63%
+     - wire_estimate.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -327,3 +367,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [14] Capture recovery from ``rst_n``; func setup is the ``core_clk`` column.
 
 [15] Func removal at the slow corner at the dispatcher queue; func hold -1.04 ns (slow) and -0.82 ns (fast).
+
+[16] The stage's own session with both corners and the capacitance scaled by 1.3; setup is ``core_clk`` at the slow corner, hold the mixed reading of note [8].
+
+[17] One corner at a time on the global routes with the platform's capacitance unscaled: setup +0.39 ns at the slow corner (+1.02 fast), hold -0.70 ns at the slow corner and -0.45 ns at the fast corner, at the lane 5 SRAM's ``B_ADDR``, whose clock comes 0.32 ns after its launching flop's.
