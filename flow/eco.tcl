@@ -14,29 +14,25 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set block [ord::get_db_block]
 
-# Extract the routed wires and annotate them at both corners. An extraction alone is not annotated to the timer, and
-# the global routes' estimate missed up to 250 fF on the nets that sign-off found slow.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $out/$top.routed.spef
+# Annotate the extracted wires at both corners
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out/$top.routed.spef
-}
-
-# Open the global routes for change, and note every cell's master and place. The routes of the nets with router
-# markers went through the pad bodies, which the new routes keep out of.
-source flow/pad_keepout.tcl
-remove_fillers
-global_route -start_incremental -allow_congestion
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 puts "== before the ECO, extracted"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Open the global routes for change, take the fill out, and note every cell's master and place. The routes of the
+# nets with router markers went through the pad bodies, which the new routes keep out of.
+source flow/pad_keepout.tcl
+global_route -start_incremental -allow_congestion
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 
 # Find the signal nets that the router left markers on, in the marker report of its last pass
 set newest ""
@@ -60,35 +56,39 @@ while {[gets $report line] >= 0} {
 close $report
 puts "eco: [llength $marked] signal nets with router markers: $marked"
 
-# Repair slew, capacitance, fanout, setup and hold at both corners. Long nets across the lane bands loaded some gates
-# with 400 fF after routing. The repair leaves out the output ports, whose forwarded clock takes a mix of both
-# corners' latencies in this session, since it would stop at those paths first. Sign-off times them one corner at a
-# time.
+# Repair at both corners on the extracted wires. Setup is repaired by sizing cells up, which moves few of them; on
+# the release database with sign-off's parasitics that took setup from -1.35 to -0.09 ns with 292 cells resized in
+# 43 s (runs/eco.rst). The repair leaves out the output ports, whose forwarded clock takes a mix of both corners'
+# latencies in this session, since it would stop at those paths first. Sign-off times them one corner at a time.
 set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
-
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) -sequence sizeup
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
+# Legalize with every unchanged cell locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
 # Unroute every net of a cell that the ECO added, changed or moved, and the nets with router markers
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
-# The nets on pad and SRAM pins are routed again too. The router reaches their pins off its tracks by a short
-# diagonal piece of wire, which it then cannot read back (DRT-1010).
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isPad] && ![$master isBlock]} continue
+    incr changed
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -108,7 +108,7 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco: [dict size $touched] nets unrouted for the new route"
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets unrouted for the new route"
 global_route -end_incremental -allow_congestion
 
 # Refill the rows and route what changed
@@ -126,6 +126,7 @@ write_def $out/$top.def
 write_verilog $out/$top.v
 
 # Report timing on the extracted wires
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $out/$top.spef
 foreach corner $::env(CORNERS) {

@@ -45,11 +45,11 @@ GRT_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SCAN_DATA_SDC PAD_RING ROUTE_ADJ
                MAX_UTILIZATION HOLD_BUFFER_PERCENT
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SCAN_DATA_SDC ROUTE_ADJUSTMENTS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER FILL_CELLS DIODE_CELL \
                  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
-ECO_SETTINGS = $(ROUTE_SETTINGS) SETUP_MARGIN HOLD_MARGIN MAX_UTILIZATION PAD_RING
+ECO_SETTINGS = $(ROUTE_SETTINGS) SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION PAD_RING
 GDS_SETTINGS = DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR SRAM_DIR MACROS
 settings = $(foreach name,$(1),$(name)='$($(name))')
 
-.PHONY: synth floorplan place scan cts grt route eco gds ci-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco gds eco-gds ci-flow FORCE
 
 synth: $(SYNTH_DIR)/stage.hash
 floorplan: $(FLOORPLAN_DIR)/stage.hash
@@ -60,6 +60,7 @@ grt: $(GRT_DIR)/stage.hash
 route: $(FINAL_DIR)/stage.hash
 eco: $(ECO_DIR)/stage.hash
 gds: $(FINAL_DIR)/gds/stage.hash
+eco-gds: $(ECO_DIR)/gds/stage.hash
 
 # Synthesis
 $(SYNTH_DIR)/stage.hash: FORCE
@@ -117,13 +118,21 @@ $(FINAL_DIR)/stage.hash: $(GRT_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(ROUTE_SETTINGS))" \
 	    flow/stage.sh route $(FINAL_DIR) -- $(OPENROAD) flow/route.tcl
 
-# ECO on the routed database: slew, capacitance, setup and hold repair on the extracted wires and a new route of
-# what changed. It does not yet reach the GDS: its detailed route stops on diagonal wire pieces (DRT-1010).
+# ECO on the routed database: extraction in a session of its own, then slew, capacitance, setup and hold repair on
+# the extracted wires, only new and resized cells moved, and a new route of what changed
 $(ECO_DIR)/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	@env $(call settings,$(ECO_SETTINGS)) STAGE_DIR=$(ECO_DIR) FINAL_DB=$(FINAL_DB) FINAL_DIR=$(FINAL_DIR) \
-	    STAGE_INPUTS="$(FINAL_DB) flow/setup.tcl flow/eco.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_INPUTS="$(FINAL_DB) flow/setup.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
 	    STAGE_SETTINGS="$(call settings,$(ECO_SETTINGS))" \
-	    flow/stage.sh eco $(ECO_DIR) -- $(OPENROAD) flow/eco.tcl
+	    flow/stage.sh eco $(ECO_DIR) -- flow/eco.sh
+
+# Stream, seal ring and fill of the ECO database, which sign-off reads with -D stage=eco
+$(ECO_DIR)/gds/stage.hash: $(ECO_DIR)/stage.hash FORCE
+	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(ECO_DIR) FINAL_DEF=$(ECO_DIR)/$(DESIGN_TOP).def \
+	    FINAL_GDS=$(ECO_GDS) PICTURE=$(ECO_DIR)/layout.png \
+	    STAGE_INPUTS="$(ECO_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
+	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
+	    flow/stage.sh gds $(ECO_DIR)/gds -- flow/gds.sh
 
 # Stream, seal ring and density fill, and the layout picture, of the routed database
 $(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE

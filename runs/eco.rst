@@ -1,0 +1,36 @@
+ECO on the routed database
+==========================
+
+Fourth attempt: repair on sign-off's parasitics, only new and resized cells moved
+----------------------------------------------------------------------------------
+
+Run: an OpenROAD session of its own (6 threads) on the release database (flow of commit b9ddc17), with sign-off's
+extracted parasitics of that database read at the slow and fast corners, the functional constraints, and the output
+ports left out of the repair as in the flow's global-route stage. The script of this trial became ``flow/eco.tcl``,
+with the extraction moved to ``flow/eco_extract.tcl`` in a session of its own.
+
+The three attempts before (``release.rst`` and ``signoff2.rst``) stopped on ``DRT-1010`` at the router's off-track
+pieces at pad and SRAM pins (the database read after an in-session extraction), unrouted 12,225 nets when those pins'
+nets were rerouted to avoid it, or reached 29 markers from 19 when only the two shorted nets were rerouted.
+
+This attempt read the routed database fresh, extracted nothing in its own session, took the fill out, and locked
+every cell whose master did not change before legalizing, so that only the repair's cells moved.
+
+.. code-block:: text
+
+   == before the ECO, sign-off parasitics
+   worst slack max -1.35
+   worst slack min -1.54
+   tns max -162.79
+   setup repair, sizing only:  495 endpoints, WNS -1.352 -> -0.091, 292 cells sized up, 43 s
+   hold repair:                628 endpoints, WNS -1.544 -> -1.083, 2 cells resized, no buffer, 767 s (RSZ-0064)
+   eco4: 908 cells new, resized or moved; 1873 nets unrouted
+   detailed route markers by round: 6,940, 1,704, 1,582, ... 11, 7, 7, 7
+
+Reading
+-------
+- Setup: sizing alone closes nearly all of the -1.35 ns that sign-off read, on sign-off's own parasitics.
+- Hold: the repair found no buffer that would not break setup, which fits the cause in ``release.rst``: the queue's
+  hold misses are the skew of its gated tree, and the paths that miss hold miss setup on the same flops.
+- Route: no ``DRT-1010``; the router reran its first pass over the whole die (18 minutes on 6 threads) and came down
+  to 7 markers, where it stayed round after round.
