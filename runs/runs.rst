@@ -337,6 +337,16 @@ Each row is one run that decided something, at the slow corner for setup and at 
      -
      - 2.436 mm2, 63%
      - wire_estimate.rst
+   * - route
+     - nets split at 1,000 um, two antenna rounds
+     - +1.32 [18]
+     - +1.32
+     -
+     - -0.34 [18]
+     -
+     - 5 [19]
+     - 2.438 mm2, 63%
+     - wire_estimate.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -371,3 +381,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [16] The stage's own session with both corners and the capacitance scaled by 1.3; setup is ``core_clk`` at the slow corner, hold the mixed reading of note [8].
 
 [17] One corner at a time on the global routes with the platform's capacitance unscaled: setup +0.39 ns at the slow corner (+1.02 fast), hold -0.70 ns at the slow corner and -0.45 ns at the fast corner, at the lane 5 SRAM's ``B_ADDR``, whose clock comes 0.32 ns after its launching flop's.
+
+[18] The route stage's own timing on its extracted wires, both corners in one session, ``core_clk`` at the slow corner; hold -0.34 ns (slow) and -0.13 ns (fast) at the lane 4 SRAM's ``A_DIN[5]``. The output ports' group reads -2.88 ns there, the mixed reading of note [7].
+
+[19] Router markers, all Metal5 shorts of two nets with the supply straps over the lane 1 and 2 SRAM pair.

@@ -71,3 +71,22 @@ SRAM's ``B_ADDR``, whose clock arrives 0.32 ns after the launching flop's.
 Of the 747 units of overflow, 553 are in grid cells without capacity over the FIFO, the lane SRAMs and the line
 buffers, and 114 on the vertical layers of the packer channel. The overflow is not 0, so the rule that the detailed
 route starts at 0 overflow is not met by this run.
+
+Detailed route
+--------------
+The run at 1,000 um went on through ``make gds NUM_CORES=8`` (commit 264fbb1): detailed route 9,779 s with two
+antenna rounds (207 nets, then 7), GDS 1,072 s. The router ended with 5 markers, all Metal5 shorts with the supply
+straps over the lane 1 and 2 SRAM pair, of two nets that must cross it:
+
+.. code-block:: text
+
+   net27943: wire27944/X (sg13g2_buf_16) at (1450, 2200) -> u_core.u_group_clock_mux_2.u_cell/A1 at (1250, 1735)
+   net21372: place21373/X (sg13g2_buf_8) at (1619, 1950)  -> wire30113/A (sg13g2_buf_16) at (1127, 1603)
+
+The first is the group 2 shift delay line, whose repeater stands in the lane 1 band north of the pair and whose clock
+multiplexer stands in the lane 2 band south of it; the second leaves the packer channel beside the pair for the lane 2
+band. Their global routes cross the pair in grid cells without vertical capacity, where the detailed router can only
+jump the Metal5 straps. The release had the same fault on three other nets over the lane 2 and 3 SRAMs.
+
+The route stage's own timing on its extracted wires, both corners in one session: ``core_clk`` setup +1.32 ns at the
+slow corner, hold -0.34 ns (slow) and -0.13 ns (fast) at the lane 4 SRAM's ``A_DIN[5]``; area 2.438 mm2, 63%.
