@@ -34,3 +34,22 @@ Reading
   hold misses are the skew of its gated tree, and the paths that miss hold miss setup on the same flops.
 - Route: no ``DRT-1010``; the router reran its first pass over the whole die (18 minutes on 6 threads) and came down
   to 7 markers, where it stayed round after round.
+
+The ECO stage on the new route
+------------------------------
+``make eco NUM_CORES=8`` on the routed database of commit 264fbb1's flow (``wire_estimate.rst``), with the stage as
+committed in 1529b65: 3,470 s in all. Figures from the stage's log, its own extraction, both corners in one session
+(the output ports' group is left out of the repair and of these lines, as in the global-route stage):
+
+.. code-block:: text
+
+   == before the ECO, extracted: router markers 5 (two nets, both unrouted for the new route)
+   setup repair, sizing only: 1 cell, core_clk +0.073 ns on the stage's estimate of the changed nets
+   hold repair: 371 endpoints, 400 buffers, worst +0.050 ns
+   eco: 431 cells new, resized or moved; 839 nets unrouted for the new route
+   detailed route markers by round: 2,030, ..., 1, 0
+   == after the ECO, extracted: core_clk setup -0.22 ns (slow, context store write_word[9]),
+      hold +0.16 ns (slow) and +0.05 ns (fast); check_antennas 8 nets; area 2.445 mm2, 63%
+
+The two nets that the route had shorted over the lane 1 and 2 SRAM pair were routed without a marker this time, and
+no other marker came. The stage repairs no antenna, so 8 nets that the rerouting lengthened are over the ratio.
