@@ -53,3 +53,23 @@ committed in 1529b65: 3,470 s in all. Figures from the stage's log, its own extr
 
 The two nets that the route had shorted over the lane 1 and 2 SRAM pair were routed without a marker this time, and
 no other marker came. The stage repairs no antenna, so 8 nets that the rerouting lengthened are over the ratio.
+
+Sign-off's timing, electrical and antenna checks on the ECO database (``signoff run -D stage=eco --only ...``),
+against the routed database that it came from:
+
+.. code-block:: text
+
+                                  routed            after the ECO
+   func setup, slow               -0.46 ns, 16      -0.69 ns, 26 endpoints (context store write_word)
+   func hold, slow / typ / fast   -0.56/-0.50/-0.42 pass at every corner
+   capture recovery from rst_n    -0.53 ns, 58      -0.53 ns, 61 endpoints
+   shift hold, slow / typ / fast  -0.39/-0.20/...   -0.39/-0.20/-0.23 ns
+   slew / capacitance, slow       19 / 9 pins       18 / 6 pins (worst: hold buffer hold30715 on 485 fF)
+   antenna                        pass              8 nets (worst ratio 322 at hold30700/A)
+   equivalence                    pass              pass
+
+Reading: the stage closes functional hold at every corner and routes without a marker, but its hold buffers cost the
+context store's write path 0.23 ns of setup, it repairs neither the test modes' hold nor the reset recovery, and it
+leaves the antennas of its longer routes. Next: size for setup again after the hold repair, repair hold in capture
+and shift with their own constraints as the tree stage does, and give the stage the route stage's antenna rounds.
+The ECO database is therefore not yet the one signed off.
