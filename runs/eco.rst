@@ -67,8 +67,11 @@ against the routed database that it came from:
    slew / capacitance, slow       19 / 9 pins       18 / 6 pins (worst: hold buffer hold30715 on 485 fF)
    antenna                        pass              8 nets (worst ratio 322 at hold30700/A)
    equivalence                    pass              pass
+   routing (rules, opens, shorts) 5 shorts, 2 nets  pass
+   clock-pin slew, port skew      unchanged (290 ps on 38 pins; shift port skew 5.1 to 11.9 ns)
 
-Reading: the stage closes functional hold at every corner and routes without a marker, but its hold buffers cost the
+Reading: the stage closes functional hold at every corner and sign-off's routing check (the two nets that the route
+had shorted are routed clean), but its hold buffers cost the
 context store's write path 0.23 ns of setup, it repairs neither the test modes' hold nor the reset recovery, and it
 leaves the antennas of its longer routes. Next: size for setup again after the hold repair, repair hold in capture
 and shift with their own constraints as the tree stage does, and give the stage the route stage's antenna rounds.
