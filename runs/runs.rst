@@ -347,6 +347,16 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 5 [19]
      - 2.438 mm2, 63%
      - wire_estimate.rst
+   * - signoff
+     - nets split at 1,000 um, every check
+     - -0.53 [20]
+     - -0.46
+     - 16 endpoints
+     - -0.56 [21]
+     -
+     - 0
+     - 1.529 mm2 cells
+     - wire_estimate.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -385,3 +395,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [18] The route stage's own timing on its extracted wires, both corners in one session, ``core_clk`` at the slow corner; hold -0.34 ns (slow) and -0.13 ns (fast) at the lane 4 SRAM's ``A_DIN[5]``. The output ports' group reads -2.88 ns there, the mixed reading of note [7].
 
 [19] Router markers, all Metal5 shorts of two nets with the supply straps over the lane 1 and 2 SRAM pair.
+
+[20] Capture recovery from ``rst_n``; func setup is the ``core_clk`` column.
+
+[21] Func hold at the slow corner; -0.50 ns typical, -0.42 ns fast; shift hold -0.39 ns at the slow corner.

@@ -90,3 +90,30 @@ jump the Metal5 straps. The release had the same fault on three other nets over 
 
 The route stage's own timing on its extracted wires, both corners in one session: ``core_clk`` setup +1.32 ns at the
 slow corner, hold -0.34 ns (slow) and -0.13 ns (fast) at the lane 4 SRAM's ``A_DIN[5]``; area 2.438 mm2, 63%.
+
+Sign-off
+--------
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` on the routed database above, from the tree of commit 1529b65:
+``SIGNOFF OPEN``, 24 checks pass (DRC among them, 8,053 s), open and pending: routing, lvs, slack, clocks,
+electrical. Against release 1.0 (``release.rst``), worst figures at the slow corner unless named:
+
+.. code-block:: text
+
+                                   release 1.0                    this run
+   func setup                      -1.35 ns, 487 endpoints        -0.46 ns, 16 endpoints (lane 4's coder)
+   func recovery / removal         -0.39 / -1.54 ns               pass / pass
+   func hold slow / typ / fast     -1.04 / -0.95 / -0.82 ns       -0.56 / -0.50 / -0.42 ns (lane 1)
+   capture recovery from rst_n     -1.89 ns, 544 flops            -0.53 ns, 58 flops
+   shift hold slow                 pass                           -0.39 ns, 35 endpoints (scan data inputs)
+   clock-pin slew, typical         927 ps on 43 pins              290 ps on 38 pins
+   slew / capacitance / fanout     93 / 69 / 3                    19 / 9 / 0
+   antenna                         1 net                          pass
+   routing                         6 rule markers, 5 shorts       1 rule marker, 1 short (net21372)
+   LVS                             1 short                        1 short (net21372)
+   IR drop VDD / VSS at 1 x        0.58 / 0.48 %                  0.67 / 0.48 %
+   power, typical                  71.3 mW core rails             72.2 mW core rails (87.7 mW with pads)
+
+The worst func setup path now runs inside lane 4's coder (``bin_count[2]`` to ``done``), a logic path of seventeen
+gates through placement and timing repair buffers, and no longer from the dispatcher into the lanes' clock gates.
+The worst hold path runs from lane 1's former into its buffer. The shift hold misses at scan data inputs are new: the
+shift hold repair of the tree stage met them on its estimate.

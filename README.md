@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0**, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The release run (`runs/release.rst`) built the flow of commit b9ddc17 from an empty build folder to GDS and ran `make signoff` from a clean checkout of commit 8979aeb, whose later changes touch no flow input. The table gives each target against that run, sign-off and the project's own checks on the same routed database. `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 264fbb1 (wire capacitance scaled to the extraction, no one-drive repair buffers, twin clock gates across the lane column, a 230 um packer channel; `runs/wire_estimate.rst`) built to GDS, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the tree of commit 1529b65, whose changes since touch no input of a stage that the run read: sign-off and the project's own checks on the same routed database. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -12,13 +12,13 @@ This is **release 1.0**, and it is **not signed off**. The RTL is frozen, and th
 | latency | at most 4 line times | 3.24 line times | sign-off `bench` and `goals` |
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
-| setup, slow corner, OCV 5% | 0 ns or better | func -1.35 ns on 487 endpoints (dispatcher into the lanes' clock gates), recovery -0.39 ns; capture recovery -1.89 ns from `rst_n`; output ports and shift pass | sign-off `slack` |
-| hold, slow and fast corners | 0 ns or better | func -1.04 ns (slow) and -0.82 ns (fast), removal -1.54 ns, all at the dispatcher's queue; shift passes | sign-off `slack` |
-| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | 43 of 12,826 clock pins over 150 ps (927 ps); port skew passes in func and capture, shift 11.3 ns against 1.2 ns | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | 93, 69 and 3 pins over at the slow corner | sign-off `electrical` |
-| routing and antennas | no short, no antenna | 19 router markers, Metal5 shorts of three nets over the lane 2 and 3 SRAMs; 1 antenna net | sign-off `routing` and `antenna` |
-| DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 short (the same three nets) | sign-off `drc` and `lvs` |
-| static IR drop, functional | 2% at 1.25 x | VDD 0.73%, VSS 0.60% at 1.25 x (71.3 mW on the core rails at 1 x, typical corner, from the activity of the bench's sustained workload on the routed netlist) | sign-off `ir` and `power` |
+| setup, slow corner, OCV 5% | 0 ns or better | func -0.46 ns on 16 endpoints inside lane 4's coder; capture recovery -0.53 ns from `rst_n` on 58 flops; output ports and shift setup pass | sign-off `slack` |
+| hold, slow and fast corners | 0 ns or better | func -0.56 ns (slow), -0.50 ns (typical), -0.42 ns (fast), worst from lane 1's former into its buffer; removal passes; shift -0.39 ns (slow) at scan data inputs | sign-off `slack` |
+| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | 38 of 12,826 clock pins over 150 ps (290 ps, the context store's grant registers); port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
+| slew, capacitance, fanout | the kit's limits | 19 and 9 pins over at the slow corner; fanout passes | sign-off `electrical` |
+| routing and antennas | no short, no antenna | 5 router markers of two nets over the lane 1 and 2 SRAM pair, of which sign-off counts one short (net21372 with VSS); antennas pass | sign-off `routing` and `antenna` |
+| DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 short (the net of the routing row) | sign-off `drc` and `lvs` |
+| static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.48% at 1 x against 1.6%; 72.2 mW on the core rails at 1 x, typical corner, from the activity of the bench's sustained workload on the routed netlist) | sign-off `ir` and `power` |
 | static IR drop, random-fill shift | 2% at 1.25 x | VDD 0.742%, VSS 0.541% at 1.25 x (79.4 mW at 1 x, every net toggling at probability one half, typical corner, placement-estimated parasitics) | `make signoff-scripts` |
 | stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.21 ns at the fast corner (placement-estimated parasitics; the run on extracted parasitics crashed OpenROAD) | `make signoff-scripts` |
 | hold buffers | under 8% of cell area | 2.45% (2,214 cells), every mode's repair together | `make signoff-scripts` |
@@ -32,16 +32,15 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | row | figure and cause |
 | --- | --- |
 | `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every core_clk path is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
-| `kerikeri:antenna` | 1 net over the antenna ratio after two repair rounds in the route stage, down from 296 after the first detailed route (runs/release.rst) |
-| `kerikeri:electrical` | 93 pins over the slew limit at the slow corner (worst 3.20 ns at _133177_/B), 69 over capacitance (worst 435 fF at place21410/X) and 3 clock buffers over the fanout limit (16 loads), placement repair buffers of one drive (sg13g2_buf_1) on long nets among them; at the typical and fast corners 7 and 6 SRAM address pins over the slew limit and 11 pins over capacitance (runs/release.rst) |
-| `kerikeri:slack` | func at the slow corner: setup -1.35 ns on 487 endpoints from the dispatcher's slot state into the lanes' clock gates, recovery -0.39 ns from pipeline_run through repair buffers of one drive; hold -1.04 ns (slow), -0.95 ns (typical), -0.82 ns (fast) and removal -1.54 ns at the dispatcher's high row queue, whose gated clock tree spans both sides of the lane 3 and 4 SRAM pair; capture: recovery -1.89 ns from rst_n on 544 flops and the same setup and hold; output setup and shift pass (runs/release.rst) |
-| `kerikeri:clocks` | clock-pin slew 927 ps at the typical corner on 43 of 12,826 pins against 150 ps, at the dispatcher queue's gated tree (runs/release.rst); in shift the 27 port registers, all on the undelayed branch, sit 4.8 to 11.3 ns before the mean of the staggered registers against 1.2 ns, which the four-group stagger of the specification makes unavoidable |
-| `kerikeri:routing` | 19 router markers, all Metal5 shorts of three nets with the supply straps over the lane 2 and lane 3 SRAMs: the global route, crowded at the packer channel, sent them through grid cells without capacity over those SRAMs, where the detailed router can go north or south only on Metal5, across the straps (runs/release.rst) |
-| `kerikeri:lvs` | the three nets of the routing row are shorted to VDD and VSS by the router (runs/release.rst) |
-| `kerikeri-eco` | no ECO database reaches the GDS after three attempts: the first stopped on DRT-1010 at the router's off-track pieces at SRAM pins; the second, with the pad and SRAM nets routed again, unrouted 12,225 nets and ended its first round with 859,233 markers; the third, on the release database, rerouted only the two shorted signal nets, read the database without DRT-1010, and had 29 markers after seven rounds against 19 before, 27 of them Metal4 shorts over the SRAM that the nets cross (runs/release.rst) |
+| `kerikeri:electrical` | 19 pins over the slew limit at the slow corner (worst 3.25 ns at place23277/A) and 9 over capacitance (worst 131.5 fF at the even line buffer SRAM's A_DOUT[53], whose limit is 64 fF); at the typical and fast corners 2 SRAM data inputs over the slew limit (the FIFO's A_DIN[4], lane 4's A_DIN[13]) and 3 and 2 SRAM outputs over capacitance (runs/wire_estimate.rst) |
+| `kerikeri:slack` | func at the slow corner: setup -0.46 ns on 16 endpoints inside lane 4's coder; hold -0.56 ns (slow), -0.50 ns (typical), -0.42 ns (fast) on 66 to 130 endpoints, worst from lane 1's former into its buffer; capture: recovery -0.53 ns from rst_n on 58 flops and the same setup and hold; shift: hold -0.39 ns (slow) and -0.20 ns (typical) at scan data inputs; output setup passes (runs/wire_estimate.rst) |
+| `kerikeri:clocks` | clock-pin slew 290 ps at the typical corner on 38 of 12,826 pins against 150 ps, worst at the context store's context_grant registers (runs/wire_estimate.rst); in shift the 27 port registers, all on the undelayed branch, sit 5.1 to 11.9 ns before the mean of the staggered registers against 1.2 ns, which the four-group stagger of the specification makes unavoidable |
+| `kerikeri:routing` | the router ended with 5 Metal5 markers of two nets with the supply straps over the lane 1 and 2 SRAM pair, and sign-off counts one short, net21372 with VSS at (1323.9, 1880.0): the net runs from the packer channel into the lane 2 band, and its global route crosses the pair in grid cells without vertical capacity, where the detailed router can only jump the straps on Metal5; the ECO database passes this check (runs/wire_estimate.rst, runs/eco.rst) |
+| `kerikeri:lvs` | 1 short, net21372 with VSS, the short of the routing row (runs/wire_estimate.rst) |
+| `kerikeri-eco` | the signed-off database is still the routed one: the ECO stage, rebuilt on a fourth attempt, routes its changes to 0 router markers and closes func hold at every corner on sign-off's timing, but its hold buffers cost func setup 0.23 ns (-0.69 ns), it leaves 8 antenna nets, and it repairs neither the test modes' hold nor the rst_n recovery; the three attempts before stopped on DRT-1010, unrouted 12,225 nets, or reached 29 markers (runs/eco.rst, runs/release.rst) |
 | `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair and the diodes bring the routed database to 61.4% (1.47 mm2 of cells), outside the floorplan check's band of 4 points |
 
-What is closed since the previous run: the port skew of `core_clk` and `sensor_clk` and the output setup at `out_data`, by moving the tree buffers to their loads and the output registers' clock gate up its tree (`runs/clock_tree.rst`); the clock-pin slew misses from 249 to 43 pins; the func hold from -3.17 to -1.04 ns; the metal density and GatPoly fill; the router's shorts through the pad bodies. What is open: the dispatcher queue's gated clock tree, which spans both sides of the lane 3 and 4 SRAM pair and causes the hold, removal and most clock-slew misses; the setup from the dispatcher into the lanes' clock gates; the Metal5 shorts of three nets that the global route sends over SRAMs beside the crowded packer channel; the ECO stage; and utilization.
+What is closed since release 1.0, on sign-off's figures: the func hold misses at the dispatcher's queue and the removal misses, by a twin clock gate on each side of the lane column; func setup from -1.35 ns on 487 endpoints to -0.46 ns on 16, capture recovery from -1.89 to -0.53 ns, and slew and capacitance misses from 93 and 69 to 19 and 9 pins, by estimating wire capacitance as the extraction finds it (1.3 times the platform's figure) and keeping repairs off the one-drive buffer; clock-pin slew from 927 ps to 290 ps; the antenna net; router markers from 19 to 5 and the global route's overflow from 1,146 to 747 with the wider packer channel. What is open: the short of one net across the lane 1 and 2 SRAM pair, the remaining setup and hold misses, shift hold at scan data inputs, the ECO stage, which closes func hold and routing on its own database but costs setup and leaves antennas (`runs/eco.rst`), and utilization.
 
 ## Documents
 
