@@ -20,12 +20,12 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 short (the net of the routing row) | sign-off `drc` and `lvs` |
 | static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.48% at 1 x against 1.6%; 72.2 mW on the core rails at 1 x, typical corner, from the activity of the bench's sustained workload on the routed netlist) | sign-off `ir` and `power` |
 | static IR drop, random-fill shift | 2% at 1.25 x | VDD 0.742%, VSS 0.541% at 1.25 x (79.4 mW at 1 x, every net toggling at probability one half, typical corner, placement-estimated parasitics) | `make signoff-scripts` |
-| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.21 ns at the fast corner (placement-estimated parasitics; the run on extracted parasitics crashed OpenROAD) | `make signoff-scripts` |
-| hold buffers | under 8% of cell area | 2.45% (2,214 cells), every mode's repair together | `make signoff-scripts` |
+| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.73 ns at the fast corner (placement-estimated parasitics on the routed database) | `make signoff-scripts` |
+| hold buffers | under 8% of cell area | 1.87% (1,752 cells), every mode's repair together | `make signoff-scripts` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
 | scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the routed netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
-| core outline | portrait near 1.6:1 at 54% | 1,558 x 2,493 um (1.60:1), 54% at the floorplan, 61.4% (fails the floorplan check's band of 4 points) after routing | `make signoff-scripts` |
+| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 62.8% (fails the floorplan check's band of 4 points) after routing | `make signoff-scripts` |
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
@@ -38,7 +38,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | `kerikeri:routing` | the router ended with 5 Metal5 markers of two nets with the supply straps over the lane 1 and 2 SRAM pair, and sign-off counts one short, net21372 with VSS at (1323.9, 1880.0): the net runs from the packer channel into the lane 2 band, and its global route crosses the pair in grid cells without vertical capacity, where the detailed router can only jump the straps on Metal5; the ECO database passes this check (runs/wire_estimate.rst, runs/eco.rst) |
 | `kerikeri:lvs` | 1 short, net21372 with VSS, the short of the routing row (runs/wire_estimate.rst) |
 | `kerikeri-eco` | the signed-off database is still the routed one: the ECO stage, rebuilt on a fourth attempt, routes its changes to 0 router markers and closes func hold at every corner on sign-off's timing, but its hold buffers cost func setup 0.23 ns (-0.69 ns), it leaves 8 antenna nets, and it repairs neither the test modes' hold nor the rst_n recovery; the three attempts before stopped on DRT-1010, unrouted 12,225 nets, or reached 29 markers (runs/eco.rst, runs/release.rst) |
-| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair and the diodes bring the routed database to 61.4% (1.47 mm2 of cells), outside the floorplan check's band of 4 points |
+| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair and the diodes bring the routed database to 62.8% (1.53 mm2 of cells), outside the floorplan check's band of 4 points; splitting nets at 1,000 um in place of 500 um saved 0.06 mm2 at global route (runs/wire_estimate.rst) |
 
 What is closed since release 1.0, on sign-off's figures: the func hold misses at the dispatcher's queue and the removal misses, by a twin clock gate on each side of the lane column; func setup from -1.35 ns on 487 endpoints to -0.46 ns on 16, capture recovery from -1.89 to -0.53 ns, and slew and capacitance misses from 93 and 69 to 19 and 9 pins, by estimating wire capacitance as the extraction finds it (1.3 times the platform's figure) and keeping repairs off the one-drive buffer; clock-pin slew from 927 ps to 290 ps; the antenna net; router markers from 19 to 5 and the global route's overflow from 1,146 to 747 with the wider packer channel. What is open: the short of one net across the lane 1 and 2 SRAM pair, the remaining setup and hold misses, shift hold at scan data inputs, the ECO stage, which closes func hold and routing on its own database but costs setup and leaves antennas (`runs/eco.rst`), and utilization.
 
