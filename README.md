@@ -19,7 +19,7 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | routing and antennas | no short, no antenna | 5 router markers of two nets over the lane 1 and 2 SRAM pair, of which sign-off counts one short (net21372 with VSS); antennas pass | sign-off `routing` and `antenna` |
 | DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 short (the net of the routing row) | sign-off `drc` and `lvs` |
 | static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.48% at 1 x against 1.6%; 72.2 mW on the core rails at 1 x, typical corner, from the activity of the bench's sustained workload on the routed netlist) | sign-off `ir` and `power` |
-| static IR drop, random-fill shift | 2% at 1.25 x | VDD 0.742%, VSS 0.541% at 1.25 x (79.4 mW at 1 x, every net toggling at probability one half, typical corner, placement-estimated parasitics) | `make signoff-scripts` |
+| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.063%, VSS 0.564% at 1.25 x (80.2 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, placement-estimated parasitics) | `make signoff-scripts` |
 | stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.73 ns at the fast corner (placement-estimated parasitics on the routed database) | `make signoff-scripts` |
 | hold buffers | under 8% of cell area | 1.87% (1,752 cells), every mode's repair together | `make signoff-scripts` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
