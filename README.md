@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 264fbb1 (wire capacitance scaled to the extraction, no one-drive repair buffers, twin clock gates across the lane column, a 230 um packer channel; `runs/wire_estimate.rst`) built to GDS, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the tree of commit 1529b65, whose changes since touch no input of a stage that the run read: sign-off and the project's own checks on the same routed database. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 264fbb1 (wire capacitance scaled to the extraction, no one-drive repair buffers, twin clock gates across the lane column, a 230 um packer channel; `runs/wire_estimate.rst`) built to GDS, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the tree of commit 1529b65; the commits after it change only the records, this file and the pending rows' texts. Sign-off and the project's own checks read the same routed database. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
