@@ -51,11 +51,13 @@ test: model-test tables unit bench fourstate
 
 # Whole sign-off: the flow to GDS, the sign-off command on every check, then the project's own checks of the targets
 # that the command does not measure. Every step runs, and the target fails if any of them failed.
+# The signed database is the second ECO round's.
 SIGNOFF_OUT = build/signoff/kerikeri
 CHECKS_OUT = build/checks
-signoff: gds
+signoff: eco-gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D stage=$(notdir $(SIGNED_DIR)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+	    || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory signoff-scripts || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed" >&2; exit 1; fi; \
 	echo "signoff: passed"
@@ -63,24 +65,24 @@ signoff: gds
 signoff-scripts:
 	@mkdir -p $(CHECKS_OUT); failed=""; \
 	echo "== scan shift simulation on the final netlist"; \
-	SCAN_DIR=$(CHECKS_OUT)/scan SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v SCAN_MAP=$(SCAN_DIR)/chains.tsv \
+	SCAN_DIR=$(CHECKS_OUT)/scan SCAN_NETLIST=$(SIGNED_DIR)/$(DESIGN_TOP).v SCAN_MAP=$(SCAN_DIR)/chains.tsv \
 	    tests/scan/run.sh || failed="$$failed scan-shift"; \
 	echo "== stagger groups by flop count"; \
 	$(PYTHON) scripts/scan_groups.py $(SCAN_DIR)/chains.tsv || failed="$$failed stagger-share"; \
 	echo "== stagger gaps on the final layout"; \
 	mkdir -p $(CHECKS_OUT)/stagger; \
-	SCAN_DIR=$(CHECKS_OUT)/stagger STAGGER_DB=$(FINAL_DB) SCAN_MAP=$(SCAN_DIR)/chains.tsv SCAN_THREADS=$(NUM_CORES) \
+	SCAN_DIR=$(CHECKS_OUT)/stagger STAGGER_DB=$(SIGNED_DB) SCAN_MAP=$(SCAN_DIR)/chains.tsv SCAN_THREADS=$(NUM_CORES) \
 	    tests/scan/stagger.sh || failed="$$failed stagger-gap"; \
 	echo "== hold buffers"; \
-	env $(call settings,$(LAYOUT_SETTINGS)) HOLD_DB=$(FINAL_DB) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
+	env $(call settings,$(LAYOUT_SETTINGS)) HOLD_DB=$(SIGNED_DB) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
 	    || failed="$$failed hold-buffers"; \
 	echo "== utilization, aspect, keep-outs, pins, orientation, chains and layers"; \
-	$(PYTHON) scripts/check_floorplan.py --db $(FINAL_DB) --config flow/config.mk || failed="$$failed floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --db $(SIGNED_DB) --config flow/config.mk || failed="$$failed floorplan"; \
 	echo "== static IR drop, random-fill shift at 1.25 x"; \
 	env $(call settings,$(GDS_SETTINGS)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PYTHON) scripts/ir_drop.py --db $(FINAL_DB) --workload shift --out $(CHECKS_OUT)/ir_shift || failed="$$failed ir-shift"; \
+	    $(PYTHON) scripts/ir_drop.py --db $(SIGNED_DB) --workload shift --out $(CHECKS_OUT)/ir_shift || failed="$$failed ir-shift"; \
 	echo "== TopMetal2 spacing of wide lines"; \
-	$(PYTHON) scripts/tm2_spacing.py --gds $(FINAL_GDS) --topcell $(DESIGN_TOP) --out $(CHECKS_OUT)/tm2 \
+	$(PYTHON) scripts/tm2_spacing.py --gds $(SIGNED_GDS) --topcell $(DESIGN_TOP) --out $(CHECKS_OUT)/tm2 \
 	    || failed="$$failed tm2-spacing"; \
 	echo "== four-state reset check"; \
 	tests/fourstate/run.sh || failed="$$failed fourstate"; \

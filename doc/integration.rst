@@ -164,7 +164,7 @@ chain  group  scan input          scan output      flops   group share
 Views
 -----
 
-``make handoff`` builds the views from the final database into ``build/handoff``, after the flow has run to the GDS, and then reads them back. The database is the routed one, without the ECO stage.
+``make handoff`` builds the views from the signed database into ``build/handoff``, after the flow has run to its GDS, and then reads them back. The signed database is the second ECO round's (``build/flow/eco_modes``), which repairs the routed database in every mode and routes only what it changed.
 
 =========  ================================  ========================================================================================
 view       files                             contents

@@ -99,3 +99,13 @@ ROUTE_ANTENNA_ROUNDS = 2
 FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 # The last detailed-route round, counted from 0. The router stops earlier once no marker is left.
 ROUTE_ITERATIONS = 64
+
+# ECO
+# Sign-off reads the slow corner at the extraction's capacitance times 1.12 and the fast corner at 0.88. The first
+# round read it unscaled, so its setup came out 0.47 ns better than sign-off's on the same wires.
+RC_SCALE = slow 1.12 fast 0.88
+ECO_MODES = func capture shift
+# The SRAMs' input slew limit is 0.595 ns at the slow corner and 0.476 ns at the typical one, which sign-off also
+# checks and the ECO does not load
+ECO_SLEW_MARGIN = 20
+ECO_CAP_MARGIN = 10

@@ -24,6 +24,11 @@ FINAL_DB = $(FINAL_DIR)/$(DESIGN_TOP).odb
 ECO_DIR = $(FLOW_BUILD)/eco
 ECO_DB = $(ECO_DIR)/$(DESIGN_TOP).odb
 ECO_GDS = $(ECO_DIR)/$(DESIGN_TOP).gds
+ECO_MODES_DIR = $(FLOW_BUILD)/eco_modes
+ECO_MODES_DB = $(ECO_MODES_DIR)/$(DESIGN_TOP).odb
+SIGNED_DIR = $(ECO_MODES_DIR)
+SIGNED_DB = $(SIGNED_DIR)/$(DESIGN_TOP).odb
+SIGNED_GDS = $(SIGNED_DIR)/$(DESIGN_TOP).gds
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
 SCAN_SCRIPT = $(wildcard flow/scan_chains.tcl)
 FLOW_SDC = flow/constraints/func.sdc
@@ -46,10 +51,11 @@ GRT_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SCAN_DATA_SDC PAD_RING ROUTE_ADJ
 ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SCAN_DATA_SDC ROUTE_ADJUSTMENTS ROUTE_BOTTOM_LAYER ROUTE_TOP_LAYER FILL_CELLS DIODE_CELL \
                  ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
 ECO_SETTINGS = $(ROUTE_SETTINGS) SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION PAD_RING
+ECO_MODES_SETTINGS = $(ECO_SETTINGS) SHIFT_SDC RC_SCALE ECO_MODES ECO_SLEW_MARGIN ECO_CAP_MARGIN
 GDS_SETTINGS = DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR SRAM_DIR MACROS
 settings = $(foreach name,$(1),$(name)='$($(name))')
 
-.PHONY: synth floorplan place scan cts grt route eco gds eco-gds ci-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco eco-modes gds eco-gds ci-flow FORCE
 
 synth: $(SYNTH_DIR)/stage.hash
 floorplan: $(FLOORPLAN_DIR)/stage.hash
@@ -59,8 +65,9 @@ cts: $(CTS_DIR)/stage.hash
 grt: $(GRT_DIR)/stage.hash
 route: $(FINAL_DIR)/stage.hash
 eco: $(ECO_DIR)/stage.hash
+eco-modes: $(ECO_MODES_DIR)/stage.hash
 gds: $(FINAL_DIR)/gds/stage.hash
-eco-gds: $(ECO_DIR)/gds/stage.hash
+eco-gds: $(ECO_MODES_DIR)/gds/stage.hash
 
 # Synthesis
 $(SYNTH_DIR)/stage.hash: FORCE
@@ -126,18 +133,27 @@ $(ECO_DIR)/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(ECO_SETTINGS))" \
 	    flow/stage.sh eco $(ECO_DIR) -- flow/eco.sh
 
-# Stream, seal ring and fill of the ECO database, which sign-off reads with -D stage=eco
-$(ECO_DIR)/gds/stage.hash: $(ECO_DIR)/stage.hash FORCE
-	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(ECO_DIR) FINAL_DEF=$(ECO_DIR)/$(DESIGN_TOP).def \
-	    FINAL_GDS=$(ECO_GDS) PICTURE=$(ECO_DIR)/layout.png \
-	    STAGE_INPUTS="$(ECO_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
-	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
-	    flow/stage.sh gds $(ECO_DIR)/gds -- flow/gds.sh
+# Second ECO round on the first's extracted wires: repair in every mode with its own constraints, then route what
+# changed
+$(ECO_MODES_DIR)/stage.hash: $(ECO_DIR)/stage.hash FORCE
+	@env $(call settings,$(ECO_MODES_SETTINGS)) STAGE_DIR=$(ECO_MODES_DIR) ECO_DB=$(ECO_DB) \
+	    ECO_SPEF=$(ECO_DIR)/$(DESIGN_TOP).spef \
+	    STAGE_INPUTS="$(ECO_DB) $(ECO_DIR)/$(DESIGN_TOP).spef flow/setup.tcl flow/eco_modes.sh flow/eco_repair.tcl flow/eco_route.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_SETTINGS="$(call settings,$(ECO_MODES_SETTINGS))" \
+	    flow/stage.sh eco-modes $(ECO_MODES_DIR) -- flow/eco_modes.sh
 
-# Stream, seal ring and density fill, and the layout picture, of the routed database
+# Stream, seal ring and fill of the second ECO round's database, which is signed off, and the layout picture
+$(ECO_MODES_DIR)/gds/stage.hash: $(ECO_MODES_DIR)/stage.hash FORCE
+	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(ECO_MODES_DIR) FINAL_DEF=$(ECO_MODES_DIR)/$(DESIGN_TOP).def \
+	    FINAL_GDS=$(ECO_MODES_DIR)/$(DESIGN_TOP).gds PICTURE=runs/layout.png \
+	    STAGE_INPUTS="$(ECO_MODES_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
+	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
+	    flow/stage.sh gds $(ECO_MODES_DIR)/gds -- flow/gds.sh
+
+# Stream, seal ring and density fill of the routed database
 $(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(FINAL_DIR) FINAL_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def \
-	    FINAL_GDS=$(FINAL_GDS) PICTURE=runs/layout.png \
+	    FINAL_GDS=$(FINAL_GDS) PICTURE=$(FINAL_DIR)/layout.png \
 	    STAGE_INPUTS="$(FINAL_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
 	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
 	    flow/stage.sh gds $(FINAL_DIR)/gds -- flow/gds.sh
@@ -161,26 +177,26 @@ ci-flow: place
 
 FORCE:
 
-# Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of every mode
+# Hand-off views of the signed database: GDS, LEF, Liberty and SPEF for each corner, netlist and the constraints of every mode
 HANDOFF_DIR = build/handoff
 HANDOFF_SETTINGS = $(LAYOUT_SETTINGS) TYP_LIBS SCAN_DATA_SDC
 .PHONY: handoff
-handoff: gds
+handoff: eco-gds
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in slow typ fast; do \
 	    echo "handoff: $$corner corner, log in $(HANDOFF_DIR)/$$corner.log"; \
 	    env $(call settings,$(HANDOFF_SETTINGS)) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	        FINAL_DB=$(FINAL_DB) STAGE_DIR=$(HANDOFF_DIR) \
+	        FINAL_DB=$(SIGNED_DB) STAGE_DIR=$(HANDOFF_DIR) \
 	        $(OPENROAD) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	        || { tail -n 20 $(HANDOFF_DIR)/$$corner.log; echo "handoff: $$corner corner failed" >&2; exit 1; }; \
 	done
-	@cp $(FINAL_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	@cp $(SIGNED_GDS) $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	@mkdir -p $(HANDOFF_DIR)/flow/constraints/test
 	@cp flow/constraints/*.sdc $(HANDOFF_DIR)/flow/constraints/
 	@cp flow/constraints/test/*.sdc $(HANDOFF_DIR)/flow/constraints/test/
 	@ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/flow/constraints $(HANDOFF_DIR)/flow/constraints/test
 	@echo "handoff: reading the views back, log in $(HANDOFF_DIR)/read_back.log"
-	@{ $(PYTHON) scripts/read_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(FINAL_DIR)/$(DESIGN_TOP).def \
+	@{ $(PYTHON) scripts/read_handoff.py --dir $(HANDOFF_DIR) --top $(DESIGN_TOP) --def $(SIGNED_DIR)/$(DESIGN_TOP).def \
 	    && env $(call settings,$(HANDOFF_SETTINGS)) HANDOFF_DIR=$(HANDOFF_DIR) \
 	        openroad -no_init -no_splash -exit scripts/read_handoff.tcl; } > $(HANDOFF_DIR)/read_back.log 2>&1 \
 	    || { tail -n 30 $(HANDOFF_DIR)/read_back.log; echo "handoff: read-back failed" >&2; exit 1; }
