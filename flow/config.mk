@@ -109,3 +109,11 @@ ECO_MODES = func capture shift
 # checks and the ECO does not load
 ECO_SLEW_MARGIN = 20
 ECO_CAP_MARGIN = 10
+# The buffer that the ECO puts beside an SRAM pin over its limit
+ECO_PIN_BUFFER = sg13g2_buf_4
+# Sign-off's clock-pin slew limit at the typical corner, the ECO's bound under it, and the buffer and rounds with which
+# it splits the slow pins off their clock nets
+CLOCK_SLEW_LIMIT_PS = 150
+ECO_CLOCK_SLEW_PS = 135
+ECO_CLOCK_BUFFER = sg13g2_buf_8
+ECO_CLOCK_ROUNDS = 2

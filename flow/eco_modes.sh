@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Kerikeri second ECO round: repair every mode on the first round's extracted wires, then route what changed
+# Kerikeri second ECO round: mend the clock pins' slew, repair every mode on the first round's extracted wires, then
+# route what changed
 set -euo pipefail
 openroad=(openroad -no_init -no_splash -exit -threads "$NUM_CORES")
 db=$STAGE_DIR/repair.odb
@@ -15,8 +16,13 @@ for corner in $CORNERS; do
     grep -m 1 "^\*C_UNIT" "$STAGE_DIR/$corner.spef"
 done
 
+# Clock pins over the slew limit at the typical corner, in a session with that corner alone
+echo "eco: clock pins at the typical corner"
+CORNERS=typ SLOW_LIBS="" FAST_LIBS="" ECO_SDCS="$FLOW_SDC $SCAN_DATA_SDC" ECO_IN_DB=$ECO_DB ECO_OUT_DB=$db \
+    "${openroad[@]}" flow/eco_clock.tcl
+
 # Repair each mode in turn with its own constraints
-input=$ECO_DB
+input=$db
 for mode in $ECO_MODES; do
     case $mode in
         func) sdcs="$FLOW_SDC $SCAN_DATA_SDC" ;;

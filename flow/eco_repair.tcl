@@ -17,17 +17,9 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 set block [ord::get_db_block]
 set mode $::env(ECO_MODE)
 
-# Take the fill out in the first mode and note every cell's master and place, against which the later modes and the
+# The clock session took the fill out and noted every cell's master and place, against which the repairs and the
 # route find what changed
 set before_file $out/before.tsv
-if {$mode eq [lindex $::env(ECO_MODES) 0]} {
-    remove_fillers
-    set file [open $before_file w]
-    foreach inst [$block getInsts] {
-        puts $file [join [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]] "\t"]
-    }
-    close $file
-}
 set before [dict create]
 set file [open $before_file]
 while {[gets $file line] >= 0} {
@@ -37,7 +29,7 @@ while {[gets $file line] >= 0} {
 close $file
 
 # Estimate every net, then annotate the extracted wires, with the capacitance scaled to each corner's RC as sign-off
-# reads them. Nets that an earlier mode's repair changed keep their estimate.
+# reads them. Nets that an earlier session changed keep their estimate.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out/$corner.spef
@@ -67,6 +59,93 @@ global_route -start_incremental -allow_congestion
 if {$mode ne "shift"} {
     set_false_path -to [get_ports {out_data[*] out_valid out_sop}]
 }
+
+# The tightest slew and capacitance limits in each SRAM's Liberty at the slow corner
+proc macro_limits {} {
+    set limits [dict create]
+    foreach lib $::env(SLOW_LIBS) {
+        if {![regexp {(RM_IHPSG13_\w+?)_slow} [file tail $lib] -> master]} continue
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set slews [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} $text]
+        set caps [regexp -all -inline {max_capacitance\s*:\s*"?([0-9.]+)} $text]
+        if {$slews eq {} || $caps eq {}} {
+            error "eco: no slew or capacitance limit in $lib"
+        }
+        set slew [tcl::mathfunc::min {*}[lmap {all value} $slews {set value}]]
+        set cap [tcl::mathfunc::min {*}[lmap {all value} $caps {set value}]]
+        dict set limits $master [list $slew [expr {$cap * 1e-12}]]
+    }
+    return $limits
+}
+
+# SRAM pins near or over their limits. repair_design counts them and changes nothing, since the fix is a buffer at the
+# pin: an input whose long wire slows it gets a buffer beside it that drives it alone, and an output whose net is
+# over the capacitance limit gets one beside it that takes over every load. The slew bound keeps the repair's margin,
+# which covers the typical corner's input limit (0.476 ns against 0.595 ns at the slow corner). Each buffer stands
+# outside the halo of the macro edge that the pin is on, and the route stage's legalization finds it a site.
+proc buffer_macro_pins {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limits [macro_limits]
+    set keep [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+    set keep_cap [expr {1.0 - $::env(ECO_CAP_MARGIN) / 100.0}]
+    set offset [expr {$::env(MACRO_HALO) + 2.0}]
+    set count 0
+    foreach cell [get_cells * -filter "ref_name =~ RM_IHPSG13*"] {
+        set master [get_property $cell ref_name]
+        if {![dict exists $limits $master]} {
+            error "eco: no Liberty limits read for $master"
+        }
+        lassign [dict get $limits $master] slew_limit cap_limit
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set xl [expr {[$box xMin] / double($dbu)}]
+        set yl [expr {[$box yMin] / double($dbu)}]
+        set xh [expr {[$box xMax] / double($dbu)}]
+        set yh [expr {[$box yMax] / double($dbu)}]
+        foreach pin [get_pins -of_objects $cell] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "" || [sta::Pin_is_pwr_gnd $pin]} continue
+            set direction [get_property $pin direction]
+            set slew [get_property $pin slew_max]
+            if {$direction eq "input" && $slew ne "" && $slew > $keep * $slew_limit} {
+                set kind input
+            } elseif {$direction eq "output"
+                      && [sta::Net_capacitance $net [sta::cmd_scene] max] > $keep_cap * $cap_limit} {
+                set kind output
+            } else {
+                continue
+            }
+            set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+            set edges [list [expr {$x - $xl}] west [expr {$xh - $x}] east [expr {$y - $yl}] south [expr {$yh - $y}] north]
+            set edge [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+            switch $edge {
+                west {set x [expr {$xl - $offset}]}
+                east {set x [expr {$xh + $offset}]}
+                south {set y [expr {$yl - $offset}]}
+                north {set y [expr {$yh + $offset}]}
+            }
+            set name [get_full_name $pin]
+            if {$kind eq "input"} {
+                insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins $pin -location [list $x $y] \
+                    -buffer_name eco_pin_buffer -net_name eco_pin_net
+                puts [format "eco: buffer before %s, slew %.3f ns against %.3f, at (%.1f, %.1f) %s of the macro" \
+                          $name $slew $slew_limit $x $y $edge]
+            } else {
+                set cap [sta::Net_capacitance $net [sta::cmd_scene] max]
+                insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -net $net -location [list $x $y] \
+                    -buffer_name eco_pin_buffer -net_name eco_pin_net
+                puts [format "eco: buffer after %s, %.1f fF against %.1f, at (%.1f, %.1f) %s of the macro" \
+                          $name [expr {$cap * 1e15}] [expr {$cap_limit * 1e15}] $x $y $edge]
+            }
+            incr count
+        }
+    }
+    puts "eco: $count SRAM pins buffered"
+}
 puts "== $mode before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -75,14 +154,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Repair in each mode what its constraints time: every check in func, the reset path from rst_n and hold in capture,
-# and hold on the chain links in shift. Setup is repaired by sizing alone, which moves no cell; the buffering moves
-# stopped on GRT-0703 at pins whose routes the incremental global route does not hold.
+# Repair in each mode what its constraints time: every check in func, with a buffer at each SRAM pin over its limits;
+# the reset path from rst_n and hold in capture; hold on the chain links in shift. Setup is repaired by sizing alone,
+# which moves no cell; the buffering moves stopped on GRT-0703 at pins whose routes the incremental global route does
+# not hold.
 set margins [list -max_utilization $::env(MAX_UTILIZATION)]
 set hold [list -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$margins]
 switch $mode {
     func {
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$margins
+        buffer_macro_pins
         repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup {*}$margins
         repair_timing {*}$hold
     }
