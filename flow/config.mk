@@ -6,6 +6,9 @@ DESIGN_TOP = kerikeri_chip
 CORE_MODULE = kerikeri_core
 FLOW_BUILD ?= build/flow
 NUM_CORES ?= 8
+# The detailed route and the two ECO rounds, which are most of the flow's time and run alone, take 14 of the machine's
+# 15 cores
+ROUTE_CORES ?= 14
 
 # kit views, the same ones that sign-off reads
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2

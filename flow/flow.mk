@@ -34,6 +34,9 @@ SCAN_SCRIPT = $(wildcard flow/scan_chains.tcl)
 FLOW_SDC = flow/constraints/func.sdc
 MODE_SDCS = $(wildcard flow/constraints/*.sdc)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# The route and ECO stages take ROUTE_CORES threads, also where NUM_CORES is given on the command line; 'private'
+# keeps the stages before them at NUM_CORES
+$(FINAL_DIR)/stage.hash $(ECO_DIR)/stage.hash $(ECO_MODES_DIR)/stage.hash: private override NUM_CORES = $(ROUTE_CORES)
 
 # Settings that each stage reads, passed to the tools by name
 SYNTH_SETTINGS = DESIGN_JSON DESIGN_TOP SLOW_LIBS ABC_SCRIPT ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF ADDER_MAP DONT_USE \
