@@ -71,7 +71,7 @@ signoff-scripts:
 	$(PYTHON) scripts/scan_groups.py $(SCAN_DIR)/chains.tsv || failed="$$failed stagger-share"; \
 	echo "== stagger gaps on the final layout"; \
 	mkdir -p $(CHECKS_OUT)/stagger; \
-	SCAN_DIR=$(CHECKS_OUT)/stagger STAGGER_DB=$(SIGNED_DB) SCAN_MAP=$(SCAN_DIR)/chains.tsv SCAN_THREADS=$(NUM_CORES) \
+	SCAN_DIR=$(CHECKS_OUT)/stagger STAGGER_DB=$(SIGNED_DB) STAGGER_SPEF=$(SIGNED_DIR)/@corner@.final.spef SCAN_MAP=$(SCAN_DIR)/chains.tsv SCAN_THREADS=$(NUM_CORES) \
 	    tests/scan/stagger.sh || failed="$$failed stagger-gap"; \
 	echo "== hold buffers"; \
 	env $(call settings,$(LAYOUT_SETTINGS)) HOLD_DB=$(SIGNED_DB) openroad -no_init -no_splash -exit scripts/hold_buffers.tcl \
@@ -80,7 +80,7 @@ signoff-scripts:
 	$(PYTHON) scripts/check_floorplan.py --db $(SIGNED_DB) --config flow/config.mk || failed="$$failed floorplan"; \
 	echo "== static IR drop, random-fill shift at 1.25 x"; \
 	env $(call settings,$(GDS_SETTINGS)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PYTHON) scripts/ir_drop.py --db $(SIGNED_DB) --workload shift --out $(CHECKS_OUT)/ir_shift || failed="$$failed ir-shift"; \
+	    $(PYTHON) scripts/ir_drop.py --db $(SIGNED_DB) --spef $(SIGNED_DIR)/$(DESIGN_TOP).spef --workload shift --out $(CHECKS_OUT)/ir_shift || failed="$$failed ir-shift"; \
 	echo "== TopMetal2 spacing of wide lines"; \
 	$(PYTHON) scripts/tm2_spacing.py --gds $(SIGNED_GDS) --topcell $(DESIGN_TOP) --out $(CHECKS_OUT)/tm2 \
 	    || failed="$$failed tm2-spacing"; \

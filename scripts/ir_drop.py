@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--activity", default="", help="VCD of the functional workload on the final netlist")
     parser.add_argument("--scope", default="", help="instance of the chip in that VCD")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spef", default="", help="extracted parasitics at nominal capacitance, the typical corner's; "
+                        "without it the wires are estimated from placement")
     parser.add_argument("--only-pads", nargs="*", default=[], help="feed the rails at these pads alone")
     parser.add_argument("--voltages", default="", help="draw the map of VDD.voltage.csv and VSS.voltage.csv in this "
                         "folder, written by another run, and run nothing")
@@ -116,7 +118,7 @@ def main():
         return 1
     sdc = {"shift": "flow/constraints/shift.sdc", "func": "flow/constraints/func.sdc"}[args.workload]
     environment = dict(os.environ, IR_DB=args.db, IR_SDC=sdc, IR_WORKLOAD=args.workload, IR_ACTIVITY=args.activity,
-                       IR_SCOPE=args.scope, IR_OUT=str(out), IR_VOLTS=str(SUPPLY_V), IR_ONLY_PAD=" ".join(args.only_pads))
+                       IR_SCOPE=args.scope, IR_SPEF=args.spef, IR_OUT=str(out), IR_VOLTS=str(SUPPLY_V), IR_ONLY_PAD=" ".join(args.only_pads))
     for name in ("PLATFORM_DIR", "SRAM_DIR", "MACROS"):
         if name not in environment:
             print(f"ir: FAIL, {name} is not set (run through make)")

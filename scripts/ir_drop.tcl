@@ -12,7 +12,13 @@ read_db $::env(IR_DB)
 source $platform/setRC.tcl
 read_sdc $::env(IR_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$::env(IR_SPEF) ne ""} {
+    read_spef $::env(IR_SPEF)
+    puts "ir: parasitics extracted, from $::env(IR_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "ir: parasitics estimated from placement"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

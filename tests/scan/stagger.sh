@@ -40,13 +40,18 @@ fi
 flow_setting() {
     echo 'print-%: ; @echo $($*)' | make -s --no-print-directory -f flow/config.mk -f - "print-$1"
 }
+# Extracted parasitics, where STAGGER_SPEF names them, with @corner@ standing for the corner's name
+corner_spef() {
+    local spef=${STAGGER_SPEF:-}
+    echo "${spef//@corner@/$1}"
+}
 for corner in fast slow; do
     libraries=$(flow_setting "${corner^^}_LIBS")
     echo "stagger: clock arrivals of $database in shift mode at the $corner corner, log in $folder/stagger_$corner.log"
     start=$(date +%s)
     if ! env STAGGER_CORNER=$corner STAGGER_LIBS="$libraries" PLATFORM_DIR="$(flow_setting PLATFORM_DIR)" \
             NUM_CORES="$threads" STAGGER_DB="$database" SHIFT_SDC=flow/constraints/shift.sdc \
-            STAGGER_SPEF="${STAGGER_SPEF:-}" STAGGER_REPORT="$folder/stagger_$corner.txt" \
+            STAGGER_SPEF="$(corner_spef "$corner")" STAGGER_REPORT="$folder/stagger_$corner.txt" \
             STAGGER_FLOPS="$folder/stagger_${corner}_flops.tsv" \
             openroad -no_init -no_splash -exit -threads "$threads" scripts/report_stagger.tcl \
             > "$folder/stagger_$corner.log" 2>&1; then
