@@ -114,9 +114,16 @@ ECO_SLEW_MARGIN = 20
 ECO_CAP_MARGIN = 10
 # The buffer that the ECO puts beside an SRAM pin over its limit
 ECO_PIN_BUFFER = sg13g2_buf_4
+# The delay cell that the ECO puts in front of a scan data pin that misses hold in shift, and the rounds it takes
+ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
+ECO_SCAN_DELAY_ROUNDS = 3
+# The hold margin of the second round, against the first round's HOLD_MARGIN
+ECO_HOLD_MARGIN = 0.1
 # Sign-off's clock-pin slew limit at the typical corner, the ECO's bound under it, and the buffer and rounds with which
-# it splits the slow pins off their clock nets
+# it splits the slow pins off their clock nets. No round is run: splitting took the pins over 150 ps from 41 to 0 on the
+# ECO's figures, but the leaf nets that it changed were routed again with detours (the packer's clock gate got 1.4 ns
+# of wire delay), and func hold fell to -1.39 ns (runs/eco_modes.rst). The session still reports the pins.
 CLOCK_SLEW_LIMIT_PS = 150
 ECO_CLOCK_SLEW_PS = 135
 ECO_CLOCK_BUFFER = sg13g2_buf_8
-ECO_CLOCK_ROUNDS = 2
+ECO_CLOCK_ROUNDS = 0

@@ -146,6 +146,39 @@ proc buffer_macro_pins {} {
     }
     puts "eco: $count SRAM pins buffered"
 }
+# Hold at the scan data pins in shift, with a delay cell in front of each pin alone. The resizer's hold repair put its
+# delay cells at the driver, ahead of the functional loads, which shift leaves untimed: one of them cost func setup
+# 0.64 ns (runs/eco_modes.rst). A cell at the SCD pin delays the chain link and nothing else.
+proc delay_scan_pins {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= $::env(ECO_SCAN_DELAY_ROUNDS)} {incr round} {
+        set pins {}
+        set others {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100000 \
+                              -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            if {[string match */SCD [get_full_name $pin]]} {
+                lappend pins $pin
+            } else {
+                lappend others [get_full_name $pin]
+            }
+        }
+        puts "eco: shift round $round, [llength $pins] scan data pins under the hold margin, [llength $others] other endpoints"
+        foreach name [lrange $others 0 9] {
+            puts "eco:   other endpoint $name"
+        }
+        if {$pins eq {}} break
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $::env(ECO_SCAN_DELAY_CELL) -load_pins $pin -location [list $x $y] \
+                -buffer_name eco_scan_delay -net_name eco_scan_net
+        }
+    }
+}
+
 puts "== $mode before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -155,11 +188,12 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Repair in each mode what its constraints time: every check in func, with a buffer at each SRAM pin over its limits;
-# the reset path from rst_n and hold in capture; hold on the chain links in shift. Setup is repaired by sizing alone,
-# which moves no cell; the buffering moves stopped on GRT-0703 at pins whose routes the incremental global route does
-# not hold.
+# the reset path from rst_n and hold in capture; hold on the chain links in shift, at the scan data pins first. Setup
+# is repaired by sizing alone, which moves no cell; the buffering moves stopped on GRT-0703 at pins whose routes the
+# incremental global route does not hold. Hold keeps a wider margin than the first round's, since the route of the
+# changed nets moved hold by up to 0.07 ns (runs/eco_modes.rst).
 set margins [list -max_utilization $::env(MAX_UTILIZATION)]
-set hold [list -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$margins]
+set hold [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$margins]
 switch $mode {
     func {
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$margins
@@ -172,6 +206,7 @@ switch $mode {
         repair_timing {*}$hold
     }
     shift {
+        delay_scan_pins
         repair_timing {*}$hold
     }
 }
