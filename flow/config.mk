@@ -119,6 +119,10 @@ ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
 ECO_SCAN_DELAY_ROUNDS = 3
 # The hold margin of the second round, against the first round's HOLD_MARGIN
 ECO_HOLD_MARGIN = 0.1
+# The global route of the second round's changes sees more of each layer than the route stage's did: with the route
+# stage's adjustments its incremental route went round the full cells: a new net of 500 um into the FIFO's A_DIN[17]
+# was routed at 0.49 pF, and the pin saw a 1.89 ns slew (runs/eco_modes.rst)
+ECO_ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.05 Metal5 0.05
 # Sign-off's clock-pin slew limit at the typical corner, the ECO's bound under it, and the buffer and rounds with which
 # it splits the slow pins off their clock nets. No round is run: splitting took the pins over 150 ps from 41 to 0 on the
 # ECO's figures, but the leaf nets that it changed were routed again with detours (the packer's clock gate got 1.4 ns

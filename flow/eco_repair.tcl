@@ -106,7 +106,9 @@ proc buffer_macro_pins {} {
         set yh [expr {[$box yMax] / double($dbu)}]
         foreach pin [get_pins -of_objects $cell] {
             set net [get_nets -quiet -of_objects $pin]
-            if {$net eq "" || [sta::Pin_is_pwr_gnd $pin]} continue
+            # Clock pins stay with the tree: a buffer there changes the latency of every register that the SRAM
+            # talks to, and the leaf net, routed again, took a detour in a trial
+            if {$net eq "" || [sta::Pin_is_pwr_gnd $pin] || [string match *_CLK [get_full_name $pin]]} continue
             set direction [get_property $pin direction]
             set slew [get_property $pin slew_max]
             if {$direction eq "input" && $slew ne "" && $slew > $keep * $slew_limit} {

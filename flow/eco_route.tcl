@@ -9,7 +9,7 @@ read_sdc $::env(FLOW_SDC)
 read_sdc $::env(SCAN_DATA_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+foreach {layer adjustment} $::env(ECO_ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
@@ -82,6 +82,53 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets unrouted for the new route"
 global_route -end_incremental -allow_congestion
 
+# Signal nets with two pins or more and no wire, and, where unguided is 1, no guide either
+proc open_nets {block unguided} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL" && !($unguided && [llength [$net getGuides]] > 0)} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The incremental global route leaves some new nets of the repair sessions without a guide, and the detailed router
+# then leaves them open: 146 in a trial, each from a hold or scan delay cell to its load. Give each such net a guide
+# over the global-route cells of its pins on the three lowest layers, in which the detailed router routes it.
+proc guide_open_nets {block} {
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set layers [lmap name {Metal1 Metal2 Metal3} {$tech findLayer $name}]
+    set nets [open_nets $block 1]
+    foreach net $nets {
+        set xl {}; set yl {}; set xh {}; set yh {}
+        foreach pin [$net getITerms] {
+            set box [$pin getBBox]
+            lappend xl [$box xMin]; lappend yl [$box yMin]; lappend xh [$box xMax]; lappend yh [$box yMax]
+        }
+        foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            lappend xl [$box xMin]; lappend yl [$box yMin]; lappend xh [$box xMax]; lappend yh [$box yMax]
+        }
+        set x0 [expr {[tcl::mathfunc::min {*}$xl] / $step_x * $step_x}]
+        set y0 [expr {[tcl::mathfunc::min {*}$yl] / $step_y * $step_y}]
+        set x1 [expr {([tcl::mathfunc::max {*}$xh] / $step_x + 1) * $step_x}]
+        set y1 [expr {([tcl::mathfunc::max {*}$yh] / $step_y + 1) * $step_y}]
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+    }
+    puts "eco: [llength $nets] nets without a guide after the global route, guided over their pins' cells"
+}
+guide_open_nets $block
+
 # Refill the rows and route what changed
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -104,6 +151,12 @@ for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
     global_connect
 }
 check_antennas
+
+# No signal net may be left open
+set open [open_nets $block 0]
+if {[llength $open] > 0} {
+    error "eco: [llength $open] signal nets left open, first [[lindex $open 0] getName]"
+}
 
 # Save before extraction, which drops the router's patches
 write_db $out/$top.odb
