@@ -16,6 +16,8 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(STAGGER_SPEF)] && $::env(STAGGER_SPEF) ne ""} {
     read_spef $::env(STAGGER_SPEF)
     set parasitics "extracted from $::env(STAGGER_SPEF)"
+    # Time the design once before the arrivals are read by property, which crashed on a graph not yet built
+    report_worst_slack -max
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
