@@ -112,8 +112,10 @@ ECO_MODES = func capture shift
 # checks and the ECO does not load
 ECO_SLEW_MARGIN = 20
 ECO_CAP_MARGIN = 10
-# The buffer that the ECO puts beside an SRAM pin over its limit
+# The buffer that the ECO puts beside an SRAM pin over its limit, and after a cell whose output slew stays over the
+# slew margin
 ECO_PIN_BUFFER = sg13g2_buf_4
+ECO_DRIVE_BUFFER = sg13g2_buf_8
 # The delay cell that the ECO puts in front of a scan data pin that misses hold in shift, and the rounds it takes
 ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
 ECO_SCAN_DELAY_ROUNDS = 3

@@ -148,6 +148,44 @@ proc buffer_macro_pins {} {
     }
     puts "eco: $count SRAM pins buffered"
 }
+# Standard-cell outputs whose slew stays over the bound after repair_design, which counts them and leaves them: a
+# sg13g2_nand3_1 in lane 2's byte buffer drove 0.19 pF of routed wire at a 2.59 ns slew against 2.51, and the kit has
+# no stronger nand3. A buffer beside the driver takes over its loads.
+proc buffer_slow_drivers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit ""
+    foreach lib $::env(SLOW_LIBS) {
+        if {[string match *stdcell* [file tail $lib]]} {
+            set file [open $lib]
+            regexp {default_max_transition\s*:\s*([0-9.]+)} [read $file] -> limit
+            close $file
+        }
+    }
+    if {$limit eq ""} {
+        error "eco: no default_max_transition in the standard cells' Liberty at the slow corner"
+    }
+    set bound [expr {(1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) * $limit}]
+    set count 0
+    foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ sg13g2_*"] -filter "direction == output"] {
+        if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $bound} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [sta::Pin_is_pwr_gnd $pin]} continue
+        set name [get_full_name $pin]
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net $net -location [list $x $y] \
+            -buffer_name eco_drive_buffer -net_name eco_drive_net
+        puts [format "eco: buffer after %s, slew %.3f ns against a bound of %.3f" $name $slew $bound]
+        incr count
+    }
+    puts "eco: $count slow drivers buffered"
+}
+
 # Hold at the scan data pins in shift, with a delay cell in front of each pin alone. The resizer's hold repair put its
 # delay cells at the driver, ahead of the functional loads, which shift leaves untimed: one of them cost func setup
 # 0.64 ns (runs/eco_modes.rst). A cell at the SCD pin delays the chain link and nothing else.
@@ -176,7 +214,7 @@ proc delay_scan_pins {} {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             insert_buffer -buffer_cell $::env(ECO_SCAN_DELAY_CELL) -load_pins $pin -location [list $x $y] \
-                -buffer_name eco_scan_delay -net_name eco_scan_net
+                -buffer_name hold_scan_delay -net_name hold_scan_net
         }
     }
 }
@@ -189,22 +227,28 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Repair in each mode what its constraints time: every check in func, with a buffer at each SRAM pin over its limits;
-# the reset path from rst_n and hold in capture; hold on the chain links in shift, at the scan data pins first. Setup
-# is repaired by sizing alone, which moves no cell; the buffering moves stopped on GRT-0703 at pins whose routes the
-# incremental global route does not hold. Hold keeps a wider margin than the first round's, since the route of the
-# changed nets moved hold by up to 0.07 ns (runs/eco_modes.rst).
+# Repair in each mode what its constraints time: every check in func, with a buffer at each SRAM pin over its limits and
+# after each slow driver; the reset path from rst_n and hold in capture; hold on the chain links in shift, at the scan
+# data pins first. Setup is repaired by sizing alone, which moves no cell; the buffering moves stopped on GRT-0703 at
+# pins whose routes the incremental global route does not hold. Hold keeps a wider margin than the first round's, since
+# the route of the changed nets moved hold by up to 0.07 ns (runs/eco_modes.rst).
+# No pin swaps: a swap changes which net meets which pin of a cell that keeps its master and place, which the route
+# session does not see, so the old wires stayed on the old pins: net30376 was left open at a swapped input of an xnor in
+# the signed database of commit 499a01b (runs/eco_modes.rst).
 set margins [list -max_utilization $::env(MAX_UTILIZATION)]
-set hold [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) {*}$margins]
+set setup [list -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup -skip_pin_swap {*}$margins]
+set hold [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -skip_pin_swap \
+              {*}$margins]
 switch $mode {
     func {
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$margins
         buffer_macro_pins
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup {*}$margins
+        buffer_slow_drivers
+        repair_timing {*}$setup
         repair_timing {*}$hold
     }
     capture {
-        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup {*}$margins
+        repair_timing {*}$setup
         repair_timing {*}$hold
     }
     shift {
@@ -216,7 +260,7 @@ switch $mode {
 # Mend the slew and capacitance of the hold buffers' nets
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$margins
 if {$mode ne "shift"} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup {*}$margins
+    repair_timing {*}$setup
 }
 
 puts "== $mode after repair"
