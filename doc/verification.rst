@@ -10,9 +10,10 @@ run                          what it is
 ===========================  ===========================================================================================
 ``make test``                the model's tests, the unit benches, the chip bench and the four-state check on the frozen
                              RTL. CI runs it with every change, and its figures repeat exactly from run to run
-sign-off run                 ``signoff run`` on the routed database and its GDS, every check, every mode, three corners.
-                             Its record is *Sign-off of the routed database*
-own checks                   ``make signoff-scripts`` on the same routed database
+sign-off run                 ``signoff run`` on the signed database, the second ECO round's, and its GDS, every check,
+                             every mode, three corners. Its record is *Second ECO round: every mode, on sign-off's
+                             corner RC*, section *Sign-off of the signed database*
+own checks                   ``make signoff-scripts`` on the same signed database and its extraction
 CI function checks           ``make function``: sign-off's bench, mutant and coverage checks on the RTL, run in CI
 ===========================  ===========================================================================================
 
@@ -138,15 +139,14 @@ The other exceptions bound asynchronous inputs and crossings between clocks (``r
 Layout
 ------
 
-The release run judged every check on the routed database, and its record in ``runs/`` gives each figure. Its verdict is ``SIGNOFF OPEN``: 23 checks passed, and routing, antenna, LVS, slack, clocks and electrical failed, each on the project's list of open items. DRC passed with the kit's decks, and the functional IR drop passed at 0.73% (VDD) and 0.60% (VSS) at 1.25 times 71.3 mW. The own checks passed but for utilization (61.4% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the routed netlist, the stagger (smallest gap 2.21 ns at the fast corner), the hold-buffer share (2.45%), the shift IR drop (0.742% and 0.541% at 1.25 x), the TopMetal2 spacing and the four-state check.
+The latest whole run judged every check on the signed database, and its record in ``runs/`` gives each figure. Its verdict is ``SIGNOFF FAIL``: 23 checks passed, parasitics failed on one open net that has no row on the project's list of open items, and routing, LVS, slack, clocks and electrical failed, each on that list. DRC passed with the kit's decks, every hold item passed, and the functional IR drop passed at 0.67% (VDD) and 0.49% (VSS) at 1 x. The own checks passed but for utilization (63.3% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.61 ns at the fast corner on the extraction), the hold-buffer share (3.09% with the scan delay cells, which the check's count by name left out), the shift IR drop (1.146% and 0.577% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
 
-The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views and on placement-estimated parasitics, and so do the stagger gaps.
+The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views.
 
 What was not run
 ----------------
 
-- The ECO stage's database has not been through sign-off, since its detailed route does not finish.
-- The stagger gaps were not measured on extracted parasitics: OpenROAD stopped with signal 11 reading the hand-off SPEF in the stagger script.
+- The second ECO round as committed after the latest whole run (no pin swaps, a buffer after each slow driver, hold cells named as such) has not been through sign-off; only its stage run was read.
 - No test patterns were generated, so the fault coverage of the scan chains is not known. Capture is checked only by static timing.
 - The gate-level runs use zero-delay cells. No simulation with back-annotated delays was run.
 - The hand-off SPEF has 1,172 drivers without parasitics and an empty port section, which were not looked into.

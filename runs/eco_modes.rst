@@ -67,7 +67,7 @@ Repair and route, from the stage's log
             slew over the limit at the slow corner: _166535_/Y 2.59 ns and _167109_/Y 2.54 ns against 2.51
 
 The one setup miss is a path inside lane 4's coder from ``bin_count[0]``, whose clock comes through a clock gate
-0.92 ns after the clock of the ``done`` flop that it ends at (4.50 against 3.59 ns at the slow corner). Sizing took
+0.91 ns after the clock of the ``done`` flop that it ends at (4.50 against 3.59 ns at the slow corner). Sizing took
 it from -0.28 to -0.01 ns on the first round's wires, and the route of its resized cells' nets gave back 0.07 ns. The
 two slew misses are the output of a ``sg13g2_nand3_1`` in lane 2's byte buffer, which has no stronger variant and
 which ``repair_design`` counts and leaves in every session, and the output of ``_167109_``, which the route took over
@@ -120,3 +120,39 @@ round. A new 500 um net from a repair buffer into the FIFO's ``A_DIN[17]`` was r
 1.89 ns slew against 0.595 ns. With Metal2 0.3, Metal3 0.15, Metal4 and Metal5 0.05 for the ECO's global route
 (``ECO_ROUTE_ADJUSTMENTS``), no rerouted net grew by more than 0.033 pF over the first round's extraction, and the
 detailed router still came to 0 markers.
+
+Sign-off of the signed database
+-------------------------------
+
+``signoff run signoff/kerikeri.toml -j 10 -D stage=eco_modes --record`` on the database and GDS of the flow of commit
+499a01b, with ``make signoff-scripts`` beside it. The run took 57 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kerikeri (not signed off): 23 passed; failed: parasitics; open: routing, lvs, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack       setup/func and setup/capture at the slow corner: -0.077581 ns, lane 4 coder's bin_count[0] to done,
+               2 of 27102 endpoints, 0.0915 ns in all; every hold, recovery and removal item passes
+   electrical  slew at the slow corner in each mode: 4 pins, _166537_/A 2.597 ns and _166535_/Y 2.594 ns against
+               2.507; no SRAM pin, no capacitance or fanout miss
+   clocks      clock-pin slew 289.79 ps at the typical corner on 38 of 12826 pins; shift port skew 11.873 ns (slow),
+               7.454 ns (typical), 5.071 ns (fast) against 1.2 ns
+   routing     1 of 75090 signal nets open: net30376 (_142775_/A does not reach _142767_/A); no short
+   parasitics  1 of 74820 loaded nets with partial parasitics at each corner: net30376
+   lvs         1 open: net30376 in 2 pieces, the smaller with _142775_/A
+   drc         passes; the 844 pad exit-length markers inside the pad cells are not counted
+
+The open net: the setup repair in the func session swapped the inputs of the xnor ``_142775_`` (``RSZ-0043``), so
+net30376 moved from its pin B to its pin A. The cell kept its master and place, which is all that the route session
+compares, so the net's wire was not routed again and still ends on pin B. The repair sessions now run without pin
+swaps.
+
+The project's own checks on the same database: the scan shift simulation passes through all eight chains on the
+final netlist and its three faulty runs fail; the stagger groups hold 26.4, 25.0, 23.4 and 25.2% of the flops, and
+their smallest gap is 2.61 ns at the fast corner on the extraction scaled to that corner (the stagger report had
+crashed on reading the extraction and passed once fixed, ``scripts/report_stagger.tcl``); the shift IR drop is
+1.146% on VDD and 0.577% on VSS at 1.25 times 81.9 mW on the extraction; TopMetal2 spacing and the four-state check
+pass; utilization is 63.3% against the floorplan check's band around 54%, which fails. The hold-buffer check counted
+2,336 cells named ``hold`` (2.46%); the 591 scan delay cells, named ``eco_scan_delay``, add 0.62% (3.09% in all,
+from the same script with ``HOLD_PREFIX=eco_scan_delay``), and the flow now names them ``hold_scan_delay``.

@@ -357,6 +357,66 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.529 mm2 cells
      - wire_estimate.rst
+   * - eco
+     - second round, clock pins split off their leaf nets
+     - -1.22 [22]
+     - -1.22
+     - -97.8
+     - -1.39 [22]
+     -
+     - 0
+     - 2.451 mm2, 63%
+     - eco_modes.rst
+   * - eco
+     - second round, shift hold by the resizer
+     - -0.63 [22]
+     - -0.63
+     - -3.1
+     - -0.02 [22]
+     -
+     - 0
+     -
+     - eco_modes.rst
+   * - eco
+     - second round, delay cells at the scan data pins
+     - -0.15 [22]
+     - -0.15
+     - -0.15
+     - +0.05 [22]
+     -
+     - 0 [23]
+     - 2.459 mm2, 63%
+     - eco_modes.rst
+   * - signoff
+     - the same database, stopped after the timing checks
+     - -0.15
+     - -0.15
+     - 1 endpoint
+     - passes
+     -
+     -
+     -
+     - eco_modes.rst
+   * - eco
+     - second round, open nets guided, lighter adjustments for its route
+     - -0.08 [22]
+     - -0.08
+     - -0.09
+     - +0.05 [22]
+     -
+     - 0
+     - 2.459 mm2, 63%
+     - eco_modes.rst
+   * - signoff
+     - signed database (second ECO round), every check, recorded
+     - -0.078 [24]
+     - -0.078
+     - 2 endpoints
+     - +0.05
+     -
+     - 0
+     - 1.549 mm2 cells, 63.3%
+     - eco_modes.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -399,3 +459,9 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [20] Capture recovery from ``rst_n``; func setup is the ``core_clk`` column.
 
 [21] Func hold at the slow corner; -0.50 ns typical, -0.42 ns fast; shift hold -0.39 ns at the slow corner.
+
+[22] The second ECO round's own timing on its extracted wires at the end of its log, with the capacitance scaled to each corner as sign-off reads it and both corners in one session; setup at the slow corner, hold the worse corner.
+
+[23] Router markers; 146 nets had neither a wire nor a guide, which sign-off's ``parasitics`` check found (``eco_modes.rst``).
+
+[24] Func and capture at the slow corner; hold, recovery and removal pass in every mode at every corner. The verdict was SIGNOFF FAIL on ``parasitics`` (one open net), with ``routing``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` open and DRC passing (``eco_modes.rst``).

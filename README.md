@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 264fbb1 (wire capacitance scaled to the extraction, no one-drive repair buffers, twin clock gates across the lane column, a 230 um packer channel; `runs/wire_estimate.rst`) built to GDS, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` on the tree of commit 1529b65; the commits after it change only the records, this file and the pending rows' texts. Sign-off and the project's own checks read the same routed database. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 499a01b built from a clean build folder to the GDS of its signed database, the second ECO round's (`runs/eco_modes.rst`), then `signoff run signoff/kerikeri.toml -j 10 -D stage=eco_modes --record` and `make signoff-scripts`, which is the pair that `make signoff` runs, beside each other on that database. The commits after it change the records, this file and the pending rows, the stagger report of the own checks (which had crashed on the extraction and was run again), and the second ECO round (no pin swaps, a buffer after each slow driver, hold cells named as such), which has not been through sign-off yet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -12,35 +12,35 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | latency | at most 4 line times | 3.24 line times | sign-off `bench` and `goals` |
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
-| setup, slow corner, OCV 5% | 0 ns or better | func -0.46 ns on 16 endpoints inside lane 4's coder; capture recovery -0.53 ns from `rst_n` on 58 flops; output ports and shift setup pass | sign-off `slack` |
-| hold, slow and fast corners | 0 ns or better | func -0.56 ns (slow), -0.50 ns (typical), -0.42 ns (fast), worst from lane 1's former into its buffer; removal passes; shift -0.39 ns (slow) at scan data inputs | sign-off `slack` |
+| setup, slow corner, OCV 5% | 0 ns or better | -0.078 ns on 2 endpoints in func and capture, inside lane 4's coder: the `done` flag from a bin counter whose clock comes through a clock gate 0.91 ns after the flag's; capture recovery from `rst_n`, output ports and shift setup pass | sign-off `slack` |
+| hold, slow and fast corners | 0 ns or better | passes in func, capture and shift at every corner, removal too | sign-off `slack` |
 | clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | 38 of 12,826 clock pins over 150 ps (290 ps, the context store's grant registers); port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | 19 and 9 pins over at the slow corner; fanout passes | sign-off `electrical` |
-| routing and antennas | no short, no antenna | 5 router markers of two nets over the lane 1 and 2 SRAM pair, of which sign-off counts one short (net21372 with VSS); antennas pass | sign-off `routing` and `antenna` |
-| DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 short (the net of the routing row) | sign-off `drc` and `lvs` |
-| static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.48% at 1 x against 1.6%; 72.2 mW on the core rails at 1 x, typical corner, from the activity of the bench's sustained workload on the routed netlist) | sign-off `ir` and `power` |
-| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.063%, VSS 0.564% at 1.25 x (80.2 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, placement-estimated parasitics) | `make signoff-scripts` |
-| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.73 ns at the fast corner (placement-estimated parasitics on the routed database) | `make signoff-scripts` |
-| hold buffers | under 8% of cell area | 1.87% (1,752 cells), every mode's repair together | `make signoff-scripts` |
+| slew, capacitance, fanout | the kit's limits | 4 pins over the slew limit at the slow corner, worst 2.60 ns against 2.51 ns (a `sg13g2_nand3_1` in lane 2's byte buffer and its load, and a second driver and its load at 2.54 ns); every SRAM pin, capacitance and fanout pass | sign-off `electrical` |
+| routing and antennas | no short, no open, no antenna | no short; 1 open net, net30376, at an xnor input whose pins the ECO's setup repair swapped; antennas pass | sign-off `routing` and `antenna` |
+| DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 open, net30376 in two pieces, the net of the routing row, and no short | sign-off `drc` and `lvs` |
+| static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.49% at 1 x against 1.6%; sign-off's power figure 87.9 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
+| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.146%, VSS 0.577% at 1.25 x (81.9 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
+| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.61 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` (the stagger report run again after its fix) |
+| hold buffers | under 8% of cell area | 3.09%: 2,336 cells named hold (2.46%, which the check counts) and 591 scan delay cells of the second ECO round (0.62%), which the check left out under their name `eco_scan_delay`; the flow now names them hold | `make signoff-scripts`, and the same script with `HOLD_PREFIX=eco_scan_delay` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
-| scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the routed netlist passes, and its three faulty runs fail | `make signoff-scripts` |
+| scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the final netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
-| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 62.8% (fails the floorplan check's band of 4 points) after routing | `make signoff-scripts` |
+| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 63.3% (fails the floorplan check's band of 4 points) on the signed database | `make signoff-scripts` |
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | figure and cause |
 | --- | --- |
 | `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every core_clk path is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
-| `kerikeri:electrical` | 19 pins over the slew limit at the slow corner (worst 3.25 ns at place23277/A) and 9 over capacitance (worst 131.5 fF at the even line buffer SRAM's A_DOUT[53], whose limit is 64 fF); at the typical and fast corners 2 SRAM data inputs over the slew limit (the FIFO's A_DIN[4], lane 4's A_DIN[13]) and 3 and 2 SRAM outputs over capacitance (runs/wire_estimate.rst) |
-| `kerikeri:slack` | func at the slow corner: setup -0.46 ns on 16 endpoints inside lane 4's coder; hold -0.56 ns (slow), -0.50 ns (typical), -0.42 ns (fast) on 66 to 130 endpoints, worst from lane 1's former into its buffer; capture: recovery -0.53 ns from rst_n on 58 flops and the same setup and hold; shift: hold -0.39 ns (slow) and -0.20 ns (typical) at scan data inputs; output setup passes (runs/wire_estimate.rst) |
-| `kerikeri:clocks` | clock-pin slew 290 ps at the typical corner on 38 of 12,826 pins against 150 ps, worst at the context store's context_grant registers (runs/wire_estimate.rst); in shift the 27 port registers, all on the undelayed branch, sit 5.1 to 11.9 ns before the mean of the staggered registers against 1.2 ns, which the four-group stagger of the specification makes unavoidable |
-| `kerikeri:routing` | the router ended with 5 Metal5 markers of two nets with the supply straps over the lane 1 and 2 SRAM pair, and sign-off counts one short, net21372 with VSS at (1323.9, 1880.0): the net runs from the packer channel into the lane 2 band, and its global route crosses the pair in grid cells without vertical capacity, where the detailed router can only jump the straps on Metal5; the ECO database passes this check (runs/wire_estimate.rst, runs/eco.rst) |
-| `kerikeri:lvs` | 1 short, net21372 with VSS, the short of the routing row (runs/wire_estimate.rst) |
-| `kerikeri-eco` | the signed-off database is still the routed one: the ECO stage, rebuilt on a fourth attempt, routes its changes to 0 router markers and closes func hold at every corner on sign-off's timing, but its hold buffers cost func setup 0.23 ns (-0.69 ns), it leaves 8 antenna nets, and it repairs neither the test modes' hold nor the rst_n recovery; the three attempts before stopped on DRT-1010, unrouted 12,225 nets, or reached 29 markers (runs/eco.rst, runs/release.rst) |
-| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair and the diodes bring the routed database to 62.8% (1.53 mm2 of cells), outside the floorplan check's band of 4 points; splitting nets at 1,000 um in place of 500 um saved 0.06 mm2 at global route (runs/wire_estimate.rst) |
+| `kerikeri:electrical` | 4 pins over the slew limit at the slow corner in every mode: the output of _166535_, a sg13g2_nand3_1 in lane 2's byte buffer that drives 0.19 pF of routed wire, at 2.59 ns against 2.51 ns, and its load _166537_/A, which repair_design counts and leaves (the kit has no stronger nand3), and _167109_/Y with its load place23999/A at 2.54 ns, which the second ECO round's route took over the limit; every SRAM pin, capacitance and fanout pass. The second ECO round now puts a buffer after every driver over the slew margin, not yet run through sign-off (runs/eco_modes.rst) |
+| `kerikeri:slack` | setup -0.078 ns at the slow corner in func and capture on 2 endpoints inside lane 4's coder: the done flag, from bin_count[0], whose clock comes through a clock gate 0.91 ns after the flag's (4.50 against 3.59 ns); sizing took the path from -0.28 to -0.01 ns on the first ECO round's wires and the route of the resized cells' nets gave back 0.07 ns; hold, recovery and removal pass in every mode at every corner (runs/eco_modes.rst) |
+| `kerikeri:clocks` | clock-pin slew 290 ps at the typical corner on 38 of 12,826 pins against 150 ps, worst at the context store's context_grant registers, on leaf nets that the tree stage stretched to balance loads up to 700 um away; splitting the slow pins off in the ECO took them to 0 on its own figures, but the leaf nets routed again took detours and func hold fell to -1.39 ns, so the fix belongs to the tree stage (runs/eco_modes.rst); in shift the 27 port registers, all on the undelayed branch, sit 5.1 to 11.9 ns before the mean of the staggered registers against 1.2 ns, which the four-group stagger of the specification makes unavoidable |
+| `kerikeri:routing` | 1 open net, net30376: the second ECO round's setup repair swapped the inputs of the xnor _142775_, which kept its master and place, so the route session did not route its nets again and the old wire stayed on the old pin; the round no longer swaps pins, not yet run through sign-off (runs/eco_modes.rst) |
+| `kerikeri:parasitics` | the open net of the routing row, net30376, has partial parasitics at every corner (runs/eco_modes.rst) |
+| `kerikeri:lvs` | 1 open: net30376 is in two pieces, the smaller with _142775_/A, the open net of the routing row; no short (runs/eco_modes.rst) |
+| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair, the two ECO rounds and the diodes bring the signed database to 63.3% (1.549 mm2 of cells), outside the floorplan check's band of 4 points; splitting nets at 1,000 um in place of 500 um saved 0.06 mm2 at global route (runs/wire_estimate.rst) |
 
-What is closed since release 1.0, on sign-off's figures: the func hold misses at the dispatcher's queue and the removal misses, by a twin clock gate on each side of the lane column; func setup from -1.35 ns on 487 endpoints to -0.46 ns on 16, capture recovery from -1.89 to -0.53 ns, and slew and capacitance misses from 93 and 69 to 19 and 9 pins, by estimating wire capacitance as the extraction finds it (1.3 times the platform's figure) and keeping repairs off the one-drive buffer; clock-pin slew from 927 ps to 290 ps; the antenna net; router markers from 19 to 5 and the global route's overflow from 1,146 to 747 with the wider packer channel. What is open: the short of one net across the lane 1 and 2 SRAM pair, the remaining setup and hold misses, shift hold at scan data inputs, the ECO stage, which closes func hold and routing on its own database but costs setup and leaves antennas (`runs/eco.rst`), and utilization.
+What is closed since release 1.0, on sign-off's figures: every hold and removal miss in every mode, by a twin clock gate on each side of the lane column, and by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone; func setup from -1.35 ns on 487 endpoints to -0.078 ns on 2, and capture recovery from -1.89 ns to a pass; slew and capacitance misses from 93 and 69 pins to 4 and 0, every SRAM pin among them; the short across the lane 1 and 2 SRAM pair; DRC with the kit's decks; clock-pin slew from 927 ps to 290 ps; the antenna nets. What is open: one net that the ECO left open by a pin swap, the last setup path, four slew pins, the clock-pin slew of the stretched leaf nets and the shift port skew, and utilization. The second ECO round as now committed swaps no pins and buffers every slow driver (11 drivers in a trial of its repair sessions); it has not been through sign-off yet (`runs/eco_modes.rst`).
 
 ## Documents
 
@@ -56,13 +56,13 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | --- | --- |
 | `make test` | reference model tests, generated tables, unit benches, chip bench, four-state check |
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
-| `make synth` ... `make route`, `make eco`, `make gds` | the flow stage by stage, each redone when the content of its inputs changes |
+| `make synth` ... `make route`, `make eco`, `make eco-modes`, `make eco-gds` | the flow stage by stage, each redone when the content of its inputs changes; `make eco-gds` streams the signed database |
 | `make ci-flow` | placement, sign-off's early run on the placed database and the floorplan check |
 | `make ci` | everything that CI runs; `.ci/run` calls it. It took 33 minutes in the last run, beside an 8-thread flow run on the same machine |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
 
-The flow from synthesis to the GDS took 4 hours on 8 threads in the release run, 3 hours of them in the detailed route with its two antenna rounds, and the sign-off run about 2 hours; run it alone, since its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. The ECO stage (`make eco`, `flow/eco.tcl`) repairs the extracted routed database and routes the changes again, but it is not part of the GDS chain (see the pending list), so the GDS and the sign-off run are those of the routed database. `make signoff` ends with a failure while an own check fails; in the release run only the floorplan check failed, on utilization.
+The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (38 minutes with its two antenna rounds) and the two ECO rounds (11 and 29 minutes) on 14 threads (`ROUTE_CORES`), and 7 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about 2 hours; run it alone, since its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
 
 `build/` may be a link to a folder outside the checkout.
