@@ -156,3 +156,24 @@ crashed on reading the extraction and passed once fixed, ``scripts/report_stagge
 pass; utilization is 63.3% against the floorplan check's band around 54%, which fails. The hold-buffer check counted
 2,336 cells named ``hold`` (2.46%); the 591 scan delay cells, named ``eco_scan_delay``, add 0.62% (3.09% in all,
 from the same script with ``HOLD_PREFIX=eco_scan_delay``), and the flow now names them ``hold_scan_delay``.
+
+Run of the flow of commit c819b1a
+---------------------------------
+
+The second round again, on the same first-round database, with no pin swaps in its repair sessions, a
+``sg13g2_buf_8`` after every standard-cell output whose slew stays over the 20% margin after ``repair_design``, and
+its scan delay cells named ``hold_scan_delay``. From the stage's log:
+
+.. code-block:: text
+
+   func     as before, and 11 slow drivers buffered: _166535_/Y 2.591 ns, _167109_/Y 2.494 ns, _180078_/Y 2.490 ns,
+            _156272_/Y 2.388 ns and 7 more between 2.056 and 2.362 ns, against a bound of 2.006 ns
+            setup by sizing: 26 endpoints, 31 cells sized up; hold: 278 endpoints under 0.1 ns, 24 buffers
+            after: setup -0.01 ns, hold +0.10 ns
+   capture  -0.53 ns to -0.01 ns by 11 cells sized up; hold +0.10 ns
+   shift    delay cells at 588 and then 3 scan data pins; hold +0.10 ns
+   route    876 cells new, resized or moved; 1,732 nets unrouted; 146 nets guided by hand; 0 markers;
+            antennas 11 nets, then 1, then 0; no signal net open
+   after    extracted, C scaled: setup -0.08 ns on 1 endpoint (lane 4 coder's done flag), TNS -0.09 ns;
+            hold +0.07 ns; no standard cell or SRAM pin over its slew or capacitance limit
+   area     2.459 mm2 (cells and macros), 63%
