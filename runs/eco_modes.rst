@@ -177,3 +177,30 @@ its scan delay cells named ``hold_scan_delay``. From the stage's log:
    after    extracted, C scaled: setup -0.08 ns on 1 endpoint (lane 4 coder's done flag), TNS -0.09 ns;
             hold +0.07 ns; no standard cell or SRAM pin over its slew or capacitance limit
    area     2.459 mm2 (cells and macros), 63%
+
+Sign-off of that database
+-------------------------
+
+``signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record`` on the database and GDS of the flow of
+commit c819b1a, with ``make signoff-scripts`` beside it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kerikeri (not signed off): 23 passed; failed: routing, lvs, parasitics, electrical; open: slack,
+   clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack       setup/func and setup/capture at the slow corner: -0.076891 ns, lane 4 coder's bin_count[0] to done,
+               2 of 27102 endpoints, 0.0929 ns in all; every hold, recovery and removal item passes
+   clocks      clock-pin slew 289.91 ps at the typical corner on 38 of 12826 pins; shift port skew 11.87 ns (slow),
+               7.452 ns (typical), 5.07 ns (fast) against 1.2 ns
+   electrical  every item passes; fails only "nothing fails under the pending row kerikeri:electrical"
+   routing     every item passes; fails only on its pending row
+   parasitics  every item passes; fails only on its pending row
+   lvs         every item passes; fails only on its pending row
+   drc         passes; the 844 pad exit-length markers inside the pad cells are not counted (3,531 s)
+
+The four rows are removed from ``signoff/pending``. The own checks on the same database: the scan shift simulation
+passes through all eight chains, and its three faulty runs fail; the stagger groups hold 26.4, 25.0, 23.4 and 25.2%
+of the flops with a smallest gap of 2.61 ns at the fast corner on the extraction; the hold cells are 3.09% of the
+cell area (2,929 cells, the scan delay cells now counted); the shift IR drop is 1.146% on VDD and 0.577% on VSS at
+1.25 times 81.9 mW; TopMetal2 spacing and the four-state check pass; utilization, 63.3%, fails the floorplan check.

@@ -417,6 +417,26 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.549 mm2 cells, 63.3%
      - eco_modes.rst
+   * - eco
+     - second round, no pin swaps, slow drivers buffered
+     - -0.08 [22]
+     - -0.08
+     - -0.09
+     - +0.07 [22]
+     -
+     - 0
+     - 2.459 mm2, 63%
+     - eco_modes.rst
+   * - signoff
+     - that database, every check, recorded
+     - -0.077 [25]
+     - -0.077
+     - 2 endpoints
+     - +0.07
+     -
+     - 0
+     - 1.550 mm2 cells, 63.3%
+     - eco_modes.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -465,3 +485,5 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [23] Router markers; 146 nets had neither a wire nor a guide, which sign-off's ``parasitics`` check found (``eco_modes.rst``).
 
 [24] Func and capture at the slow corner; hold, recovery and removal pass in every mode at every corner. The verdict was SIGNOFF FAIL on ``parasitics`` (one open net), with ``routing``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` open and DRC passing (``eco_modes.rst``).
+
+[25] Func and capture at the slow corner; hold, recovery and removal pass in every mode at every corner. Electrical, routing, parasitics, LVS and DRC pass; the verdict was SIGNOFF FAIL only on the four pending rows under which nothing failed any more, with slack and clocks open (``eco_modes.rst``).

@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 499a01b built from a clean build folder to the GDS of its signed database, the second ECO round's (`runs/eco_modes.rst`), then `signoff run signoff/kerikeri.toml -j 10 -D stage=eco_modes --record` and `make signoff-scripts`, which is the pair that `make signoff` runs, beside each other on that database. The commits after it change the records, this file and the pending rows, the stagger report of the own checks (which had crashed on the extraction and was run again), and the second ECO round (no pin swaps, a buffer after each slow driver, hold cells named as such), which has not been through sign-off yet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit c819b1a built to the GDS of its signed database, the second ECO round's (`runs/eco_modes.rst`), from the first ECO round's database of a clean build, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF FAIL, only because the pending rows of electrical, routing, parasitics and LVS had nothing left under them, and a pending row under which nothing fails fails its check: every other item of those four checks passed, and the rows are now removed. Slack and clocks stay open on the pending list, and of the own checks only the floorplan check fails, on utilization. The commits after it change only the records, the documents, this file and the pending rows. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -12,16 +12,16 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | latency | at most 4 line times | 3.24 line times | sign-off `bench` and `goals` |
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
-| setup, slow corner, OCV 5% | 0 ns or better | -0.078 ns on 2 endpoints in func and capture, inside lane 4's coder: the `done` flag from a bin counter whose clock comes through a clock gate 0.91 ns after the flag's; capture recovery from `rst_n`, output ports and shift setup pass | sign-off `slack` |
+| setup, slow corner, OCV 5% | 0 ns or better | -0.077 ns on 2 endpoints in func and capture, inside lane 4's coder: the `done` flag from a bin counter whose clock comes through a clock gate 0.91 ns after the flag's; capture recovery from `rst_n`, output ports and shift setup pass | sign-off `slack` |
 | hold, slow and fast corners | 0 ns or better | passes in func, capture and shift at every corner, removal too | sign-off `slack` |
 | clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | 38 of 12,826 clock pins over 150 ps (290 ps, the context store's grant registers); port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | 4 pins over the slew limit at the slow corner, worst 2.60 ns against 2.51 ns (a `sg13g2_nand3_1` in lane 2's byte buffer and its load, and a second driver and its load at 2.54 ns); every SRAM pin, capacitance and fanout pass | sign-off `electrical` |
-| routing and antennas | no short, no open, no antenna | no short; 1 open net, net30376, at an xnor input whose pins the ECO's setup repair swapped; antennas pass | sign-off `routing` and `antenna` |
-| DRC and LVS | kit decks clean | DRC passes (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted); LVS 1 open, net30376 in two pieces, the net of the routing row, and no short | sign-off `drc` and `lvs` |
+| slew, capacitance, fanout | the kit's limits | pass in every mode at every corner, SRAM pins included | sign-off `electrical` |
+| routing and antennas | no short, no open, no antenna | pass | sign-off `routing` and `antenna` |
+| DRC and LVS | kit decks clean | pass (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted) | sign-off `drc` and `lvs` |
 | static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.49% at 1 x against 1.6%; sign-off's power figure 87.9 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
 | static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.146%, VSS 0.577% at 1.25 x (81.9 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
-| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.61 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` (the stagger report run again after its fix) |
-| hold buffers | under 8% of cell area | 3.09%: 2,336 cells named hold (2.46%, which the check counts) and 591 scan delay cells of the second ECO round (0.62%), which the check left out under their name `eco_scan_delay`; the flow now names them hold | `make signoff-scripts`, and the same script with `HOLD_PREFIX=eco_scan_delay` |
+| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.61 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` |
+| hold buffers | under 8% of cell area | 3.09% (2,929 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
 | scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the final netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
@@ -32,15 +32,11 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | row | figure and cause |
 | --- | --- |
 | `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every core_clk path is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
-| `kerikeri:electrical` | 4 pins over the slew limit at the slow corner in every mode: the output of _166535_, a sg13g2_nand3_1 in lane 2's byte buffer that drives 0.19 pF of routed wire, at 2.59 ns against 2.51 ns, and its load _166537_/A, which repair_design counts and leaves (the kit has no stronger nand3), and _167109_/Y with its load place23999/A at 2.54 ns, which the second ECO round's route took over the limit; every SRAM pin, capacitance and fanout pass. The second ECO round now puts a buffer after every driver over the slew margin, not yet run through sign-off (runs/eco_modes.rst) |
-| `kerikeri:slack` | setup -0.078 ns at the slow corner in func and capture on 2 endpoints inside lane 4's coder: the done flag, from bin_count[0], whose clock comes through a clock gate 0.91 ns after the flag's (4.50 against 3.59 ns); sizing took the path from -0.28 to -0.01 ns on the first ECO round's wires and the route of the resized cells' nets gave back 0.07 ns; hold, recovery and removal pass in every mode at every corner (runs/eco_modes.rst) |
+| `kerikeri:slack` | setup -0.077 ns at the slow corner in func and capture on 2 endpoints inside lane 4's coder: the done flag, from bin_count[0], whose clock comes through a clock gate 0.91 ns after the flag's (4.50 against 3.59 ns); sizing took the path from -0.28 to -0.01 ns on the first ECO round's wires and the route of the resized cells' nets gave back 0.07 ns; hold, recovery and removal pass in every mode at every corner (runs/eco_modes.rst) |
 | `kerikeri:clocks` | clock-pin slew 290 ps at the typical corner on 38 of 12,826 pins against 150 ps, worst at the context store's context_grant registers, on leaf nets that the tree stage stretched to balance loads up to 700 um away; splitting the slow pins off in the ECO took them to 0 on its own figures, but the leaf nets routed again took detours and func hold fell to -1.39 ns, so the fix belongs to the tree stage (runs/eco_modes.rst); in shift the 27 port registers, all on the undelayed branch, sit 5.1 to 11.9 ns before the mean of the staggered registers against 1.2 ns, which the four-group stagger of the specification makes unavoidable |
-| `kerikeri:routing` | 1 open net, net30376: the second ECO round's setup repair swapped the inputs of the xnor _142775_, which kept its master and place, so the route session did not route its nets again and the old wire stayed on the old pin; the round no longer swaps pins, not yet run through sign-off (runs/eco_modes.rst) |
-| `kerikeri:parasitics` | the open net of the routing row, net30376, has partial parasitics at every corner (runs/eco_modes.rst) |
-| `kerikeri:lvs` | 1 open: net30376 is in two pieces, the smaller with _142775_/A, the open net of the routing row; no short (runs/eco_modes.rst) |
-| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair, the two ECO rounds and the diodes bring the signed database to 63.3% (1.549 mm2 of cells), outside the floorplan check's band of 4 points; splitting nets at 1,000 um in place of 500 um saved 0.06 mm2 at global route (runs/wire_estimate.rst) |
+| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair, the two ECO rounds and the diodes bring the signed database to 63.3% (1.550 mm2 of cells), outside the floorplan check's band of 4 points; splitting nets at 1,000 um in place of 500 um saved 0.06 mm2 at global route (runs/wire_estimate.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every hold and removal miss in every mode, by a twin clock gate on each side of the lane column, and by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone; func setup from -1.35 ns on 487 endpoints to -0.078 ns on 2, and capture recovery from -1.89 ns to a pass; slew and capacitance misses from 93 and 69 pins to 4 and 0, every SRAM pin among them; the short across the lane 1 and 2 SRAM pair; DRC with the kit's decks; clock-pin slew from 927 ps to 290 ps; the antenna nets. What is open: one net that the ECO left open by a pin swap, the last setup path, four slew pins, the clock-pin slew of the stretched leaf nets and the shift port skew, and utilization. The second ECO round as now committed swaps no pins and buffers every slow driver (11 drivers in a trial of its repair sessions); it has not been through sign-off yet (`runs/eco_modes.rst`).
+What is closed since release 1.0, on sign-off's figures: every hold and removal miss in every mode, by a twin clock gate on each side of the lane column, and by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone; func setup from -1.35 ns on 487 endpoints to -0.077 ns on 2, and capture recovery from -1.89 ns to a pass; every slew, capacitance and fanout miss (93 and 69 pins at release 1.0), SRAM pins among them; routing, with the short across the lane 1 and 2 SRAM pair; LVS; DRC with the kit's decks; the antenna nets; clock-pin slew from 927 ps to 290 ps. What is open: the last setup path, the clock-pin slew of the stretched leaf nets and the shift port skew, and utilization (`runs/eco_modes.rst`).
 
 ## Documents
 
