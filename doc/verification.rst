@@ -148,8 +148,7 @@ What was not run
 
 - No test patterns were generated, so the fault coverage of the scan chains is not known. Capture is checked only by static timing.
 - The gate-level runs use zero-delay cells. No simulation with back-annotated delays was run.
-- The hand-off views (``make handoff``) were not built from the second ECO round's database; the last ones were built from the routed database.
-- The hand-off SPEF of the routed database had 1,172 drivers without parasitics and an empty port section, which were not looked into.
+- The hand-off SPEF of the signed database (``make handoff`` on the flow of commit c819b1a, read back with every check of the read-back passing) has 1,108 drivers without parasitics and an empty port section, which were not looked into.
 - The chip bench starts its first frame 1 us after ``rst_n`` rises and 200 ns after the write that ends a soft reset. The shorter bounds of the chapter *Interface* (80 ns after ``rst_n``, and the 32nd edge of the clearing write for the core pipeline) are derived from the RTL and not simulated.
 - The 15 ns window around the rise of ``rst_n``, inside which a transfer may be accepted or ignored, is derived from the constraints. The benches run the RTL with zero delays, where the boundary lies exactly at the rise.
 - The replacement of a drop record that has not yet entered the drop queue is reached by no bench.
