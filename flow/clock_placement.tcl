@@ -27,13 +27,13 @@ proc clock_placement::centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The mean place of the loads of a net
+# The mean place of the loads of a net, leaving out the builder's dummy loads, which go beside their driver
 proc clock_placement::load_centre {net} {
     set sum_x 0
     set sum_y 0
     set count 0
     foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} continue
+        if {![$pin isInputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
         lassign [clock_placement::centre [$pin getInst]] x y
         incr sum_x $x
         incr sum_y $y
@@ -135,7 +135,10 @@ proc clock_placement::place {block} {
         # A repeater of the builder's, with one tree buffer as its load, keeps its place on the trunk
         if {$target eq {}} {
             set net [clock_placement::output_net $inst]
-            set loads [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+            set loads [lmap pin [$net getITerms] {
+                if {![$pin isInputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+                set pin
+            }]
             if {[llength $loads] == 1 && [string match clkbuf* [[[lindex $loads 0] getInst] getName]]} continue
             set target [clock_placement::load_centre $net]
         }
@@ -149,6 +152,113 @@ proc clock_placement::place {block} {
         incr moved
     }
     puts "clock placement: $moved tree buffers moved to their loads"
+    return $moved
+}
+
+# Drive the sinks of a small tree from its root buffer alone.
+# The builder splits every net at least once, so a clock gate with three registers got a root buffer and two leaf
+# buffers: 606 of its 829 nets had three buffers, and a register behind a gate sat two buffer levels below the gate
+# where one serves. Where a buffer's loads are leaf buffers with at most a cluster's sinks in all, within a cluster's
+# reach, the buffer takes the sinks and the leaves and their dummy loads are removed.
+proc clock_placement::collapse_small_trees {block cluster_size reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set removed 0
+    set collapsed 0
+    set names [lmap inst [$block getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        $inst getName
+    }]
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set net [clock_placement::output_net $inst]
+        if {$net eq "NULL"} continue
+        set leaves {}
+        set sinks {}
+        set dummies {}
+        set small 1
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set load [$pin getInst]
+            if {[string match clkload* [$load getName]]} {
+                lappend dummies $load
+                continue
+            }
+            if {![string match clkbuf* [$load getName]]} {
+                set small 0
+                break
+            }
+            lappend leaves $load
+            foreach leaf_pin [[clock_placement::output_net $load] getITerms] {
+                if {![$leaf_pin isInputSignal]} continue
+                set sink [$leaf_pin getInst]
+                if {[string match clkload* [$sink getName]]} {
+                    lappend dummies $sink
+                } elseif {[string match clkbuf* [$sink getName]] || [[$sink getMaster] findMTerm GCLK] ne "NULL"} {
+                    set small 0
+                } else {
+                    lappend sinks $leaf_pin
+                }
+            }
+        }
+        if {!$small || [llength $leaves] == 0 || [llength $sinks] > $cluster_size} continue
+        set xs [lmap pin $sinks {lindex [clock_placement::centre [$pin getInst]] 0}]
+        set ys [lmap pin $sinks {lindex [clock_placement::centre [$pin getInst]] 1}]
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+                          - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span > $reach} continue
+        foreach pin $sinks {
+            $pin disconnect
+            $pin connect $net
+        }
+        foreach cell [concat $leaves $dummies] {
+            set leaf_net [clock_placement::output_net $cell]
+            foreach pin [$cell getITerms] {
+                $pin disconnect
+            }
+            odb::dbInst_destroy $cell
+            if {$leaf_net ne "NULL" && [llength [$leaf_net getITerms]] == 0} {
+                odb::dbNet_destroy $leaf_net
+            }
+            incr removed
+        }
+        incr collapsed
+    }
+    puts "clock placement: $collapsed small trees collapsed onto their root buffers, $removed buffers and dummy loads removed"
+    return $collapsed
+}
+
+# Put each dummy load of the builder beside the buffer that drives it.
+# The builder adds them to even out a level's loads, but they stay where it first put the buffer. Once the buffers
+# had moved to their loads, 41 of 838 stood over 100 um from their drivers (853 um at worst), and the leaf nets that
+# they stretched gave the context store's registers a clock-pin slew of 290 ps at the typical corner.
+proc clock_placement::place_dummy_loads {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    set worst 0.0
+    foreach inst [$block getInsts] {
+        if {![string match clkload* [$inst getName]]} continue
+        set driver NULL
+        foreach pin [$inst getITerms] {
+            if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+            foreach other [[$pin getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [clock_placement::centre $driver] x y
+        lassign [clock_placement::centre $inst] old_x old_y
+        set distance [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]
+        set worst [expr {max($worst, $distance)}]
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts [format "clock placement: %d dummy loads put beside their drivers, the farthest had stood %.0f um away" \
+        $moved $worst]
     return $moved
 }
 

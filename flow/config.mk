@@ -121,6 +121,12 @@ ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
 ECO_SCAN_DELAY_ROUNDS = 3
 # The hold margin of the second round, against the first round's HOLD_MARGIN
 ECO_HOLD_MARGIN = 0.1
+# Useful skew at setup endpoints that sizing leaves under the margin, in ns: the buffer in front of the capture
+# register's clock pin, the delay that one such buffer adds at the slow corner, and the rounds
+ECO_SKEW_MARGIN = 0.1
+ECO_SKEW_BUFFER = sg13g2_buf_2
+ECO_SKEW_STEP = 0.12
+ECO_SKEW_ROUNDS = 3
 # The global route of the second round's changes sees more of each layer than the route stage's did: with the route
 # stage's adjustments its incremental route went round the full cells: a new net of 500 um into the FIFO's A_DIN[17]
 # was routed at 0.49 pF, and the pin saw a 1.89 ns slew (runs/eco_modes.rst)

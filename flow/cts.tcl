@@ -211,6 +211,7 @@ foreach {pin name} $sram_clocks {
 
 # Legalize the tree buffers, then move each to the loads that it drives and legalize again
 source flow/clock_placement.tcl
+clock_placement::collapse_small_trees $block $::env(CTS_CLUSTER_SIZE) [expr {2 * $::env(CTS_CLUSTER_DIAMETER)}]
 clock_placement::report $block "as built"
 detailed_placement
 clock_placement::report $block "legalized"
@@ -218,6 +219,7 @@ clock_placement::place $block
 clock_placement::repeat_delay_lines $block 1000
 clock_placement::invert_at_root $block [[[$block findInst u_core.u_sensor_clock_mux.u_cell] findITerm X] getNet] \
     $::env(CTS_CLUSTER_SIZE)
+clock_placement::place_dummy_loads $block
 detailed_placement
 clock_placement::report $block "moved to their loads"
 

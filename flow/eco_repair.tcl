@@ -219,6 +219,66 @@ proc delay_scan_pins {} {
     }
 }
 
+# Setup endpoints that sizing leaves under the margin: a clock buffer in front of the capture register's clock pin
+# alone delays its clock, where the register's own paths and its hold have the slack to give. Lane 4's done flag
+# missed setup by 0.08 ns at sign-off with its clock 0.91 ns ahead of the launch's, which came through a clock gate
+# (runs/eco_modes.rst). Each round adds one buffer per endpoint and times it again.
+proc delay_capture_clocks {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin $::env(ECO_SKEW_MARGIN)
+    set count 0
+    for {set round 1} {$round <= $::env(ECO_SKEW_ROUNDS)} {incr round} {
+        # Read every endpoint first, since a change to the netlist leaves the path objects stale
+        set candidates {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 \
+                              -endpoint_path_count 1] {
+            set end_pin [$path_end pin]
+            set register [get_cells -of_objects $end_pin]
+            if {[get_property $end_pin name] ne "D" || ![string match sg13g2_sdf* [get_property $register ref_name]]} continue
+            lappend candidates [list $end_pin [get_property $path_end startpoint] [get_property $path_end slack]]
+        }
+        set delayed 0
+        foreach candidate $candidates {
+            lassign $candidate end_pin start_pin slack
+            set clock_pin ""
+            set output_pin ""
+            foreach pin [get_pins -of_objects [get_cells -of_objects $end_pin]] {
+                switch [get_property $pin name] {
+                    CLK {set clock_pin $pin}
+                    Q {set output_pin $pin}
+                }
+            }
+            if {$clock_pin eq "" || $output_pin eq ""} continue
+            set name [get_full_name $end_pin]
+            set needed [expr {$margin - $slack}]
+            set capture [get_property $clock_pin arrival_max_rise]
+            set launch [get_property $start_pin arrival_max_rise]
+            set given [get_property $output_pin slack_max]
+            set hold [get_property $end_pin slack_min]
+            set shift [expr {max($needed, $::env(ECO_SKEW_STEP))}]
+            if {$given < $shift + $margin || $hold < $shift + $::env(ECO_HOLD_MARGIN)} {
+                puts [format "eco: %s at %.3f ns left, launch %.3f ns after capture, %.3f ns on its own paths, hold %.3f" \
+                          $name $slack [expr {$launch - $capture}] $given $hold]
+                continue
+            }
+            set box [[sta::sta_to_db_pin $clock_pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $clock_pin -location [list $x $y] \
+                -buffer_name eco_skew_buffer -net_name eco_skew_net
+            [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+            est::estimate_parasitic_net [get_nets -of_objects $clock_pin]
+            puts [format "eco: round %d, clock of %s delayed, slack %.3f ns, launch %.3f ns after capture" \
+                      $round $name $slack [expr {$launch - $capture}]]
+            incr delayed
+        }
+        incr count $delayed
+        if {$delayed == 0} break
+    }
+    puts "eco: $count clock buffers for setup"
+}
+
 puts "== $mode before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -245,6 +305,7 @@ switch $mode {
         buffer_macro_pins
         buffer_slow_drivers
         repair_timing {*}$setup
+        delay_capture_clocks
         repair_timing {*}$hold
     }
     capture {
