@@ -228,6 +228,145 @@ proc clock_placement::collapse_small_trees {block cluster_size reach} {
     return $collapsed
 }
 
+# Clusters of pins within the reach, by halving along the longer side
+proc clock_placement::bisect {pins reach dbu} {
+    set xs [lmap pin $pins {lindex [clock_placement::centre [$pin getInst]] 0}]
+    set ys [lmap pin $pins {lindex [clock_placement::centre [$pin getInst]] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] < 2 || ($width + $height) <= $reach * $dbu} {
+        return [list $pins]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [clock_placement::centre [$pin getInst]] $axis]}]]
+    set sorted [lmap entry $sorted {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_placement::bisect [lrange $sorted 0 [expr {$half - 1}]] $reach $dbu] \
+                [clock_placement::bisect [lrange $sorted $half end] $reach $dbu]]
+}
+
+# Split the loads of a tree buffer that spread past the reach into clusters within it, by halving along the longer
+# side, and give each further cluster a copy of the buffer at its centre. The builder's H-tree hangs registers that
+# lie far apart on one net: on the tree-stage database of commit 62cbbb6, 32 register clock pins were over 0.2 ns of
+# slew at the slow corner, on nets of 4 to 8 loads spread over 1,000 to 1,500 um (the vertical wavelet's write
+# registers along the SRAM column, the FIFO's clock pin). A copy hangs beside the buffer on its input net where that
+# has room under the fanout limit, and below the buffer otherwise, which then drives only the copies.
+proc clock_placement::split_spread_nets {block reach fanout} {
+    set dbu [$block getDbUnitsPerMicron]
+    set clones 0
+    set split 0
+    set names [lmap inst [$block getInsts] {if {![string match clkbuf* [$inst getName]]} continue; $inst getName}]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set net [clock_placement::output_net $inst]
+        if {$net eq "NULL"} continue
+        set input [$inst findITerm A]
+        set above [$input getNet]
+        if {$above eq "NULL"} continue
+        set loads [lmap pin [$net getITerms] {
+            if {![$pin isInputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+            set pin
+        }]
+        if {[llength $loads] < 2} continue
+        # Trunk nets, which drive tree buffers alone, keep the builder's repeaters
+        set sinks 0
+        set kept 0
+        foreach pin $loads {
+            if {![string match clkbuf* [[$pin getInst] getName]]} {
+                incr sinks
+            }
+            if {[[$pin getInst] isDoNotTouch]} {
+                set kept 1
+            }
+        }
+        if {$sinks == 0 || $kept} continue
+        set groups [clock_placement::bisect $loads $reach $dbu]
+        if {[llength $groups] < 2} continue
+        # The clones hang beside the buffer on its input net where that has room under the fanout limit, and below it
+        # otherwise, where the buffer then drives only them
+        set above_loads [llength [lmap pin [$above getITerms] {if {![$pin isInputSignal]} continue; set pin}]]
+        set source $above
+        set first 1
+        if {$above_loads + [llength $groups] - 1 > $fanout} {
+            set source $net
+            set first 0
+        }
+        set master [$inst getMaster]
+        set index 0
+        foreach group [lrange $groups $first end] {
+            set clone [odb::dbInst_create $block $master ${name}_split$index]
+            set clone_net [odb::dbNet_create $block [$net getName]_split$index]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect $source
+            [$clone findITerm X] connect $clone_net
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $clone_net
+            }
+            lassign [clock_placement::load_centre $clone_net] x y
+            $clone setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $clone setPlacementStatus PLACED
+            incr index
+            incr clones
+        }
+        if {$first} {
+            lassign [clock_placement::load_centre $net] x y
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+        }
+        incr split
+    }
+    puts "clock placement: $split spread nets split, $clones buffers added"
+    return $clones
+}
+
+# Repeat the long branches of the tree: each load farther than the reach from its driver gets a chain of buffers,
+# evenly spaced on the way. Moving the buffers to their loads stretched the nets from the builder's repeaters, which
+# keep their places, to the branch points that moved (one load 760 to 990 um away), and a buffer with such an input
+# passes on a slow edge however short its own net is.
+proc clock_placement::repeat_long_branches {block reach buffer_name} {
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer_name]
+    set added 0
+    set branches 0
+    set names [lmap inst [$block getInsts] {if {![string match clkbuf* [$inst getName]]} continue; $inst getName}]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set net [clock_placement::output_net $inst]
+        if {$net eq "NULL"} continue
+        lassign [clock_placement::centre $inst] x0 y0
+        set index 0
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal] || [string match clkload* [[$pin getInst] getName]]} continue
+            if {[[$pin getInst] isDoNotTouch]} continue
+            lassign [clock_placement::centre [$pin getInst]] x1 y1
+            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+            set count [expr {int(ceil($distance / $reach)) - 1}]
+            if {$count < 1} continue
+            set source $net
+            for {set step 1} {$step <= $count} {incr step} {
+                set repeater [odb::dbInst_create $block $master ${name}_repeat${index}_$step]
+                set repeater_net [odb::dbNet_create $block [$net getName]_repeat${index}_$step]
+                $repeater_net setSigType CLOCK
+                [$repeater findITerm A] connect $source
+                [$repeater findITerm X] connect $repeater_net
+                set fraction [expr {double($step) / ($count + 1)}]
+                $repeater setLocation [expr {int($x0 + ($x1 - $x0) * $fraction - [$master getWidth] / 2)}] \
+                    [expr {int($y0 + ($y1 - $y0) * $fraction - [$master getHeight] / 2)}]
+                $repeater setPlacementStatus PLACED
+                set source $repeater_net
+                incr added
+            }
+            $pin disconnect
+            $pin connect $source
+            incr index
+            incr branches
+        }
+    }
+    puts "clock placement: $branches branches longer than $reach um repeated with $added buffers"
+    return $added
+}
+
 # Put each dummy load of the builder beside the buffer that drives it.
 # The builder adds them to even out a level's loads, but they stay where it first put the buffer. Once the buffers
 # had moved to their loads, 41 of 838 stood over 100 um from their drivers (853 um at worst), and the leaf nets that

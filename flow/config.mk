@@ -81,6 +81,11 @@ CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFER_DISTANCE = 100
+# After the buffers move to their loads, in um: the largest spread of one tree net's loads (half-perimeter), and the
+# longest wire from a tree buffer to one load before it is repeated. A buffer net of about 80 fF, 200 um, meets 150 ps
+# at the slow corner on this layout (runs/clock_tree.rst).
+CTS_SPLIT_REACH = 200
+CTS_REPEAT_REACH = 250
 SETUP_MARGIN = 0.0
 HOLD_MARGIN = 0.05
 HOLD_BUFFER_PERCENT = 10

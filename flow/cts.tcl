@@ -219,6 +219,8 @@ clock_placement::place $block
 clock_placement::repeat_delay_lines $block 1000
 clock_placement::invert_at_root $block [[[$block findInst u_core.u_sensor_clock_mux.u_cell] findITerm X] getNet] \
     $::env(CTS_CLUSTER_SIZE)
+clock_placement::split_spread_nets $block $::env(CTS_SPLIT_REACH) $::env(CTS_CLUSTER_SIZE)
+clock_placement::repeat_long_branches $block $::env(CTS_REPEAT_REACH) $::env(CTS_ROOT_BUFFER)
 clock_placement::place_dummy_loads $block
 detailed_placement
 clock_placement::report $block "moved to their loads"
