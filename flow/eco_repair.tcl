@@ -219,6 +219,127 @@ proc delay_scan_pins {} {
     }
 }
 
+# Nets that the first round's router left shorted with the supply straps over an SRAM. Such a net has loads on the far
+# side of the SRAM from its driver, and its route crossed the SRAM on Metal5, where the straps run the full width:
+# net30247 and _028938_ over the lane 2 and 3 SRAMs, in the route stage and again in the first round, which had kept
+# Metal5 over the SRAMs out of its global route. The loads whose box with the driver meets the SRAM move to a buffer
+# outside the SRAM's halo, at the corner that gives the shortest way round, so that neither leg meets any SRAM.
+proc boxes_meet {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+proc span {x0 y0 x1 y1} {
+    return [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+}
+proc sta_pin {iterm} {
+    set name [[$iterm getMTerm] getName]
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+        if {[get_property $pin name] eq $name} {
+            return $pin
+        }
+    }
+    error "eco: no timing pin for [[$iterm getInst] getName]/$name"
+}
+proc detour_shorted_nets {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {![file exists $report]} {
+        error "eco: no marker report $report from the first round"
+    }
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list $inst [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                expr {$value / double($dbu)}}]]
+        }
+    }
+    # Each shorted signal net with the SRAM that its markers lie on
+    set shorted [dict create]
+    set file [open $report]
+    set sources {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x y]} continue
+        foreach source $sources {
+            if {![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS}} continue
+            foreach macro $macros {
+                if {[boxes_meet [list $x $y [expr {$x + 0.01}] [expr {$y + 0.01}]] [lindex $macro 1]]} {
+                    dict set shorted $name [lindex $macro 0]
+                }
+            }
+        }
+    }
+    close $file
+    set offset [expr {$::env(MACRO_HALO) + 2.0}]
+    set count 0
+    dict for {name macro} $shorted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of the marker report is not in the database"
+        }
+        set box [$macro getBBox]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+            x0 y0 x1 y1
+        set driver ""
+        set far {}
+        foreach pin [$net getITerms] {
+            lassign [$pin getAvgXY] ok x y
+            set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            if {[$pin isOutputSignal]} {
+                set driver $place
+            } elseif {[$pin getInst] ne $macro} {
+                lappend far [list $pin {*}$place]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: shorted net $name has no driver"
+        }
+        lassign $driver dx dy
+        set far [lmap load $far {
+            lassign $load pin x y
+            if {![boxes_meet [span $dx $dy $x $y] [list $x0 $y0 $x1 $y1]]} continue
+            set load
+        }]
+        if {$far eq {}} {
+            puts "eco: $name shorted over [$macro getName], no load across it"
+            continue
+        }
+        set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+        set best ""
+        set best_length 1e18
+        foreach corner [list [list [expr {$x0 - $offset}] [expr {$y0 - $offset}]] [list [expr {$x1 + $offset}] [expr {$y0 - $offset}]] \
+                            [list [expr {$x0 - $offset}] [expr {$y1 + $offset}]] [list [expr {$x1 + $offset}] [expr {$y1 + $offset}]]] {
+            lassign $corner kx ky
+            set clear 1
+            foreach other $macros {
+                foreach leg [list [span $dx $dy $kx $ky] {*}[lmap load $far {span $kx $ky [lindex $load 1] [lindex $load 2]}]] {
+                    if {[boxes_meet $leg [lindex $other 1]]} {
+                        set clear 0
+                    }
+                }
+            }
+            set length [expr {abs($kx - $dx) + abs($ky - $dy) + abs($cx - $kx) + abs($cy - $ky)}]
+            if {$clear && $length < $best_length} {
+                set best $corner
+                set best_length $length
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no corner of [$macro getName] leads $name round it"
+        }
+        set pins [lmap load $far {sta_pin [lindex $load 0]}]
+        insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pins -location $best \
+            -buffer_name eco_detour_buffer -net_name eco_detour_net
+        puts [format "eco: %s shorted over %s, %d loads across it moved to a buffer at (%.1f, %.1f)" $name \
+                  [$macro getName] [llength $far] {*}$best]
+        incr count
+    }
+    puts "eco: $count shorted nets led round their SRAMs"
+}
+
 # Setup endpoints that sizing leaves under the margin: a clock buffer in front of the capture register's clock pin
 # alone delays its clock, where the register's own paths and its hold have the slack to give. Lane 4's done flag
 # missed setup by 0.08 ns at sign-off with its clock 0.91 ns ahead of the launch's, which came through a clock gate
@@ -301,6 +422,7 @@ set hold [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $:
               {*}$margins]
 switch $mode {
     func {
+        detour_shorted_nets [file dirname $::env(ECO_DB)]/eco_drc.rpt
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$margins
         buffer_macro_pins
         buffer_slow_drivers
