@@ -27,7 +27,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Open the global routes for change, take the fill out, and note every cell's master and place. The routes of the
 # nets with router markers went through the pad bodies, which the new routes keep out of.
 source flow/pad_keepout.tcl
-source flow/macro_keepout.tcl
 global_route -start_incremental -allow_congestion
 remove_fillers
 set before [dict create]

@@ -36,7 +36,6 @@ proc changed_insts {block before} {
 # Open the global routes for change. The repairs ran in sessions of their own, so reconnect every pin of a changed
 # cell, which marks its nets for the incremental route.
 source flow/pad_keepout.tcl
-source flow/macro_keepout.tcl
 global_route -start_incremental -allow_congestion
 foreach inst [changed_insts $block $before] {
     foreach pin [$inst getITerms] {

@@ -133,7 +133,7 @@ $(FINAL_DIR)/stage.hash: $(GRT_DIR)/stage.hash FORCE
 # the extracted wires, only new and resized cells moved, and a new route of what changed
 $(ECO_DIR)/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	@env $(call settings,$(ECO_SETTINGS)) STAGE_DIR=$(ECO_DIR) FINAL_DB=$(FINAL_DB) FINAL_DIR=$(FINAL_DIR) \
-	    STAGE_INPUTS="$(FINAL_DB) flow/setup.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/pad_keepout.tcl flow/macro_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_INPUTS="$(FINAL_DB) flow/setup.tcl flow/eco.sh flow/eco_extract.tcl flow/eco.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
 	    STAGE_SETTINGS="$(call settings,$(ECO_SETTINGS))" \
 	    flow/stage.sh eco $(ECO_DIR) -- flow/eco.sh
 
@@ -142,7 +142,7 @@ $(ECO_DIR)/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 $(ECO_MODES_DIR)/stage.hash: $(ECO_DIR)/stage.hash FORCE
 	@env $(call settings,$(ECO_MODES_SETTINGS)) STAGE_DIR=$(ECO_MODES_DIR) ECO_DB=$(ECO_DB) \
 	    ECO_SPEF=$(ECO_DIR)/$(DESIGN_TOP).spef \
-	    STAGE_INPUTS="$(ECO_DB) $(ECO_DIR)/$(DESIGN_TOP).spef flow/setup.tcl flow/eco_modes.sh flow/eco_clock.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/pad_keepout.tcl flow/macro_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_INPUTS="$(ECO_DB) $(ECO_DIR)/$(DESIGN_TOP).spef flow/setup.tcl flow/eco_modes.sh flow/eco_clock.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
 	    STAGE_SETTINGS="$(call settings,$(ECO_MODES_SETTINGS))" \
 	    flow/stage.sh eco-modes $(ECO_MODES_DIR) -- flow/eco_modes.sh
 

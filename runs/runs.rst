@@ -437,6 +437,66 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.550 mm2 cells, 63.3%
      - eco_modes.rst
+   * - cts
+     - dummy loads beside their drivers, small trees collapsed, spread nets split, long branches repeated
+     - -3.82 [7]
+     - -0.43
+     - -63.8
+     - +0.05
+     -
+     -
+     - 2.367 mm2, 61%
+     - tree_loads.rst
+   * - grt
+     - the same
+     - -1.04 [16]
+     - -1.04
+     - -1.76
+     - -0.33 [16]
+     - 690
+     -
+     - 2.426 mm2, 62%
+     - tree_loads.rst
+   * - route
+     - the same
+     - not read
+     -
+     -
+     -
+     -
+     - 7 [26]
+     - 2.428 mm2, 63%
+     - tree_loads.rst
+   * - eco
+     - first round, Metal5 kept out over the SRAMs
+     - -0.08 [27]
+     - -0.08
+     - -0.08
+     - +0.05
+     -
+     - 4 [26]
+     - 2.432 mm2, 63%
+     - tree_loads.rst
+   * - eco
+     - second round, shorted nets led round their SRAMs, clock buffers for setup
+     - +0.06 [22]
+     - +0.06
+     - 0.00
+     - +0.05 [22]
+     -
+     - 0
+     - 2.449 mm2, 63%
+     - tree_loads.rst
+   * - signoff
+     - that database, every check, recorded
+     - +0.059 [28]
+     - +0.063
+     - 0.00
+     - +0.049
+     -
+     - 0
+     - 1.539 mm2 cells, 63.1%
+     - tree_loads.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -487,3 +547,9 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [24] Func and capture at the slow corner; hold, recovery and removal pass in every mode at every corner. The verdict was SIGNOFF FAIL on ``parasitics`` (one open net), with ``routing``, ``lvs``, ``slack``, ``clocks`` and ``electrical`` open and DRC passing (``eco_modes.rst``).
 
 [25] Func and capture at the slow corner; hold, recovery and removal pass in every mode at every corner. Electrical, routing, parasitics, LVS and DRC pass; the verdict was SIGNOFF FAIL only on the four pending rows under which nothing failed any more, with slack and clocks open (``eco_modes.rst``).
+
+[26] Router markers, all Metal5 shorts of net30247 and _028938_ with the supply straps over the lane 2 and 3 SRAMs; the first ECO round routed both nets again into the same 4 shorts (``tree_loads.rst``).
+
+[27] The first ECO round's own timing on its extracted wires at nominal capacitance, both corners in one session; setup at the slow corner (lane 4's ``done`` flag), hold the worse corner.
+
+[28] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. Every slack item passes; the verdict was SIGNOFF FAIL on ``electrical`` (10 SRAM output pins over their capacitance limit) and on the pending row of ``slack``, under which nothing failed any more, with ``clocks`` open on the shift port skew (``tree_loads.rst``).

@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit c819b1a built to the GDS of its signed database, the second ECO round's (`runs/eco_modes.rst`), from the first ECO round's database of a clean build, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF FAIL, only because the pending rows of electrical, routing, parasitics and LVS had nothing left under them, and a pending row under which nothing fails fails its check: every other item of those four checks passed, and the rows are now removed. Slack and clocks stay open on the pending list, and of the own checks only the floorplan check fails, on utilization. The commits after it change only the records, the documents, this file and the pending rows. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 3741ffe built from the tree stage to the GDS of its signed database, the second ECO round's (`runs/tree_loads.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF FAIL: on electrical, where 10 output pins of one line buffer's SRAM carry up to 134.5 fF against 64 fF, and on slack, whose every item passed but whose pending row had nothing left under it and is now removed. Clocks stays open on the shift port skew alone, and of the own checks only the floorplan check fails, on utilization. The commits after it take out the Metal5 keep-out that lengthened those SRAM nets and change the records, the documents, this file and the pending rows. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -12,31 +12,31 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | latency | at most 4 line times | 3.24 line times | sign-off `bench` and `goals` |
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
-| setup, slow corner, OCV 5% | 0 ns or better | -0.077 ns on 2 endpoints in func and capture, inside lane 4's coder: the `done` flag from a bin counter whose clock comes through a clock gate 0.91 ns after the flag's; capture recovery from `rst_n`, output ports and shift setup pass | sign-off `slack` |
-| hold, slow and fast corners | 0 ns or better | passes in func, capture and shift at every corner, removal too | sign-off `slack` |
-| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | 38 of 12,826 clock pins over 150 ps (290 ps, the context store's grant registers); port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | pass in every mode at every corner, SRAM pins included | sign-off `electrical` |
+| setup, slow corner, OCV 5% | 0 ns or better | +0.059 ns (capture recovery from `rst_n`); func +0.063 ns at lane 4 coder's `done` flag, whose clock the ECO delays by one buffer; shift and output ports pass | sign-off `slack` |
+| hold, slow and fast corners | 0 ns or better | +0.049 ns (func and capture, fast corner, lane 4 SRAM's `A_DIN[5]`); shift +0.097 ns; removal passes | sign-off `slack` |
+| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | clock-pin slew 93.6 ps at the typical corner, 0 of 12,826 pins over; port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
+| slew, capacitance, fanout | the kit's limits | slew and fanout pass; capacitance fails on 10 output pins of the even line buffer's SRAM (134.5 fF against 64 fF), whose nets went round the context store's SRAM in the ECO's route | sign-off `electrical` |
 | routing and antennas | no short, no open, no antenna | pass | sign-off `routing` and `antenna` |
 | DRC and LVS | kit decks clean | pass (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted) | sign-off `drc` and `lvs` |
-| static IR drop, functional | 2% at 1.25 x | VDD 0.84%, VSS 0.61% at 1.25 x (sign-off's 0.67% and 0.49% at 1 x against 1.6%; sign-off's power figure 87.9 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
-| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.146%, VSS 0.577% at 1.25 x (81.9 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
-| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.61 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` |
-| hold buffers | under 8% of cell area | 3.09% (2,929 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
+| static IR drop, functional | 2% at 1.25 x | VDD 0.79%, VSS 0.63% at 1.25 x (sign-off's 0.63% and 0.50% at 1 x against 1.6%; sign-off's power figure 90.2 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
+| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.094%, VSS 0.569% at 1.25 x (80.7 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
+| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.62 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` |
+| hold buffers | under 8% of cell area | 3.30% (3,114 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
 | scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the final netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
-| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 63.3% (fails the floorplan check's band of 4 points) on the signed database | `make signoff-scripts` |
+| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 63.1% (fails the floorplan check's band of 4 points) on the signed database | `make signoff-scripts` |
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | figure and cause |
 | --- | --- |
 | `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every core_clk path is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
-| `kerikeri:slack` | setup -0.077 ns at the slow corner in func and capture on 2 endpoints inside lane 4's coder: the done flag, from bin_count[0], whose clock comes through a clock gate 0.91 ns after the flag's (4.50 against 3.59 ns); sizing took the path from -0.28 to -0.01 ns on the first ECO round's wires and the route of the resized cells' nets gave back 0.07 ns; hold, recovery and removal pass in every mode at every corner (runs/eco_modes.rst) |
-| `kerikeri:clocks` | clock-pin slew 290 ps at the typical corner on 38 of 12,826 pins against 150 ps, worst at the context store's context_grant registers, on leaf nets that the tree stage stretched to balance loads up to 700 um away; splitting the slow pins off in the ECO took them to 0 on its own figures, but the leaf nets routed again took detours and func hold fell to -1.39 ns, so the fix belongs to the tree stage (runs/eco_modes.rst); in shift the 27 port registers, all on the undelayed branch, sit 5.1 to 11.9 ns before the mean of the staggered registers against 1.2 ns, which the four-group stagger of the specification makes unavoidable |
-| `kerikeri-utilization` | the core was sized for 54% at the floorplan from the synthesized cells (1.21 mm2); placement repair, the trees, the hold and timing repair, the two ECO rounds and the diodes bring the signed database to 63.3% (1.550 mm2 of cells), outside the floorplan check's band of 4 points; splitting nets at 1,000 um in place of 500 um saved 0.06 mm2 at global route (runs/wire_estimate.rst) |
+| `kerikeri:electrical` | capacitance on 10 output pins of the even line buffer's SRAM in every mode and corner, A_DOUT[48] 134.5 fF against 64 fF at the slow corner: the pins face the context store's SRAM 21 um away, and their loads, with the buffers that 7 of them got in the second ECO round, stand east of it; with Metal5 over the SRAMs kept out of that round's global route, the nets went round the context store instead of over it; the keep-out, which did not move the two shorted nets either, is taken out of both ECO rounds (runs/tree_loads.rst) |
+| `kerikeri:clocks` | in shift the 27 port registers, all on the undelayed branch as the scan architecture sets them, are clocked 11.92 ns (slow), 7.49 ns (typical) and 5.10 ns (fast) before the mean of the clock's registers against 1.2 ns, since the four stagger groups spread that mean to 15.9 ns at the slow corner; meeting it needs the port registers on a branch delayed to that mean, which changes the timing of the chain heads and tails against every group and was not done; clock-pin slew and every other port skew pass (runs/tree_loads.rst) |
+| `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every hold and removal miss in every mode, by a twin clock gate on each side of the lane column, and by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone; func setup from -1.35 ns on 487 endpoints to -0.077 ns on 2, and capture recovery from -1.89 ns to a pass; every slew, capacitance and fanout miss (93 and 69 pins at release 1.0), SRAM pins among them; routing, with the short across the lane 1 and 2 SRAM pair; LVS; DRC with the kit's decks; the antenna nets; clock-pin slew from 927 ps to 290 ps. What is open: the last setup path, the clock-pin slew of the stretched leaf nets and the shift port skew, and utilization (`runs/eco_modes.rst`).
+What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.063 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. What is open: the capacitance of 10 SRAM output nets, the shift port skew, and utilization (`runs/tree_loads.rst`).
 
 ## Documents
 
@@ -54,7 +54,7 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make synth` ... `make route`, `make eco`, `make eco-modes`, `make eco-gds` | the flow stage by stage, each redone when the content of its inputs changes; `make eco-gds` streams the signed database |
 | `make ci-flow` | placement, sign-off's early run on the placed database and the floorplan check |
-| `make ci` | everything that CI runs; `.ci/run` calls it. It took 33 minutes in the last run, beside an 8-thread flow run on the same machine |
+| `make ci` | everything that CI runs; `.ci/run` calls it. It took 20 minutes in the last run, on a clean clone of commit 3741ffe with an empty HOME, beside the sign-off run on the same machine |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
