@@ -139,7 +139,7 @@ The other exceptions bound asynchronous inputs and crossings between clocks (``r
 Layout
 ------
 
-The latest whole run judged every check on the signed database, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF FAIL``. Every slack item passed (setup +0.059 ns, hold +0.049 ns), but the slack row of the project's list of open items had nothing left under it, and the row is removed. Electrical failed on 10 output pins of one line buffer's SRAM over their capacitance limit, and clocks failed on the shift port skew, each on that list. DRC passed with the kit's decks, LVS and routing passed, the clock-pin slew passed at 93.6 ps, and the functional IR drop passed at 0.63% (VDD) and 0.50% (VSS) at 1 x. The own checks passed but for utilization (63.1% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.62 ns at the fast corner on the extraction), the hold-buffer share (3.30%), the shift IR drop (1.094% and 0.569% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
+The latest whole run judged every check on the signed database, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF OPEN``: every check passed but electrical, on one net over its capacitance and slew limits, and clocks, on the shift port skew, each on the project's list of open items. Slack passed in every mode at every corner (setup +0.059 ns, hold +0.051 ns), DRC passed with the kit's decks, LVS and routing passed, the clock-pin slew passed at 93.6 ps, and the functional IR drop passed at 0.64% (VDD) and 0.51% (VSS) at 1 x. The own checks passed but for utilization (63.1% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.62 ns at the fast corner on the extraction), the hold-buffer share (3.30%), the shift IR drop (1.094% and 0.569% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
 
 The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views.
 
@@ -148,7 +148,7 @@ What was not run
 
 - No test patterns were generated, so the fault coverage of the scan chains is not known. Capture is checked only by static timing.
 - The gate-level runs use zero-delay cells. No simulation with back-annotated delays was run.
-- The hand-off SPEF of the signed database (``make handoff`` on the flow of commit 3741ffe, read back with every check of the read-back passing) leaves 881 drivers without parasitics: the outputs of the 611 dummy loads of the clock trees and the 228 unused SRAM data outputs, which drive no net, the 20 output pads' pad pins and the 22 input ports, whose nets to the bond pads the extraction does not reach. Its port section is empty.
+- The hand-off SPEF of the signed database (``make handoff`` on the flow of commit 3741ffe, before the last ECO rebuild, read back with every check of the read-back passing) leaves 881 drivers without parasitics: the outputs of the 611 dummy loads of the clock trees and the 228 unused SRAM data outputs, which drive no net, the 20 output pads' pad pins and the 22 input ports, whose nets to the bond pads the extraction does not reach. Its port section is empty.
 - The chip bench starts its first frame 1 us after ``rst_n`` rises and 200 ns after the write that ends a soft reset. The shorter bounds of the chapter *Interface* (80 ns after ``rst_n``, and the 32nd edge of the clearing write for the core pipeline) are derived from the RTL and not simulated.
 - The 15 ns window around the rise of ``rst_n``, inside which a transfer may be accepted or ignored, is derived from the constraints. The benches run the RTL with zero delays, where the boundary lies exactly at the rise.
 - The replacement of a drop record that has not yet entered the drop queue is reached by no bench.

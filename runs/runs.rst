@@ -497,6 +497,26 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.539 mm2 cells, 63.1%
      - tree_loads.rst
+   * - eco
+     - second round without the Metal5 keep-out
+     - +0.06 [22]
+     - +0.06
+     - 0.00
+     - +0.05 [22]
+     -
+     - 0
+     - 2.449 mm2, 63%
+     - tree_loads.rst
+   * - signoff
+     - that database, every check, recorded
+     - +0.059 [29]
+     - +0.062
+     - 0.00
+     - +0.051
+     -
+     - 0
+     - 1.539 mm2 cells, 63.1%
+     - tree_loads.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -553,3 +573,5 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [27] The first ECO round's own timing on its extracted wires at nominal capacitance, both corners in one session; setup at the slow corner (lane 4's ``done`` flag), hold the worse corner.
 
 [28] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. Every slack item passes; the verdict was SIGNOFF FAIL on ``electrical`` (10 SRAM output pins over their capacitance limit) and on the pending row of ``slack``, under which nothing failed any more, with ``clocks`` open on the shift port skew (``tree_loads.rst``).
+
+[29] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. The verdict was SIGNOFF OPEN: every other check passed, with ``electrical`` open on one net and ``clocks`` on the shift port skew (``tree_loads.rst``).

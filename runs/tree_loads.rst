@@ -1,8 +1,8 @@
 Clock tree loads, spread nets and useful skew
 ============================================
 
-Run: ``make eco-gds`` on the flow of commit 6f8a131, from the tree stage on (synthesis to scan unchanged), the tree
-and global-route stages on 8 threads, the route and both ECO rounds on 14. The sign-off run of the flow of commit
+Run: ``make eco-gds`` on the flow of commit 3741ffe (its tree stage that of commit 6f8a131), from the tree stage on
+(synthesis to scan unchanged), the tree and global-route stages on 8 threads, the route and both ECO rounds on 14. The sign-off run of the flow of commit
 c819b1a (``eco_modes.rst``) had left the clock-pin slew of 38 register clock pins over 150 ps at the typical corner,
 a setup miss of -0.077 ns at lane 4's ``done`` flag, and 63.3% utilization. This record gives their causes, read from
 that database and its tree-stage database, and the tree-stage and ECO changes that followed.
@@ -70,7 +70,7 @@ Tree stage
 ----------
 
 From the stage's own log (placement parasitics, both corners in one session; setup is the output ports' mixed
-reading of ``runs.rst`` note [7], ``core_clk`` alone is -0.43 ns at the ``done`` flag in each column):
+reading of ``runs.rst`` note [7]; ``core_clk`` alone is -0.43 ns at the ``done`` flag in the last two columns):
 
 .. code-block:: text
 
@@ -142,6 +142,31 @@ From the second round's log (its first round's extraction, capacitance scaled as
    after    extracted, C scaled: setup +0.06 ns, TNS 0; hold +0.05 ns
    area     2.449 mm2 (cells and macros), 63%, against 2.459 mm2 on the database of commit c819b1a
 
+Run without the keep-out
+------------------------
+
+The flow of commit 243778a takes the Metal5 keep-out out of both ECO rounds and reruns them on the same route. From the
+second round's log:
+
+.. code-block:: text
+
+   clock    0 register clock pins over 150 ps at the typical corner, worst 94 ps
+   func     before: setup -0.49 ns, TNS -2.83 ns, hold +0.02 ns; the same two nets led round their SRAMs
+            repair_design: 45 slew and 13 capacitance misses, 24 buffers; 20 SRAM pins and 15 slow drivers buffered
+            setup by sizing: 18 endpoints, 22 cells sized up; clock buffers for setup: 14
+            hold: 380 endpoints under 0.1 ns, 6 buffers; after: setup +0.07 ns, hold +0.10 ns
+   capture  after: setup +0.07 ns, hold +0.10 ns
+   shift    delay cells at 658 scan data pins; after: hold +0.10 ns
+   route    1,041 cells new, resized or moved; 2,067 nets unrouted; 196 nets guided by hand; markers 3,927 to 0;
+            antennas 9 nets, then 1, then none
+   after    extracted, C scaled: setup +0.06 ns, TNS 0; hold +0.05 ns; no SRAM pin over its limits
+            slew 2.74 ns at wire30450/A and 2.64 ns at hold_scan_delay31449/A against 2.51 ns, on the net of
+            u_core.u_dispatch.u_high_row.release_slot[0] (0.42 pF against 0.30 pF), which a new scan delay cell
+            joined about 100 um from the driver and whose route came out 2,133 um long (Metal2 988 um, Metal3
+            735 um, Metal4 384 um) for loads about 100 and 250 um away; fanout 10 at place24441/X, whose net took
+            two antenna diodes in the route (sign-off counts diodes as capacitance, not as fanout)
+   area     2.449 mm2 (cells and macros), 63%
+
 Utilization
 -----------
 
@@ -208,3 +233,34 @@ four-state check pass; utilization, 63.1%, fails the floorplan check. The hand-o
 back with every check passing; the SPEF's 881 drivers without parasitics are the outputs of the 611 dummy loads and
 of 228 unused SRAM data pins, which drive no net, and the 20 output pads' pad pins and 22 input ports, whose nets to
 the bond pads the extraction does not reach.
+
+Sign-off of the run without the keep-out
+----------------------------------------
+
+The same command on the database and GDS of the flow of commit 243778a, with ``make signoff-scripts`` beside it, and
+the slack row removed from ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN kerikeri (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+   slack       63 of 63 items pass: setup +0.062 ns in func at the slow corner (lane 4 coder's bin_count[3] to done),
+               capture recovery +0.059 ns (rst_n), hold +0.051 ns at the fast corner (lane 4 SRAM's A_DIN[5]), shift
+               hold +0.096 ns
+   electrical  slew and capacitance in every mode on one net: release_slot[0]/Q 418.7 fF against 300 fF at the slow
+               corner, wire30450/A 2.74 ns and hold_scan_delay31449/A 2.635 ns against 2.507 ns; every SRAM pin and
+               every fanout passes
+   clocks      clock-pin slew 93.586 ps at the typical corner, 0 of 12826 pins over; shift port skew 11.92 ns
+               (slow), 7.49 ns (typical), 5.10 ns (fast) against 1.2 ns
+   routing, parasitics, lvs, antenna, drc (3,568 s), ir (VDD 0.635%, VSS 0.505% at 1 x), power 90.2 mW: pass
+
+The own checks on the same database: the scan shift simulation passes through all eight chains and its three faulty
+runs fail; the stagger's smallest gap is 2.62 ns at the fast corner (group 2 to 3); the hold cells are 3.30% of the
+cell area (3,110 cells); the shift IR drop is 1.094% on VDD and 0.569% on VSS at 1.25 times 80.7 mW; TopMetal2
+spacing and the four-state check pass; utilization, 63.1%, fails the floorplan check.
+
+The one electrical net is a fault of the second round's route: its pins lie within 250 um of each other south-west of
+the FIFO, and its route came out 2,133 um long. A repair of such nets belongs in that round's route session, by
+extraction of the changed nets after the detailed route and a buffer, or a reroute, where one is over its limits.
+

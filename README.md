@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 3741ffe built from the tree stage to the GDS of its signed database, the second ECO round's (`runs/tree_loads.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF FAIL: on electrical, where 10 output pins of one line buffer's SRAM carry up to 134.5 fF against 64 fF, and on slack, whose every item passed but whose pending row had nothing left under it and is now removed. Clocks stays open on the shift port skew alone, and of the own checks only the floorplan check fails, on utilization. The commits after it take out the Metal5 keep-out that lengthened those SRAM nets and change the records, the documents, this file and the pending rows. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 243778a, both ECO rounds rebuilt on the route of the flow of commit 3741ffe to the GDS of the signed database, the second ECO round's (`runs/tree_loads.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF OPEN: 27 checks passed, slack among them, and what failed is on the pending list, electrical on one net and clocks on the shift port skew. Of the own checks only the floorplan check fails, on utilization. The commits after it change only the records, the documents, this file and the pending rows. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -12,16 +12,16 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | latency | at most 4 line times | 3.24 line times | sign-off `bench` and `goals` |
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
-| setup, slow corner, OCV 5% | 0 ns or better | +0.059 ns (capture recovery from `rst_n`); func +0.063 ns at lane 4 coder's `done` flag, whose clock the ECO delays by one buffer; shift and output ports pass | sign-off `slack` |
-| hold, slow and fast corners | 0 ns or better | +0.049 ns (func and capture, fast corner, lane 4 SRAM's `A_DIN[5]`); shift +0.097 ns; removal passes | sign-off `slack` |
+| setup, slow corner, OCV 5% | 0 ns or better | +0.059 ns (capture recovery from `rst_n`); func +0.062 ns at lane 4 coder's `done` flag, whose clock the ECO delays by one buffer; shift and output ports pass | sign-off `slack` |
+| hold, slow and fast corners | 0 ns or better | +0.051 ns (func and capture, fast corner, lane 4 SRAM's `A_DIN[5]`); shift +0.096 ns; removal passes | sign-off `slack` |
 | clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | clock-pin slew 93.6 ps at the typical corner, 0 of 12,826 pins over; port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | slew and fanout pass; capacitance fails on 10 output pins of the even line buffer's SRAM (134.5 fF against 64 fF), whose nets went round the context store's SRAM in the ECO's route | sign-off `electrical` |
+| slew, capacitance, fanout | the kit's limits | fanout passes; slew and capacitance fail on one net, the dispatcher's `high_release_slot[0]` (418.7 fF against 300 fF, 2.74 ns against 2.507 ns at a load), whose ECO route came out 2,133 um long; every SRAM pin passes | sign-off `electrical` |
 | routing and antennas | no short, no open, no antenna | pass | sign-off `routing` and `antenna` |
 | DRC and LVS | kit decks clean | pass (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted) | sign-off `drc` and `lvs` |
 | static IR drop, functional | 2% at 1.25 x | VDD 0.79%, VSS 0.63% at 1.25 x (sign-off's 0.63% and 0.50% at 1 x against 1.6%; sign-off's power figure 90.2 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
 | static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.094%, VSS 0.569% at 1.25 x (80.7 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
 | stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.62 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` |
-| hold buffers | under 8% of cell area | 3.30% (3,114 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
+| hold buffers | under 8% of cell area | 3.30% (3,110 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
 | scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the final netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
@@ -32,11 +32,11 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | row | figure and cause |
 | --- | --- |
 | `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every core_clk path is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
-| `kerikeri:electrical` | capacitance on 10 output pins of the even line buffer's SRAM in every mode and corner, A_DOUT[48] 134.5 fF against 64 fF at the slow corner: the pins face the context store's SRAM 21 um away, and their loads, with the buffers that 7 of them got in the second ECO round, stand east of it; with Metal5 over the SRAMs kept out of that round's global route, the nets went round the context store instead of over it; the keep-out, which did not move the two shorted nets either, is taken out of both ECO rounds (runs/tree_loads.rst) |
+| `kerikeri:electrical` | one net, u_core.u_dispatch.high_release_slot[0] from the register release_slot[0] (sg13g2_sdfrbpq_1): 418.7 fF against 300 fF at the slow corner and slews of 2.74 and 2.64 ns at its two loads against 2.507 ns, in every mode; the second ECO round's shift session put a scan delay cell on it about 100 um from the driver, and the round's route of the net came out 2,133 um long for loads about 100 and 250 um away; every SRAM pin passes since the Metal5 keep-out is out of the ECO rounds (runs/tree_loads.rst) |
 | `kerikeri:clocks` | in shift the 27 port registers, all on the undelayed branch as the scan architecture sets them, are clocked 11.92 ns (slow), 7.49 ns (typical) and 5.10 ns (fast) before the mean of the clock's registers against 1.2 ns, since the four stagger groups spread that mean to 15.9 ns at the slow corner; meeting it needs the port registers on a branch delayed to that mean, which changes the timing of the chain heads and tails against every group and was not done; clock-pin slew and every other port skew pass (runs/tree_loads.rst) |
 | `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.063 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. What is open: the capacitance of 10 SRAM output nets, the shift port skew, and utilization (`runs/tree_loads.rst`).
+What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. What is open: one net over its capacitance, the shift port skew, and utilization (`runs/tree_loads.rst`).
 
 ## Documents
 
