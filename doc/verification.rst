@@ -148,7 +148,7 @@ What was not run
 
 - No test patterns were generated, so the fault coverage of the scan chains is not known. Capture is checked only by static timing.
 - The gate-level runs use zero-delay cells. No simulation with back-annotated delays was run.
-- The hand-off SPEF of the signed database (``make handoff`` on the flow of commit 3741ffe, before the last ECO rebuild, read back with every check of the read-back passing) leaves 881 drivers without parasitics: the outputs of the 611 dummy loads of the clock trees and the 228 unused SRAM data outputs, which drive no net, the 20 output pads' pad pins and the 22 input ports, whose nets to the bond pads the extraction does not reach. Its port section is empty.
+- The hand-off SPEF of the signed database (``make handoff`` on the flow of commit 243778a, read back with every check of the read-back passing) leaves 881 drivers without parasitics. On the database of the flow of commit 3741ffe, with the same count, they were listed one by one: the outputs of the 611 dummy loads of the clock trees and the 228 unused SRAM data outputs, which drive no net, the 20 output pads' pad pins and the 22 input ports, whose nets to the bond pads the extraction does not reach. Its port section is empty.
 - The chip bench starts its first frame 1 us after ``rst_n`` rises and 200 ns after the write that ends a soft reset. The shorter bounds of the chapter *Interface* (80 ns after ``rst_n``, and the 32nd edge of the clearing write for the core pipeline) are derived from the RTL and not simulated.
 - The 15 ns window around the rise of ``rst_n``, inside which a transfer may be accepted or ignored, is derived from the constraints. The benches run the RTL with zero delays, where the boundary lies exactly at the rise.
 - The replacement of a drop record that has not yet entered the drop queue is reached by no bench.
