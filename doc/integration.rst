@@ -183,10 +183,10 @@ SPEF       ``kerikeri_chip.slow.spef``,      the parasitics of the routed wires 
            ``kerikeri_chip.typ.spef``,       process corner, so the three files carry the same extraction
            ``kerikeri_chip.fast.spef``
 SDC        ``flow/constraints/*.sdc``,       ``func.sdc``, ``capture.sdc`` and ``shift.sdc`` with the clock, board, port, reset and
-           ``flow/constraints/test/*.sdc``   scan files that they read, and the scan-data exceptions
+           ``flow/constraints/test/*.sdc``   scan files that they read, the scan-data exceptions and the stagger clocks
 =========  ================================  ========================================================================================
 
-The views are built at the slow corner (1.08 V core, 3.0 V pads, 125 C), the typical corner (1.20 V, 3.3 V, 25 C) and the fast corner (1.32 V, 3.6 V, -40 C). The kit's SRAM views of the fast corner are for -55 C. Each corner's timing model is written in an OpenROAD session that loads that corner alone, since a session with several corners mixes their clock latencies into the model. The mode files read the others by their path from the repository root, and the copies in ``build/handoff`` keep that layout, so read them from ``build/handoff``. Sign-off adds the scan-data exceptions of ``flow/constraints/test/scan_data.sdc`` to ``func`` and ``capture``.
+The views are built at the slow corner (1.08 V core, 3.0 V pads, 125 C), the typical corner (1.20 V, 3.3 V, 25 C) and the fast corner (1.32 V, 3.6 V, -40 C). The kit's SRAM views of the fast corner are for -55 C. Each corner's timing model is written in an OpenROAD session that loads that corner alone, since a session with several corners mixes their clock latencies into the model. The mode files read the others by their path from the repository root, and the copies in ``build/handoff`` keep that layout, so read them from ``build/handoff``. Sign-off adds the scan-data exceptions of ``flow/constraints/test/scan_data.sdc`` to ``func`` and ``capture``. To ``shift`` it adds ``flow/constraints/test/stagger_clocks.sdc``, which makes stagger groups 1 to 3 clocks generated from ``core_clk`` at their delay lines, so that the port skew in shift counts from the undelayed branch that clocks the port registers.
 
 The read-back (``build/handoff/read_back.log``) opens the GDS in KLayout and compares its top cell's box with the DEF's die area and its labels with the LEF's signal pins, compares the LEF's outline with the die and its pins with the netlist's ports, finds every netlist port in each corner's Liberty model, and links the netlist in OpenROAD and annotates each corner's SPEF to it.
 

@@ -103,6 +103,8 @@ In ``test_mode`` the sensor and SPI flops take ``core_clk`` of group 3 during sh
 
 The kit's scan flops and clock gates time D and GATE with no condition on the scan enable. In shift every functional path between two groups would then be held to the stagger, which needs about 4 ns of hold delay at the fast corner on a lane-to-packer path and about 10 ns at the slow corner. The ``shift`` constraints therefore set ``test_mode`` and ``scan_en`` by case analysis and declare false paths, each with its reason, to the D pins of scan flops, the GATE pins of clock gates and the SRAM inputs. Only the scan-in, chain and scan-out paths stay timed. The scan shift simulation on the final netlist toggles the functional inputs and the SRAM outputs at random during shift and is the assertion behind these false paths.
 
+Sign-off reads one more file in ``shift``, ``flow/constraints/test/stagger_clocks.sdc``. It makes the output of each delay line a clock generated from ``core_clk``, so that stagger groups 1 to 3 are timed as the clocks that they are, each with its latency taken from ``core_clk`` through its line, and then applies the board's uncertainty and derates to them as to ``core_clk``. The mean clock arrival of ``core_clk``, from which sign-off counts the port skew, is then that of the undelayed branch, which clocks group 0, the chain heads and tails and the packer's output registers. Without it the mean of all four groups lies 11.9 ns after that branch at the slow corner, between groups 1 and 2, where no register is clocked. The flow's repair sessions load the slow and fast corners together, and a generated clock's latency then mixes the corners, so the flow times the groups as ``core_clk`` alone. On the routed database of the flow of commit 243778a, read at the slow corner in one session each way, both readings gave the same worst setup slack (+0.0588 ns) and hold slack (+0.1291 ns) in shift, and the same clock path, uncertainty and removal time on the reset path of the SPI domain.
+
 Resets
 ------
 

@@ -129,6 +129,85 @@ proc guide_open_nets {block} {
 }
 guide_open_nets $block
 
+# Where the SRAM edges are full, the incremental global route leads some new nets far round an SRAM. One such net
+# came out 2,133 um long for pins within 350 um of each other (u_core.u_dispatch.high_release_slot[0], round the
+# packer's SRAM), over its capacitance limit, where a path along the SRAM's edge is about 250 um. Guide each rerouted
+# signal net whose pins lie within 400 um of half perimeter and whose global route is 1,500 um or longer, and longer
+# than twice that half perimeter and 300 um more, over its pins' box instead, widened by three cells, on Metal1 to
+# Metal4, unless an SRAM cuts that box in two. Metal5 stays out, over the SRAMs' straps. Two trials that guided every
+# net routed twice its half perimeter and 300 um round (6 nets, pins up to 796 um apart), over the box alone and over
+# the box beside the global route, each stalled in the detailed route's fourth iteration, on one worker for over
+# 5 minutes where it takes a second, and were stopped.
+proc guide_detoured_nets {block names} {
+    set tech [[ord::get_db] getTech]
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+    set die [$block getDieArea]
+    set layers [lmap name {Metal1 Metal2 Metal3 Metal4} {$tech findLayer $name}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set guides [$net getGuides]
+        if {[llength $guides] == 0} continue
+        set xl {}; set yl {}; set xh {}; set yh {}
+        foreach pin [concat [$net getITerms] [$net getBTerms]] {
+            set box [$pin getBBox]
+            lappend xl [$box xMin]; lappend yl [$box yMin]; lappend xh [$box xMax]; lappend yh [$box yMax]
+        }
+        if {[llength $xl] < 2} continue
+        set x0 [tcl::mathfunc::min {*}$xl]
+        set y0 [tcl::mathfunc::min {*}$yl]
+        set x1 [tcl::mathfunc::max {*}$xh]
+        set y1 [tcl::mathfunc::max {*}$yh]
+        set half_perimeter [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
+        set length 0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set length [expr {$length + max([$box dx] - $step_x, [$box dy] - $step_y, 0)}]
+        }
+        set length [expr {$length / 1000.0}]
+        if {$length <= 2 * $half_perimeter + 300 || $length < 1500 || $half_perimeter > 400} continue
+        set x0 [expr {max([$die xMin], ($x0 / $step_x - 3) * $step_x)}]
+        set y0 [expr {max([$die yMin], ($y0 / $step_y - 3) * $step_y)}]
+        set x1 [expr {min([$die xMax], ($x1 / $step_x + 4) * $step_x)}]
+        set y1 [expr {min([$die yMax], ($y1 / $step_y + 4) * $step_y)}]
+        # Leave the global route where an SRAM cuts the box in two, with no way round it inside
+        set cut 0
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {([$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] > $y0 && [$box yMax] < $y1)
+                || ([$box yMin] <= $y0 && [$box yMax] >= $y1 && [$box xMin] > $x0 && [$box xMax] < $x1)} {
+                set cut 1
+            }
+        }
+        if {$cut} {
+            puts [format "eco: %s routed %.0f um round for pins %.0f um apart, across an SRAM, left as routed" \
+                $name $length $half_perimeter]
+            continue
+        }
+        $net clearGuides
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        puts [format "eco: %s routed %.0f um round for pins %.0f um apart, guided over its pins' box" \
+            $name $length $half_perimeter]
+        incr count
+    }
+    puts "eco: $count rerouted nets guided over their pins' box"
+    return $count
+}
+guide_detoured_nets $block [dict keys $touched]
+
 # Refill the rows and route what changed
 filler_placement $::env(FILL_CELLS)
 check_placement

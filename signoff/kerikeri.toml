@@ -25,7 +25,7 @@ sdc = ["flow/constraints/capture.sdc", "flow/constraints/test/scan_data.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
+sdc = ["flow/constraints/shift.sdc", "flow/constraints/test/stagger_clocks.sdc"]
 
 # Pad views at each corner of the limits
 [[corner]]

@@ -1,0 +1,84 @@
+Stagger group clocks and ECO route detours
+==========================================
+
+The sign-off run of the flow of commit 243778a (``tree_loads.rst``) was SIGNOFF OPEN on two checks: ``clocks``, on
+the shift port skew, and ``electrical``, on one net. This record gives the cause of each, read from that database,
+the change that followed, and the figures before and after.
+
+Shift port skew
+---------------
+
+The tool's lines on the database of the flow of commit 243778a:
+
+.. code-block:: text
+
+   fail port_skew/shift/slow_1p08V_125C/core_clk: 11.922 ns (at most 1.2),
+        u_core.u_packer.out_sop$_DFFE_PN0P_/CLK at 3.935, mean 15.86; 27 of 27 port registers over
+
+Diagnosis. The 27 port registers of shift, among them the eight chain heads and tails and the packer's output
+registers, all sit on the undelayed branch of ``core_clk``, as the reviewed scan architecture sets them. The shift
+constraints named one clock, ``core_clk``, for every flop, so the mean clock arrival from which sign-off counts the
+port skew was the mean of all four stagger groups. Read at the slow corner in an OpenSTA session of its own, group 1's
+flops see the edge 12.1 to 13.2 ns after the pad, group 2's 19.7 to 21.8 ns and group 3's 28.6 to 31.5 ns, against
+about 4 ns for group 0 and the port registers. The mean, 15.9 ns, falls between groups 1 and 2, where no register
+is clocked.
+
+Change. ``flow/constraints/test/stagger_clocks.sdc``, which sign-off reads in ``shift`` after ``shift.sdc``, makes
+the output of each delay line a clock generated from ``core_clk`` (``-combinational``), found by tracing back from
+each group's clock multiplexer through the tree's buffers to the line's last delay cell, and sources the board's
+uncertainty, derates and pin loads again so that the new clocks take ``core_clk``'s uncertainty. Each group is then
+timed as the clock that it is, with its latency taken from ``core_clk`` through its line, and the mean of
+``core_clk`` is that of the undelayed branch. The flow's sessions load the slow and fast corners together, in which
+a generated clock's latency mixes the corners, so they keep timing the groups as ``core_clk`` alone.
+
+Trials on the same database:
+
+- With the clocks generated at the driver of each group multiplexer's delayed input, the tree's buffers in front of
+  the sensor and SPI multiplexers kept those domains on ``core_clk``: the shift port skew read 3.17 ns (slow),
+  2.00 ns (typical) and 1.37 ns (fast), mean 7.11 ns at the slow corner.
+- Without the board's file sourced again, the group clocks had no uncertainty: the removal check at the SPI domain's
+  ``transfer_started`` read 0.05 ns better than with one clock, since the 0.05 ns hold uncertainty was missing.
+- Generated at the lines' last delay cells, with the board's file sourced again, on the first ECO round's database:
+  shift port skew 1.048 ns (slow), 0.762 ns (typical) and 0.532 ns (fast) against 1.2 ns, at ``scan_head_2`` against
+  means of 4.69, 2.97 and 1.99 ns; every other port skew item as before.
+
+Equivalence of the two readings, on the routed database of the flow of commit 243778a at the slow corner with
+sign-off's extraction, one OpenSTA session each way: worst setup slack +0.0588 ns and worst hold slack +0.1291 ns in
+shift with either reading, and the removal path into ``transfer_started`` with the same clock path through group 3's
+line (26.366 ns at its last cell), uncertainty (0.050 ns), reconvergence pessimism (-2.594 ns) and required time
+(25.142 ns).
+
+ECO route detours
+-----------------
+
+The tool's lines on the database of the flow of commit 243778a:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over;
+        worst u_core.u_dispatch.u_high_row.release_slot[0]$_DFFE_PN0P_/Q 418.7 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst wire30450/A 2.74 ns (at most 2.507),
+        hold_scan_delay31449/A 2.635 ns (at most 2.507)
+
+Diagnosis. The net ``u_core.u_dispatch.high_release_slot[0]`` has its driver at (1793, 1213) um, below the packer's
+SRAM (x 1772 to 1909 um, y 1245 to 1948 um), a repair buffer at (1703, 1376) um west of it and the scan delay cell
+that the second ECO round's shift session added at (1883, 1202) um. Its pins lie within 345 um of half perimeter,
+and a path along the SRAM's south and west edges is about 250 um long. The round's incremental global route, with
+the SRAM edges over capacity, guided it north along the SRAM's west side, round its north end at y = 1972 um and
+down its east side: 99 guides, 2,160 um, which the detailed route followed to 2,133 um. On the signed database 82
+nets have guides longer than twice their half perimeter and 300 um more, most of them from the route stage, and
+this was the only one over a limit.
+
+Change. ``flow/eco_route.tcl`` now looks at each net that the second round unrouted after its incremental global
+route. A signal net whose pins lie within 400 um of half perimeter and whose global route is 1,500 um or longer and
+longer than twice that half perimeter and 300 um more is guided over its pins' box instead, widened by three global
+route cells, on Metal1 to Metal4, unless an SRAM cuts the box in two.
+
+Trials, each the whole second ECO round from the first round's database:
+
+- Every rerouted signal net longer than twice its half perimeter and 300 um, over its pins' box alone: 6 nets
+  (``_045944_``, ``high_release_slot[0]``, ``_078614_``, ``net24403``, ``net31004``, ``net31001``; pins 294 to 796 um
+  apart, routed 1,145 to 2,160 um). The detailed route reached 27 markers in three iterations, then stalled in the
+  fourth, the first over guide tiles, on one worker for 20 minutes; it was stopped.
+- The same 6 nets over their pins' box beside their global route: 14 markers after three iterations, then the same
+  stall for over 5 minutes in the fourth; stopped.

@@ -31,7 +31,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | figure and cause |
 | --- | --- |
-| `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every core_clk path is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
+| `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every path of core_clk and of the stagger group clocks is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
 | `kerikeri:electrical` | one net, u_core.u_dispatch.high_release_slot[0] from the register release_slot[0] (sg13g2_sdfrbpq_1): 418.7 fF against 300 fF at the slow corner and slews of 2.74 and 2.64 ns at its two loads against 2.507 ns, in every mode; the second ECO round's shift session put a scan delay cell on it about 100 um from the driver, and the round's route of the net came out 2,133 um long for loads about 100 and 250 um away; every SRAM pin passes since the Metal5 keep-out is out of the ECO rounds (runs/tree_loads.rst) |
 | `kerikeri:clocks` | in shift the 27 port registers, all on the undelayed branch as the scan architecture sets them, are clocked 11.92 ns (slow), 7.49 ns (typical) and 5.10 ns (fast) before the mean of the clock's registers against 1.2 ns, since the four stagger groups spread that mean to 15.9 ns at the slow corner; meeting it needs the port registers on a branch delayed to that mean, which changes the timing of the chain heads and tails against every group and was not done; clock-pin slew and every other port skew pass (runs/tree_loads.rst) |
 | `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
