@@ -139,7 +139,7 @@ The other exceptions bound asynchronous inputs and crossings between clocks (``r
 Layout
 ------
 
-The latest whole run judged every check on the signed database, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF OPEN``: every check passed but electrical, on one net over its capacitance and slew limits, and clocks, on the shift port skew, each on the project's list of open items. Slack passed in every mode at every corner (setup +0.059 ns, hold +0.051 ns), DRC passed with the kit's decks, LVS and routing passed, the clock-pin slew passed at 93.6 ps, and the functional IR drop passed at 0.64% (VDD) and 0.51% (VSS) at 1 x. The own checks passed but for utilization (63.1% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.62 ns at the fast corner on the extraction), the hold-buffer share (3.30%), the shift IR drop (1.094% and 0.569% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
+The latest whole run judged every check on the signed database, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF PASS``: every check passed. Slack passed in every mode at every corner (setup +0.059 ns, hold +0.051 ns, shift hold +0.097 ns), DRC passed with the kit's decks, LVS, routing and electrical passed, the clock-pin slew passed at 93.6 ps, the port skew passed in every mode, in shift at 1.05 ns against 1.2 ns with the stagger groups read as clocks of their own (*Plan*, Clocks), and the functional IR drop passed at 0.64% (VDD) and 0.51% (VSS) at 1 x. The own checks passed but for utilization (63.1% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.62 ns at the fast corner on the extraction), the hold-buffer share (3.30%), the shift IR drop (1.094% and 0.569% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
 
 The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views.
 

@@ -82,3 +82,53 @@ Trials, each the whole second ECO round from the first round's database:
   fourth, the first over guide tiles, on one worker for 20 minutes; it was stopped.
 - The same 6 nets over their pins' box beside their global route: 14 markers after three iterations, then the same
   stall for over 5 minutes in the fourth; stopped.
+
+The adopted run, ``make eco-gds`` on the flow of commit 6c67f4f from the second ECO round on (the stages before it
+as in the flow of commit 243778a): the round's three repair sessions as before (1,041 cells new, resized or moved,
+2,067 nets unrouted), then 3 nets guided over their pins' box:
+
+.. code-block:: text
+
+   eco: u_core.u_dispatch.high_release_slot\[0\] routed 2160 um round for pins 345 um apart, guided over its pins' box
+   eco: net24403 routed 1987 um round for pins 361 um apart, guided over its pins' box
+   eco: net31004 routed 2052 um round for pins 294 um apart, guided over its pins' box
+   eco: 3 rerouted nets guided over their pins' box
+
+The detailed route came to 0 markers in its eighth iteration, 6 minutes in all, and each of the two antenna rounds
+routed again to 0 (8 nets over the ratio, then none). In the routed DEF the three nets are 351, 364 and 297 um long,
+against global routes of 2,160, 1,987 and 2,052 um; ``high_release_slot[0]`` had routed to 2,133 um before. The round's own timing on its extraction is unchanged at the precision
+of its log (setup +0.06 ns, hold +0.05 ns, 2.449 mm2), and the stage took 21 minutes, the GDS 7.
+
+Sign-off
+--------
+
+``signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record`` on the database and GDS of the flow of commit
+6c67f4f, with ``make signoff-scripts`` beside it and the ``clocks`` and ``electrical`` rows removed from
+``signoff/pending``. The run took about an hour; CI (``.ci/run`` with an empty HOME on a clean clone of the same
+commit) ran beside it and passed in 24 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS kerikeri: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   slack       63 of 63 items pass: setup +0.062 ns in func at the slow corner (lane 4 coder's bin_count[3] to done),
+               capture recovery +0.059 ns (rst_n), hold +0.051 ns at the fast corner (lane 4 SRAM's A_DIN[5]), shift
+               hold +0.097 ns (fast), +0.111 ns (typical), +0.147 ns (slow)
+   clocks      clock-pin slew 93.586 ps at the typical corner, 0 of 12826 pins over; shift port skew 1.0521 ns (slow),
+               0.76615 ns (typical), 0.53443 ns (fast) against 1.2 ns, at scan_head_2, 0 of 27 port registers over
+   electrical  28 of 28 items pass
+   routing, parasitics, lvs, antenna, drc (3,504 s), ir (VDD 0.635%, VSS 0.505% at 1 x), power 90.15 mW: pass
+
+The own checks on the same database: the scan shift simulation passes through all eight chains on the final netlist
+and its three faulty runs fail; the stagger groups hold 26.4, 25.0, 23.4 and 25.2% of the flops, with a smallest gap
+of 2.62 ns at the fast corner (group 2 to 3); the hold cells are 3.30% of the cell area (3,110 cells); the shift IR
+drop is 1.094% on VDD and 0.569% on VSS at 1.25 times 80.7 mW; TopMetal2 spacing and the four-state check pass;
+utilization, 63.1%, fails the floorplan check, the one target left open.
+
+Cell area on the signed database by kind, counted by cell type and instance name: scan flops 0.814 mm2, logic
+0.347 mm2, repair buffers 0.153 mm2 (11,378 cells: 7,153 from placement's repair, 6,378 of them ``sg13g2_buf_2``;
+2,573 for fanout; 1,278 on long wires, 764 of them ``sg13g2_buf_16``; 285 from timing repair; 89 others), clock tree
+0.108 mm2 (4,971 cells, 4,360 of them ``sg13g2_buf_8``), hold cells 0.051 mm2, clock gates 0.030 mm2, antenna diodes
+0.019 mm2, tie cells 0.017 mm2 (2,345), others 0.002 mm2; 1.539 mm2 in all. The band of 54% within 4 points allows
+1.342 mm2. The scan flops, the logic and the clock gates (1.191 mm2) leave 0.151 mm2 of it, against 0.348 mm2 of
+buffers, tree, hold, diode and tie cells.

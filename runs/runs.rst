@@ -517,6 +517,46 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.539 mm2 cells, 63.1%
      - tree_loads.rst
+   * - eco
+     - second round, 6 detoured nets guided over their pins' box
+     - stopped
+     -
+     -
+     -
+     -
+     - 27 [31]
+     -
+     - group_clocks.rst
+   * - eco
+     - second round, 6 detoured nets guided over box and global route
+     - stopped
+     -
+     -
+     -
+     -
+     - 14 [31]
+     -
+     - group_clocks.rst
+   * - eco
+     - second round, 3 detoured nets guided over their pins' box
+     - +0.06 [22]
+     - +0.06
+     - 0.00
+     - +0.05 [22]
+     -
+     - 0
+     - 2.449 mm2, 63%
+     - group_clocks.rst
+   * - signoff
+     - that database, every check, recorded, stagger groups as clocks in shift
+     - +0.059 [30]
+     - +0.062
+     - 0.00
+     - +0.051
+     -
+     - 0
+     - 1.539 mm2 cells, 63.1%
+     - group_clocks.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -575,3 +615,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [28] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. Every slack item passes; the verdict was SIGNOFF FAIL on ``electrical`` (10 SRAM output pins over their capacitance limit) and on the pending row of ``slack``, under which nothing failed any more, with ``clocks`` open on the shift port skew (``tree_loads.rst``).
 
 [29] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. The verdict was SIGNOFF OPEN: every other check passed, with ``electrical`` open on one net and ``clocks`` on the shift port skew (``tree_loads.rst``).
+
+[30] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. The verdict was SIGNOFF PASS: every check passed; of the own checks only utilization fails (``group_clocks.rst``).
+
+[31] Router markers when the run was stopped, in the fourth iteration of the detailed route, on one worker for 20 and over 5 minutes (``group_clocks.rst``).

@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since, and it is **not signed off**. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 243778a, both ECO rounds rebuilt on the route of the flow of commit 3741ffe to the GDS of the signed database, the second ECO round's (`runs/tree_loads.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF OPEN: 27 checks passed, slack among them, and what failed is on the pending list, electrical on one net and clocks on the shift port skew. Of the own checks only the floorplan check fails, on utilization. The commits after it change only the records, the documents, this file and the pending rows. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents and this file. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -13,9 +13,9 @@ This is **release 1.0** with the closure work since, and it is **not signed off*
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
 | setup, slow corner, OCV 5% | 0 ns or better | +0.059 ns (capture recovery from `rst_n`); func +0.062 ns at lane 4 coder's `done` flag, whose clock the ECO delays by one buffer; shift and output ports pass | sign-off `slack` |
-| hold, slow and fast corners | 0 ns or better | +0.051 ns (func and capture, fast corner, lane 4 SRAM's `A_DIN[5]`); shift +0.096 ns; removal passes | sign-off `slack` |
-| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor) | clock-pin slew 93.6 ps at the typical corner, 0 of 12,826 pins over; port skew passes in func and capture, shift 11.9 ns against 1.2 ns | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | fanout passes; slew and capacitance fail on one net, the dispatcher's `high_release_slot[0]` (418.7 fF against 300 fF, 2.74 ns against 2.507 ns at a load), whose ECO route came out 2,133 um long; every SRAM pin passes | sign-off `electrical` |
+| hold, slow and fast corners | 0 ns or better | +0.051 ns (func and capture, fast corner, lane 4 SRAM's `A_DIN[5]`); shift +0.097 ns; removal passes | sign-off `slack` |
+| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor), 1.2 ns (shift) | clock-pin slew 93.6 ps at the typical corner, 0 of 12,826 pins over; port skew passes in every mode at every corner, shift 1.05 ns (slow) against 1.2 ns, counted from the undelayed branch with the stagger groups as clocks of their own | sign-off `clocks` |
+| slew, capacitance, fanout | the kit's limits | pass in every mode at every corner; the dispatcher's `high_release_slot[0]`, which an ECO route had led 2,133 um round the packer's SRAM, now routes in 351 um | sign-off `electrical` |
 | routing and antennas | no short, no open, no antenna | pass | sign-off `routing` and `antenna` |
 | DRC and LVS | kit decks clean | pass (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted) | sign-off `drc` and `lvs` |
 | static IR drop, functional | 2% at 1.25 x | VDD 0.79%, VSS 0.63% at 1.25 x (sign-off's 0.63% and 0.50% at 1 x against 1.6%; sign-off's power figure 90.2 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
@@ -32,11 +32,9 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | row | figure and cause |
 | --- | --- |
 | `early/kerikeri:exceptions:blanket` | the placed database of the CI flow has no stitched scan chains yet, so in shift every path of core_clk and of the stagger group clocks is a functional path under the false paths to scan-flop D pins; the chains are stitched after placement in the routed flow |
-| `kerikeri:electrical` | one net, u_core.u_dispatch.high_release_slot[0] from the register release_slot[0] (sg13g2_sdfrbpq_1): 418.7 fF against 300 fF at the slow corner and slews of 2.74 and 2.64 ns at its two loads against 2.507 ns, in every mode; the second ECO round's shift session put a scan delay cell on it about 100 um from the driver, and the round's route of the net came out 2,133 um long for loads about 100 and 250 um away; every SRAM pin passes since the Metal5 keep-out is out of the ECO rounds (runs/tree_loads.rst) |
-| `kerikeri:clocks` | in shift the 27 port registers, all on the undelayed branch as the scan architecture sets them, are clocked 11.92 ns (slow), 7.49 ns (typical) and 5.10 ns (fast) before the mean of the clock's registers against 1.2 ns, since the four stagger groups spread that mean to 15.9 ns at the slow corner; meeting it needs the port registers on a branch delayed to that mean, which changes the timing of the chain heads and tails against every group and was not done; clock-pin slew and every other port skew pass (runs/tree_loads.rst) |
 | `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. What is open: one net over its capacitance, the shift port skew, and utilization (`runs/tree_loads.rst`).
+What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 1.05 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: utilization (`runs/tree_loads.rst`).
 
 ## Documents
 
@@ -54,11 +52,11 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make synth` ... `make route`, `make eco`, `make eco-modes`, `make eco-gds` | the flow stage by stage, each redone when the content of its inputs changes; `make eco-gds` streams the signed database |
 | `make ci-flow` | placement, sign-off's early run on the placed database and the floorplan check |
-| `make ci` | everything that CI runs; `.ci/run` calls it. It took 20 minutes in the last run, on a clean clone of commit 3741ffe with an empty HOME, beside the sign-off run on the same machine |
+| `make ci` | everything that CI runs; `.ci/run` calls it. It took 24 minutes in the last run, on a clean clone of commit 6c67f4f with an empty HOME, beside the sign-off run on the same machine |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
 
-The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (38 minutes with its two antenna rounds) and the two ECO rounds (11 and 29 minutes) on 14 threads (`ROUTE_CORES`), and 7 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about 2 hours; run it alone, since its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
+The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (38 minutes with its two antenna rounds) and the two ECO rounds (11 and 21 minutes) on 14 threads (`ROUTE_CORES`), and 7 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
 
 `build/` may be a link to a folder outside the checkout.
