@@ -125,6 +125,10 @@ of 2.62 ns at the fast corner (group 2 to 3); the hold cells are 3.30% of the ce
 drop is 1.094% on VDD and 0.569% on VSS at 1.25 times 80.7 mW; TopMetal2 spacing and the four-state check pass;
 utilization, 63.1%, fails the floorplan check, the one target left open.
 
+``make handoff`` rebuilt the hand-off views from the same database and read them back with every check passing
+(216,015 instances, 74,812 nets, 42 ports; 881 drivers without parasitics in each SPEF, as on the database before,
+``tree_loads.rst``). The constraints copied with them include ``flow/constraints/test/stagger_clocks.sdc``.
+
 Cell area on the signed database by kind, counted by cell type and instance name: scan flops 0.814 mm2, logic
 0.347 mm2, repair buffers 0.153 mm2 (11,378 cells: 7,153 from placement's repair, 6,378 of them ``sg13g2_buf_2``;
 2,573 for fanout; 1,278 on long wires, 764 of them ``sg13g2_buf_16``; 285 from timing repair; 89 others), clock tree
