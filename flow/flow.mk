@@ -162,15 +162,15 @@ $(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
 	    flow/stage.sh gds $(FINAL_DIR)/gds -- flow/gds.sh
 
-# CI: the flow through global placement, the early sign-off and the floorplan check, which must also fail on a turned
-# macro. Every step runs, and the target fails if any of them failed.
-ci-flow: place
+# CI: the flow through global placement and scan stitching, the early sign-off and the floorplan check on the stitched
+# database, which must also fail on a turned macro. Every step runs, and the target fails if any of them failed.
+ci-flow: scan
 	@failed=""; \
-	signoff run signoff/kerikeri.toml -j $(NUM_CORES) --early $(PLACED_DB) --out $(FLOW_BUILD)/signoff_early \
+	signoff run signoff/kerikeri.toml -j $(NUM_CORES) --early $(SCAN_DB) --out $(FLOW_BUILD)/signoff_early \
 	    || failed="$$failed early-signoff"; \
-	$(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk || failed="$$failed check_floorplan"; \
+	$(PYTHON) scripts/check_floorplan.py --db $(SCAN_DB) --config flow/config.mk || failed="$$failed check_floorplan"; \
 	echo "check_floorplan: the context store turned to R270 must fail"; \
-	if $(PYTHON) scripts/check_floorplan.py --db $(PLACED_DB) --config flow/config.mk --orient '*context_store*' R270 \
+	if $(PYTHON) scripts/check_floorplan.py --db $(SCAN_DB) --config flow/config.mk --orient '*context_store*' R270 \
 	        > $(FLOW_BUILD)/check_floorplan_turned.log 2>&1; then \
 	    failed="$$failed turned-macro"; \
 	else \
