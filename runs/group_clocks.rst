@@ -136,3 +136,17 @@ Cell area on the signed database by kind, counted by cell type and instance name
 0.019 mm2, tie cells 0.017 mm2 (2,345), others 0.002 mm2; 1.539 mm2 in all. The band of 54% within 4 points allows
 1.342 mm2. The scan flops, the logic and the clock gates (1.191 mm2) leave 0.151 mm2 of it, against 0.348 mm2 of
 buffers, tree, hold, diode and tie cells.
+
+Open: global-route overflow
+---------------------------
+
+The global-route stage of the signed flow ends its first route with 690 units of overflow (Metal2 48, Metal3 43,
+Metal4 230, Metal5 369; ``build/flow/grt/grt.log``), and the detailed route clears what is left. The stage's
+congestion report lists 612 grid cells with 801 units. Sorted by place, 358 of them lie over the packer's SRAM at the
+east edge of the core, most in cells of no capacity at all: horizontal overflow at columns x = 1807 to 1821 um and
+1858 to 1865 um, under the TopMetal1 straps at x = 1812.4 and 1862.4 um (offset 12 um and pitch 50 um from the
+core's west edge), where the grid of the turned SRAMs joins their Metal4 pins to TopMetal1 by stacked vias through
+Metal5, the only layer left over the SRAM for the 84 nets that cross it there. Most of the rest lies over the
+context store, the vertical wavelet's even-line SRAM and the lane 2 and 3 SRAMs, and 91 units in the open core. A grid that keeps
+Metal5 tracks free beside the stacks over the turned SRAMs, or fewer stacks over the packer's SRAM, would change the
+grid and every stage after it; it was not tried.
