@@ -146,7 +146,10 @@ congestion report lists 612 grid cells with 801 units. Sorted by place, 358 of t
 east edge of the core, most in cells of no capacity at all: horizontal overflow at columns x = 1807 to 1821 um and
 1858 to 1865 um, under the TopMetal1 straps at x = 1812.4 and 1862.4 um (offset 12 um and pitch 50 um from the
 core's west edge), where the grid of the turned SRAMs joins their Metal4 pins to TopMetal1 by stacked vias through
-Metal5, the only layer left over the SRAM for the 84 nets that cross it there. Most of the rest lies over the
+Metal5, the only layer left over the SRAM for the 84 nets that cross it there. On the signed database the stacks
+at x = 1810.4 to 1814.4 um are arrays 4.0 um wide and 4.42 um tall, one on each of the SRAM's supply pins, which
+now run east to west 8.84 um apart; why the global router gives those columns no capacity at all, with about half
+of each column's Metal5 tracks clear of the stacks, was not read further. Most of the rest lies over the
 context store, the vertical wavelet's even-line SRAM and the lane 2 and 3 SRAMs, and 91 units in the open core. A grid that keeps
 Metal5 tracks free beside the stacks over the turned SRAMs, or fewer stacks over the packer's SRAM, would change the
 grid and every stage after it; it was not tried.
