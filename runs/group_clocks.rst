@@ -146,10 +146,29 @@ congestion report lists 612 grid cells with 801 units. Sorted by place, 358 of t
 east edge of the core, most in cells of no capacity at all: horizontal overflow at columns x = 1807 to 1821 um and
 1858 to 1865 um, under the TopMetal1 straps at x = 1812.4 and 1862.4 um (offset 12 um and pitch 50 um from the
 core's west edge), where the grid of the turned SRAMs joins their Metal4 pins to TopMetal1 by stacked vias through
-Metal5, the only layer left over the SRAM for the 84 nets that cross it there. On the signed database the stacks
-at x = 1810.4 to 1814.4 um are arrays 4.0 um wide and 4.42 um tall, one on each of the SRAM's supply pins, which
-now run east to west 8.84 um apart; why the global router gives those columns no capacity at all, with about half
-of each column's Metal5 tracks clear of the stacks, was not read further. Most of the rest lies over the
-context store, the vertical wavelet's even-line SRAM and the lane 2 and 3 SRAMs, and 91 units in the open core. A grid that keeps
-Metal5 tracks free beside the stacks over the turned SRAMs, or fewer stacks over the packer's SRAM, would change the
-grid and every stage after it; it was not tried.
+Metal5, the only layer left over the SRAM for the 84 nets that cross it there. On the signed database the stacks at
+x = 1810.4 to 1814.4 um are arrays 4.0 um wide and 4.42 um tall, one on each of the SRAM's supply pins, which now run
+east to west 8.84 um apart. Most of the rest of the overflow lies over the context store, the vertical wavelet's
+even-line SRAM and the lane 2 and 3 SRAMs, and 91 units in the open core.
+
+Trial, global route alone on the tree-stage database of the signed flow, with the stage's layers, adjustments, pad
+keep-out and 10 rounds but without its SRAM-pin diodes, 6 threads each, once as it is and once with the 400 Metal4 to
+Metal5 and Metal5 to TopMetal1 vias over the packer's SRAM deleted from the database copy in memory:
+
+========================================================  ===================  ===================
+first route                                               as it is             no stacks
+========================================================  ===================  ===================
+overflow on Metal2, Metal3, Metal4, Metal5                60, 29, 176, 356     51, 34, 183, 243
+overflow on all layers                                    621                  511
+report units over the packer's SRAM, horizontal           172                  53
+report units over the packer's SRAM, vertical             92                   95
+========================================================  ===================  ===================
+
+Without the stacks, the horizontal overflow over the SRAM keeps only the column at x = 1814 um (42 units) and the
+SRAM's west edge (9 units), and Metal5's resource grows by 641 units. The stacks over the packer's SRAM thus account
+for about 110 of the 621 units. The other turned SRAMs (the context store and the vertical wavelet's two line SRAMs)
+carry the same stacks and were left as they are in the trial. Deleting vias is no design; the trial only locates the
+cause. A grid that keeps Metal5 tracks free beside the stacks over the turned SRAMs, or that has fewer stacks over
+them, would change the grid and every stage after it. It was not tried. An ``add_pdn_connect -max_rows 2`` on the
+turned SRAMs' grid keeps each via's 4.0 x 4.42 um Metal5 enclosure and leaves out only cuts; its run was stopped
+at placement.
