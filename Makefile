@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 # --record for a run that renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all test model-test tables unit bench fourstate function ci signoff signoff-scripts picture
+.PHONY: all test model-test tables unit bench fourstate function ci signoff signoff-scripts picture grt-trials
 
 all: test
 
@@ -46,6 +46,39 @@ picture:
 	PICTURE_DB=build/flow/cts/kerikeri_chip.odb PICTURE_BOXES=build/picture/boxes.txt MACRO_HALO=$(MACRO_HALO) \
 	    PACKER_CHANNEL=$(PACKER_CHANNEL) openroad -no_init -no_splash -exit scripts/placement_boxes.tcl
 	PICTURE_BOXES=build/picture/boxes.txt PICTURE=runs/placement.png klayout -zz -r scripts/placement_picture.py
+
+# Global-route trials on the clocked database, and the signed database's Metal5 wires over three SRAMs
+# (runs/global_route_model.rst). Not part of the flow or of CI.
+GRT_TRIAL_DIR = build/grt_trials
+GRT_TRIAL_ROWS = 1500 1750 1915 2184 345 480 2600 345 620 1450 985 1710
+GRT_TRIAL = env $(call settings,$(LAYOUT_SETTINGS) SIGNAL_LAYERS ROUTE_ADJUSTMENTS PAD_RING) NUM_CORES=2 \
+	    TRIAL_DB=$(CTS_DB) openroad -no_init -no_splash -exit scripts/grt_trial.tcl
+grt-trials:
+	@mkdir -p $(GRT_TRIAL_DIR)
+	@set -e; for trial in "as_built keep 10" "no_stacks drop 10" "as_built_50 keep 50" "no_stacks_50 drop 50"; do \
+	    set -- $$trial; \
+	    ( TRIAL_STACKS=$$2 TRIAL_ROUNDS=$$3 TRIAL_PROBE=none TRIAL_OUT=$(GRT_TRIAL_DIR)/$$1 \
+	      $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/$$1.log 2>&1 \
+	      && $(PYTHON) scripts/grt_overflow.py --columns $(GRT_TRIAL_DIR)/$$1/congestion.rpt $(GRT_TRIAL_DIR)/$$1/macros.txt \
+	         > $(GRT_TRIAL_DIR)/$$1.overflow ) & \
+	done; \
+	for probe in keep remove R0 R270; do \
+	    ( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=$$probe TRIAL_MOVE_TO="1000 1400" TRIAL_ROWS="$(GRT_TRIAL_ROWS)" \
+	      TRIAL_OUT=$(GRT_TRIAL_DIR)/probe_$$probe $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/probe_$$probe.log 2>&1 ) & \
+	done; \
+	( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=keep TRIAL_STRIP_VIEW=1 TRIAL_OBSTRUCTION="1000 2182 1100 2186" \
+	  TRIAL_ROWS="1500 1750 1915 2184 985 1110" TRIAL_OUT=$(GRT_TRIAL_DIR)/probe_view \
+	  $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/probe_view.log 2>&1 ) & \
+	( CROSS_DB=$(SIGNED_DB) CROSS_LINES="1811.0 1300 1900 421.2 2100 2800 561.6 2430 2840" \
+	  openroad -no_init -no_splash -exit scripts/metal5_crossings.tcl > $(GRT_TRIAL_DIR)/crossings.log 2>&1 ) & \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	NETS_DB=$(CTS_DB) NETS_REPORT=$(GRT_TRIAL_DIR)/as_built/congestion.rpt NETS_BOX="343 2050 616 2850" \
+	    NETS_SRAM=u_core.u_wavelet_v.u_even_buffer.u_macro NETS_EAST=608.4 \
+	    openroad -no_init -no_splash -exit scripts/crossing_nets.tcl > $(GRT_TRIAL_DIR)/crossing_nets.log 2>&1 || failed=1; \
+	grep -h "^metal5_crossings\|^crossing_nets\|^grt_trial: probe" $(GRT_TRIAL_DIR)/crossings.log $(GRT_TRIAL_DIR)/crossing_nets.log \
+	    $(GRT_TRIAL_DIR)/probe_*.log || true; \
+	grep -h "^Total\|^grt_overflow\|^  " $(GRT_TRIAL_DIR)/*.log $(GRT_TRIAL_DIR)/*.overflow || true; \
+	[ $$failed -eq 0 ] || { echo "grt-trials: a trial failed" >&2; exit 1; }
 
 test: model-test tables unit bench fourstate
 
