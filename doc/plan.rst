@@ -180,7 +180,7 @@ east       367 um    the packer in a 230 um channel in front of the FIFO's pins,
                      the east edge at the output pads
 =========  ========  =====================================================================================
 
-The core is 1,558 um wide at 54% utilization. Only Metal5 crosses an SRAM, so every signal between the west column and a lane band, and the clock trunk, scan and control wiring, runs north to south in the channel west of the lane SRAMs, which a soft placement blockage keeps free. The lanes' segments and the FIFO's 370 pins, its tied test and mask pins included, meet in the packer channel. The first trial placement, with 40 um channels at both ends of the lane column, the FIFO on the east edge and the context store in the middle of the west column, left 3,496 units of global-route overflow, most of it where nets had to cross the SRAM pairs, the FIFO and the context store. The record of the runs in ``runs/floorplan.rst`` gives the steps from there.
+The core is 1,558 um wide at 54% utilization. Only Metal5 crosses an SRAM, so every signal between the west column and a lane band, and the clock trunk, scan and control wiring, runs north to south in the channel west of the lane SRAMs, which is left to the placer. The lanes' segments and the FIFO's 370 pins, its tied test and mask pins included, meet in the packer channel. The first trial placement, with 40 um channels at both ends of the lane column, the FIFO on the east edge and the context store in the middle of the west column, left 3,496 units of global-route overflow, most of it where nets had to cross the SRAM pairs, the FIFO and the context store. The record of the runs in ``runs/floorplan.rst`` gives the steps from there.
 
 =================  =======================================  =====  ===========================  ===========================================================
 macro              kit cell                                 count  orientation                  place
@@ -192,7 +192,7 @@ context store      ``RM_IHPSG13_1P_256x32_c2_bm_bist``      1      ``R90``, pins
 output FIFO        ``RM_IHPSG13_2P_256x32_c2_bm_bist``      1      ``R270``, pins west          east core edge, centred on the output pads
 =================  =======================================  =====  ===========================  ===========================================================
 
-In each pair of lane buffers the upper SRAM has its pins south and the lower one its pins north, and the logic bands of the two lanes lie between them, each along the pin edge of its own SRAM. Neighbouring pairs meet back to back. The six SRAMs take 822 um of the column's height and leave about 250 um for each lane band. Each lane band is fed from the west and drains to the east. The two rotated line buffers take 1,569 um of the west edge and leave about 750 um between them for the receiver, and the rotated FIFO takes 703 um of the east edge.
+Set 20 um from the upper line buffer, the context store hides 78 of the line buffer's nets, which cross it on Metal5; the placement against the lane column's channel, which leaves a band of rows in front of the line buffer's pins, is a setting of the flow, tried and not adopted (``runs/global_route_model.rst``). In each pair of lane buffers the upper SRAM has its pins south and the lower one its pins north, and the logic bands of the two lanes lie between them, each along the pin edge of its own SRAM. Neighbouring pairs meet back to back. The six SRAMs take 822 um of the column's height and leave about 250 um for each lane band. Each lane band is fed from the west and drains to the east. The two rotated line buffers take 1,569 um of the west edge and leave about 750 um between them for the receiver, and the rotated FIFO takes 703 um of the east edge.
 
 Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +209,7 @@ TopMetal1      vertical    supply straps, core ring, feed of the rotated SRAMs
 TopMetal2      horizontal  supply straps, core ring
 =============  ==========  =================================================================================
 
-Signals route on Metal1 to Metal5. The core ring on TopMetal1 and TopMetal2 is fed by the twelve core supply pads. An SRAM's supply pins are Metal4 stripes across its short side. On the unrotated lane SRAMs they run north to south, and the Metal5 straps cross them. On the rotated line buffers, context store and FIFO the stripes run east to west, parallel to Metal5, so these macros are fed from TopMetal1 straps with stacked vias down to Metal4. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in the straps and the ring too, as the kit's rule TM2.bR requires.
+Signals route on Metal1 to Metal5. The core ring on TopMetal1 and TopMetal2 is fed by the twelve core supply pads. An SRAM's supply pins are Metal4 stripes across its short side. On the unrotated lane SRAMs they run north to south, and the Metal5 straps cross them. On the rotated line buffers, context store and FIFO the stripes run east to west, parallel to Metal5, so these macros are fed from TopMetal1 straps with stacked vias down to Metal4. Each stack's 4 um wide landing on Metal5, the only layer across the SRAM, blocks that strap column for the nets that must cross it; a grid with one column a net over each of them is a setting of the flow, tried and not adopted (``runs/global_route_model.rst``). TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um, in the straps and the ring too, as the kit's rule TM2.bR requires.
 
 Clock trees
 ~~~~~~~~~~~

@@ -56,6 +56,11 @@ RING_MARGIN = 30
 MACRO_CHANNEL = 80
 PACKER_CHANNEL = 230
 MACRO_HALO = 10
+# Context store beside the upper line buffer (line_buffer) or against the lane column's channel (channel), and the
+# turned SRAMs' supply stacks on every TopMetal1 strap column that crosses a pin (every_column) or on one a net
+# (one_column). The signed layout has line_buffer and every_column; runs/global_route_model.rst gives the other pair.
+CONTEXT_STORE_SIDE = line_buffer
+TURNED_SRAM_STACKS = every_column
 TIE_SEPARATION = 50
 TIE_FANOUT = 8
 
@@ -100,6 +105,8 @@ DIODE_CELL = sg13g2_antennanp
 # Rounds of congestion repair at global route. Antennas are repaired on the detailed routes instead: at global route
 # the reroute of the 795 nets around the first 310 diodes and 157 jumpers had taken 12 minutes and was not done.
 ROUTE_ROUNDS = 10
+# Rounds of each reroute that a repair at global route makes
+ROUTE_REPAIR_ROUNDS = $(ROUTE_ROUNDS)
 ANTENNA_ROUNDS = 0
 ROUTE_ANTENNA_ROUNDS = 2
 # Decap cells first: they carry the Activ and GatPoly that the rows need for the kit's density rules (35% and 15%),

@@ -24,6 +24,10 @@ source flow/pad_keepout.tcl
 # Route and map the congestion. What overflow is left is reported here and left to the detailed router.
 global_route -congestion_iterations $::env(ROUTE_ROUNDS) -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
+# The repairs below reroute each net that they change with the router's rounds over the whole grid, so their rounds
+# are a setting of their own. With 50 rounds for both, repair_design stalled on those reroutes (runs/global_route_model.rst).
+grt::set_congestion_iterations $::env(ROUTE_REPAIR_ROUNDS)
+
 # Repair antennas by the technology rules, then route the diodes in.
 # Each round reroutes its nets through the crowded SRAM edges for over ten minutes, so the rounds are a setting.
 if {$::env(ANTENNA_ROUNDS) > 0} {

@@ -103,10 +103,22 @@ lassign [size_of [lindex $line_buffers 0]] line_length line_depth
 place_at [lindex $line_buffers 0] [snap $core_x0 0.48 up] [snap [expr {$core_y1 - $line_length}] 0.42 down] R90
 place_at [lindex $line_buffers 1] [snap $core_x0 0.48 up] [snap $core_y0 0.42 up] R90
 
-# Context store at the top of the west column beside the upper line buffer, rotated so that its pins face the
-# dispatcher east of it. There it blocks none of the wiring from the west column into the lane bands.
+# Context store at the top of the west column, rotated so that its pins face the dispatcher east of it. There it
+# blocks none of the wiring from the west column into the lane bands. CONTEXT_STORE_SIDE line_buffer sets it beside
+# the upper line buffer, 20 um from it, which hides 78 of the line buffer's nets behind it; channel pushes it east to
+# the lane column's channel and leaves a band of rows in front of the line buffer's pins (runs/global_route_model.rst).
 lassign [size_of [lindex $context_stores 0]] context_length context_depth
-set context_x [snap [expr {$core_x0 + $line_depth + 2 * $halo}] 0.48 up]
+switch -- $::env(CONTEXT_STORE_SIDE) {
+    line_buffer {
+        set context_x [snap [expr {$core_x0 + $line_depth + 2 * $halo}] 0.48 up]
+    }
+    channel {
+        set context_x [snap [expr {$lane_x - $channel - $context_depth}] 0.48 down]
+    }
+    default {
+        error "macros: CONTEXT_STORE_SIDE is '$::env(CONTEXT_STORE_SIDE)', not line_buffer or channel"
+    }
+}
 place_at [lindex $context_stores 0] $context_x [snap [expr {$core_y1 - $context_length}] 0.42 down] R90
 
 # Keep cells a halo away from every macro by cutting the rows there

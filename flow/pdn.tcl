@@ -33,3 +33,51 @@ define_pdn_grid -name rotated_macros -macro -orient {R90 R270 MXR90 MYR90} -grid
 add_pdn_connect -grid rotated_macros -layers {Metal4 TopMetal1}
 
 pdngen
+
+# Turned SRAMs, with TURNED_SRAM_STACKS one_column: keep each supply net's stacks on one TopMetal1 strap column, the
+# one farthest from the pins, so that every Metal4 supply pin keeps a stack. Each stack's 4 um wide Metal5 landing
+# blocks Metal5, the only layer that crosses the SRAM, for the nets that must cross it (runs/global_route_model.rst).
+# With every_column, each strap that crosses a pin of its net keeps its stack.
+if {$::env(TURNED_SRAM_STACKS) ni {every_column one_column}} {
+    error "pdn: TURNED_SRAM_STACKS is '$::env(TURNED_SRAM_STACKS)', not every_column or one_column"
+}
+set block [ord::get_db_block]
+set turned_candidates [expr {$::env(TURNED_SRAM_STACKS) eq "one_column" ? [$block getInsts] : ""}]
+foreach inst $turned_candidates {
+    if {![[$inst getMaster] isBlock]} continue
+    set orient [$inst getOrient]
+    if {$orient ni {R90 R270 MXR90 MYR90}} continue
+    if {$orient ni {R90 R270}} {
+        error "pdn: [$inst getName] is turned to $orient; the floorplan turns SRAMs to R90 or R270 only"
+    }
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+        set columns [dict create]
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach via [$swire getWires] {
+                if {![$via isVia]} continue
+                if {[$via xMin] < [$box xMin] || [$via xMax] > [$box xMax] || [$via yMin] < [$box yMin] || [$via yMax] > [$box yMax]} continue
+                set tech_via [$via getTechVia]
+                set via_name [expr {$tech_via ne "NULL" ? [$tech_via getName] : [[$via getBlockVia] getName]}]
+                if {![string match via4_5* $via_name] && ![string match via5_6* $via_name]} continue
+                dict lappend columns [expr {([$via xMin] + [$via xMax]) / 2}] $via
+            }
+        }
+        set xs [lsort -integer [dict keys $columns]]
+        if {![llength $xs]} {
+            error "pdn: no $name stack over [$inst getName]"
+        }
+        # R90 faces its pins east, R270 west
+        set keep [expr {$orient eq "R90" ? [lindex $xs 0] : [lindex $xs end]}]
+        set dropped 0
+        foreach x $xs {
+            if {$x == $keep} continue
+            foreach via [dict get $columns $x] {
+                odb::dbSBox_destroy $via
+                incr dropped
+            }
+        }
+        puts [format "pdn: %s %s stacks kept at x = %.1f um, %d vias on %d other columns removed" [$inst getName] $name \
+            [expr {$keep / double([$block getDbUnitsPerMicron])}] $dropped [expr {[llength $xs] - 1}]]
+    }
+}

@@ -83,3 +83,62 @@ Which nets must cross an SRAM follows from the floorplan:
 - The router stopped at 10 rounds. With 50 rounds, and nothing else changed, 339 units were left (10 minutes 7 s of routing),
   5 in the open core and the rest over the context store (175), the upper line buffer (86) and the packer's SRAM
   (72); with the stacks deleted too, 163.
+
+Trial: the context store at the channel and one stack column a net
+-------------------------------------------------------------------
+
+Two settings of the flow, both off in the signed layout, take on the first two causes:
+
+- ``CONTEXT_STORE_SIDE = channel`` (``flow/macros.tcl``) keeps the context store's orientation, pins east towards
+  the dispatcher, and pushes it east to the lane column's channel (x = 639.4 to 758.1 um, 80 um from the lane
+  buffers). That leaves a band of rows 170 um wide in front of the upper line buffer's pins.
+- ``TURNED_SRAM_STACKS = one_column`` (``flow/pdn.tcl``) keeps each supply net's stacks over a turned SRAM on one
+  TopMetal1 strap column, the one farthest from the pins, so that every Metal4 supply pin keeps a stack; 1,200 vias
+  on the other columns go.
+
+With both, the flow ran from the floorplan to the global route in a build folder of its own, 8 threads, with the
+stage's 10 rounds. Its floorplan database and the one that this commit's flow builds with the two settings write the
+same DEF, as do the signed flow's and this commit's with the settings off. The floorplan check passed on its scan-stitched database. Against the signed
+flow's own logs:
+
+=====================================  =========================  =========================
+stage figure                           signed flow                trial
+=====================================  =========================  =========================
+placement, worst setup slack, TNS      -4.10 ns, -639.0 ns        -3.50 ns, -139.8 ns
+tree stage, worst setup slack          -0.87 ns                   +0.91 ns
+first global route, overflow           690 (Metal2 to Metal5:     580 (74, 30, 297, 179)
+                                       48, 43, 230, 369)
+global route after repair, setup       -1.04 ns, TNS -1.76 ns     -0.76 ns, TNS -2.04 ns
+global route after repair, hold        -0.33 ns                   -0.52 ns
+=====================================  =========================  =========================
+
+The report's 631 units of the trial's first route lay over the packer's SRAM (146 vertical, 138 horizontal), in the
+open core (160, 148 of them vertical), over lane 2's and lane 3's east ends (125 and 38) and
+over the upper line buffer (24); none over the context store. The overflow moved east more than it went.
+
+Global route alone on the trial's tree-stage database, without the stage's SRAM-pin diodes: 50 rounds left 40 units,
+all over the packer's SRAM, in 9 minutes 41 s; 100 rounds left 9, in 21 minutes 25 s.
+
+The stage with 50 rounds (``ROUTE_ROUNDS = 50``), diodes included, ended its first route with 122 units (105 over the
+packer's SRAM) after 16 minutes, but those rounds had led nets far round the SRAMs. Before repair the stage read:
+
+.. code-block:: text
+
+   == at global route, before repair
+   worst slack max -6.84
+   worst slack min -3.68
+   tns max -1256.71
+   u_core.u_lane[4].u_coder_lane.u_slots.u_macro/A_DIN[27]    0.60    7.00   -6.41 (VIOLATED)
+
+against -3.90 ns, -0.58 ns and -322.8 ns at 10 rounds. The repair that follows reroutes each net that it changes
+with the router's rounds over the whole grid: ``repair_design`` stayed in its first iteration for about 20 minutes, and,
+in a second run with its reroutes at 10 rounds (``ROUTE_REPAIR_ROUNDS``, a setting that equals ``ROUTE_ROUNDS`` in the
+signed flow), for over 15; a stack trace showed it in ``FastRouteCore::run`` under ``updateDirtyRoutes`` and
+``RepairDesign::makeRepeater``. Both runs were stopped.
+
+Not adopted. At the stage's 10 rounds the pair moves the overflow to the packer's SRAM, the packer channel and lane 2's
+east end rather than removing it, and the rounds that remove it lead nets round the SRAMs at a cost in timing and
+run time that the stage's repair did not take up. Carrying the pair through the detailed route, both ECO rounds and
+sign-off takes about three and a half hours and was not started. The signed layout keeps ``line_buffer`` and
+``every_column``, and its first global route keeps its 690 units, which its detailed route clears. A first route
+with no overflow is open.

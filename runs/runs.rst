@@ -557,6 +557,46 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.539 mm2 cells, 63.1%
      - group_clocks.rst
+   * - place
+     - context store at the lane column's channel, one stack column a net over the turned SRAMs (settings off in the signed layout)
+     - -3.50
+     - not read
+     - -139.8
+     - -0.49
+     -
+     -
+     - 2.211 mm2, 57%
+     - global_route_model.rst
+   * - cts
+     - the same
+     - +0.91 [32]
+     - not read
+     - not read
+     - +0.05
+     -
+     -
+     - 2.372 mm2, 61%
+     - global_route_model.rst
+   * - grt
+     - the same, 10 rounds
+     - -0.76 [16]
+     - not read
+     - -2.04
+     - -0.52 [16]
+     - 580
+     -
+     - not read
+     - global_route_model.rst
+   * - grt
+     - the same, 50 rounds
+     - -6.84 [33]
+     - not read
+     - -1,256.7
+     - -3.68 [33]
+     - 122
+     -
+     -
+     - global_route_model.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -619,3 +659,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [30] Capture recovery from ``rst_n`` at the slow corner; func setup is the ``core_clk`` column, hold at the fast corner. The verdict was SIGNOFF PASS: every check passed; of the own checks only utilization fails (``group_clocks.rst``).
 
 [31] Router markers when the run was stopped, in the fourth iteration of the detailed route, on one worker for 20 and over 5 minutes (``group_clocks.rst``).
+
+[32] The last reading of the stage's log, which for the signed flow's tree stage is -0.87 ns.
+
+[33] Before repair; the stage was stopped in ``repair_design``, which rerouted each changed net with the router's rounds.
