@@ -3,7 +3,7 @@ Global-route overflow over the SRAMs
 
 The signed flow of commit 6c67f4f (``group_clocks.rst``) ended its global route's first pass with 690 units of
 overflow, which the detailed route cleared. This record locates that overflow, separates what the global router's
-model of the SRAMs adds from what the floorplan causes.
+model of the SRAMs adds from what the floorplan causes, and gives a trial of two floorplan and grid settings.
 
 How it was measured
 -------------------
@@ -37,7 +37,7 @@ the stage's own log reads 690 for the same route with its diodes):
      open core (-) horizontal: 20 units, 0 at no capacity
      (the rest under 20 units each)
 
-Nine tenths of it lies over SRAMs, most in cells that the router gives no capacity at all.
+527 of the 621 units lie over SRAMs, most in cells that the router gives no capacity at all.
 
 The router's model of Metal5 over an SRAM
 -----------------------------------------
@@ -98,7 +98,9 @@ Two settings of the flow, both off in the signed layout, take on the first two c
 
 With both, the flow ran from the floorplan to the global route in a build folder of its own, 8 threads, with the
 stage's 10 rounds. Its floorplan database and the one that this commit's flow builds with the two settings write the
-same DEF, as do the signed flow's and this commit's with the settings off. The floorplan check passed on its scan-stitched database. Against the signed
+same DEF, as do the signed flow's and this commit's with the settings off; with them off, this commit's global-route
+stage, run on the signed flow's tree-stage database, writes the signed flow's guides, congestion report and database byte for
+byte, so that every later stage of the signed flow, up to its GDS, stays as it was. The floorplan check passed on its scan-stitched database. Against the signed
 flow's own logs:
 
 =====================================  =========================  =========================
