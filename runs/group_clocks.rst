@@ -169,6 +169,7 @@ SRAM's west edge (9 units), and Metal5's resource grows by 641 units. The stacks
 for about 110 of the 621 units. The other turned SRAMs (the context store and the vertical wavelet's two line SRAMs)
 carry the same stacks and were left as they are in the trial. Deleting vias is no design; the trial only locates the
 cause. A grid that keeps Metal5 tracks free beside the stacks over the turned SRAMs, or that has fewer stacks over
-them, would change the grid and every stage after it. It was not tried. An ``add_pdn_connect -max_rows 2`` on the
+them, would change the grid and every stage after it. It was not tried in this run; ``global_route_model.rst`` tries one
+stack column a net, with the context store moved clear of the upper line buffer's pins, up to the global route. An ``add_pdn_connect -max_rows 2`` on the
 turned SRAMs' grid keeps each via's 4.0 x 4.42 um Metal5 enclosure and leaves out only cuts; its run was stopped
 at placement.

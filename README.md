@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list and the database on which CI runs its early sign-off. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list, the database on which CI runs its early sign-off, and the flow by three settings of a floorplan and grid trial (`runs/global_route_model.rst`), with which, at their defaults, the flow rebuilds the signed stages byte for byte. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -51,7 +51,7 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make synth` ... `make route`, `make eco`, `make eco-modes`, `make eco-gds` | the flow stage by stage, each redone when the content of its inputs changes; `make eco-gds` streams the signed database |
 | `make ci-flow` | placement and scan stitching, sign-off's early run on the stitched database and the floorplan check, chains included |
-| `make ci` | everything that CI runs; `.ci/run` calls it. It took 22 minutes in the last run, on a clean clone of commit fcf3291 with an empty HOME |
+| `make ci` | everything that CI runs; `.ci/run` calls it. It took 23 minutes in the last run, on a clean clone of commit 0daff0e with an empty HOME |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
 | `make grt-trials` | global-route trials and probes on the tree-stage database, and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI |
