@@ -115,7 +115,7 @@ global route after repair, hold        -0.33 ns                   -0.52 ns
 =====================================  =========================  =========================
 
 The report's 631 units of the trial's first route lay over the packer's SRAM (146 vertical, 138 horizontal), in the
-open core (160, 148 of them vertical), over lane 2's and lane 3's east ends (125 and 38) and
+open core (160, 148 of them vertical, in the packer channel at the north and south ends of the packer's SRAM), over lane 2's and lane 3's east ends (125 and 38) and
 over the upper line buffer (24); none over the context store. The overflow moved east more than it went.
 
 Global route alone on the trial's tree-stage database, without the stage's SRAM-pin diodes: 50 rounds left 40 units,
