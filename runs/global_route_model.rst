@@ -138,9 +138,30 @@ in a second run with its reroutes at 10 rounds (``ROUTE_REPAIR_ROUNDS``, a setti
 signed flow), for over 15; a stack trace showed it in ``FastRouteCore::run`` under ``updateDirtyRoutes`` and
 ``RepairDesign::makeRepeater``. Both runs were stopped.
 
-Not adopted. At the stage's 10 rounds the pair moves the overflow to the packer's SRAM, the packer channel and lane 2's
-east end rather than removing it, and the rounds that remove it lead nets round the SRAMs at a cost in timing and
-run time that the stage's repair did not take up. Carrying the pair through the detailed route, both ECO rounds and
-sign-off takes about three and a half hours and was not started. The signed layout keeps ``line_buffer`` and
+With the stage's 10 rounds, the pair was then carried on in the same build folder, from this commit's flow
+(``make eco-gds CONTEXT_STORE_SIDE=channel TURNED_SRAM_STACKS=one_column``, commit bb291d6). Placement and the tree
+stage came out as before, and the global route gave the same 580 units and figures. Each stage's own figures, against
+the signed flow's (the route stage reads both corners in one session; the ECO rounds read the extraction, the second
+round scaled to sign-off's corner capacitance):
+
+=============================================  ==========================  ==========================
+stage                                          signed flow                 trial
+=============================================  ==========================  ==========================
+detailed route: setup, hold, TNS               -3.01, -0.35, -51.10 ns     -3.13, -0.37, -52.93 ns
+detailed route: markers, run time              7, 38 minutes               11, 50.5 minutes
+first ECO round, after: setup, hold, TNS       -0.08, +0.05, -0.08 ns      +0.21, -0.05, 0.00 ns
+second ECO round, after: setup, hold, TNS      +0.06, +0.05, 0.00 ns       -0.01, +0.07, -0.01 ns
+second ECO round: markers                      0                           0
+cell and SRAM area                             2.449 mm2                   2.437 mm2
+=============================================  ==========================  ==========================
+
+The trial's signed-off figures are not known: its GDS was being written when this record was made, and sign-off,
+the own checks (the static IR drop with fewer stacks among them) and the ``grid`` check of the thinned stacks were
+not run on it.
+
+Not adopted in this record. At the stage's 10 rounds the pair moves the overflow to the packer's SRAM, the packer
+channel and lane 2's east end rather than removing it (690 to 580 units), and the rounds that remove it lead nets
+round the SRAMs at a cost in timing and run time that the stage's repair did not take up. The pair closes the routed
+layout as far as the flow's own timing reads it, 0.01 ns short of setup. The signed layout keeps ``line_buffer`` and
 ``every_column``, and its first global route keeps its 690 units, which its detailed route clears. A first route
 with no overflow is open.

@@ -422,7 +422,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - -0.08 [22]
      - -0.08
      - -0.09
-     - +0.07 [22]
+     - +0.07 [34]
      -
      - 0
      - 2.459 mm2, 63%
@@ -597,6 +597,36 @@ Each row is one run that decided something, at the slow corner for setup and at 
      -
      -
      - global_route_model.rst
+   * - route
+     - context store at the channel, one stack column a net, 10 rounds
+     - -3.13 [34]
+     - not read
+     - -52.93
+     - -0.37 [34]
+     -
+     - 11
+     - 2.420 mm2, 62%
+     - global_route_model.rst
+   * - eco
+     - the same, first round
+     - +0.21 [34]
+     - not read
+     - 0.00
+     - -0.05 [34]
+     -
+     - 3
+     - 2.425 mm2, 62%
+     - global_route_model.rst
+   * - eco
+     - the same, second round
+     - -0.01 [34]
+     - not read
+     - -0.01
+     - +0.07 [34]
+     -
+     - 0
+     - 2.437 mm2, 63%
+     - global_route_model.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -663,3 +693,5 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [32] The last reading of the stage's log, which for the signed flow's tree stage is -0.87 ns.
 
 [33] Before repair; the stage was stopped in ``repair_design``, which rerouted each changed net with the router's rounds.
+
+[34] The last readings of the stage's own log (worst setup and hold slack over every group, TNS): the route stage with both corners in one session, the first ECO round on its extraction, the second on the extraction scaled to sign-off's corner capacitance. Sign-off was not run on this layout.
