@@ -155,9 +155,11 @@ second ECO round: markers                      0                           0
 cell and SRAM area                             2.449 mm2                   2.437 mm2
 =============================================  ==========================  ==========================
 
-The trial's signed-off figures are not known: its GDS was being written when this record was made, and sign-off,
-the own checks (the static IR drop with fewer stacks among them) and the ``grid`` check of the thinned stacks were
-not run on it.
+On its second ECO round's database, ``signoff run signoff/kerikeri.toml --only grid,routing,placement,macros -j 4
+-D stage=eco_modes`` passed all four checks (grid 11 of 11 items, every supply net in one piece with the thinned
+stacks; routing 5 of 5; placement 3 of 3; macros 15 of 15), with 1.528 mm2 of cells (signed layout 1.539 mm2). The
+rest of sign-off, among it timing, DRC, LVS and the static IR drop with fewer stacks, and the own checks were not run
+on it.
 
 Not adopted in this record. At the stage's 10 rounds the pair moves the overflow to the packer's SRAM, the packer
 channel and lane 2's east end rather than removing it (690 to 580 units), and the rounds that remove it lead nets

@@ -33,7 +33,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | --- | --- |
 | `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 1.05 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: utilization (`runs/tree_loads.rst`), and a first global route without overflow: the signed flow's ends with 690 units, which its detailed route clears; 527 of the 621 units that a trial of the same route lists lie over SRAMs, where the global router takes Metal4 and most of Metal5 as used while the detailed route crosses them on Metal5. A context store moved clear of the upper line buffer's pins and one stack column a net over the turned SRAMs, both settings of the flow, took the first global route from 690 to 580 units and were carried through the second ECO round (0 router markers, setup -0.01 ns on the flow's own timing); sign-off was not run on that layout, and the signed layout keeps the settings off (`runs/global_route_model.rst`).
+What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 1.05 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: utilization (`runs/tree_loads.rst`), and a first global route without overflow: the signed flow's ends with 690 units, which its detailed route clears; 527 of the 621 units that a trial of the same route lists lie over SRAMs, where the global router takes Metal4 and most of Metal5 as used while the detailed route crosses them on Metal5. A context store moved clear of the upper line buffer's pins and one stack column a net over the turned SRAMs, both settings of the flow, took the first global route from 690 to 580 units and were carried through the second ECO round (0 router markers, setup -0.01 ns on the flow's own timing; sign-off's grid, routing, placement and macros checks pass on it); the rest of sign-off was not run on that layout, and the signed layout keeps the settings off (`runs/global_route_model.rst`).
 
 ## Documents
 
