@@ -51,33 +51,59 @@ picture:
 # (runs/global_route_model.rst). Not part of the flow or of CI.
 GRT_TRIAL_DIR = build/grt_trials
 GRT_TRIAL_ROWS = 1500 1750 1915 2184 345 480 2600 345 620 1450 985 1710
-GRT_TRIAL = env $(call settings,$(LAYOUT_SETTINGS) SIGNAL_LAYERS ROUTE_ADJUSTMENTS PAD_RING) NUM_CORES=2 \
-	    TRIAL_DB=$(CTS_DB) openroad -no_init -no_splash -exit scripts/grt_trial.tcl
+GRT_TRIAL_ENV = env $(call settings,$(LAYOUT_SETTINGS) SIGNAL_LAYERS PAD_RING) NUM_CORES=2 TRIAL_DB=$(CTS_DB)
+GRT_TRIAL = $(GRT_TRIAL_ENV) ROUTE_ADJUSTMENTS="$(SIGNED_ROUTE_ADJUSTMENTS)" openroad -no_init -no_splash -exit scripts/grt_trial.tcl
+# The layer adjustments of the signed flow (commit 6c67f4f), and the same with no reserve on Metal4
+SIGNED_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15
+METAL4_FREE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.0 Metal5 0.15
 grt-trials:
 	@mkdir -p $(GRT_TRIAL_DIR)
-	@set -e; for trial in "as_built keep 10" "no_stacks drop 10" "as_built_50 keep 50" "no_stacks_50 drop 50"; do \
+	@set -e; for trial in "as_built keep 10 kit signed 0" "no_stacks drop 10 kit signed 0" "as_built_50 keep 50 kit signed 0" \
+	                      "no_stacks_50 drop 50 kit signed 0" "kit_metal4_free keep 10 kit free 0" \
+	                      "route_view keep 10 metal4_blockages signed 1" "route_view_50 keep 50 metal4_blockages signed 0" \
+	                      "route_view_metal4_free keep 10 metal4_blockages free 0" \
+	                      "route_view_metal4_free_50 keep 50 metal4_blockages free 0"; do \
 	    set -- $$trial; \
-	    ( TRIAL_STACKS=$$2 TRIAL_ROUNDS=$$3 TRIAL_PROBE=none TRIAL_OUT=$(GRT_TRIAL_DIR)/$$1 \
-	      $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/$$1.log 2>&1 \
-	      && $(PYTHON) scripts/grt_overflow.py --columns $(GRT_TRIAL_DIR)/$$1/congestion.rpt $(GRT_TRIAL_DIR)/$$1/macros.txt \
-	         > $(GRT_TRIAL_DIR)/$$1.overflow ) & \
+	    if [ $$5 = signed ]; then adjustments="$(SIGNED_ROUTE_ADJUSTMENTS)"; else adjustments="$(METAL4_FREE_ADJUSTMENTS)"; fi; \
+	    rm -rf $(GRT_TRIAL_DIR)/$$1; \
+	    ( $(GRT_TRIAL_ENV) ROUTE_ADJUSTMENTS="$$adjustments" TRIAL_STACKS=$$2 TRIAL_ROUNDS=$$3 TRIAL_ROUTE_VIEW=$$4 TRIAL_MAP=$$6 \
+	      TRIAL_PROBE=none TRIAL_OUT=$(GRT_TRIAL_DIR)/$$1 openroad -no_init -no_splash -exit scripts/grt_trial.tcl \
+	      > $(GRT_TRIAL_DIR)/$$1.log 2>&1 \
+	      && $(PYTHON) scripts/grt_overflow.py --columns --log $(GRT_TRIAL_DIR)/$$1.log $(GRT_TRIAL_DIR)/$$1/congestion.rpt \
+	         $(GRT_TRIAL_DIR)/$$1/macros.txt > $(GRT_TRIAL_DIR)/$$1.overflow ) & \
 	done; \
 	for probe in keep remove R0 R270; do \
 	    ( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=$$probe TRIAL_MOVE_TO="1000 1400" TRIAL_ROWS="$(GRT_TRIAL_ROWS)" \
 	      TRIAL_OUT=$(GRT_TRIAL_DIR)/probe_$$probe $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/probe_$$probe.log 2>&1 ) & \
 	done; \
-	( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=keep TRIAL_STRIP_VIEW=1 TRIAL_OBSTRUCTION="1000 2182 1100 2186" \
-	  TRIAL_ROWS="1500 1750 1915 2184 985 1110" TRIAL_OUT=$(GRT_TRIAL_DIR)/probe_view \
-	  $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/probe_view.log 2>&1 ) & \
+	for view in copy no_obstructions no_supply_pins signal_pins_only "obstructions_below Metal4"; do \
+	    name=$$(echo $$view | tr ' ' _); \
+	    ( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=keep TRIAL_VIEW="$$view" TRIAL_ROWS="1500 1750 1915" \
+	      TRIAL_OUT=$(GRT_TRIAL_DIR)/view_$$name $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/view_$$name.log 2>&1 ) & \
+	done; \
+	for bar in "metal4_upright Metal4 20 10 24 130" "metal4_across Metal4 20 48 200 52" "metal3_upright Metal3 20 10 24 130" \
+	           "metal3_across Metal3 20 48 200 52"; do \
+	    set -- $$bar; name=$$1; shift; \
+	    ( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=R0 TRIAL_MOVE_TO="1000 1400" TRIAL_VIEW=bars TRIAL_BARS="$$*" \
+	      TRIAL_PROBE_LAYERS="Metal3 Metal4 Metal5" TRIAL_ROWS="1450 1005 1060 1420 1005 1060" \
+	      TRIAL_OUT=$(GRT_TRIAL_DIR)/bar_$$name $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/bar_$$name.log 2>&1 ) & \
+	done; \
+	( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=keep TRIAL_ROUTE_VIEW=metal4_blockages TRIAL_ROWS="$(GRT_TRIAL_ROWS)" \
+	  TRIAL_OUT=$(GRT_TRIAL_DIR)/probe_route_view $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/probe_route_view.log 2>&1 ) & \
+	( TRIAL_STACKS=keep TRIAL_ROUNDS=0 TRIAL_PROBE=keep TRIAL_OBSTRUCTION="1000 2182 1100 2186" \
+	  TRIAL_ROWS="2184 985 1110" TRIAL_OUT=$(GRT_TRIAL_DIR)/probe_obstruction \
+	  $(GRT_TRIAL) > $(GRT_TRIAL_DIR)/probe_obstruction.log 2>&1 ) & \
 	( CROSS_DB=$(SIGNED_DB) CROSS_LINES="1811.0 1300 1900 421.2 2100 2800 561.6 2430 2840" \
 	  openroad -no_init -no_splash -exit scripts/metal5_crossings.tcl > $(GRT_TRIAL_DIR)/crossings.log 2>&1 ) & \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
 	NETS_DB=$(CTS_DB) NETS_REPORT=$(GRT_TRIAL_DIR)/as_built/congestion.rpt NETS_BOX="343 2050 616 2850" \
 	    NETS_SRAM=u_core.u_wavelet_v.u_even_buffer.u_macro NETS_EAST=608.4 \
 	    openroad -no_init -no_splash -exit scripts/crossing_nets.tcl > $(GRT_TRIAL_DIR)/crossing_nets.log 2>&1 || failed=1; \
-	grep -h "^metal5_crossings\|^crossing_nets\|^grt_trial: probe" $(GRT_TRIAL_DIR)/crossings.log $(GRT_TRIAL_DIR)/crossing_nets.log \
-	    $(GRT_TRIAL_DIR)/probe_*.log || true; \
-	grep -h "^Total\|^grt_overflow\|^  " $(GRT_TRIAL_DIR)/*.log $(GRT_TRIAL_DIR)/*.overflow || true; \
+	grep -h "^metal5_crossings\|^crossing_nets\|^grt_trial: probe\|^grt_trial: the packer\|^sram_route_view" $(GRT_TRIAL_DIR)/crossings.log \
+	    $(GRT_TRIAL_DIR)/crossing_nets.log $(GRT_TRIAL_DIR)/probe_*.log $(GRT_TRIAL_DIR)/view_*.log $(GRT_TRIAL_DIR)/bar_*.log || true; \
+	$(PYTHON) scripts/grt_vertical_map.py --box 720 900 1880 2280 $(GRT_TRIAL_DIR)/route_view/map.txt || failed=1; \
+	for file in $(GRT_TRIAL_DIR)/*.overflow; do echo "== $$file"; grep -h "^Total\|GRT-0018" $${file%.overflow}.log; \
+	    head -n 6 $$file; done; \
 	[ $$failed -eq 0 ] || { echo "grt-trials: a trial failed" >&2; exit 1; }
 
 test: model-test tables unit bench fourstate

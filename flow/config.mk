@@ -97,16 +97,26 @@ HOLD_BUFFER_PERCENT = 10
 MAX_UTILIZATION = 70
 
 # routing
-# Metal2 and Metal3 are kept free for pin access, which halves detailed routing on this kit
+# Metal2 and Metal3 are kept free for pin access, which halves detailed routing on this kit. On the SRAMs' route
+# view (SRAM_ROUTE_VIEW) the first global route's overflow was all vertical, beside the SRAM pairs, while Metal4
+# carried 33% of its capacity; with no reserve on Metal4 (Metal4 0.0) 11 rounds cleared it with 6.98 m of wire
+# (runs/global_route_model.rst). The signed layout keeps 0.15.
 ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15
 ROUTE_BOTTOM_LAYER = Metal1
 ROUTE_TOP_LAYER = Metal5
 DIODE_CELL = sg13g2_antennanp
 # Rounds of congestion repair at global route. Antennas are repaired on the detailed routes instead: at global route
 # the reroute of the 795 nets around the first 310 diodes and 157 jumpers had taken 12 minutes and was not done.
+# The router stops its rounds once no overflow is left; on the SRAMs' route view and with Metal4 free it needed 11
+# of them on the signed flow's tree-stage database (runs/global_route_model.rst). The signed layout keeps 10.
 ROUTE_ROUNDS = 10
 # Rounds of each reroute that a repair at global route makes
 ROUTE_REPAIR_ROUNDS = $(ROUTE_ROUNDS)
+# The SRAMs' view for the global router (flow/sram_route_view.tcl): metal4_blockages, or kit. With
+# metal4_blockages, Metal4 0.0 and 50 rounds the first global route had no overflow, but the router's guide led one
+# net over the lane 1 and 2 SRAM pair on Metal4, which the detailed route and both ECO rounds could not route
+# (runs/global_route_model.rst). The signed layout keeps kit.
+SRAM_ROUTE_VIEW = kit
 ANTENNA_ROUNDS = 0
 ROUTE_ANTENNA_ROUNDS = 2
 # Decap cells first: they carry the Activ and GatPoly that the rows need for the kit's density rules (35% and 15%),

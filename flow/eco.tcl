@@ -46,8 +46,10 @@ set marked {}
 set report [open $newest]
 while {[gets $report line] >= 0} {
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS} && $name ni $marked} {
+        # Read the names as the report writes them, not as a Tcl list: a list would take the backslashes out of an
+        # escaped name such as write_data\[2\], which the database keeps
+        foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$name ni {VDD VSS} && $name ni $marked} {
                 lappend marked $name
             }
         }

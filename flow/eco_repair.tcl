@@ -262,8 +262,9 @@ proc detour_shorted_nets {report} {
     while {[gets $file line] >= 0} {
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
         if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x y]} continue
-        foreach source $sources {
-            if {![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS}} continue
+        # The names as the report writes them: a Tcl list would take the backslashes out of an escaped name
+        foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+            if {$name in {VDD VSS}} continue
             foreach macro $macros {
                 if {[boxes_meet [list $x $y [expr {$x + 0.01}] [expr {$y + 0.01}]] [lindex $macro 1]]} {
                     dict set shorted $name [lindex $macro 0]

@@ -10,6 +10,15 @@ read_sdc $::env(SCAN_DATA_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
+# With SRAM_ROUTE_VIEW = metal4_blockages, route over the SRAMs on a view that leaves Metal5 free, as the detailed
+# router finds it (flow/sram_route_view.tcl); with kit, on the kit's views
+source flow/sram_route_view.tcl
+switch -- $::env(SRAM_ROUTE_VIEW) {
+    metal4_blockages { use_route_views $out/route_view }
+    kit {}
+    default { error "grt: SRAM_ROUTE_VIEW is '$::env(SRAM_ROUTE_VIEW)', not metal4_blockages or kit" }
+}
+
 # Protect the SRAM pins
 source flow/macro_diodes.tcl
 
@@ -87,6 +96,9 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format full_cloc
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-# Save the database and the guides
+# Save the database, with the kit's SRAM views, and the guides
+if {$::env(SRAM_ROUTE_VIEW) eq "metal4_blockages"} {
+    restore_kit_views
+}
 write_guides $out/$top.guide
 write_db $out/$top.odb

@@ -2,18 +2,23 @@ Global-route overflow over the SRAMs
 ====================================
 
 The signed flow of commit 6c67f4f (``group_clocks.rst``) ended its global route's first pass with 690 units of
-overflow, which the detailed route cleared. This record locates that overflow, separates what the global router's
-model of the SRAMs adds from what the floorplan causes, and gives a trial of two floorplan and grid settings.
+overflow, which the detailed route cleared. This record locates that overflow, finds the rule of the global router
+that puts most of it over the SRAMs, separates that from what the floorplan causes, gives a trial of two floorplan
+and grid settings, and ends with a view of the SRAMs and a Metal4 setting with which the global-route stage ends its
+first route, and every reroute after it, with no overflow, and what stopped that layout in its second ECO round.
 
 How it was measured
 -------------------
 
 ``make grt-trials`` runs ``scripts/grt_trial.tcl`` on the tree-stage database: the global-route stage's signal
 layers, layer adjustments (0.65, 0.35, 0.15 and 0.15 on Metal2 to Metal5) and pad keep-out, without the stage's
-SRAM-pin diodes and without timing, 2 threads each, nothing written back. ``scripts/grt_overflow.py`` sums the
+SRAM-pin diodes and without timing, 2 threads each, nothing written back; the trials named ``metal4_free`` use the
+same adjustments with no reserve on Metal4. ``scripts/grt_overflow.py`` sums the
 congestion report by SRAM (a grid cell within one cell of an SRAM's box belongs to it) and by direction. The probe
 runs route one two-pin net alone, so that each grid cell's use is the router's blockage model, and print the Metal4
-and Metal5 use of the cells along a row. ``scripts/metal5_crossings.tcl`` counts the signed database's Metal5
+and Metal5 use of the cells along a row; some replace the packer's SRAM by a copy of its view with only some of its
+shapes, or with single obstruction bars, and some give every SRAM the global-route stage's view of it (below).
+``scripts/metal5_crossings.tcl`` counts the signed database's Metal5
 signal wires that cross a line over an SRAM, and ``scripts/crossing_nets.tcl`` sorts the nets that the report names
 in a box by their ends.
 
@@ -54,18 +59,72 @@ same row, the packer's SRAM removed from the copy in memory            3; 10 to 
 the packer's SRAM moved into open rows at (1000, 1400) um, R0,         17 in most cells, 11 or 12 in a few
 y = 1450 um
 the same, R270                                                         11 or 12 in every cell
-the packer's SRAM as placed, every shape of its view deleted           17 in every cell
 =====================================================================  ==================================
 
-Metal4 is 15 of 15 over every SRAM in every orientation, with or without the view's shapes. The SRAMs' views have
-no shape on Metal5, and a Metal4 obstruction drawn into the open core (x = 1000 to 1100 um, y = 2182 to 2186 um)
-took Metal4 alone, with Metal5 at 3 to 5. The router thus takes Metal4 and most of Metal5 over an SRAM as used by the
-SRAM itself, and deleting the view's shapes from the copy in memory did not change that; which rule of the router
-does so, and from which data, was not found. The detailed router does use
-that Metal5: on the signed database, 88 Metal5 signal wires cross x = 1811 um over the packer's SRAM
-(y = 1300 to 1900 um), 57 cross x = 421.2 um over the upper line buffer (y = 2100 to 2800 um) and 66 cross
-x = 561.6 um over the context store, with DRC clean. Overflow over an SRAM therefore counts nets that the global
-router can only lead across it, not a shortage of wiring.
+The detailed router does use that Metal5: on the signed database, 88 Metal5 signal wires cross x = 1811 um over the
+packer's SRAM (y = 1300 to 1900 um), 57 cross x = 421.2 um over the upper line buffer (y = 2100 to 2800 um) and 66
+cross x = 561.6 um over the context store, with DRC clean.
+
+An earlier version of this record also listed the packer's SRAM "with every shape of its view deleted" at 17, and
+concluded that the view's shapes did not cause the blockage. That probe deleted nothing: the kit's views are read
+as frozen masters, on which ``dbBox_destroy`` leaves every shape in place without an error (2,495 obstructions before
+and after, checked in a session of its own). The probes below replace the SRAM by a new master instead, a copy of
+its view with only some of its shapes, placed as a new instance in the same place and orientation
+(``TRIAL_VIEW``).
+
+Which shapes take Metal5
+------------------------
+
+The packer's SRAM as placed (R270), on copies of its view, along y = 1500 um over it (Metal4 of 15 and Metal5 of 17
+tracks; the adjustments alone take 3 of each):
+
+==========================================================  ======================  ===============================
+copy of the view                                            Metal4                  Metal5
+==========================================================  ======================  ===============================
+every shape (the control)                                   15 in every cell        17 in every cell
+no obstructions (pins alone)                                15 in most cells        3; 10 to 12 at the stack columns
+no supply pins                                              15 in every cell        17 in every cell
+signal pins alone                                           3 to 5; 9 or 10 in a    3; 10 to 12 at the stack columns
+                                                            few
+every pin, obstructions on Metal1 to Metal3 alone           15 in most cells        3; 10 to 12 at the stack columns
+==========================================================  ======================  ===============================
+
+The Metal4 obstructions alone take Metal5. The view has 113 of them, 3.9 um wide strips across the whole short side
+and short links between them, and no shape on Metal5. Single bars in a copy that holds the signal pins and one
+obstruction, with the SRAM moved into open rows at (1000, 1400) um as R0, read along y = 1450 um (on the bar) and
+y = 1420 um:
+
+==========================================================  =========================================================
+obstruction in the copy                                     what the router takes
+==========================================================  =========================================================
+Metal4, 4 x 120 um upright (x = 1020 to 1024 um)            Metal4: 10 tracks in the two cells under it; Metal5: all 17 tracks of
+                                                            that column of cells, on both rows
+Metal4, 180 x 4 um across (y = 1448 to 1452 um)             Metal4: 15 of 15 along it; Metal5: 14 of 17 along it
+Metal3, 4 x 120 um upright                                  Metal3: 17 of 17 in that column; Metal4 and Metal5: none
+Metal3, 180 x 4 um across                                   Metal3: 15 of 17 along it; Metal4 and Metal5: none
+==========================================================  =========================================================
+
+A Metal4 obstruction drawn into the block itself, not into a macro's view (x = 1000 to 1100 um, y = 2182 to 2186 um
+in the open core), takes Metal4 alone, with Metal5 at 3 to 5. The router therefore takes each Metal4 obstruction of
+a macro's view as an obstruction on Metal5 as well, and an obstruction on Metal3 as Metal3 alone. Over a turned SRAM
+the Metal4 strips run east to west and leave Metal5 no track; over a lane SRAM they stand 8.84 um apart, closer than
+a grid cell (7.2 um), and take Metal5 in every column. Why the router does so is not in its messages; the rule is
+read here from its figures.
+
+The view that the global-route stage routes on
+-----------------------------------------------
+
+``flow/sram_route_view.tcl`` gives the global router a view of the SRAMs that takes Metal4 as the detailed router
+does and leaves Metal5 free. For the stage's session it writes copies of the kit's LEF files without the Metal4
+obstructions, and of the kit's Liberty files, all under the name ``ROUTE_VIEW_`` and the kit's, into the stage's
+folder; reads them; moves each SRAM onto its copy with ``swapMaster``; and draws each of the 1,298 Metal4
+obstructions (113, 105 or 201 a view, at the instance's orientation) into the block as a routing obstruction of its
+own, which takes Metal4 alone. Before the stage writes its database it moves every SRAM back onto the kit's view,
+removes those obstructions and the libraries of the copies, and checks that no instance is left on a copy. Timing
+is the same on the copies: the three worst paths from the packer's SRAM read the same slack before, on and after
+them (0.87, 0.87 and 0.88 ns at the slow corner). Every later stage, sign-off and the GDS see only the kit's views.
+The setting ``SRAM_ROUTE_VIEW`` (``metal4_blockages``, or ``kit``, the signed flow's way and the default) chooses
+it, and ``TRIAL_ROUTE_VIEW`` gives the trials the same view.
 
 Causes in the floorplan
 -----------------------
@@ -165,5 +224,98 @@ Not adopted in this record. At the stage's 10 rounds the pair moves the overflow
 channel and lane 2's east end rather than removing it (690 to 580 units), and the rounds that remove it lead nets
 round the SRAMs at a cost in timing and run time that the stage's repair did not take up. The pair closes the routed
 layout as far as the flow's own timing reads it, 0.01 ns short of setup. The signed layout keeps ``line_buffer`` and
-``every_column``, and its first global route keeps its 690 units, which its detailed route clears. A first route
-with no overflow is open.
+``every_column``, and its first global route kept its 690 units, which its detailed route cleared. The view and
+the Metal4 setting below remove the overflow without the pair, which stays off.
+
+Routes on the route view
+------------------------
+
+``make grt-trials``, on the tree-stage database of the signed flow, without the stage's diodes (the router's own
+table, its wire length and its run time on 2 threads):
+
+============================  ==========  ==============  =======================  ==========  ===========  ========
+trial                         view        Metal4 reserve  rounds                   overflow    wire         time
+============================  ==========  ==============  =======================  ==========  ===========  ========
+``as_built``                  kit         0.15            10                       621         7.409 m      2:15
+``as_built_50``               kit         0.15            50                       339         8.028 m      17:19
+``kit_metal4_free``           kit         0               10                       193         7.097 m      1:18
+``route_view``                route view  0.15            10                       257         7.300 m      1:39
+``route_view_50``             route view  0.15            50, none left after 21   0           7.566 m      3:45
+``route_view_metal4_free``    route view  0               10                       2           6.962 m      0:49
+``route_view_metal4_free_50`` route view  0               50, none left after 11   0           6.981 m      1:01
+============================  ==========  ==============  =======================  ==========  ===========  ========
+
+On the kit's views, freeing Metal4 leaves 193 units, 171 of them horizontal over the three turned SRAMs: the rule
+above. On the route view, the 257 units at 10 rounds and the signed adjustments are all but 3 vertical, over the
+lane 3 and lane 2 SRAMs (91 and 60 units; lane 3's within 40 um of its pin edge) and along the packer's SRAM (89).
+They belong to nets that run north and south beside the SRAM pairs, where the channels past them are the only
+vertical way: of the five nets named most often over lane 3, four join cells east of the lane 3 and 4 SRAM pair
+(x = 1578 to 1851 um, y = 1030 to 1223 um) to cells 480 to 720 um north of them, and one is a clock net across the
+pair. The trial's map of its grid cells (``scripts/grt_vertical_map.py``, Metal2 and Metal4 together, the
+router's blockages counted as use) reads, in the band between the lane 2 and 3 SRAMs (y = 1320 to 1860 um), 79 to
+87% of the vertical capacity used west of the lane SRAMs (x = 720 to 840 um), 79 to 95% east of them up to the
+packer's SRAM (x = 1520 to 1800 um) and 58 to 84% over the lanes' logic between. With the overflow cleared in 21
+rounds (``route_view_50``), Metal4 carried 33% of its capacity and Metal2 56%. Metal4's 15% reserve, kept to
+shorten the detailed route, is thus what the vertical overflow lacks: with it the 21 rounds that clear the overflow
+led nets round the SRAM pairs (0.27 m more wire than at 10 rounds), without it 11 rounds clear it and the wire is
+0.43 m shorter than in the signed flow's trial (``as_built``). The stage was therefore run on the route view with no
+reserve on Metal4 (``ROUTE_ADJUSTMENTS``) and up to 50 rounds (``ROUTE_ROUNDS``), which the router ends once no
+overflow is left.
+
+The global-route stage with its diodes and timing, on 8 threads, against the signed flow's own log:
+
+=======================================  ===============================  ===============================  ===============================
+stage figure                             signed flow (kit, 0.15, 10)      route view, Metal4 0.15, 50      route view, Metal4 0, 50
+=======================================  ===============================  ===============================  ===============================
+first route: overflow                    690                              0                                0
+first route: wire, router's time         7.463 m, 1:52                    7.595 m, 4:21                    7.017 m, 2:03
+before repair: setup, hold, TNS          -4.12, -0.49, -213.0 ns          -3.93, -1.30, -533.7 ns          -4.09, -0.07, -120.5 ns
+reroutes of the repairs                  690 units left (GRT-0115)        no overflow                      no overflow
+after repair: setup, hold, TNS           -1.04, -0.33, -1.76 ns           -1.33, -1.28, -1.81 ns           -0.32, -0.10, -0.34 ns
+stage time                               about 500 s                      828 s                            326 s
+=======================================  ===============================  ===============================  ===============================
+
+The middle run kept the signed flow's Metal4 reserve. Its 50 rounds had led clock nets round the SRAM pairs. Summed
+over each net's guide boxes (their long sides) against the signed flow's guides, the clock nets' guides grew from
+1,083.7 to 1,102.1 mm; that of ``clknet_3_5_0_u_core.group_clock[0]`` from 1.86 to 4.65 mm, and the next eleven by
+1.58 to 2.38 mm each. With Metal4 free they came to 1,025.7 mm, and no clock net's guide grew by more than 0.54 mm.
+The middle run's route took 60 minutes and left 33 router markers, and the first ECO round found 3,357 hold endpoints (worst
+-1.60 ns, at ``u_core.u_lane[1].u_coder_lane.u_buffer.info_precincts[2]``) and put in 905 hold buffers, where the
+signed flow's found 217 and put in 239. That round then stopped on its own check: a net of the router's report,
+``u_core.u_context_store.u_memory.write_data\[2\]``, was not found in the database, since ``flow/eco.tcl`` read the
+report's line as a Tcl list, which takes the backslashes out of an escaped name. It now reads the names as the report
+writes them, as does the second round's detour of shorted nets (``flow/eco_repair.tcl``).
+
+The run with Metal4 free, carried on in the same build folder (``make eco-gds SRAM_ROUTE_VIEW=metal4_blockages``
+with Metal4 at 0.0 and 50 rounds, the settings named in ``flow/config.mk``), against the signed flow's own logs:
+
+=============================================  ==========================  ==========================
+stage                                          signed flow                 route view, Metal4 free
+=============================================  ==========================  ==========================
+detailed route: setup, hold, TNS               -3.01, -0.35, -51.10 ns     -3.01, -0.35, -51.10 ns
+detailed route: markers, run time              7, 38 minutes               74, 94 minutes
+first ECO round: hold endpoints, buffers       217, 239                    215, 215
+first ECO round, after: setup, hold, TNS       -0.08, +0.05, -0.08 ns      +0.09, +0.05, 0.00 ns
+first ECO round: markers, cell and SRAM area   4, 2.432 mm2                26, 2.416 mm2
+second ECO round                               0 markers, +0.06 ns         stopped before its repairs
+=============================================  ==========================  ==========================
+
+The route stage's setup and TNS are the output ports' group, whose forwarded clock takes a mix of both corners'
+latencies in that session, and its hold is ``u_core.u_packer.store_data[8]``, in both runs. Every marker of the
+detailed route, and every one left by the first ECO round, lies on one net, ``net30230``: the select line that
+``wire30231`` at (899.5, 2186.8) um, north of the lane 1 SRAM's west end, drives to the group-clock
+muxes at (1251, 1733) and (1250, 1832) um, south of the lane 1 and 2 SRAM pair. Its guide ran east on Metal5 along
+the lane 1 SRAM's pin edge (y = 2145.6 to 2152.8 um, x = 900 to 1202 um) and then south on Metal4 across both SRAMs
+(x = 1195.2 to 1202.4 um, y = 1828.8 to 2152.8 um). The route view takes Metal4 as the views' obstructions and
+supply pins draw it, and between a lane SRAM's upright Metal4 strips, 3.9 um wide and 8.84 um apart, it leaves
+tracks free; the kit's views leave the same. The detailed router did not complete the net along that guide. Its three runs in the route stage left
+17, 34 and 51 Metal5 shorts of that net with the supply straps over the pair, and the first ECO round 18. On the
+kit's views Metal5 along that pin edge is taken too. The second ECO round's detour, which puts a buffer at a corner of the SRAM that a shorted net
+crosses, found no corner of the lane 2 SRAM that leads round it, since its pair partner stands against it
+(``eco: no corner of u_core.u_lane\[2\].u_coder_lane.u_slots.u_macro leads net30230 round it``), and stopped. Sign-off
+was not run on this layout.
+
+Not adopted: the signed layout keeps the kit's views, Metal4 at 0.15 and 10 rounds, and its first global route keeps
+its 690 units. The settings stay in the flow, off. What the route view still lacks is Metal4 taken whole over every
+SRAM, for instance a region adjustment of 1.0 on Metal4 over each SRAM but its pin edge, so that no guide runs on
+Metal4 across one; the detour of a net shorted over an SRAM pair needs the pair's corners. Neither was run.

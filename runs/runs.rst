@@ -627,6 +627,76 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 2.437 mm2, 63%
      - global_route_model.rst
+   * - grt
+     - SRAMs on the route view, Metal4 reserve 0.15, 50 rounds
+     - -1.33 [16]
+     - not read
+     - -1.81
+     - -1.28 [16]
+     - 0
+     -
+     - 2.430 mm2, 63%
+     - global_route_model.rst
+   * - route
+     - the same
+     - -3.01 [34]
+     - not read
+     - -51.10
+     - -0.35 [34]
+     -
+     - 33
+     - 2.431 mm2, 63%
+     - global_route_model.rst
+   * - eco
+     - the same, first round
+     - not read
+     - not read
+     - not read
+     - -1.60 [35]
+     -
+     -
+     - not read
+     - global_route_model.rst
+   * - grt
+     - SRAMs on the route view, Metal4 free, 50 rounds
+     - -0.32 [16]
+     - -0.32
+     - -0.34
+     - -0.10 [16]
+     - 0
+     -
+     - 2.410 mm2, 62%
+     - global_route_model.rst
+   * - route
+     - the same
+     - -3.01 [34]
+     - not read
+     - -51.10
+     - -0.35 [34]
+     -
+     - 74
+     - 2.412 mm2, 62%
+     - global_route_model.rst
+   * - eco
+     - the same, first round
+     - +0.09 [34]
+     - not read
+     - 0.00
+     - +0.05 [34]
+     -
+     - 26
+     - 2.416 mm2, 62%
+     - global_route_model.rst
+   * - eco
+     - the same, second round
+     - -0.28 [36]
+     - not read
+     - not read
+     - +0.03 [36]
+     -
+     -
+     -
+     - global_route_model.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -695,3 +765,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [33] Before repair; the stage was stopped in ``repair_design``, which rerouted each changed net with the router's rounds.
 
 [34] The last readings of the stage's own log (worst setup and hold slack over every group, TNS): the route stage with both corners in one session, the first ECO round on its extraction, the second on the extraction scaled to sign-off's corner capacitance. Sign-off was not run on this layout.
+
+[35] Before repair, at ``u_core.u_lane[1].u_coder_lane.u_buffer.info_precincts[2]``, 3,357 endpoints; the round put in 905 hold buffers and then stopped on its check of the router's report, which read an escaped net name as a Tcl list (``global_route_model.rst``).
+
+[36] Before its repairs in func; the round stopped in its detour of shorted nets, which found no corner of the lane 2 SRAM that leads ``net30230`` round it and its pair partner (``global_route_model.rst``).

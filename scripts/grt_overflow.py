@@ -4,9 +4,12 @@
 Reads the report that global_route -congestion_report_file writes and the SRAM boxes that scripts/grt_trial.tcl
 writes (name, orientation, box in um). A grid cell belongs to an SRAM when its centre lies within one cell (7.2 um)
 of the SRAM's box, else to the open core. Fails on a record that it cannot read and on an empty or missing file.
+The router writes no report when no overflow is left: with --log, a missing report is read as no overflow only if
+the router's log ends its final congestion table with a total overflow of 0.
 """
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -22,6 +25,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("macros")
     parser.add_argument("--columns", action="store_true", help="also sum each SRAM's overflow by grid column")
+    parser.add_argument("--log", help="the router's log, read when the report is missing")
     args = parser.parse_args()
 
     macros = []
@@ -34,6 +38,15 @@ def main():
     if not macros:
         sys.exit("grt_overflow: no SRAM boxes")
 
+    if args.log and not os.path.exists(args.report):
+        with open(args.log) as handle:
+            totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", handle.read(), re.M)
+        if not totals:
+            sys.exit(f"grt_overflow: no report and no congestion table in {args.log}")
+        if totals[-1] != "0":
+            sys.exit(f"grt_overflow: no report, but {args.log} ends with {totals[-1]} units of overflow")
+        print("grt_overflow: no overflow (no report; the router's log ends with a total of 0)")
+        return
     with open(args.report) as handle:
         text = handle.read()
     records = RECORD.findall(text)
