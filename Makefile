@@ -50,7 +50,7 @@ picture:
 # Global-route trials on the clocked database, and the signed database's Metal5 wires over three SRAMs
 # (runs/global_route_model.rst). Not part of the flow or of CI.
 GRT_TRIAL_DIR = build/grt_trials
-GRT_TRIAL_ROWS = 1500 1750 1915 2184 345 480 2600 345 620 1450 985 1710
+GRT_TRIAL_ROWS = 1500 1750 1915 2184 345 480 2600 345 620 1450 985 1710 1950 1180 1220 2100 1180 1220
 GRT_TRIAL_ENV = env $(call settings,$(LAYOUT_SETTINGS) SIGNAL_LAYERS PAD_RING) NUM_CORES=2 TRIAL_DB=$(CTS_DB)
 GRT_TRIAL = $(GRT_TRIAL_ENV) ROUTE_ADJUSTMENTS="$(SIGNED_ROUTE_ADJUSTMENTS)" openroad -no_init -no_splash -exit scripts/grt_trial.tcl
 # The layer adjustments of the signed flow (commit 6c67f4f), and the same with no reserve on Metal4
@@ -102,6 +102,7 @@ grt-trials:
 	grep -h "^metal5_crossings\|^crossing_nets\|^grt_trial: probe\|^grt_trial: the packer\|^sram_route_view" $(GRT_TRIAL_DIR)/crossings.log \
 	    $(GRT_TRIAL_DIR)/crossing_nets.log $(GRT_TRIAL_DIR)/probe_*.log $(GRT_TRIAL_DIR)/view_*.log $(GRT_TRIAL_DIR)/bar_*.log || true; \
 	$(PYTHON) scripts/grt_vertical_map.py --box 720 900 1880 2280 $(GRT_TRIAL_DIR)/route_view/map.txt || failed=1; \
+	$(PYTHON) scripts/guide_metal4_over_srams.py $(GRT_DIR)/$(DESIGN_TOP).guide $(GRT_TRIAL_DIR)/as_built/macros.txt || failed=1; \
 	for file in $(GRT_TRIAL_DIR)/*.overflow; do echo "== $$file"; grep -h "^Total\|GRT-0018" $${file%.overflow}.log; \
 	    head -n 6 $$file; done; \
 	[ $$failed -eq 0 ] || { echo "grt-trials: a trial failed" >&2; exit 1; }

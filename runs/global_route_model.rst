@@ -276,7 +276,8 @@ stage time                               about 500 s                      828 s 
 =======================================  ===============================  ===============================  ===============================
 
 The middle run kept the signed flow's Metal4 reserve. Its 50 rounds had led clock nets round the SRAM pairs. Summed
-over each net's guide boxes (their long sides) against the signed flow's guides, the clock nets' guides grew from
+over each net's guide boxes (their long sides; ``scripts/guide_lengths.py``, with the middle run's guides read
+before its build folder was used again) against the signed flow's guides, the clock nets' guides grew from
 1,083.7 to 1,102.1 mm; that of ``clknet_3_5_0_u_core.group_clock[0]`` from 1.86 to 4.65 mm, and the next eleven by
 1.58 to 2.38 mm each. With Metal4 free they came to 1,025.7 mm, and no clock net's guide grew by more than 0.54 mm.
 The middle run's route took 60 minutes and left 33 router markers, and the first ECO round found 3,357 hold endpoints (worst
@@ -307,15 +308,22 @@ detailed route, and every one left by the first ECO round, lies on one net, ``ne
 muxes at (1251, 1733) and (1250, 1832) um, south of the lane 1 and 2 SRAM pair. Its guide ran east on Metal5 along
 the lane 1 SRAM's pin edge (y = 2145.6 to 2152.8 um, x = 900 to 1202 um) and then south on Metal4 across both SRAMs
 (x = 1195.2 to 1202.4 um, y = 1828.8 to 2152.8 um). The route view takes Metal4 as the views' obstructions and
-supply pins draw it, and between a lane SRAM's upright Metal4 strips, 3.9 um wide and 8.84 um apart, it leaves
-tracks free; the kit's views leave the same. The detailed router did not complete the net along that guide. Its three runs in the route stage left
+supply pins draw it: along y = 1950 and 2100 um over the lane 2 and 1 SRAMs (x = 1180 to 1220 um) the probe reads
+14 of 15 Metal4 tracks used in four of seven cells, where the kit's views read 15 of 15 in every cell
+(``probe_route_view``, ``probe_keep``). ``scripts/guide_metal4_over_srams.py`` counts the nets whose guide box on
+Metal4 has its centre inside an SRAM and reaches more than 40 um into it: 13 in the signed flow's global-route stage
+and 14 in this run, all over the lane 1 to 4 SRAMs (``net30230`` among them), none over the turned ones. The
+detailed router completed the others, and not this one. Its three runs in the route stage left
 17, 34 and 51 Metal5 shorts of that net with the supply straps over the pair, and the first ECO round 18. On the
 kit's views Metal5 along that pin edge is taken too. The second ECO round's detour, which puts a buffer at a corner of the SRAM that a shorted net
 crosses, found no corner of the lane 2 SRAM that leads round it, since its pair partner stands against it
 (``eco: no corner of u_core.u_lane\[2\].u_coder_lane.u_slots.u_macro leads net30230 round it``), and stopped. Sign-off
 was not run on this layout.
 
+The Metal5 shorts with the straps over the lane pairs that earlier routes of the signed flow left (``runs.rst``,
+notes [13], [19] and [26]) look the same; whether their nets had such guides was not read.
+
 Not adopted: the signed layout keeps the kit's views, Metal4 at 0.15 and 10 rounds, and its first global route keeps
-its 690 units. The settings stay in the flow, off. What the route view still lacks is Metal4 taken whole over every
-SRAM, for instance a region adjustment of 1.0 on Metal4 over each SRAM but its pin edge, so that no guide runs on
-Metal4 across one; the detour of a net shorted over an SRAM pair needs the pair's corners. Neither was run.
+its 690 units. The settings stay in the flow, off. Why the router guides nets on Metal4 across the lane SRAMs, where
+both views leave it one track or none, was not found; the detour of a net shorted over an SRAM pair needs the pair's
+corners, which is not in the flow either.

@@ -54,7 +54,7 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make ci` | everything that CI runs; `.ci/run` calls it. It took 23 minutes in the last run, on a clean clone of commit 0daff0e with an empty HOME |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
-| `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 18 minutes on 2 threads a trial |
+| `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 20 minutes, with the trials side by side on 2 threads each |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
 
 The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (38 minutes with its two antenna rounds) and the two ECO rounds (11 and 21 minutes) on 14 threads (`ROUTE_CORES`), and 7 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
