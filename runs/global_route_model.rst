@@ -233,17 +233,17 @@ Routes on the route view
 ``make grt-trials``, on the tree-stage database of the signed flow, without the stage's diodes (the router's own
 table, its wire length and its run time on 2 threads):
 
-============================  ==========  ==============  =======================  ==========  ===========  ========
-trial                         view        Metal4 reserve  rounds                   overflow    wire         time
-============================  ==========  ==============  =======================  ==========  ===========  ========
-``as_built``                  kit         0.15            10                       621         7.409 m      2:15
-``as_built_50``               kit         0.15            50                       339         8.028 m      17:19
-``kit_metal4_free``           kit         0               10                       193         7.097 m      1:18
-``route_view``                route view  0.15            10                       257         7.300 m      1:39
-``route_view_50``             route view  0.15            50, none left after 21   0           7.566 m      3:45
-``route_view_metal4_free``    route view  0               10                       2           6.962 m      0:49
-``route_view_metal4_free_50`` route view  0               50, none left after 11   0           6.981 m      1:01
-============================  ==========  ==============  =======================  ==========  ===========  ========
+==============================  ==========  ==============  =======================  ==========  ===========  ========
+trial                           view        Metal4 reserve  rounds                   overflow    wire         time
+==============================  ==========  ==============  =======================  ==========  ===========  ========
+``as_built``                    kit         0.15            10                       621         7.409 m      2:15
+``as_built_50``                 kit         0.15            50                       339         8.028 m      17:19
+``kit_metal4_free``             kit         0               10                       193         7.097 m      1:18
+``route_view``                  route view  0.15            10                       257         7.300 m      1:39
+``route_view_50``               route view  0.15            50, none left after 21   0           7.566 m      3:45
+``route_view_metal4_free``      route view  0               10                       2           6.962 m      0:49
+``route_view_metal4_free_50``   route view  0               50, none left after 11   0           6.981 m      1:01
+==============================  ==========  ==============  =======================  ==========  ===========  ========
 
 On the kit's views, freeing Metal4 leaves 193 units, 171 of them horizontal over the three turned SRAMs: the rule
 above. On the route view, the 257 units at 10 rounds and the signed adjustments are all but 3 vertical, over the
@@ -287,8 +287,9 @@ signed flow's found 217 and put in 239. That round then stopped on its own check
 report's line as a Tcl list, which takes the backslashes out of an escaped name. It now reads the names as the report
 writes them, as does the second round's detour of shorted nets (``flow/eco_repair.tcl``).
 
-The run with Metal4 free, carried on in the same build folder (``make eco-gds SRAM_ROUTE_VIEW=metal4_blockages``
-with Metal4 at 0.0 and 50 rounds, the settings named in ``flow/config.mk``), against the signed flow's own logs:
+The run with Metal4 free, carried on in the same build folder, against the signed flow's own logs; its settings
+are those of ``make eco-gds SRAM_ROUTE_VIEW=metal4_blockages ROUTE_ROUNDS=50 ROUTE_ADJUSTMENTS="Metal2 0.65 Metal3
+0.35 Metal4 0.0 Metal5 0.15"`` (they were set in ``flow/config.mk`` for the run):
 
 =============================================  ==========================  ==========================
 stage                                          signed flow                 route view, Metal4 free
@@ -324,6 +325,8 @@ The Metal5 shorts with the straps over the lane pairs that earlier routes of the
 notes [13], [19] and [26]) look the same; whether their nets had such guides was not read.
 
 Not adopted: the signed layout keeps the kit's views, Metal4 at 0.15 and 10 rounds, and its first global route keeps
-its 690 units. The settings stay in the flow, off. Why the router guides nets on Metal4 across the lane SRAMs, where
+its 690 units. The settings stay in the flow, off; with them off, the flow of commit 0f1b99c, with the ECO rounds'
+new reading of net names, rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte (the SPEF
+files' dates apart). Why the router guides nets on Metal4 across the lane SRAMs, where
 both views leave it one track or none, was not found; the detour of a net shorted over an SRAM pair needs the pair's
 corners, which is not in the flow either.

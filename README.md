@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list, the database on which CI runs its early sign-off, and the flow by the settings of two global-route trials (`runs/global_route_model.rst`), with which, at their defaults, the flow rebuilds the signed stages byte for byte, and by the ECO rounds' reading of escaped net names in the router's marker reports. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list, the database on which CI runs its early sign-off, and the flow by the settings of two global-route trials (`runs/global_route_model.rst`) and by the ECO rounds' reading of escaped net names in the router's marker reports; with the settings at their defaults, the flow of commit 0f1b99c rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte, the SPEF files' dates apart. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
