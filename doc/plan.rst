@@ -183,9 +183,8 @@ east       367 um    the packer in a 230 um channel in front of the FIFO's pins,
 The core is 1,558 um wide at 54% utilization. Only Metal5 crosses an SRAM, so every signal between the west column and a lane band, and the clock trunk, scan and control wiring, runs north to south in the channel west of the lane SRAMs, which is left to the placer. The lanes' segments and the FIFO's 370 pins, its tied test and mask pins included, meet in the packer channel. The first trial placement, with 40 um channels at both ends of the lane column, the FIFO on the east edge and the context store in the middle of the west column, left 3,496 units of global-route overflow, most of it where nets had to cross the SRAM pairs, the FIFO and the context store. The record of the runs in ``runs/floorplan.rst`` gives the steps from there. The global router takes each Metal4
 obstruction of an SRAM's view as a Metal5 obstruction as well, which leaves it no way across a turned SRAM. A view of
 the SRAMs for the global-route stage, with their Metal4 obstructions drawn into the block, where they take Metal4
-alone, and no reserve on Metal4 end the first global route with no overflow; they are settings of the flow, tried and
-not adopted, since one net's guide then ran on Metal4 across a lane SRAM pair and was not routed
-(``runs/global_route_model.rst``).
+alone, widened by Metal4's spacing, and no reserve on Metal4 end the first global route with no overflow and guide no
+net on Metal4 across an SRAM (``runs/global_route_model.rst``).
 
 =================  =======================================  =====  ===========================  ===========================================================
 macro              kit cell                                 count  orientation                  place

@@ -5,7 +5,13 @@ set -euo pipefail
 openroad=(openroad -no_init -no_splash -exit -threads "$NUM_CORES")
 db=$STAGE_DIR/repair.odb
 
-# Scale the first round's extracted capacitance to each corner's RC, as sign-off reads them
+# One pass: scale the extracted capacitance of ECO_SPEF to each corner's RC, as sign-off reads them, mend the clock
+# pins, repair each mode on those wires and route the changes. The first pass starts from the first ECO round's
+# database. Where its route leaves setup or hold under 0 in func, on its own extraction, a later pass repairs the
+# routed database on that extraction and routes again, up to ECO_PASSES passes: the route of the changes moved setup by
+# 0.10 and 0.12 ns at endpoints that the repair had left at +0.06 and +0.10 ns on the route view's layout
+# (runs/global_route_model.rst).
+eco_pass() {
 for corner in $CORNERS; do
     scale=$(echo "$RC_SCALE" | tr ' ' '\n' | paste - - | awk -v corner="$corner" '$1 == corner {print $2}')
     if [[ -z $scale ]]; then
@@ -37,4 +43,26 @@ done
 
 # Route the changes
 echo "eco: route"
-ECO_IN_DB=$db "${openroad[@]}" flow/eco_route.tcl
+ECO_IN_DB=$db "${openroad[@]}" flow/eco_route.tcl | tee "$STAGE_DIR/route_pass_$pass.log"
+}
+
+for pass in $(seq 1 "$ECO_PASSES"); do
+    echo "eco: pass $pass"
+    eco_pass
+    # The route session's worst setup and hold slack over every path group, in func on the extracted wires
+    read -r setup hold < <(awk '/^== after the ECO, extracted/ {found = 1}
+        found && $1 == "worst" && $3 == "max" {setup = $4}
+        found && $1 == "worst" && $3 == "min" {hold = $4}
+        END {if (setup == "" || hold == "") exit 1; print setup, hold}' "$STAGE_DIR/route_pass_$pass.log") || {
+        echo "eco: no worst slack in the route session's report of pass $pass" >&2
+        exit 1
+    }
+    echo "eco: pass $pass routed, setup $setup ns, hold $hold ns"
+    if awk -v setup="$setup" -v hold="$hold" 'BEGIN {exit !(setup >= 0 && hold >= 0)}'; then
+        break
+    fi
+    # The next pass starts from this pass's routed database and its extraction
+    ECO_DB=$STAGE_DIR/$DESIGN_TOP.odb
+    ECO_SPEF=$STAGE_DIR/$DESIGN_TOP.pass_$pass.spef
+    cp "$STAGE_DIR/$DESIGN_TOP.spef" "$ECO_SPEF"
+done

@@ -224,6 +224,10 @@ proc delay_scan_pins {} {
 # net30247 and _028938_ over the lane 2 and 3 SRAMs, in the route stage and again in the first round, which had kept
 # Metal5 over the SRAMs out of its global route. The loads whose box with the driver meets the SRAM move to a buffer
 # outside the SRAM's halo, at the corner that gives the shortest way round, so that neither leg meets any SRAM.
+# Where no corner of the SRAM serves, as for an SRAM of an abutting pair, the buffer goes to a corner of the pair, the
+# SRAMs that stand closer than two offsets to each other taken as one box, and a leg may be either of its two L shapes:
+# net30230 of the route-view trial ran from above the lane 1 SRAM to loads below the lane 2 SRAM, its pair partner 2.5 um
+# away (runs/global_route_model.rst).
 proc boxes_meet {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -231,6 +235,72 @@ proc boxes_meet {a b} {
 }
 proc span {x0 y0 x1 y1} {
     return [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+}
+# A leg from (x0, y0) to (x1, y1) is clear of the macros as a box, or with its L shapes as either of them
+proc leg_clear {x0 y0 x1 y1 macros l_shapes} {
+    if {$l_shapes} {
+        set ways [list [list [span $x0 $y0 $x1 $y0] [span $x1 $y0 $x1 $y1]] [list [span $x0 $y0 $x0 $y1] [span $x0 $y1 $x1 $y1]]]
+    } else {
+        set ways [list [list [span $x0 $y0 $x1 $y1]]]
+    }
+    foreach way $ways {
+        set clear 1
+        foreach piece $way {
+            foreach macro $macros {
+                if {[boxes_meet $piece [lindex $macro 1]]} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            return 1
+        }
+    }
+    return 0
+}
+# The box of a macro together with every macro that stands less than the gap from it, and from those in turn
+proc macro_cluster {box macros gap} {
+    set grown 1
+    while {$grown} {
+        set grown 0
+        lassign $box x0 y0 x1 y1
+        foreach macro $macros {
+            lassign [lindex $macro 1] mx0 my0 mx1 my1
+            if {$mx0 >= $x0 && $my0 >= $y0 && $mx1 <= $x1 && $my1 <= $y1} continue
+            if {[boxes_meet [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]] \
+                     [lindex $macro 1]]} {
+                set box [list [expr {min($x0, $mx0)}] [expr {min($y0, $my0)}] [expr {max($x1, $mx1)}] [expr {max($y1, $my1)}]]
+                set grown 1
+                break
+            }
+        }
+    }
+    return $box
+}
+# The corner of a box, an offset out, with the shortest way from the driver round to the loads' centre, every leg clear
+proc detour_corner {box offset driver far macros l_shapes} {
+    lassign $box x0 y0 x1 y1
+    lassign $driver dx dy
+    set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    set best ""
+    set best_length 1e18
+    foreach corner [list [list [expr {$x0 - $offset}] [expr {$y0 - $offset}]] [list [expr {$x1 + $offset}] [expr {$y0 - $offset}]] \
+                        [list [expr {$x0 - $offset}] [expr {$y1 + $offset}]] [list [expr {$x1 + $offset}] [expr {$y1 + $offset}]]] {
+        lassign $corner kx ky
+        set clear [leg_clear $dx $dy $kx $ky $macros $l_shapes]
+        foreach load $far {
+            if {![leg_clear $kx $ky [lindex $load 1] [lindex $load 2] $macros $l_shapes]} {
+                set clear 0
+            }
+        }
+        set length [expr {abs($kx - $dx) + abs($ky - $dy) + abs($cx - $kx) + abs($cy - $ky)}]
+        if {$clear && $length < $best_length} {
+            set best $corner
+            set best_length $length
+        }
+    }
+    return $best
 }
 proc sta_pin {iterm} {
     set name [[$iterm getMTerm] getName]
@@ -307,35 +377,21 @@ proc detour_shorted_nets {report} {
             puts "eco: $name shorted over [$macro getName], no load across it"
             continue
         }
-        set cx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-        set cy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-        set best ""
-        set best_length 1e18
-        foreach corner [list [list [expr {$x0 - $offset}] [expr {$y0 - $offset}]] [list [expr {$x1 + $offset}] [expr {$y0 - $offset}]] \
-                            [list [expr {$x0 - $offset}] [expr {$y1 + $offset}]] [list [expr {$x1 + $offset}] [expr {$y1 + $offset}]]] {
-            lassign $corner kx ky
-            set clear 1
-            foreach other $macros {
-                foreach leg [list [span $dx $dy $kx $ky] {*}[lmap load $far {span $kx $ky [lindex $load 1] [lindex $load 2]}]] {
-                    if {[boxes_meet $leg [lindex $other 1]]} {
-                        set clear 0
-                    }
-                }
-            }
-            set length [expr {abs($kx - $dx) + abs($ky - $dy) + abs($cx - $kx) + abs($cy - $ky)}]
-            if {$clear && $length < $best_length} {
-                set best $corner
-                set best_length $length
-            }
+        set best [detour_corner [list $x0 $y0 $x1 $y1] $offset $driver $far $macros 0]
+        set round [$macro getName]
+        if {$best eq ""} {
+            set best [detour_corner [macro_cluster [list $x0 $y0 $x1 $y1] $macros [expr {2 * $offset}]] $offset $driver \
+                          $far $macros 1]
+            set round "the SRAMs beside [$macro getName]"
         }
         if {$best eq ""} {
-            error "eco: no corner of [$macro getName] leads $name round it"
+            error "eco: no corner of [$macro getName], or of the SRAMs beside it, leads $name round it"
         }
         set pins [lmap load $far {sta_pin [lindex $load 0]}]
         insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -load_pins $pins -location $best \
             -buffer_name eco_detour_buffer -net_name eco_detour_net
-        puts [format "eco: %s shorted over %s, %d loads across it moved to a buffer at (%.1f, %.1f)" $name \
-                  [$macro getName] [llength $far] {*}$best]
+        puts [format "eco: %s shorted over %s, %d loads across it moved to a buffer at (%.1f, %.1f) round %s" $name \
+                  [$macro getName] [llength $far] {*}$best $round]
         incr count
     }
     puts "eco: $count shorted nets led round their SRAMs"
@@ -413,12 +469,14 @@ report_checks -path_delay min -group_path_count 5 -format end
 # after each slow driver; the reset path from rst_n and hold in capture; hold on the chain links in shift, at the scan
 # data pins first. Setup is repaired by sizing alone, which moves no cell; the buffering moves stopped on GRT-0703 at
 # pins whose routes the incremental global route does not hold. Hold keeps a wider margin than the first round's, since
-# the route of the changed nets moved hold by up to 0.07 ns (runs/eco_modes.rst).
+# the route of the changed nets moved hold by up to 0.07 ns (runs/eco_modes.rst), and setup a margin of its own, since
+# that route moved setup by 0.10 ns at u_core.u_context_store.write_word[4], from +0.06 to -0.04 ns, on the route
+# view's layout (runs/global_route_model.rst).
 # No pin swaps: a swap changes which net meets which pin of a cell that keeps its master and place, which the route
 # session does not see, so the old wires stayed on the old pins: net30376 was left open at a swapped input of an xnor in
 # the signed database of commit 499a01b (runs/eco_modes.rst).
 set margins [list -max_utilization $::env(MAX_UTILIZATION)]
-set setup [list -setup -setup_margin $::env(SETUP_MARGIN) -sequence sizeup -skip_pin_swap {*}$margins]
+set setup [list -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup -skip_pin_swap {*}$margins]
 set hold [list -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -skip_pin_swap \
               {*}$margins]
 switch $mode {

@@ -127,6 +127,15 @@ proc use_route_views {folder} {
             if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} {
                 error "sram_route_view: obstruction ($x0 $y0 $x1 $y1) outside [$inst getName] ($orient)"
             }
+            # Widened by the layer's spacing, within the SRAM: the router reads a track between two rectangles as free
+            # where a wire fits without its spacing, so that the 0.26 um gaps between a lane SRAM's Metal4
+            # obstructions, drawn into the block, and its supply pins gave one free track in some 7.2 um cells over
+            # it, and one net's guide crossed the lane 1 and 2 pair on that track (runs/global_route_model.rst)
+            set spacing [$layer getSpacing]
+            set x0 [expr {max($x0 - $spacing, [$box xMin])}]
+            set y0 [expr {max($y0 - $spacing, [$box yMin])}]
+            set x1 [expr {min($x1 + $spacing, [$box xMax])}]
+            set y1 [expr {min($y1 + $spacing, [$box yMax])}]
             lappend ::route_view_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
         }
         if {![$inst swapMaster $copy]} {

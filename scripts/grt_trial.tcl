@@ -189,6 +189,7 @@ source flow/pad_keepout.tcl
 if {$::env(TRIAL_PROBE) eq "none"} {
     global_route -congestion_iterations $::env(TRIAL_ROUNDS) -congestion_report_file $out/congestion.rpt \
         -allow_congestion -verbose
+    write_guides $out/guides.txt
     # With TRIAL_MAP, write each grid cell's use and capacity on the four signal layers (um of the cell's corner)
     if {[info exists ::env(TRIAL_MAP)] && $::env(TRIAL_MAP)} {
         set grid [$block getGCellGrid]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Nets whose global-route guide runs on Metal4 across an SRAM: a guide box whose centre lies inside the SRAM and
-that reaches more than 40 um into it along its short side, which no box at its pin edge does.
+"""Nets whose global-route guide runs on Metal4 across an SRAM: a guide box that lies inside the SRAM along its long
+side, not in a grid cell across the SRAM's end, and that reaches more than 40 um into it along its short side, which no
+box at its pin edge does.
 
 Reads a guide file (write_guides: a net's name, then boxes 'x0 y0 x1 y1 LAYER' in database units of 1 nm) and the
 SRAM boxes that scripts/grt_trial.tcl writes (name, orientation, box in um). Prints each SRAM's count of such nets
@@ -42,9 +43,11 @@ def main():
             for name, sx0, sy0, sx1, sy1 in srams:
                 overlap_x = min(x1, sx1) - max(x0, sx0)
                 overlap_y = min(y1, sy1) - max(y0, sy0)
-                depth = overlap_y if sx1 - sx0 > sy1 - sy0 else overlap_x
-                centre_inside = sx0 < (x0 + x1) / 2 < sx1 and sy0 < (y0 + y1) / 2 < sy1
-                if centre_inside and depth > 40.0:
+                wide = sx1 - sx0 > sy1 - sy0
+                depth = overlap_y if wide else overlap_x
+                # Along the long side the box lies wholly inside: a grid cell across the SRAM's edge has free tracks
+                inside = (sx0 <= x0 and x1 <= sx1) if wide else (sy0 <= y0 and y1 <= sy1)
+                if inside and depth > 40.0:
                     across.setdefault(name, set()).add(net)
     if boxes == 0:
         sys.exit("guide_metal4_over_srams: no guide box")
