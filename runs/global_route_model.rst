@@ -5,7 +5,10 @@ The signed flow of commit 6c67f4f (``group_clocks.rst``) ended its global route'
 overflow, which the detailed route cleared. This record locates that overflow, finds the rule of the global router
 that puts most of it over the SRAMs, separates that from what the floorplan causes, gives a trial of two floorplan
 and grid settings, and ends with a view of the SRAMs and a Metal4 setting with which the global-route stage ends its
-first route, and every reroute after it, with no overflow, and what stopped that layout in its second ECO round.
+first route, and every reroute after it, with no overflow, what stopped the first layout made with it in its second
+ECO round, and the view's correction, with which the flow of commit 6fd3dc1 routed with no overflow and no marker and
+passed sign-off's checks, while the scan shift simulation on its final netlist lost a bit at the head of chain 6, so
+that the signed layout stays that of commit 6c67f4f.
 
 How it was measured
 -------------------
@@ -311,10 +314,12 @@ the lane 1 SRAM's pin edge (y = 2145.6 to 2152.8 um, x = 900 to 1202 um) and the
 (x = 1195.2 to 1202.4 um, y = 1828.8 to 2152.8 um). The route view takes Metal4 as the views' obstructions and
 supply pins draw it: along y = 1950 and 2100 um over the lane 2 and 1 SRAMs (x = 1180 to 1220 um) the probe reads
 14 of 15 Metal4 tracks used in four of seven cells, where the kit's views read 15 of 15 in every cell
-(``probe_route_view``, ``probe_keep``). ``scripts/guide_metal4_over_srams.py`` counts the nets whose guide box on
-Metal4 has its centre inside an SRAM and reaches more than 40 um into it: 13 in the signed flow's global-route stage
-and 14 in this run, all over the lane 1 to 4 SRAMs (``net30230`` among them), none over the turned ones. The
-detailed router completed the others, and not this one. Its three runs in the route stage left
+(``probe_route_view``, ``probe_keep``). ``scripts/guide_metal4_over_srams.py`` counted, in this record's first
+reading, the nets whose guide box on Metal4 has its centre inside an SRAM and reaches more than 40 um into it: 13 in
+the signed flow's global-route stage and 14 in this run. Most of those boxes lie in the grid cells across the lane
+SRAMs' ends, which have free tracks beside the SRAM; the script now counts a box only where it lies inside the SRAM
+along its long side: 5 nets in the signed flow's stage (over the lane 2 and 3 SRAMs) and 1 in this run,
+``net30230`` (below). Its three runs in the route stage left
 17, 34 and 51 Metal5 shorts of that net with the supply straps over the pair, and the first ECO round 18. On the
 kit's views Metal5 along that pin edge is taken too. The second ECO round's detour, which puts a buffer at a corner of the SRAM that a shorted net
 crosses, found no corner of the lane 2 SRAM that leads round it, since its pair partner stands against it
@@ -324,9 +329,93 @@ was not run on this layout.
 The Metal5 shorts with the straps over the lane pairs that earlier routes of the signed flow left (``runs.rst``,
 notes [13], [19] and [26]) look the same; whether their nets had such guides was not read.
 
-Not adopted: the signed layout keeps the kit's views, Metal4 at 0.15 and 10 rounds, and its first global route keeps
-its 690 units. The settings stay in the flow, off; with them off, the flow of commit 0f1b99c, with the ECO rounds'
-new reading of net names, rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte (the SPEF
-files' dates apart). Why the router guides nets on Metal4 across the lane SRAMs, where
-both views leave it one track or none, was not found; the detour of a net shorted over an SRAM pair needs the pair's
-corners, which is not in the flow either.
+Not adopted then: the signed layout of commit 6c67f4f kept the kit's views, Metal4 at 0.15 and 10 rounds, and its
+first global route its 690 units. With those settings, the flow of commit 0f1b99c, with the ECO rounds' new reading
+of net names, rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte (the SPEF files' dates
+apart). The next section finds why the route view left a track across the lane SRAMs.
+
+The route view's gaps, and the layout made with it
+--------------------------------------------------
+
+The lane SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) cover Metal4 with upright strips that alternate between
+obstructions and supply pins (``VDD!``, ``VSS!``), 0.26 um apart: along the view's middle, 160 such gaps and no
+other. On the kit's view the router reads every Metal4 track over the SRAM as used. On the route view the
+obstructions are the block's own, drawn where the view had them, and the router reads a track as free where a wire
+fits between two rectangles without its spacing: in some 7.2 um grid cells over the lane SRAMs 14 of 15 tracks
+used. ``net30230``'s guide crossed the lane 1 and 2 pair on such a track (x = 1195.2 to 1202.4 um: obstruction,
+``VDD!`` pin, obstruction, 0.26 um apart), and the detailed router, which keeps the spacing, found none there.
+
+Fix, in ``flow/sram_route_view.tcl``: each obstruction drawn into the block is widened by Metal4's minimum spacing
+(0.21 um) on every side, within the SRAM's box, which closes the 0.26 um gaps. The trial ``rv_bloat_free_50``
+(``scripts/grt_trial.tcl`` with ``TRIAL_ROUTE_VIEW=metal4_blockages``, Metal4 free, 50 rounds, ``TRIAL_MAP=1``, on 6
+threads, in a build folder of its own) ended with no overflow and 6.992 m of wire (6.981 m without the widening);
+the cells at x = 1195.2 um over the lane 2 SRAM read 15 of 15 Metal4 tracks used, and
+``scripts/guide_metal4_over_srams.py`` counts no net across an SRAM. The route-view rows of the trial table above were
+run before the widening, with commit a773efe; ``make grt-trials`` now runs those trials on the widened view.
+
+Second, in ``flow/eco_repair.tcl``: where no corner of the SRAM that a shorted net crosses leads it round, the
+second ECO round's detour takes the SRAMs that stand less than two offsets (24 um) apart as one box and tries its
+corners, each leg clear of every SRAM as either of its two L shapes. The first pass is unchanged, so the flow with
+the kit's views repeats its detours. On the first route-view layout above (its first ECO round kept), this round
+led nine shorted nets round the lane 1 and 2 pair, at (826.6, 1862.0) and (826.6, 2162.4) um, and ended with
+0 markers, setup +0.09 ns and hold +0.09 ns on its extraction, 2.431 mm2; sign-off was not run on it.
+
+The flow with both fixes and the settings on (``SRAM_ROUTE_VIEW = metal4_blockages``, Metal4 0.0, 50 rounds), from
+the signed flow's tree stage, whose inputs are unchanged, against the signed flow of commit 6c67f4f (the stages' own
+logs; ECO figures on the rounds' own extraction):
+
+=============================================  ==========================  ==========================
+stage                                          signed flow (6c67f4f)       route view, widened
+=============================================  ==========================  ==========================
+first route: overflow, wire                    690, 7.463 m                0, 7.034 m
+reroutes of the repairs                        690 units left (GRT-0115)   no overflow
+global route after repair: setup, hold, TNS    -1.04, -0.33, -1.76 ns      -0.32, -0.23, -0.43 ns
+global-route stage, cell and SRAM area         2.426 mm2                   2.411 mm2
+detailed route: markers, wire, run time        7, 5.831 m, 38 minutes      0, 5.443 m, 55 minutes
+detailed route: cell and SRAM area             2.428 mm2                   2.412 mm2
+first ECO round: hold endpoints, buffers       217, 239                    278, 298
+first ECO round, after: setup, hold, TNS       -0.08, +0.05, -0.08 ns      +0.14, +0.05, 0.00 ns
+first ECO round: markers, cell and SRAM area   4, 2.432 mm2                0, 2.417 mm2
+second ECO round: setup, hold, TNS             +0.06, +0.05, 0.00 ns       +0.10, +0.06, 0.00 ns
+second ECO round: markers, cell and SRAM area  0, 2.449 mm2                0, 2.433 mm2
+second ECO round: run time                     21 minutes                  64 minutes, two passes
+=============================================  ==========================  ==========================
+
+The second ECO round took three runs on this layout. With the setup margin of the earlier stages (0 ns) its repair
+left ``u_core.u_context_store.write_word[4]`` at +0.06 ns; the round's useful skew did not take it, since its hold
+slack (0.19 ns) was under the clock buffer's step and the hold margin, and its route took it to -0.04 ns on the
+round's extraction. Sign-off, run on that database in a build folder of its own with ``-j 3`` and stopped with 14
+checks not ended (DRC, routing, clocks and IR among them), read the same: setup -0.042 ns in func and capture at the slow corner,
+that endpoint alone; and the FIFO's ``A_DIN[16]`` at 0.729 ns of slew against 0.595 ns, every mode and corner. Its
+lock check could not compare there; LVS, grid, antenna, crossings, equivalence, placement, coverage, bench,
+parasitics and corners passed. With its sizing held to a 0.1 ns setup margin (``ECO_SETUP_MARGIN``) the repair left
+every endpoint at +0.10 ns or more, and the route took ``u_core.u_lane[1].u_coder_lane.u_coder.read_ranges[27]``
+to -0.02 ns. The round's second pass (``ECO_PASSES``), on the first pass's routed database and extraction, resized 10
+cells, buffered 2 SRAM pins (the FIFO's ``A_DIN[16]`` among them, at 0.724 ns), delayed one capture clock, put in one
+hold buffer and 12 scan delay cells, rerouted 74 nets and ended at +0.10 ns setup and +0.06 ns hold. A pass starts
+only on a setup or hold miss in func: a slew miss alone would not start one.
+
+Sign-off and the own checks on that database, beside each other, in the repository's build folder
+(``signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record`` and ``make signoff-scripts``, flow of
+commit 6fd3dc1): SIGNOFF PASS, 29 checks passed (frozen, rebuilt, levels, faults and
+record not applicable, the last since the run wrote the row; DRC took 4,095 s). The row it wrote to
+``runs/signoff.csv`` was not kept, since the layout was not adopted. Setup +0.100 ns at the slow corner in func and capture
+(``u_core.u_lane[4].u_coder_lane.u_coder.margin[6]``), hold +0.060 ns at the fast corner (the context store SRAM's
+``A_DIN[2]``), shift hold +0.100 ns and recovery +0.214 ns. The own checks: the floorplan check fails on utilization,
+62.7% (1.523 mm2 of cells, against 1.539 mm2 in the signed layout), as before; the stagger, hold-buffer, IR drop,
+TopMetal2 and four-state checks pass; and the scan shift simulation on the final netlist fails, where it passes on the
+signed layout: chain 6 mismatched from cycle 1617 on (50 mismatches, where the run stops counting), and the other
+seven chains matched. The cause, read from the two netlists and the simulation's delays: chain 6's head, ``scan_head_6``, launches on the falling edge of the undelayed clock, and its first flop,
+``u_core.u_sensor_rx.u_fifo.storage[25]``, samples on group 3's rising edge, 23.4 ns after group 0's in the
+simulation (39 delay cells of 0.6 ns). Between them the signed layout has six delay cells, five from the tree
+stage and ``hold_scan_delay31413`` from the second ECO round's scan-pin repair, which found that pin under its
+0.1 ns hold margin; the route view's layout has the tree stage's five, the pin being over the margin there. In the
+simulation the head's bit then arrives 20 + 0.1 + 5 x 0.6 = 23.1 ns into the cycle, before group 3's edge, so that
+the first flop takes it one edge early; six cells bring it at 23.7 ns. Sign-off reads that path's hold at +0.263 ns at the slow corner, so the miss lies in the
+simulation's delay model (no wire or gate delay, 0.1 ns from clock to output), which
+``tests/scan/README.rst`` already names as what keeps chains 6 and 7 in step. The check stays as it is, and the
+layout was not adopted: the flow's defaults are back to the kit's views, Metal4 0.15, 10 rounds, a setup margin of
+0 ns and one pass in the second ECO round (commit 3b572ca), with which the flow rebuilt the signed global-route
+stage, both ECO rounds and the GDS byte for byte, the SPEF files' dates apart. Not done: a scan-pin hold margin at the chain heads that covers
+the simulation's model, or a simulation with the extracted delays; either would come before the route view is
+taken up again.

@@ -697,6 +697,86 @@ Each row is one run that decided something, at the slow corner for setup and at 
      -
      -
      - global_route_model.rst
+   * - eco
+     - the same, second round again, with the pair detour
+     - +0.09 [34]
+     - not read
+     - 0.00
+     - +0.09 [34]
+     - 
+     - 0
+     - 2.431 mm2, 63%
+     - global_route_model.rst
+   * - grt
+     - SRAMs on the route view with its obstructions widened by Metal4's spacing, Metal4 free, 50 rounds
+     - -0.32 [16]
+     - -0.32
+     - -0.43
+     - -0.23 [16]
+     - 0
+     - 
+     - 2.411 mm2, 62%
+     - global_route_model.rst
+   * - route
+     - the same
+     - -3.01 [34]
+     - not read
+     - -51.10
+     - -0.35 [34]
+     - 
+     - 0
+     - 2.412 mm2, 62%
+     - global_route_model.rst
+   * - eco
+     - the same, first round
+     - +0.14 [34]
+     - not read
+     - 0.00
+     - +0.05 [34]
+     - 
+     - 0
+     - 2.417 mm2, 62%
+     - global_route_model.rst
+   * - eco
+     - the same, second round, setup margin 0
+     - -0.04 [34]
+     - -0.04
+     - -0.04
+     - +0.06 [34]
+     - 
+     - 0
+     - 2.432 mm2, 63%
+     - global_route_model.rst
+   * - eco
+     - the same, second round, setup margin 0.1 ns
+     - -0.02 [34]
+     - -0.02
+     - -0.02
+     - +0.06 [34]
+     - 
+     - 0
+     - 2.432 mm2, 63%
+     - global_route_model.rst
+   * - eco
+     - the same, second round, setup margin 0.1 ns, second pass
+     - +0.10 [34]
+     - +0.10
+     - 0.00
+     - +0.06 [34]
+     - 
+     - 0
+     - 2.433 mm2, 63%
+     - global_route_model.rst
+   * - signoff
+     - that database, every check; not adopted, the scan shift simulation fails on chain 6 [37]
+     - +0.100
+     - +0.100
+     - 0.00
+     - +0.060
+     - 
+     - 0
+     - 1.523 mm2 cells, 62.7%
+     - global_route_model.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -769,3 +849,5 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [35] Before repair, at ``u_core.u_lane[1].u_coder_lane.u_buffer.info_precincts[2]``, 3,357 endpoints; the round put in 905 hold buffers and then stopped on its check of the router's report, which read an escaped net name as a Tcl list (``global_route_model.rst``).
 
 [36] Before its repairs in func; the round stopped in its detour of shorted nets, which found no corner of the lane 2 SRAM that leads ``net30230`` round it and its pair partner (``global_route_model.rst``).
+
+[37] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the row that the run wrote to ``signoff.csv`` was not kept, since the layout was not adopted. The scan shift simulation on the final netlist fails on chain 6, whose first flop, by the netlists, takes the head's bit one edge early in the simulation's delay model, the second ECO round having put no sixth delay cell after the head; sign-off reads that path's hold at +0.263 ns (``global_route_model.rst``).

@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list, the database on which CI runs its early sign-off, and the flow by the settings of two global-route trials (`runs/global_route_model.rst`) and by the ECO rounds' reading of escaped net names in the router's marker reports; with the settings at their defaults, the flow of commit 0f1b99c rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte, the SPEF files' dates apart. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list, the database on which CI runs its early sign-off, and the flow by the settings of the global-route trials (`runs/global_route_model.rst`), by the ECO rounds' reading of escaped net names in the router's marker reports, and by the second ECO round's detour round an SRAM pair, its setup margin and its second pass; with the settings at their defaults, the flow of commit 3b572ca rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte, the SPEF files' dates apart. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -33,7 +33,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 | --- | --- |
 | `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 1.05 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: utilization (`runs/tree_loads.rst`), and a first global route without overflow: the signed flow's ends with 690 units, which its detailed route clears; 527 of the 621 units that a trial of the same route lists lie over SRAMs. The global router takes each Metal4 obstruction of a macro's view as a Metal5 obstruction too, so that it finds no way across a turned SRAM, while the detailed route crosses them on Metal5. Two trials, both settings of the flow and off in the signed layout (`runs/global_route_model.rst`): a context store moved clear of the upper line buffer's pins and one stack column a net over the turned SRAMs took the first global route from 690 to 580 units and were routed clean through the second ECO round (setup -0.01 ns on the flow's own timing; sign-off's grid, routing, placement and macros checks pass on it, the rest of sign-off was not run); a view of the SRAMs for the global-route stage with their Metal4 obstructions drawn into the block, and no reserve on Metal4, ended the first global route and every reroute of that stage with no overflow, and its timing better than the signed flow's (setup -0.32 ns, hold -0.10 ns, TNS -0.34 ns after repair), but one net's guide ran on Metal4 across the lane 1 and 2 SRAM pair, which the detailed route and the first ECO round left shorted to the supply straps and the second ECO round's detour could not lead round, so that layout stopped there.
+What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 1.05 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: utilization (`runs/tree_loads.rst`), and a first global route without overflow in the signed layout: the signed flow's ends with 690 units, which its detailed route clears. The global router takes each Metal4 obstruction of a macro's view as a Metal5 obstruction too, so that it finds no way across a turned SRAM, while the detailed route crosses them on Metal5 (`runs/global_route_model.rst`). A view of the SRAMs for the global-route stage, with their Metal4 obstructions drawn into the block and widened by Metal4's spacing, no reserve on Metal4 and up to 50 rounds, with the second ECO round's setup margin of 0.1 ns and its second pass, all settings of the flow and off in the signed layout, made a layout whose first global route and every reroute had no overflow, whose detailed route ended with no marker in 55 minutes (signed flow: 7 markers, 38 minutes), with 0.016 mm2 less cell area (62.7% utilization, against 63.1%); sign-off gave SIGNOFF PASS on it (29 checks; setup +0.100 ns, hold +0.060 ns). Its scan shift simulation failed on chain 6: by the netlists, the chain's first flop takes the head's bit one edge early, where the simulation's delay model (0.6 ns a delay cell, 0.1 ns from clock to output, no wire or gate delay) lets the first group-3 flop take the head's new bit; sign-off reads +0.263 ns of hold on that path at the slow corner. In the signed layout the second ECO round had put a sixth delay cell there for its hold margin, and in this one it had no need to, so the signed layout keeps the kit's views.
 
 ## Documents
 
