@@ -99,25 +99,24 @@ MAX_UTILIZATION = 70
 # routing
 # Metal2 and Metal3 are kept free for pin access, which halves detailed routing on this kit. On the SRAMs' route
 # view (SRAM_ROUTE_VIEW) the first global route's overflow was all vertical, beside the SRAM pairs, while Metal4
-# carried 33% of its capacity; with no reserve on Metal4 (Metal4 0.0) 11 rounds cleared it with 6.98 m of wire
-# (runs/global_route_model.rst). The signed layout keeps 0.15, and its first global route 690 units.
-ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15
+# carried 33% of its capacity; with no reserve on Metal4 (Metal4 0.0) 11 rounds cleared it with 6.98 m of wire,
+# where the flow of commit 6c67f4f kept 0.15 and left 690 units (runs/global_route_model.rst).
+ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.35 Metal4 0.0 Metal5 0.15
 ROUTE_BOTTOM_LAYER = Metal1
 ROUTE_TOP_LAYER = Metal5
 DIODE_CELL = sg13g2_antennanp
 # Rounds of congestion repair at global route. Antennas are repaired on the detailed routes instead: at global route
 # the reroute of the 795 nets around the first 310 diodes and 157 jumpers had taken 12 minutes and was not done.
 # The router stops its rounds once no overflow is left; on the SRAMs' route view and with Metal4 free it needed 11
-# of them on the tree-stage database (runs/global_route_model.rst). The signed layout keeps 10.
-ROUTE_ROUNDS = 10
+# of them on the tree-stage database (runs/global_route_model.rst).
+ROUTE_ROUNDS = 50
 # Rounds of each reroute that a repair at global route makes
 ROUTE_REPAIR_ROUNDS = $(ROUTE_ROUNDS)
 # The SRAMs' view for the global router (flow/sram_route_view.tcl): metal4_blockages, or kit, on which the router
 # takes each Metal4 obstruction of a view as Metal5 too. With metal4_blockages, Metal4 0.0 and 50 rounds the first
 # global route and every reroute of the stage have no overflow, and with the view's obstructions widened by Metal4's
-# spacing no guide crosses an SRAM on Metal4. The layout made so passed sign-off, but the scan shift simulation lost a
-# bit at the head of chain 6 (runs/global_route_model.rst), so the signed layout keeps kit.
-SRAM_ROUTE_VIEW = kit
+# spacing no guide crosses an SRAM on Metal4 (runs/global_route_model.rst).
+SRAM_ROUTE_VIEW = metal4_blockages
 ANTENNA_ROUNDS = 0
 ROUTE_ANTENNA_ROUNDS = 2
 # Decap cells first: they carry the Activ and GatPoly that the rows need for the kit's density rules (35% and 15%),
@@ -144,15 +143,17 @@ ECO_SCAN_DELAY_CELL = sg13g2_dlygate4sd3_1
 ECO_SCAN_DELAY_ROUNDS = 3
 # The hold margin of the second round, against the first round's HOLD_MARGIN
 ECO_HOLD_MARGIN = 0.1
+# The hold margin of the link from each chain head to its first flop in shift: one delay cell at the slow corner more
+# than ECO_HOLD_MARGIN, for the scan shift simulation's delay model, which lost chain 6's bit at its head on a layout
+# whose second round had left that link at +0.263 ns (flow/eco_repair.tcl, runs/global_route_model.rst)
+ECO_HEAD_HOLD_MARGIN = 0.6
 # The setup margin of the second round's sizing, against SETUP_MARGIN of the earlier stages: its route moved the
 # setup slack of u_core.u_context_store.write_word[4] from +0.06 to -0.04 ns on the route view's layout, an endpoint
-# whose hold left no room for the useful skew below (runs/global_route_model.rst). The route view's layout took 0.1;
-# the signed layout keeps 0.0, as SETUP_MARGIN.
-ECO_SETUP_MARGIN = 0.0
+# whose hold left no room for the useful skew below (runs/global_route_model.rst)
+ECO_SETUP_MARGIN = 0.1
 # Passes of the second round's repair and route (flow/eco_modes.sh): a later pass runs only where the route before it
-# left setup or hold under 0 in func on its own extraction. The route view's layout took 2; the signed layout, whose
-# first pass ended at +0.06 ns, keeps 1.
-ECO_PASSES = 1
+# left setup or hold under 0 in func on its own extraction
+ECO_PASSES = 2
 # Useful skew at setup endpoints that sizing leaves under the margin, in ns: the buffer in front of the capture
 # register's clock pin, the delay that one such buffer adds at the slow corner, and the rounds
 ECO_SKEW_MARGIN = 0.1

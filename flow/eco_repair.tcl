@@ -189,22 +189,51 @@ proc buffer_slow_drivers {} {
 # Hold at the scan data pins in shift, with a delay cell in front of each pin alone. The resizer's hold repair put its
 # delay cells at the driver, ahead of the functional loads, which shift leaves untimed: one of them cost func setup
 # 0.64 ns (runs/eco_modes.rst). A cell at the SCD pin delays the chain link and nothing else.
+# The first flop after each chain head keeps a wider margin, ECO_HEAD_HOLD_MARGIN. The head launches on the falling
+# edge of group 0 and its first flop takes the bit on the rising edge of its own group, which for chains 6 and 7 is
+# group 3, 23.1 ns after group 0 at the slow corner: the hold of that link is the difference of the 39 delay cells of
+# the stagger line and the 5 to 10 after the head. The scan shift simulation times every delay cell at 0.6 ns and the
+# other cells at 0.1 ns or none, and on the route view's layout it lost chain 6's bit at the head, with 5 delay cells
+# there and sign-off's hold at +0.263 ns (runs/global_route_model.rst). One delay cell more than that in sign-off's
+# timing keeps the link in both.
 proc delay_scan_pins {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set heads [get_cells -quiet scan_head_?]
+    if {[llength $heads] != 8} {
+        error "eco: [llength $heads] chain heads found, 8 expected"
+    }
     for {set round 1} {$round <= $::env(ECO_SCAN_DELAY_ROUNDS)} {incr round} {
         set pins {}
+        set names {}
         set others {}
         foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 100000 \
                               -endpoint_path_count 1] {
             set pin [$path_end pin]
             if {[string match */SCD [get_full_name $pin]]} {
                 lappend pins $pin
+                lappend names [get_full_name $pin]
             } else {
                 lappend others [get_full_name $pin]
             }
         }
-        puts "eco: shift round $round, [llength $pins] scan data pins under the hold margin, [llength $others] other endpoints"
+        set head_pins 0
+        foreach path_end [find_timing_paths -from $heads -path_delay min -slack_max $::env(ECO_HEAD_HOLD_MARGIN) \
+                              -group_path_count 100 -endpoint_path_count 1] {
+            set pin [$path_end pin]
+            set name [get_full_name $pin]
+            if {![string match */SCD $name]} {
+                error "eco: chain head path ends at $name, not at a scan data pin"
+            }
+            puts [format "eco:   chain head link to %s, hold %.3f ns" $name [sta::time_sta_ui [$path_end slack]]]
+            incr head_pins
+            if {$name ni $names} {
+                lappend pins $pin
+                lappend names $name
+            }
+        }
+        puts "eco: shift round $round, [llength $pins] scan data pins under the hold margin ($head_pins after a chain\
+              head under its margin), [llength $others] other endpoints"
         foreach name [lrange $others 0 9] {
             puts "eco:   other endpoint $name"
         }
