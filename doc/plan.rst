@@ -184,8 +184,9 @@ The core is 1,558 um wide at 54% utilization. Only Metal5 crosses an SRAM, so ev
 obstruction of an SRAM's view as a Metal5 obstruction as well, which leaves it no way across a turned SRAM. A view of
 the SRAMs for the global-route stage, with their Metal4 obstructions drawn into the block, where they take Metal4
 alone, widened by Metal4's spacing, and no reserve on Metal4 end the first global route with no overflow and guide no
-net on Metal4 across an SRAM; they are settings of the flow, off in the signed layout, since the scan shift
-simulation of the layout made with them failed on chain 6 (``runs/global_route_model.rst``).
+net on Metal4 across an SRAM. The signed layout is made with them, and with a hold margin of one delay cell more
+at the link from each chain head to its first flop, without which the scan shift simulation had lost chain 6's bit
+at its head (``runs/global_route_model.rst``).
 
 =================  =======================================  =====  ===========================  ===========================================================
 macro              kit cell                                 count  orientation                  place

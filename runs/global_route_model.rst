@@ -411,7 +411,7 @@ simulation (39 delay cells of 0.6 ns). Between them the signed layout has six de
 stage and ``hold_scan_delay31413`` from the second ECO round's scan-pin repair, which found that pin under its
 0.1 ns hold margin; the route view's layout has the tree stage's five, the pin being over the margin there. In the
 simulation the head's bit then arrives 20 + 0.1 + 5 x 0.6 = 23.1 ns into the cycle, before group 3's edge, so that
-the first flop takes it one edge early; six cells bring it at 23.7 ns. Sign-off reads that path's hold at +0.263 ns at the slow corner, so the miss lies in the
+the first flop takes it one edge early; six cells bring it at 23.7 ns. OpenROAD's timer, with the slow corner alone, reads that path's hold at +0.263 ns, so the miss lies in the
 simulation's delay model (no wire or gate delay, 0.1 ns from clock to output), which
 ``tests/scan/README.rst`` already names as what keeps chains 6 and 7 in step. The check stays as it is, and the
 layout was not adopted: the flow's defaults are back to the kit's views, Metal4 0.15, 10 rounds, a setup margin of
@@ -419,3 +419,56 @@ layout was not adopted: the flow's defaults are back to the kit's views, Metal4 
 stage, both ECO rounds and the GDS byte for byte, the SPEF files' dates apart. Not done: a scan-pin hold margin at the chain heads that covers
 the simulation's model, or a simulation with the extracted delays; either would come before the route view is
 taken up again.
+
+The chain heads' margin, and the layout adopted
+-----------------------------------------------
+
+The race that the simulation showed, read with OpenROAD's timer on the final databases in shift mode, one
+corner alone, on the stage's extraction scaled to the corner (``flow/constraints/shift.sdc``, paths from
+``scan_head_0`` to ``scan_head_7``). Only the heads of chains 6 and 7 come within a nanosecond of a miss, both at the
+slow corner; at the fast corner every head link has 11.5 ns or more, since group 3's delay line is then less than
+half a period long. At the slow corner ``scan_head_6``'s clock pin sees the falling edge 5.07 ns late and its first
+flop's the rising edge 28.19 ns late, so that group 3 samples 3.11 ns after the head launches, and the link between
+them is a chain of delay cells of 0.53 to 0.57 ns each:
+
+=====================================  ========================  ========================  ========================
+chain head link                        signed layout (6c67f4f)   route view (6fd3dc1)      route view, head margin
+=====================================  ========================  ========================  ========================
+``scan_head_6`` to ``storage[25]``     +0.534 ns, 6 delay cells  +0.263 ns, 5 delay cells  +0.841 ns, 6 delay cells
+``scan_head_7`` to ``even_word[60]``   +0.441 ns, 10             +0.628 ns, 10             +0.627 ns, 10
+=====================================  ========================  ========================  ========================
+
+(``storage[25]`` is ``u_core.u_sensor_rx.u_fifo.storage[25]``, ``even_word[60]`` is ``u_core.u_wavelet_v.even_word[60]``.)
+The simulation's model needs six delay cells on chain 6's link (20 + 0.1 + 6 x 0.6 = 23.7 ns, after group 3's edge
+at 23.4 ns), and the timer gives each further cell about 0.55 ns. The fix is in the design, not in the
+check: the second ECO round now holds the link from each chain head to its first flop to its own hold margin,
+``ECO_HEAD_HOLD_MARGIN`` = 0.6 ns, one delay cell more than ``ECO_HOLD_MARGIN`` (0.1 ns) of the other scan data
+pins, and puts a delay cell at the first flop's ``SCD`` pin where a link is under it (``flow/eco_repair.tcl``). In
+the round's own session the links read +0.265 ns (chain 6, five delay cells) and +0.101 ns (chain 7, nine) before
+its repair in shift, and each took one delay cell; on the route view's layout before, chain 7's link, then just under
+0.1 ns, had taken its tenth cell from the 0.1 ns margin, and chain 6's none.
+
+With the route view's settings on again (``SRAM_ROUTE_VIEW = metal4_blockages``, Metal4 0.0, 50 rounds, the second
+ECO round at a 0.1 ns setup margin in up to two passes) and the head margin, the flow of commit 4722c91 kept the
+route view's stages to the first ECO round (inputs unchanged) and ran the second ECO round and the GDS again:
+2,367 s for the round on 14 threads, 378 s for the GDS. Its first pass put 571 scan delay cells in, 2 of them on
+the head links, and its route left setup at -0.03 ns and hold at +0.06 ns on its extraction; the second pass
+resized or added 34 cells (2 SRAM pins buffered, one capture clock delayed, 13 scan delay cells), rerouted 74 nets and
+ended at +0.10 ns setup and +0.06 ns hold, 0 router markers, 2.433 mm2 of cells and SRAMs.
+
+The own checks on that database (``make signoff-scripts``): the scan shift simulation passes, all eight chains with
+0 mismatches, and its three faulty runs fail; stagger share and gaps pass; hold buffers 3.32% (3,094 cells); IR drop
+of the random-fill shift VDD 1.052% and VSS 0.563% at 1.25 x; TopMetal2 spacing 0 pairs; four-state reset passes;
+the floorplan check fails on utilization, 62.7% (1.523 mm2 of cells).
+
+Sign-off on that database in the repository's build folder (``signoff run signoff/kerikeri.toml -j 12 -D
+stage=eco_modes --record``, flow of commit 4722c91, with ``make signoff-scripts`` beside it): SIGNOFF PASS, 29 checks
+passed (frozen, rebuilt, levels, faults and record not applicable, the last since the run wrote the row; DRC took
+2,960 s). Setup +0.101 ns at the slow corner in func and capture
+(``u_core.u_lane[4].u_coder_lane.u_coder.margin[6]``), hold +0.060 ns at the fast corner (the context store SRAM's
+``A_DIN[2]``), shift hold +0.100 ns at the fast corner and +0.199 ns at the slow one, recovery +0.214 ns, shift port
+skew 0.92 ns at the slow corner, clock-pin slew 90.0 ps, DRC and LVS clean, 0 router markers, 5.481 m of wire. The
+own checks gave the figures above; a first run of them beside sign-off stopped in the scan shift simulation's
+script after its passing run, as its file had been edited while it ran, and the run of record is the second, which
+passed all but utilization. This layout is now the signed one: its row is in ``runs/signoff.csv``, and the flow's
+defaults are the settings above.

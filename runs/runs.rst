@@ -777,7 +777,26 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.523 mm2 cells, 62.7%
      - global_route_model.rst
-
+   * - eco
+     - the same, second round, setup margin 0.1 ns, two passes, one delay cell of hold margin more at the chain heads' links
+     - +0.10 [34]
+     - +0.10
+     - 0.00
+     - +0.06 [34]
+     - 
+     - 0
+     - 2.433 mm2, 63%
+     - global_route_model.rst
+   * - signoff
+     - that database, every check; the signed layout [38]
+     - +0.101
+     - +0.101
+     - 0.00
+     - +0.060
+     - 
+     - 0
+     - 1.523 mm2 cells, 62.7%
+     - global_route_model.rst, signoff.csv
 [1] A lockup latch's D input in the functional mode.
 
 [2] Router markers after rounds 0, 1 and 2.
@@ -850,4 +869,6 @@ Each row is one run that decided something, at the slow corner for setup and at 
 
 [36] Before its repairs in func; the round stopped in its detour of shorted nets, which found no corner of the lane 2 SRAM that leads ``net30230`` round it and its pair partner (``global_route_model.rst``).
 
-[37] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the row that the run wrote to ``signoff.csv`` was not kept, since the layout was not adopted. The scan shift simulation on the final netlist fails on chain 6, whose first flop, by the netlists, takes the head's bit one edge early in the simulation's delay model, the second ECO round having put no sixth delay cell after the head; sign-off reads that path's hold at +0.263 ns (``global_route_model.rst``).
+[37] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the row that the run wrote to ``signoff.csv`` was not kept, since the layout was not adopted. The scan shift simulation on the final netlist fails on chain 6, whose first flop, by the netlists, takes the head's bit one edge early in the simulation's delay model, the second ECO round having put no sixth delay cell after the head; OpenROAD's timer, with the slow corner alone, reads that path's hold at +0.263 ns (``global_route_model.rst``).
+
+[38] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the run wrote its row to ``signoff.csv``. Of the own checks only utilization fails; the scan shift simulation passes with six delay cells on chain 6's head link, where OpenROAD's timer, with the slow corner alone on the stage's scaled extraction, reads +0.841 ns of hold (``global_route_model.rst``).

@@ -9,7 +9,7 @@ chain_map=${SCAN_MAP:-$folder/chains.tsv}
 sim=$folder/sim
 # Delay of one kit delay cell, in the stagger lines and in the hold repair, near the slow corner's 0.56 to 0.61 ns.
 # Group 3 then samples more than half a period after the heads launch, as it does there, and only the delay cells
-# that the tree stage put after the heads of chains 6 and 7 keep their bits for the next edge.
+# that the tree stage and the second ECO round put after the heads of chains 6 and 7 keep their bits for the next edge.
 stagger_cell_delay=${STAGGER_CELL_DELAY:-0.6}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 pads=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v

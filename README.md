@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 6c67f4f, its second ECO round rebuilt on the first round of the flow of commit 243778a to the GDS of the signed database, the second ECO round's (`runs/group_clocks.rst`), then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on that database. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (63.1% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. The commits after it change only the records, the documents, this file, the pending list, the database on which CI runs its early sign-off, and the flow by the settings of the global-route trials (`runs/global_route_model.rst`), by the ECO rounds' reading of escaped net names in the router's marker reports, and by the second ECO round's detour round an SRAM pair, its setup margin and its second pass; with the settings at their defaults, the flow of commit 3b572ca rebuilt the signed global-route stage, both ECO rounds and the GDS byte for byte, the SPEF files' dates apart. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 4722c91, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on its database. That flow gives the global router a view of the SRAMs of its own and holds the chain heads' links to a wider hold margin (`runs/global_route_model.rst`); its stages from the global route to the first ECO round have the inputs of those that the flow of commit 6fd3dc1 made, and were kept from that run, and it ran the second ECO round and the GDS. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (62.7% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -12,28 +12,28 @@ This is **release 1.0** with the closure work since. The RTL is frozen, and the 
 | latency | at most 4 line times | 3.24 line times | sign-off `bench` and `goals` |
 | coverage and mutants | as the limits set them | pass | sign-off `coverage` and `mutants`, also in CI |
 | gate-level runs and equivalence | every bench run on both netlists, netlists equal to the RTL | pass (18 of 18, 6 of 6) | sign-off `gatesim`, `equiv` and `rtl` |
-| setup, slow corner, OCV 5% | 0 ns or better | +0.059 ns (capture recovery from `rst_n`); func +0.062 ns at lane 4 coder's `done` flag, whose clock the ECO delays by one buffer; shift and output ports pass | sign-off `slack` |
-| hold, slow and fast corners | 0 ns or better | +0.051 ns (func and capture, fast corner, lane 4 SRAM's `A_DIN[5]`); shift +0.097 ns; removal passes | sign-off `slack` |
-| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor), 1.2 ns (shift) | clock-pin slew 93.6 ps at the typical corner, 0 of 12,826 pins over; port skew passes in every mode at every corner, shift 1.05 ns (slow) against 1.2 ns, counted from the undelayed branch with the stagger groups as clocks of their own | sign-off `clocks` |
-| slew, capacitance, fanout | the kit's limits | pass in every mode at every corner; the dispatcher's `high_release_slot[0]`, which an ECO route had led 2,133 um round the packer's SRAM, now routes in 351 um | sign-off `electrical` |
+| setup, slow corner, OCV 5% | 0 ns or better | +0.101 ns (func and capture, lane 4 coder's `margin[6]`); recovery from `rst_n` +0.214 ns in capture and shift; shift and output ports pass | sign-off `slack` |
+| hold, slow and fast corners | 0 ns or better | +0.060 ns (func and capture, fast corner, the context store SRAM's `A_DIN[2]`); shift +0.100 ns (fast corner); removal passes | sign-off `slack` |
+| clock slew and port skew | 150 ps; 0.5 ns (core), 0.6 ns (sensor), 1.2 ns (shift) | clock-pin slew 90.0 ps at the typical corner, 0 of 12,826 pins over; port skew passes in every mode at every corner, shift 0.92 ns (slow) against 1.2 ns, counted from the undelayed branch with the stagger groups as clocks of their own | sign-off `clocks` |
+| slew, capacitance, fanout | the kit's limits | pass in every mode at every corner; the two nets that the second ECO round's route led far round an SRAM (2,390 and 2,369 um for pins 355 and 298 um apart) are routed again on a guide over their pins' box | sign-off `electrical` |
 | routing and antennas | no short, no open, no antenna | pass | sign-off `routing` and `antenna` |
 | DRC and LVS | kit decks clean | pass (the 844 markers of the recommended pad exit-length rule where the bond pads meet their I/O cells lie inside the pad cells and are not counted) | sign-off `drc` and `lvs` |
-| static IR drop, functional | 2% at 1.25 x | VDD 0.79%, VSS 0.63% at 1.25 x (sign-off's 0.63% and 0.50% at 1 x against 1.6%; sign-off's power figure 90.2 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
-| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.094%, VSS 0.569% at 1.25 x (80.7 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
-| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.62 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` |
-| hold buffers | under 8% of cell area | 3.30% (3,110 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
+| static IR drop, functional | 2% at 1.25 x | VDD 0.79%, VSS 0.63% at 1.25 x (sign-off's 0.63% and 0.50% at 1 x against 1.6%; sign-off's power figure 89.3 mW, typical corner, from the activity of the bench's sustained workload on the final netlist) | sign-off `ir` and `power` |
+| static IR drop, random-fill shift | 2% at 1.25 x | VDD 1.052%, VSS 0.563% at 1.25 x (79.7 mW at 1 x; worst VDD cell at (825, 2033) um beside the lane 1 and 2 SRAM pair; every net toggling at probability one half, typical corner, extracted parasitics) | `make signoff-scripts` |
+| stagger | 4 groups, 2 ns apart, none over 30% | 26.4, 25.0, 23.4 and 25.2% of the flops; smallest gap 2.68 ns at the fast corner, on the extraction scaled to the corner | `make signoff-scripts` |
+| hold buffers | under 8% of cell area | 3.32% (3,094 cells, the second ECO round's scan delay cells among them), every mode's repair together | `make signoff-scripts` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | 0 pairs closer | `make signoff-scripts` |
 | scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the final netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
-| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 63.1% (fails the floorplan check's band of 4 points) on the signed database | `make signoff-scripts` |
+| core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 62.7% (fails the floorplan check's band of 4 points) on the signed database | `make signoff-scripts` |
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | figure and cause |
 | --- | --- |
-| `kerikeri-utilization` | 63.1% on the signed database (1.539 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
+| `kerikeri-utilization` | 62.7% on the signed database (1.523 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.062 ns, capture recovery from -1.89 ns to +0.059 ns); the clock-pin slew, from 927 ps on 178 pins to 93.6 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets. the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 1.05 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: utilization (`runs/tree_loads.rst`), and a first global route without overflow in the signed layout: the signed flow's ends with 690 units, which its detailed route clears. The global router takes each Metal4 obstruction of a macro's view as a Metal5 obstruction too, so that it finds no way across a turned SRAM, while the detailed route crosses them on Metal5 (`runs/global_route_model.rst`). A view of the SRAMs for the global-route stage, with their Metal4 obstructions drawn into the block and widened by Metal4's spacing, no reserve on Metal4 and up to 50 rounds, with the second ECO round's setup margin of 0.1 ns and its second pass, all settings of the flow and off in the signed layout, made a layout whose first global route and every reroute had no overflow, whose detailed route ended with no marker in 55 minutes (signed flow: 7 markers, 38 minutes), with 0.016 mm2 less cell area (62.7% utilization, against 63.1%); sign-off gave SIGNOFF PASS on it (29 checks; setup +0.100 ns, hold +0.060 ns). Its scan shift simulation failed on chain 6: by the netlists, the chain's first flop takes the head's bit one edge early, where the simulation's delay model (0.6 ns a delay cell, 0.1 ns from clock to output, no wire or gate delay) lets the first group-3 flop take the head's new bit; sign-off reads +0.263 ns of hold on that path at the slow corner. In the signed layout the second ECO round had put a sixth delay cell there for its hold margin, and in this one it had no need to, so the signed layout keeps the kit's views.
+What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.100 ns, capture recovery from -1.89 ns to +0.214 ns); the clock-pin slew, from 927 ps on 178 pins to 90.0 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets; the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 0.92 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`); and the overflow of the first global route, 690 units in the flow of commit 6c67f4f and none now. The global router takes each Metal4 obstruction of a macro's view as a Metal5 obstruction too, so that it found no way across a turned SRAM, while the detailed route crosses them on Metal5. The global-route stage therefore reads the SRAMs from a view of its own, with their Metal4 obstructions drawn into the block and widened by Metal4's spacing, with no reserve on Metal4 and up to 50 rounds; its first global route and every reroute have no overflow, no guide crosses an SRAM on Metal4, and the detailed route ends with no marker in 55 minutes (flow of 6c67f4f: 7 markers, 38 minutes), with 0.016 mm2 less cell area. The second ECO round sizes to a 0.1 ns setup margin in up to two passes, and holds each chain head's link to its first flop to a hold margin one delay cell wider than the other scan data pins', without which the scan shift simulation lost chain 6's bit at its head (`runs/global_route_model.rst`). What is open: utilization (`runs/tree_loads.rst`); and a later pass of the second ECO round starts only on a setup or hold miss in func, not on a slew miss alone.
 
 ## Documents
 
@@ -57,6 +57,6 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 20 minutes, with the trials side by side on 2 threads each |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
 
-The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (38 minutes with its two antenna rounds) and the two ECO rounds (11 and 21 minutes) on 14 threads (`ROUTE_CORES`), and 7 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
+The stages from synthesis to the signed GDS take about 2 hours 20 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (55 minutes with its two antenna rounds) and the two ECO rounds (15 minutes, and 40 minutes in two passes) on 14 threads (`ROUTE_CORES`), and 6 to 10 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
 
 `build/` may be a link to a folder outside the checkout.
