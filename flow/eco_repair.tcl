@@ -194,8 +194,8 @@ proc buffer_slow_drivers {} {
 # group 3, 23.1 ns after group 0 at the slow corner: the hold of that link is the difference of the 39 delay cells of
 # the stagger line and the 5 to 10 after the head. The scan shift simulation times every delay cell at 0.6 ns and the
 # other cells at 0.1 ns or none, and on the route view's layout it lost chain 6's bit at the head, with 5 delay cells
-# there and sign-off's hold at +0.263 ns (runs/global_route_model.rst). One delay cell more than that in sign-off's
-# timing keeps the link in both.
+# there, where OpenROAD's timer read +0.263 ns of hold with the slow corner alone (runs/global_route_model.rst). A
+# margin one delay cell wider than the other scan data pins' keeps the link in both.
 proc delay_scan_pins {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
