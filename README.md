@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 4722c91, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on its database. That flow gives the global router a view of the SRAMs of its own and holds the chain heads' links to a wider hold margin (`runs/global_route_model.rst`); its stages from the global route to the first ECO round have the inputs of those that the flow of commit 6fd3dc1 made, and were kept from that run, and it ran the second ECO round and the GDS. Its verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (62.7% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 4722c91, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on its database. That flow gives the global router a view of the SRAMs of its own and holds the chain heads' links to a wider hold margin (`runs/global_route_model.rst`); its stages from the global route to the first ECO round have the inputs of those that the flow of commit 6fd3dc1 made, and were kept from that run, and it ran the second ECO round and the GDS. The commits after it change the records and a comment in the second ECO round's script; with that comment, the flow of commit 972ee37 rebuilt the round's database, DEF and netlist byte for byte and kept the GDS. The run's verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (62.7% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -51,7 +51,7 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make synth` ... `make route`, `make eco`, `make eco-modes`, `make eco-gds` | the flow stage by stage, each redone when the content of its inputs changes; `make eco-gds` streams the signed database |
 | `make ci-flow` | placement and scan stitching, sign-off's early run on the stitched database and the floorplan check, chains included |
-| `make ci` | everything that CI runs; `.ci/run` calls it. It took 21 minutes in the last run, on a clean clone of commit c6f9945 with an empty HOME |
+| `make ci` | everything that CI runs; `.ci/run` calls it. It took 17 minutes in the last run, on a clean clone of commit 972ee37 with an empty HOME with an empty HOME |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
 | `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 20 minutes, with the trials side by side on 2 threads each |
