@@ -51,7 +51,7 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make function` | sign-off's lock, design, bench, mutant and coverage checks on the RTL |
 | `make synth` ... `make route`, `make eco`, `make eco-modes`, `make eco-gds` | the flow stage by stage, each redone when the content of its inputs changes; `make eco-gds` streams the signed database |
 | `make ci-flow` | placement and scan stitching, sign-off's early run on the stitched database and the floorplan check, chains included |
-| `make ci` | everything that CI runs; `.ci/run` calls it. It took 17 minutes in the last run, on a clean clone of commit 972ee37 with an empty HOME with an empty HOME |
+| `make ci` | everything that CI runs; `.ci/run` calls it. It took 17 minutes in the last run, on a clean clone of commit 972ee37 with an empty HOME |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the own checks below |
 | `make signoff-scripts` | the own checks of the targets that sign-off does not measure: scan shift simulation on the final netlist, stagger groups and gaps, hold-buffer share, floorplan and utilization, IR drop of the random-fill shift, TopMetal2 spacing, four-state reset |
 | `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 20 minutes, with the trials side by side on 2 threads each |
