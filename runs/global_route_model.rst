@@ -472,3 +472,11 @@ own checks gave the figures above; a first run of them beside sign-off stopped i
 script after its passing run, as its file had been edited while it ran, and the run of record is the second, which
 passed all but utilization. This layout is now the signed one: its row is in ``runs/signoff.csv``, and the flow's
 defaults are the settings above.
+
+The flow of commit 9f4c494 was then run again from the tree stage in a build folder of its own (global route on 8
+threads, route and both ECO rounds on 14, as pinned in ``flow/config.mk``): 170 s for the global route, 1,708 s for
+the route, 555 s and 2,138 s for the two ECO rounds and 354 s for the GDS, on a machine with nothing else running.
+The databases, DEF files and netlists of the global route, the route and both ECO rounds came out byte for byte
+equal to those of the run of record, and the final GDS equal record for record with the libraries' and cells' dates
+left out (read by a short script, which told two different fill layers apart), so that ``make eco-gds`` rebuilds the
+signed layout from the committed files.

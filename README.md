@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 4722c91, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on its database. That flow gives the global router a view of the SRAMs of its own and holds the chain heads' links to a wider hold margin (`runs/global_route_model.rst`); its stages from the global route to the first ECO round have the inputs of those that the flow of commit 6fd3dc1 made, and were kept from that run, and it ran the second ECO round and the GDS. The commits after it change the records and a comment in the second ECO round's script; with that comment, the flow of commit 972ee37 rebuilt the round's database, DEF and netlist byte for byte and kept the GDS. The run's verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (62.7% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 4722c91, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on its database. That flow gives the global router a view of the SRAMs of its own and holds the chain heads' links to a wider hold margin (`runs/global_route_model.rst`); its stages from the global route to the first ECO round have the inputs of those that the flow of commit 6fd3dc1 made, and were kept from that run, and it ran the second ECO round and the GDS. The commits after it change the records and a comment in the second ECO round's script; with that comment, the flow of commit 972ee37 rebuilt the round's database, DEF and netlist byte for byte and kept the GDS, and the flow of commit 9f4c494, run from the tree stage in a build folder of its own, rebuilt every later stage's database byte for byte and the GDS with only its dates changed. The run's verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (62.7% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -57,6 +57,6 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 20 minutes, with the trials side by side on 2 threads each |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
 
-The stages from synthesis to the signed GDS take about 2 hours 20 minutes on a clean build folder, as the last runs timed them: 20 minutes to the global route on 8 threads (`NUM_CORES`), then the route (55 minutes with its two antenna rounds) and the two ECO rounds (15 minutes, and 40 minutes in two passes) on 14 threads (`ROUTE_CORES`), and 6 to 10 minutes for the GDS. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
+The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder with nothing else running, as the last runs timed them: about 20 minutes to the global route on 8 threads (`NUM_CORES`), of which 3 for the global route, then the route (28 minutes with its two antenna rounds) and the two ECO rounds (9 minutes, and 36 minutes in two passes) on 14 threads (`ROUTE_CORES`), and 6 minutes for the GDS; beside other runs the route took 55 minutes. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
 
 `build/` may be a link to a folder outside the checkout.
