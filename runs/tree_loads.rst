@@ -197,8 +197,8 @@ Three attempts at the tree and repair stages, judged where they act:
 The two adopted take back 0.10 mm2, and the growth over synthesis is still 28%. The flops alone are 0.81 mm2 and
 cannot shrink, so the band is out of reach within the outline of RTL freeze, which the limits hold as a goal.
 The signed layout of the flow of commit 4722c91, whose global route reads the SRAMs from a view of its own and has
-no overflow, takes 1.523 mm2 of cells, 62.7% (``global_route_model.rst``): its shorter wires need 0.016 mm2 fewer
-repair and hold cells.
+no overflow, takes 1.523 mm2 of cells, 62.7% (``global_route_model.rst``), 0.016 mm2 less than the layout of commit 6c67f4f;
+the cells by name were not counted on it.
 
 Sign-off
 --------
