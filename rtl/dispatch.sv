@@ -47,6 +47,10 @@ module dispatch #(
     output logic [31:0]          packet_data,
     output logic                 packet_last,
 
+    // packet headers at the output port
+    input  logic                 sent_header,
+    input  logic                 sent_frame,
+
     output logic                 status_drop
 );
 
@@ -60,10 +64,16 @@ module dispatch #(
 
     // frame bit
     logic        frame_latest;
-    logic        low_behind;
-    logic        high_behind;
+    logic        frame_next;
+    logic        last_sent_frame;
+    logic        pipeline_start;
     logic        low_frame_start_seen;
     logic        high_frame_start_seen;
+    logic [1:0]  low_frame_count;
+    logic [1:0]  high_frame_count;
+    logic        same_frame;
+    logic        low_has_bit;
+    logic        high_has_bit;
     logic        low_frame_new;
     logic        high_frame_new;
     logic        low_frame_bit;
@@ -224,34 +234,69 @@ module dispatch #(
         .release_slot     (high_release_slot)
     );
 
-    // Invert the frame bit at each frame start, so the first frame after rst_n gets 0
-    // The bit is reset by the chip reset alone, so the first frame after a soft
-    // reset inverts it too. A row that has not yet seen the newest frame start
-    // is marked behind and keeps the bit before it. The marks are cleared by the
-    // soft reset, so a frame start that the reset cut in one row counts in both.
-    assign low_frame_new = low_frame_start_seen && !low_behind;
-    assign high_frame_new = high_frame_start_seen && !high_behind;
-    assign low_frame_bit = frame_latest ^ low_behind;
-    assign high_frame_bit = frame_latest ^ high_behind;
+    // Give each frame that opens a block the inverse of the frame before
+    // A frame that opens no block sends no packet and leaves the bit as it is.
+    // The first block that a row opens in a frame takes a new bit, unless the
+    // other row has opened one in the same frame. The rows count frame starts
+    // to tell whether they are in the same frame.
+    assign frame_next = ~frame_latest;
+    assign same_frame = low_frame_count == high_frame_count;
+    assign low_frame_new = low_open_request && !low_has_bit;
+    assign high_frame_new = high_open_request && !high_has_bit;
 
+    // Keep the bit of the last header that left the port
+    // A pipeline reset loses the packets that were still inside, so the frame
+    // bit restarts from the last frame that reached the port.
     always_ff @(posedge clock or negedge chip_reset_n) begin
         if (!chip_reset_n) begin
+            last_sent_frame <= 1'b1;
             frame_latest <= 1'b1;
-        end else if (low_frame_new || high_frame_new) begin
-            frame_latest <= ~frame_latest;
+        end else begin
+            if (sent_header) begin
+                last_sent_frame <= sent_frame;
+            end
+            if (pipeline_start) begin
+                frame_latest <= last_sent_frame;
+            end else if (low_frame_new || high_frame_new) begin
+                frame_latest <= frame_next;
+            end
         end
     end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
-            low_behind <= 1'b0;
-            high_behind <= 1'b0;
-        end else if (low_frame_new || high_frame_new) begin
-            low_behind <= !low_frame_new;
-            high_behind <= !high_frame_new;
+            pipeline_start <= 1'b1;
         end else begin
-            low_behind <= low_behind && !low_frame_start_seen;
-            high_behind <= high_behind && !high_frame_start_seen;
+            pipeline_start <= 1'b0;
+        end
+    end
+
+    // Track the frame of each row and whether it has its bit
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            low_frame_count <= '0;
+            low_has_bit <= 1'b0;
+            low_frame_bit <= 1'b0;
+        end else if (low_frame_start_seen) begin
+            low_frame_count <= low_frame_count + 2'd1;
+            low_has_bit <= 1'b0;
+        end else if (low_frame_new || (high_frame_new && same_frame)) begin
+            low_has_bit <= 1'b1;
+            low_frame_bit <= frame_next;
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            high_frame_count <= '0;
+            high_has_bit <= 1'b0;
+            high_frame_bit <= 1'b0;
+        end else if (high_frame_start_seen) begin
+            high_frame_count <= high_frame_count + 2'd1;
+            high_has_bit <= 1'b0;
+        end else if (high_frame_new || (low_frame_new && same_frame)) begin
+            high_has_bit <= 1'b1;
+            high_frame_bit <= frame_next;
         end
     end
 

@@ -436,6 +436,8 @@ module kerikeri_core #(
         .packet_ready       (packet_ready[LANES]),
         .packet_data        (packet_data[32*LANES +: 32]),
         .packet_last        (packet_last[LANES]),
+        .sent_header        (out_sop),
+        .sent_frame         (out_data[11]),
         .status_drop        (status_drop)
     );
 

@@ -232,7 +232,8 @@ module wavelet_v (
             pending_count = pending_count + 3'd1;
         end
 
-        // Drop the last start and abort when a fourth event comes; that frame had no rows
+        // Drop the last start and abort when a fourth event comes. That frame had
+        // no rows, so it opens no block and leaves the frame bit as it is.
         if (pending_count == 3'd4) begin
             pending_count = 3'd2;
         end
