@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling, twice the planned 31,000 placed cells
+cells = 31000                      # the planned 31,000 placed cells
 
 [[corner]]
 name = "slow_1p08V_125C"
