@@ -168,4 +168,4 @@ A dropped or aborted block gives one drop packet: length 0, last 1, top 15 and s
 Aborted frames
 --------------
 
-When a frame is aborted, the precincts already emitted are coded as usual. For the precinct whose rows were being emitted, each block gives either its coded packets or a drop packet. A block that is coded has the coefficients that the columns received before the abort determine, which are the same for any values of the missing columns, and its contexts come from the block at its position in the precinct before. Blocks of the aborted frame that were never opened give no packet.
+When a frame is aborted, the precincts already emitted are coded as usual. For the precinct whose rows were being emitted, each block of that precinct that was opened gives either its coded packets or a drop packet. A block that is coded has the coefficients that the columns received before the abort determine, which are the same for any values of the missing columns, and its contexts come from the block at its position in the precinct before. Blocks of the aborted frame that were never opened give no packet. Precinct ``k`` is coded whole if its line ``2k+2`` ended at the pads 1 us or more before the fault or receiver reset that aborts the frame.

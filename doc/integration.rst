@@ -33,7 +33,8 @@ clock              frequency      pad               relation
 =================  =============  ================  ==========================================================================
 ``core_clk``       133.3 MHz      north 10          free-running core clock from the board, and the shift clock (25 MHz at
                                                     most) in test
-``sensor_clk``     50 MHz         west 11           from the sensor, asynchronous to ``core_clk``, data on both edges
+``sensor_clk``     50 MHz at      west 11           from the sensor, asynchronous to ``core_clk``, data on both edges
+                   most
 ``spi_sclk``       20 MHz at      north 2           from the host, asynchronous to ``core_clk``, low and still between
                    most                             transfers
 ``out_clk``        66.7 MHz       east 13           ``core_clk`` divided by two in one flop of the chip, forwarded with the

@@ -9,7 +9,7 @@ Ports
 =================  ====  =====  ==================================================  =====================  =======================
 pad                dir   edge   function                                            in reset               test use
 =================  ====  =====  ==================================================  =====================  =======================
-``sensor_clk``     in    west   sensor clock, 50 MHz, data on both edges
+``sensor_clk``     in    west   sensor clock, 50 MHz at most, data on both edges
 ``sensor_data``    in    west   pixel data, 12 bits                                                        ``[7:0]`` scan inputs
 ``sensor_fval``    in    west   frame valid
 ``sensor_lval``    in    west   line valid
@@ -36,7 +36,7 @@ The sensor drives ``sensor_data``, ``sensor_fval`` and ``sensor_lval`` on both e
 
 A line is the pixels of one run of ``sensor_lval`` high and must be exactly 1,024 pixels (512 pairs). ``sensor_lval`` is high only while ``sensor_fval`` is high, and it may rise in the first pair of a frame. A frame is the lines of one run of ``sensor_fval`` high and must hold exactly ``LINES`` lines.
 
-The minimum blanking is 64 pixel times (32 ``sensor_clk`` periods) of ``sensor_lval`` low between lines, and four line times of 1,088 pixels (2,176 periods) of ``sensor_fval`` low between frames. At 100 Mpixel/s and that blanking, with ``BUDGET`` and ``CAP`` at their reset values or below, every block is coded within its budget and no block is dropped.
+The minimum blanking is 64 pixel times (32 ``sensor_clk`` periods) of ``sensor_lval`` low between lines, and four line times of 1,088 pixels (2,176 periods) of ``sensor_fval`` low between frames. At 100 Mpixel/s and that blanking, with ``LANES`` at 6 or more and ``BUDGET`` and ``CAP`` at their reset values or below, every block is coded within its budget and no block is dropped. With four lanes, noise frames at that rate and blanking keep every block at a ``BUDGET`` of 685 and drop blocks at 720. With five lanes the largest ``BUDGET`` at which no block is dropped has not been measured, and lies between the four-lane figure and 1,024.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -48,9 +48,9 @@ Framing errors
    * - input
      - result
    * - line blanking under 64 pixels, or frame blanking under four line times
-     - ``STATUS.framing`` is set and the line is coded. If the lanes fall behind, whole blocks are dropped with a drop packet.
+     - ``STATUS.framing`` is set and the line is coded. If the lanes fall behind, whole blocks are dropped with a drop packet. The blanking before the first frame after ``rst_n`` or a receiver reset is not checked if ``sensor_fval`` has been low since the reset ended.
    * - a line of other than 1,024 pixels, a pair with unequal valids, or ``sensor_lval`` high outside ``sensor_fval``
-     - ``STATUS.framing`` is set and the frame is aborted.
+     - ``STATUS.framing`` is set and the frame is aborted. The unequal pair itself is discarded. With no frame open, only ``STATUS.framing`` is set, and an unequal pair makes the receiver ignore the port as after an abort.
    * - ``sensor_fval`` falls before ``LINES`` lines
      - ``STATUS.framing`` is set and the frame is aborted.
    * - more lines than ``LINES`` in a frame
@@ -95,7 +95,7 @@ bits     field
 15:0     write data, ignored on a read
 =======  ===================================================
 
-``spi_miso`` is 0 while ``spi_cs_n`` is high, in the first 16 bits of every transfer, on writes and after the 32nd bit. On a read it carries bit 15 of the register as the 17th bit of the transfer and the other bits in order after it. The chip launches each bit just after a rising edge of ``spi_sclk``, and you sample it on the next rising edge. It fetches the register at one core clock edge about three core cycles after the 8th rising edge, so the value read is the register's value at that edge. A write takes effect in the register file within four core cycles (30 ns) after the 32nd rising edge, whether or not ``spi_cs_n`` has risen by then.
+``spi_miso`` is 0 while ``spi_cs_n`` is high, in the first 16 bits of every transfer, on writes and after the 32nd bit. On a read it carries bit 15 of the register as the 17th bit of the transfer and the other bits in order after it. The chip launches each bit just after a rising edge of ``spi_sclk``, and you sample it on the next rising edge. It fetches the register at the third or fourth core clock edge after the 8th rising edge, so the value read is the register's value at that edge. A write takes effect in the register file within four core cycles (30 ns) after the 32nd rising edge, whether or not ``spi_cs_n`` has risen by then.
 
 A write that ends before its 32nd bit does nothing, and bits after the 32nd are ignored. A read has no side effect, so a read cut short after its 8th bit only fetches. ``spi_cs_n`` must fall at least half an ``spi_sclk`` period before the first rising edge, and must stay high for at least 100 ns between transfers. ``spi_miso`` is driven at all times, also while ``spi_cs_n`` is high.
 
@@ -121,7 +121,7 @@ address       name         bits  access                  reset           functio
 0x20 to 0x40  ``TABLE``    11:0  read, write             default table   square-root table entries 0 to 32, entry ``k`` at 0x20 + ``k``
 ============  ===========  ====  ======================  ==============  ==============================================================
 
-The default table and ``RECIP`` are those of the chapter *Coding algorithm*, section Default table and step (entry 0 is 0, entry 1 is 545 and entry 32 is 4,095). Values outside a register's range give undefined coding but never stall the chip. Above a ``CAP`` of 160 the output port has no margin, and a frame in which every block reaches its cap can fill the output FIFO and drop blocks (chapter *Plan*, Output port). ``LINES``, ``OFFSET``, ``GAIN``, ``RECIP``, ``TABLE``, ``BUDGET`` and ``CAP`` are read by the units continuously, so write them only while no frame is in progress. A frame in progress during such a write codes with a mixture of old and new values, but every block still ends with a packet.
+The default table and ``RECIP`` are those of the chapter *Coding algorithm*, section Default table and step (entry 0 is 0, entry 1 is 545 and entry 32 is 4,095). Values outside a register's range give undefined coding but never stall the chip. Above a ``CAP`` of 160 the output port has no margin, and a frame in which every block reaches its cap can fill the output FIFO and drop blocks (chapter *Plan*, Output port). ``LINES``, ``OFFSET``, ``GAIN``, ``RECIP``, ``TABLE``, ``BUDGET`` and ``CAP`` are read by the units continuously, so write them only while no frame is in progress. A frame is in progress from the rise of its ``sensor_fval`` until its last packet has left the output port. A frame in progress during such a write codes with a mixture of old and new values, but every block still ends with a packet.
 
 =========  =======  ==================================================================================
 register   bit      meaning
@@ -178,14 +178,14 @@ The first frame after ``rst_n`` has frame bit 0, and ``FRAMES``, ``DROPS`` and `
 
 The pipeline enters reset on the core clock edge after the write to ``CONTROL`` takes effect. The output port then goes to 0 at once. This can happen just after a core edge at which ``out_clk`` rises, so the FPGA may capture the word of that edge either as it was or as 0. A packet that was on the port is cut short, and the FPGA must drop a packet that ends before its length. The receiver keeps running, so frames that arrive meanwhile are counted in ``FRAMES`` and checked for framing errors, and their pixels are discarded.
 
-The pipeline leaves reset on the core edge after the write that clears the bit takes effect. In its first cycle every unit is idle and waits for a frame start, so pixels of a frame that had started before are discarded to its end. The first frame that is coded is the first whose start leaves the receiver in that cycle or later. At the pads this is every frame whose ``sensor_fval`` rises at or after the 32nd rising edge of ``spi_sclk`` of the clearing write. The frame bit is kept, so that frame's bit is the inverse of the last frame whose start reached the dispatcher before the reset. Its blocks start from the initial context states.
+The pipeline leaves reset on the core edge after the write that clears the bit takes effect. In its first cycle every unit is idle and waits for a frame start, so pixels of a frame that had started before are discarded to its end. The first frame that is coded is the first whose start leaves the receiver in that cycle or later. At the pads this is every frame whose ``sensor_fval`` rises at or after the 32nd rising edge of ``spi_sclk`` of the clearing write. A frame whose ``sensor_fval`` rises less than 100 ns before that edge may also be coded, whole. The frame bit is kept, so that frame's bit is the inverse of the last frame whose start reached the dispatcher before the reset. Its blocks start from the initial context states.
 
 ``CONTROL`` bit 1, receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The receiver's sensor side enters reset as the write to ``CONTROL`` takes effect, and its core side one core cycle later. No pixel is accepted meanwhile, and ``FRAMES`` and the ``STATUS`` bits 0 and 1 do not change. A frame that the pipeline had open stays open, waiting.
 
-The core side leaves reset on the core edge after the clearing write takes effect and sends a frame abort in its first cycle. A frame that was open downstream is aborted then, as under Framing errors, with drop packets for its open blocks but without setting ``STATUS.framing``. The sensor side leaves reset on the second rising edge of ``sensor_clk`` after the clearing write takes effect, and waits for a pair with ``sensor_fval`` low, as after ``rst_n``. A frame whose ``sensor_fval`` rises at least 200 ns after the 32nd rising edge of ``spi_sclk`` of the clearing write, having been low since, is coded. A frame that runs at the release is ignored to its end.
+The core side leaves reset on the core edge after the clearing write takes effect and sends a frame abort in its first cycle. A frame that was open downstream is aborted then, as under Framing errors, with drop packets for its open blocks but without setting ``STATUS.framing``. A frame whose last line has passed the receiver is no longer open, and its last precinct is coded whole. The sensor side leaves reset on the second rising edge of ``sensor_clk`` after the clearing write takes effect, and waits for a pair with ``sensor_fval`` low, as after ``rst_n``. A frame whose ``sensor_fval`` rises at least 200 ns after the 32nd rising edge of ``spi_sclk`` of the clearing write, having been low since, is coded. A frame that runs at the release is ignored to its end.
 
 With both bits set together, the pipeline and the receiver leave reset on the same edge, and the pipeline ignores the receiver's abort.
 
