@@ -58,7 +58,7 @@ even ``2k+2``                 ``H[k] = (O - x[2k+2] + 1) >> 1``;                
 odd ``2K+1``, last line       ``H[K] = x[2K+1] - O``                               ``O = H[K]``
 ============================  ===================================================  ==========================================
 
-The last precinct of a frame (``K = LINES/2 - 1`` for even heights, ``K = (LINES-1)/2`` for odd ones) is emitted after the last line, from the buffers alone, with ``L[K] = (E + O + (K == 0 ? O : 0)) >> 2`` and, for even heights, ``H[K] = O``. It is paced like a line (three columns in every four core cycles). For an even height the precincts then close two line times apart at the frame's end as in the middle. For an odd height the last precinct, an L row alone, closes one line time after the one before it, and the lanes absorb its eight blocks within the 24 slots. All buffer words are 16-bit two's complement. If the next frame starts while the last precinct is still being emitted, which needs a frame blanking of under one line time and so is a framing error, that precinct is aborted as described under Aborted frames.
+The last precinct of a frame (``K = LINES/2 - 1`` for even heights, ``K = (LINES-1)/2`` for odd ones) is emitted after the last line, from the buffers alone, with ``L[K] = (E + O + (K == 0 ? O : 0)) >> 2`` and, for even heights, ``H[K] = O``. It is paced like a line (three columns in every four core cycles). For an even height the precincts then close two line times apart at the frame's end as in the middle. For an odd height the last precinct, an L row alone, closes one line time after the one before it, and the lanes absorb its eight blocks within the 24 slots. All buffer words are 16-bit two's complement. If the next frame starts while the last precinct is still being emitted, which needs a frame blanking of under one line time and so is a framing error, the precinct is still emitted whole. The vertical level holds that frame start, and the starts and aborts that follow it, until the precinct has been emitted. A frame that starts and ends while it is held has no rows and sends no packet.
 
 Horizontal levels
 ~~~~~~~~~~~~~~~~~
@@ -155,7 +155,7 @@ A block's bytes are cut into segments of 32 bytes, the last one shorter. A block
 bits     field           value
 =======  ==============  ============================================================
 31:28    position        ``j``
-27       frame           inverts at each frame start; 0 for the first frame after ``rst_n``; a core soft reset does not reset it
+27       frame           the inverse of the bit of the last frame before that sent a packet, 0 if there is none since ``rst_n``
 26:21    precinct        ``k`` modulo 64
 20       last            1 on the block's last segment
 19:14    length          payload bytes, 0 to 32
@@ -163,7 +163,7 @@ bits     field           value
 9:0      stop            on the last segment the stop point, else 0
 =======  ==============  ============================================================
 
-A dropped or aborted block gives one drop packet: length 0, last 1, top 15 and stop 1,023. An empty block gives length 0, last 1, top 15 and stop 0. A decoder loads the initial context states whenever the frame bit changes.
+A dropped or aborted block gives one drop packet: length 0, last 1, top 15 and stop 1,023. An empty block gives length 0, last 1, top 15 and stop 0. A frame that opens no block sends no packet and leaves the frame bit unchanged, so any two frames that send packets, one after the other, carry different bits, and a decoder loads the initial context states whenever the frame bit changes.
 
 Aborted frames
 --------------

@@ -1,7 +1,7 @@
 Design review
 =============
 
-This table keeps the faults found in the plan of the Kerikeri-Codec and what became of them. Findings R1 to R12 come from a review of the plan and S1 to S4 from a second review of the plan. T1 is a later change to the architecture, the heads and tails of the scan chains, with the failing case that called for it, and T2 to T6 come from the review of that change. Each finding has a failing case. R1 to S4 were fixed in the plan or in the specification without relaxing a target, and where a later finding has no fix the fourth column gives the reason. The last column names the test or run that must show that the fix holds.
+This table keeps the faults found in the plan of the Kerikeri-Codec and what became of them. Findings R1 to R12 come from a review of the plan and S1 to S4 from a second review of the plan. T1 is a later change to the architecture, the heads and tails of the scan chains, with the failing case that called for it, and T2 to T6 come from the review of that change. F1 is a later fault in the rule for the frame bit, with the failing cases that show it. Each finding has a failing case. R1 to S4 were fixed in the plan or in the specification without relaxing a target, and where a later finding has no fix the fourth column gives the reason. The last column names the test or run that must show that the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - S4
      - The packet header could not mark the start of a frame, because a 7-bit precinct count wraps every 128 precincts and a frame of 1,024 lines has 512.
      - serious
-     - The header has a frame bit that inverts at each frame start and a 6-bit precinct count, and the decoder loads the initial states when the frame bit changes.
+     - The header has a frame bit and a 6-bit precinct count, and the decoder loads the initial states when the frame bit changes. F1 gives the rule for the bit.
      - The model's decoder test over consecutive frames. The bench's long-frame run of more than 128 precincts.
    * - T1
      - In the first whole sign-off run, shift failed at the ends of the chains. Hold was -3.18 ns at the lockup latches at the chain heads, where the tester's edge met a group 0 edge 1.6 to 4 ns later. Setup was -5.52 ns at the group 3 scan outputs and at ``spi_miso`` at the slow corner, and the shift port skew was 12.36 ns against 1.2 ns, because the port registers lay in stagger groups 2 to 9 ns apart.
@@ -122,3 +122,8 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
      - minor
      - None yet, because no routed database of the change exists. The 13 delay cells take 212 um2, well within the hold buffer limit.
      - Sign-off shift hold at the slow corner on the routed database, with extracted parasitics.
+   * - F1
+     - The frame bit inverted at every frame start, so a frame that sent no packet left the next frame with the bit of the frame before it. With ``LINES`` 130, a frame of 129 lines aborted with precincts 0 to 63 whole, then a frame cut by a receiver reset in its line 0, then a whole frame: the third frame's packets carried the first frame's bit, and a decoder took its precinct 0 for the first frame's precinct 64 and decoded it from the wrong states. The vertical level also kept at most three frame events behind a last precinct, so with two or four frames of no lines between two frames the second took the first one's bit.
+     - serious
+     - The frame bit inverts at the first block that a frame opens, and a frame that opens no block leaves it unchanged. After a core soft reset the next frame takes the inverse of the last header that the output port presented. Any two frames that send packets, one after the other, then carry different bits, whatever frame starts are held or dropped between them.
+     - The bench's decoder check, which splits the packet stream at each change of the frame bit and compares the split with the frames sent, on the runs across a frame that sends no packet and across frames held behind a last precinct. The dispatcher unit bench's pipeline reset before a frame's first packet.

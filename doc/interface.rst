@@ -171,14 +171,14 @@ While ``rst_n`` is low, no port accepts a transfer. The release follows each dom
 - The receiver's sensor side leaves reset on the second rising edge of ``sensor_clk`` and discards the pair that it completes next. It then waits for a pair with ``sensor_fval`` low. A frame that runs while ``rst_n`` rises is therefore ignored to its end, and the first frame that is coded is the first whose ``sensor_fval`` rises at least four ``sensor_clk`` periods (80 ns) after ``rst_n`` rises, having been low since.
 - The SPI shifter is armed on the first core edge after ``rst_n`` rises at which the core domain has seen ``spi_cs_n`` high on two edges, during the reset or after it, and from then on it leaves reset at each fall of ``spi_cs_n``. A transfer whose ``spi_cs_n`` falls 15 ns or more after ``rst_n`` rises, having been high for 15 ns before, is accepted. A transfer whose ``spi_cs_n`` fell 15 ns or more before ``rst_n`` rose is ignored to its end, with ``spi_miso`` at 0 and no write. One whose ``spi_cs_n`` falls within 15 ns of the rise is either accepted or ignored as a whole.
 
-The first frame after ``rst_n`` has frame bit 0, and ``FRAMES``, ``DROPS`` and ``STATUS`` start from 0.
+The first frame after ``rst_n`` that sends packets has frame bit 0, and ``FRAMES``, ``DROPS`` and ``STATUS`` start from 0.
 
 ``CONTROL`` bit 0, core pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pipeline enters reset on the core clock edge after the write to ``CONTROL`` takes effect. The output port then goes to 0 at once. This can happen just after a core edge at which ``out_clk`` rises, so the FPGA may capture the word of that edge either as it was or as 0. A packet that was on the port is cut short, and the FPGA must drop a packet that ends before its length. The receiver keeps running, so frames that arrive meanwhile are counted in ``FRAMES`` and checked for framing errors, and their pixels are discarded.
 
-The pipeline leaves reset on the core edge after the write that clears the bit takes effect. In its first cycle every unit is idle and waits for a frame start, so pixels of a frame that had started before are discarded to its end. The first frame that is coded is the first whose start leaves the receiver in that cycle or later. At the pads this is every frame whose ``sensor_fval`` rises at or after the 32nd rising edge of ``spi_sclk`` of the clearing write. A frame whose ``sensor_fval`` rises less than 100 ns before that edge may also be coded, whole. The frame bit is kept, so that frame's bit is the inverse of the last frame whose start reached the dispatcher before the reset. Its blocks start from the initial context states.
+The pipeline leaves reset on the core edge after the write that clears the bit takes effect. In its first cycle every unit is idle and waits for a frame start, so pixels of a frame that had started before are discarded to its end. The first frame that is coded is the first whose start leaves the receiver in that cycle or later. At the pads this is every frame whose ``sensor_fval`` rises at or after the 32nd rising edge of ``spi_sclk`` of the clearing write. A frame whose ``sensor_fval`` rises less than 100 ns before that edge may also be coded, whole. Packets lost inside the pipeline do not count for the frame bit: the first frame after the reset that sends packets has the inverse of the frame bit of the last packet header that the output port presented before the reset. Its blocks start from the initial context states.
 
 ``CONTROL`` bit 1, receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

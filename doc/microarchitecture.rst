@@ -76,7 +76,7 @@ signal                bits   meaning
 ``coef_data``         16     coefficient
 ====================  =====  ==============================================================
 
-``dispatch`` acts on a frame event once both rows have delivered it.
+``dispatch`` acts on a frame event once both rows have delivered it. The first block that either row opens after a frame start inverts the frame bit. Each row counts frame starts modulo 4, and a row whose count equals the opening row's takes the same bit for that frame.
 
 Lane slots
 ----------
@@ -154,7 +154,7 @@ Configuration and status
 Clocks and resets inside the core
 ---------------------------------
 
-``kerikeri_core`` divides ``core_clk`` by two in one flop, reset by the chip reset alone, and sends its output to the ``out_clk`` pad and, as ``out_phase``, to the packer, which updates the output port in the cycle in which ``out_phase`` is 1. The core pipeline reset is the synchronized chip reset and ``CONTROL`` bit 0, combined in a flop so that it releases on a clock edge. The frame bit in ``dispatch`` is reset by the synchronized chip reset alone (port ``chip_reset_n``), so the first frame after a pipeline reset still inverts it. The receiver's core-domain reset is the synchronized chip reset and ``CONTROL`` bit 1. Its sensor-domain reset is the raw chip reset or ``CONTROL`` bit 1, released through a ``reset_synchronizer`` on ``sensor_clk``.
+``kerikeri_core`` divides ``core_clk`` by two in one flop, reset by the chip reset alone, and sends its output to the ``out_clk`` pad and, as ``out_phase``, to the packer, which updates the output port in the cycle in which ``out_phase`` is 1. The core pipeline reset is the synchronized chip reset and ``CONTROL`` bit 0, combined in a flop so that it releases on a clock edge. ``dispatch`` keeps the frame bit and the bit of the last packet header at the output port (ports ``sent_header`` and ``sent_frame``, from ``out_sop`` and ``out_data[11]``) on the synchronized chip reset alone (port ``chip_reset_n``), and loads the frame bit from the last header's bit in the first cycle after a pipeline reset. The receiver's core-domain reset is the synchronized chip reset and ``CONTROL`` bit 1. Its sensor-domain reset is the raw chip reset or ``CONTROL`` bit 1, released through a ``reset_synchronizer`` on ``sensor_clk``.
 
 The flops fall into four clock groups for the staggered shift. In operation and capture every group takes ``core_clk`` directly. In shift (``test_mode`` and ``scan_en`` both 1) group ``g`` takes it through a ``stagger_delay`` of ``g`` steps. The sensor and SPI domains take ``core_clk`` of group 3 in shift and their own pad clocks otherwise, through a ``clock_mux``. ``lockup_latch`` is the kit latch ``sg13g2_dllrq_1`` with its reset tied off, open while its clock is low.
 
