@@ -123,7 +123,7 @@ A write that sets a ``CONTROL`` bit and the write that clears it are at least 1.
 SPI access
 ----------
 
-The host reaches the registers over SPI in mode 0 at up to 20 MHz. Each transfer is 32 bits, most significant first: a read flag, a 7-bit address, 8 ignored bits, and 16 bits of write data or, on a read, of register data on ``spi_miso``. The chapter *Interface*, section SPI, gives the bits and when they take effect. A write takes effect within four core cycles of its 32nd rising edge. A read returns the register's value from about three core cycles after the 8th rising edge. The board timing table above gives the budgets.
+The host reaches the registers over SPI in mode 0 at up to 20 MHz. Each transfer is 32 bits, most significant first: a read flag, a 7-bit address, 8 ignored bits, and 16 bits of write data or, on a read, of register data on ``spi_miso``. The chapter *Interface*, section SPI, gives the bits and when they take effect. A write takes effect within four core cycles of its 32nd rising edge. A read returns the register's value at the third or fourth core clock edge after the 8th rising edge. The board timing table above gives the budgets.
 
 Test
 ----
