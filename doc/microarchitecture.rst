@@ -76,7 +76,7 @@ signal                bits   meaning
 ``coef_data``         16     coefficient
 ====================  =====  ==============================================================
 
-``dispatch`` acts on a frame event once both rows have delivered it. The first block that either row opens after a frame start inverts the frame bit. Each row counts frame starts modulo 4, and a row whose count equals the opening row's takes the same bit for that frame.
+Each row of ``dispatch`` acts on a frame event as it arrives, so the two rows can be in different frames for a few cycles. The first block that either row opens after a frame start inverts the frame bit. Each row counts frame starts modulo 4, and a row whose count equals the opening row's takes the same bit for that frame.
 
 Lane slots
 ----------
