@@ -11,13 +11,15 @@ Frame level:
   the ``packets.Packet`` records of the frames in canonical order (frame, precinct,
   position, segment). A frame with fewer than ``lines`` rows, or a
   ``codec.AbortedFrame(pixels, line, column)``, is aborted. ``drops`` names blocks
-  (frame index, precinct, position) to drop as the lanes would.
+  (frame index, precinct, position) to drop as the lanes would. The frame bit inverts at
+  each frame that sends a packet, and a frame that sends none leaves it as it is.
 - ``Packet`` has ``frame_index``, ``frame_bit``, ``precinct`` (full count; the header keeps
   it modulo 64), ``position``, ``segment``, ``last``, ``length``, ``top``, ``stop`` and
   ``payload``. ``header()`` gives the 32-bit header and ``words()`` the 16-bit output words.
 - ``decoder.decode_words(words, lines)`` and ``decoder.decode_packets(packets, lines)``
-  return one ``FrameDecoder`` a frame, with ``blocks`` by (precinct, position), and
-  ``samples()`` to rebuild the quantized samples of a whole frame.
+  return one ``FrameDecoder`` a frame, starting one wherever the frame bit changes, with
+  ``blocks`` by (precinct, position), and ``samples()`` to rebuild the quantized samples
+  of a whole frame.
 
 Block level, for unit benches (all also in ``codec``):
 

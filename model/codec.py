@@ -84,12 +84,16 @@ def encode_frames(frames, config, first_frame_bit=0, drops=(), trace=None):
     fewer rows, or an AbortedFrame, is aborted; rows past config.lines are ignored.
     `drops` names blocks as (frame index, precinct, position) that the lanes dropped.
     If `trace` is a list, a BlockTrace of every coded block is appended to it.
+    The frame bit inverts only at a frame that sends a packet, drop packets included,
+    and `first_frame_bit` is the bit of the first such frame.
     """
     config.check()
     drops = set(drops)
     packets = []
+    last_frame_bit = first_frame_bit ^ 1
     for frame_index, frame in enumerate(frames):
-        frame_bit = first_frame_bit ^ (frame_index & 1)
+        frame_bit = last_frame_bit ^ 1
+        frame_first_packet = len(packets)
         contexts = [initial_contexts() for _ in range(POSITIONS)]
 
         # Treat a frame that is cut short as aborted
@@ -122,6 +126,10 @@ def encode_frames(frames, config, first_frame_bit=0, drops=(), trace=None):
                         frame_index, precinct, position, coefficients, contexts_in, contexts[position], bins
                     ))
                 packets += block_packets(frame_index, frame_bit, precinct, position, data, top, stop)
+
+        # Keep the bit of a frame that sent nothing for the next one
+        if len(packets) > frame_first_packet:
+            last_frame_bit = frame_bit
     return packets
 
 

@@ -155,14 +155,8 @@ def decode_words(words, lines):
     frames = []
     current = None
     for header, payload in parse_words(words):
-        # Start a new frame at a change of the frame bit, or where a precinct 0
-        # follows a frame that was cut short and an empty frame with the other bit.
-        starts_frame = (
-            current is None
-            or header.frame_bit != current.frame_bit
-            or (not current.accepts(header) and header.precinct == 0)
-        )
-        if starts_frame:
+        # Start a new frame exactly where the frame bit changes
+        if current is None or header.frame_bit != current.frame_bit:
             current = FrameDecoder(header.frame_bit, lines)
             frames.append(current)
         current.add(header, payload)

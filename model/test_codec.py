@@ -43,6 +43,25 @@ def test_canonical_order_and_frame_bits():
     assert {(p.precinct, p.position) for p in packets if p.last} == {(k, j) for k in range(3) for j in range(16)}
 
 
+def test_frame_bit_only_at_frames_with_packets():
+    # Frames 1 and 3 send nothing, frame 4 only drop packets from precinct 0 cut at column 20
+    config = Config.default(4)
+    frames = [
+        flat_field(4, 300, 10),
+        AbortedFrame(flat_field(4, 300, 11), 1, 500),
+        flat_field(4, 300, 12),
+        [],
+        AbortedFrame(flat_field(4, 300, 13), 2, 20),
+        flat_field(4, 300, 14),
+    ]
+    packets = encode_frames(frames, config, first_frame_bit=1)
+    bits = {}
+    for packet in packets:
+        bits.setdefault(packet.frame_index, set()).add(packet.frame_bit)
+    assert bits == {0: {1}, 2: {0}, 4: {1}, 5: {0}}
+    assert all(p.dropped for p in packets if p.frame_index == 4)
+
+
 def test_odd_height_last_precinct():
     config = Config.default(7)
     packets = encode_frames([ramp_frame(7)], config)

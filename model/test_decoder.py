@@ -1,13 +1,14 @@
 """Decoder tests: exact frames, truncation, frame bits and context continuation."""
 
 import random
+from dataclasses import replace
 
 from .codec import AbortedFrame, encode_frames
 from .coder import decode_block, initial_contexts
 from .config import Config
-from .decoder import decode_packets, decode_words
+from .decoder import FrameDecoder, decode_packets, decode_words
 from .frames import flat_field, noise_frame, ramp_frame
-from .packets import stream_words
+from .packets import parse_words, stream_words
 from .stabilizer import stabilize
 
 
@@ -112,19 +113,53 @@ def test_first_frame_cut_short():
     assert frames[1].exact()
 
 
-def test_empty_frame_between_same_bits():
-    # The middle frame is cut in line 1 and sends nothing, so frames 0 and 2 share a frame bit
+def test_frame_without_packets_keeps_frame_bit():
+    # The middle frame is cut in line 1 and sends nothing, so frame 2 inverts frame 0's bit
     config = Config.default(8)
     trace = []
     frames_in = [AbortedFrame(noise_frame(8, 41), 5, 0), noise_frame(2, 42), noise_frame(8, 43)]
     packets = encode_frames(frames_in, config, trace=trace)
     assert not any(p.frame_index == 1 for p in packets)
     frames = decode_packets(packets, 8)
-    assert [frame.frame_bit for frame in frames] == [0, 0]
-    assert len(frames[1].blocks) == 64
+    assert [frame.frame_bit for frame in frames] == [0, 1]
+    assert len(frames[1].blocks) == 64 and frames[1].whole()
     for record in trace:
         frame = frames[0] if record.frame_index == 0 else frames[1]
         assert frame.blocks[(record.precinct, record.position)].bins == record.bins
+
+
+def test_frames_sharing_a_bit_merge():
+    # Precincts 0 to 63 of a 130-line frame, a frame without packets, then a whole frame.
+    # Under one frame bit the last frame's precinct 0 would pass for precinct 64 of the first.
+    config = Config.default(130)
+    trace = []
+    frames_in = [AbortedFrame(flat_field(130, 100, 71), 129, 0), noise_frame(2, 72), flat_field(130, 100, 73)]
+    packets = encode_frames(frames_in, config, trace=trace)
+    frames = decode_packets(packets, 130)
+    assert [frame.frame_bit for frame in frames] == [0, 1]
+    assert frames[1].exact()
+    for record in trace:
+        frame = frames[0] if record.frame_index == 0 else frames[1]
+        assert frame.blocks[(record.precinct, record.position)].bins == record.bins
+
+    # Give the last frame's precinct 0 the first frame's bit
+    shared = [p for p in packets if p.frame_index == 0]
+    shared += [replace(p, frame_bit=0) for p in packets if p.frame_index == 2 and p.precinct == 0]
+    merged = FrameDecoder(0, 130)
+    for header, payload in parse_words(stream_words(shared)):
+        merged.add(header, payload)
+    assert (64, 0) in merged.blocks and (64, 0) not in frames[0].blocks
+
+    # Decode it from the states that precinct 63 left
+    record = next(r for r in trace if (r.frame_index, r.precinct, r.position) == (2, 0, 0))
+    carried = next(r for r in trace if (r.frame_index, r.precinct, r.position) == (0, 63, 0)).contexts_out
+    wrong_bins = _decode_quietly(merged.blocks[(64, 0)], carried)
+    assert wrong_bins != record.bins
+    if wrong_bins is None:
+        print("  precinct 0 of the last frame does not decode from the first frame's states")
+    else:
+        first = next(i for i, (bin_wrong, bin_right) in enumerate(zip(wrong_bins, record.bins)) if bin_wrong != bin_right)
+        print(f"  precinct 0 of the last frame decodes wrongly from bin {first} (context {record.bins[first][0]})")
 
 
 def test_context_continuation_across_precincts():
