@@ -49,6 +49,8 @@ module dispatch_tb;
     logic               packet_ready = 1'b1;
     logic [31:0]        packet_data;
     logic               packet_last;
+    logic               sent_header = 1'b0;
+    logic               sent_frame = 1'b0;
     logic               status_drop;
 
     dispatch #(
@@ -84,6 +86,8 @@ module dispatch_tb;
         .packet_ready       (packet_ready),
         .packet_data        (packet_data),
         .packet_last        (packet_last),
+        .sent_header        (sent_header),
+        .sent_frame         (sent_frame),
         .status_drop        (status_drop)
     );
 
@@ -115,6 +119,18 @@ module dispatch_tb;
     int frame_one_closes = 0;
     int frame_bit_closes [2] = '{0, 0};
     int low_row_closes [2] = '{0, 0};
+
+    // reference frame bit of each frame that opens a block
+    int frame_bit_ref [int];
+    int reference_latest = 1;
+
+    // output port model: one header every two cycles, in order, after a delay
+    int     port_queue_bit [$];
+    longint port_queue_time [$];
+    int     port_delay = 60;
+    int     port_limit = -1;
+    int     port_busy = 0;
+    int     port_last_bit = 1;
 
     // lane model
     logic [31:0] lane_memory [LANES][4][64];
@@ -169,6 +185,7 @@ module dispatch_tb;
     task automatic add_row(input bit row, input int frame, input int precinct, input int zero_block);
         int counter [4];
         counter = '{0, 0, 0, 0};
+        frame_opens(frame);
         for (int block = 0; block < 8; block++) begin
             int key;
             int amplitude;
@@ -223,11 +240,28 @@ module dispatch_tb;
         precinct_number = 0;
     endtask
 
-    // Map a frame bit to the frame driven last or the one before, and
-    // restart the position's reference at its first block of a frame
+    // Give a frame its bit at its first block: the inverse of the last frame that opened one
+    function automatic void frame_opens(input int frame);
+        if (!frame_bit_ref.exists(frame)) begin
+            frame_bit_ref[frame] = 1 - reference_latest;
+            reference_latest = frame_bit_ref[frame];
+        end
+    endfunction
+
+    function automatic int expected_bit();
+        return frame_bit_ref.exists(frame_number) ? frame_bit_ref[frame_number] : -1;
+    endfunction
+
+    // Map a block to the latest driven frame with its bit while frames overlap, else to the
+    // newest frame, and restart the position's reference at its first block of a frame
+    bit map_by_bit = 1;
+
     function automatic int frame_of(input logic frame_bit, input int position);
         int frame;
-        frame = driven_frame - ((driven_frame[0] != frame_bit) ? 1 : 0);
+        frame = driven_frame;
+        while (frame > driven_frame - 3 && !(frame_bit_ref.exists(frame) && (!map_by_bit || frame_bit_ref[frame] == int'(frame_bit)))) begin
+            frame--;
+        end
         if (position_frame[position] != frame) begin
             position_frame[position] = frame;
             next_precinct[position] = 0;
@@ -359,6 +393,9 @@ module dispatch_tb;
                     bit data_ok;
                     closes++;
                     frame = frame_of(close_frame, close_position);
+                    check(!map_by_bit || (frame_bit_ref.exists(frame) && frame_bit_ref[frame] == int'(close_frame)),
+                          $sformatf("frame %0d position %0d closed with frame bit %0d, the rule gives %0d",
+                                    frame, close_position, close_frame, frame_bit_ref.exists(frame) ? frame_bit_ref[frame] : -1));
                     precinct = next_precinct[close_position];
                     key = block_key(frame, precinct, close_position);
                     check(expected.exists(key), $sformatf("close of an unknown block %0d/%0d/%0d", frame, precinct, close_position));
@@ -385,6 +422,8 @@ module dispatch_tb;
                     if (close_position < 4'd8) begin
                         low_row_closes[close_frame]++;
                     end
+                    port_queue_bit.push_back(int'(close_frame));
+                    port_queue_time.push_back(cycle + longint'(port_delay));
                     reference_sequence[close_position] = (reference_sequence[close_position] + 1) % 64;
                     reference_initial[close_position] = 0;
                     next_precinct[close_position]++;
@@ -412,6 +451,25 @@ module dispatch_tb;
         end
     end
 
+    // Send the headers of closed blocks and drop packets at the port, out_sop high for two cycles
+    always @(negedge clock) begin
+        if (port_busy > 0) begin
+            port_busy--;
+            if (port_busy == 0) begin
+                sent_header <= 1'b0;
+            end
+        end else if (reset_n && port_limit != 0 && port_queue_bit.size() != 0 && port_queue_time[0] <= cycle) begin
+            sent_header <= 1'b1;
+            sent_frame <= 1'(port_queue_bit[0]);
+            port_last_bit = port_queue_bit.pop_front();
+            void'(port_queue_time.pop_front());
+            port_busy = 2;
+            if (port_limit > 0) begin
+                port_limit--;
+            end
+        end
+    end
+
     // Count the drop pulses
     always @(negedge clock) begin
         if (reset_n && status_drop) begin
@@ -430,6 +488,9 @@ module dispatch_tb;
                 drop_packets++;
                 position = int'(packet_data[31:28]);
                 frame = frame_of(packet_data[27], position);
+                check(!map_by_bit || (frame_bit_ref.exists(frame) && frame_bit_ref[frame] == int'(packet_data[27])),
+                      $sformatf("frame %0d position %0d dropped with frame bit %0d, the rule gives %0d",
+                                frame, position, packet_data[27], frame_bit_ref.exists(frame) ? frame_bit_ref[frame] : -1));
                 precinct = next_precinct[position];
                 key = block_key(frame, precinct, position);
                 check(packet_last, "drop packet without last");
@@ -439,6 +500,8 @@ module dispatch_tb;
                 reference_initial[position] = 1;
                 next_precinct[position]++;
                 outcome[key] = 2;
+                port_queue_bit.push_back(int'(packet_data[27]));
+                port_queue_time.push_back(cycle + longint'(port_delay));
             end
         end
     end
@@ -466,6 +529,13 @@ module dispatch_tb;
         reset_n = 1'b0;
         low_items.delete();
         high_items.delete();
+
+        // Lose the packets not yet sent, and restart the bit from the last header at the port
+        sent_header = 1'b0;
+        port_busy = 0;
+        port_queue_bit.delete();
+        port_queue_time.delete();
+        reference_latest = port_last_bit;
         repeat (cycles) @(negedge clock);
         for (int position = 0; position < 16; position++) begin
             reference_sequence[position] = 0;
@@ -481,6 +551,21 @@ module dispatch_tb;
         repeat (3) @(negedge clock);
     endtask
 
+    // Drive one frame of one precinct and check that all 16 blocks close with the bit
+    task automatic expect_next_frame(input int bit_expected, input string what);
+        frame_bit_closes = '{0, 0};
+        low_row_closes = '{0, 0};
+        start_frame();
+        add_precinct();
+        wait_idle(300);
+        check(expected_bit() == bit_expected, $sformatf("%s the reference gives frame bit %0d, the rule %0d",
+                                                        what, expected_bit(), bit_expected));
+        check(frame_bit_closes[bit_expected] == 16 && low_row_closes[bit_expected] == 8 && frame_bit_closes[1 - bit_expected] == 0,
+              $sformatf("%s %0d blocks closed with frame bit %0d (%0d in the L row) and %0d with %0d, expected 16, 8 and 0",
+                        what, frame_bit_closes[bit_expected], bit_expected, low_row_closes[bit_expected],
+                        frame_bit_closes[1 - bit_expected], 1 - bit_expected));
+    endtask
+
     function automatic int dut_busy_slots();
         return $countones(dut.slot_in_use);
     endfunction
@@ -489,6 +574,7 @@ module dispatch_tb;
         int closes_before;
         int drops_before;
         int sequence_before;
+        int previous_bit;
 
         for (int position = 0; position < 16; position++) begin
             position_frame[position] = -1;
@@ -595,7 +681,7 @@ module dispatch_tb;
         wait_idle(300);
         check(closes - closes_before == 9 * 16, $sformatf("full rate kept %0d of %0d", closes - closes_before, 9 * 16));
         check(drop_packets == drops_before, "full rate dropped blocks");
-        $display("  %0d blocks closed with their data, frame bit %0d on the last frame", closes - closes_before, frame_number[0]);
+        $display("  %0d blocks closed with their data, frame bit %0d on the last frame", closes - closes_before, expected_bit());
 
         // Back-pressure on the drop stream
         $display("test 6: drops with a slow drop stream");
@@ -615,24 +701,24 @@ module dispatch_tb;
         ready_rate = 1.0;
         wait_idle(300);
 
-        // The frame bit runs on through a soft reset
-        $display("test 7: a soft reset between frames keeps the frame bit");
+        // The frame bit runs on through a soft reset. From here on one frame runs at a
+        // time, so each block belongs to the newest frame whatever its bit, and each
+        // test checks the bits of its frame's 16 blocks together.
+        $display("test 7: a soft reset between frames, after every header left the port");
+        map_by_bit = 0;
         start_frame();
         add_precinct();
         wait_idle(300);
-        check(driven_frame[0] == 1'b0, "test 7 starts from a frame with bit 0");
+        previous_bit = expected_bit();
+        check(port_queue_bit.size() == 0 && port_last_bit == previous_bit,
+              $sformatf("test 7 starts with header bit %0d at the port, frame bit %0d", port_last_bit, previous_bit));
         soft_reset(20);
-        frame_bit_closes = '{0, 0};
-        start_frame();
-        add_precinct();
-        wait_idle(300);
-        check(frame_bit_closes[1] == 16 && frame_bit_closes[0] == 0,
-              $sformatf("after the soft reset %0d blocks closed with frame bit 1 and %0d with 0, expected 16 and 0",
-                        frame_bit_closes[1], frame_bit_closes[0]));
-        $display("  frame bit 0 before the soft reset, %0d blocks with frame bit 1 after it", frame_bit_closes[1]);
+        expect_next_frame(1 - previous_bit, "after the soft reset");
+        $display("  frame bit %0d before the soft reset, %0d blocks with frame bit %0d after it",
+                 previous_bit, frame_bit_closes[1 - previous_bit], 1 - previous_bit);
 
-        // A frame start that only the H row has seen when the soft reset cuts it
-        // still counts in both rows, so the rows agree on the next frame
+        // A frame start that only the H row has seen opens no block, so the soft reset
+        // that cuts it leaves the next frame the inverse of the last header at the port
         $display("test 8: a soft reset between the two rows' frame starts");
         begin
             item_t item;
@@ -645,21 +731,58 @@ module dispatch_tb;
                 @(negedge clock);
             end
             repeat (3) @(negedge clock);
-            check(dut.u_low_row.frame_bit != dut.u_high_row.frame_bit, "the H row alone has seen the frame start");
             driven_frame++;
             frame_number++;
         end
+        previous_bit = port_last_bit;
         soft_reset(20);
-        check(dut.u_low_row.frame_bit == dut.u_high_row.frame_bit, "the rows agree on the frame bit after the soft reset");
+        expect_next_frame(1 - previous_bit, "after the cut frame start");
+        $display("  %0d blocks with frame bit %0d in both rows after the cut frame start",
+                 frame_bit_closes[1 - previous_bit], 1 - previous_bit);
+
+        // A soft reset before any header of a frame left: that frame's packets are lost,
+        // so the next frame repeats its bit. This test and the next two start from the
+        // last header at the port, whatever the tests before left.
+        $display("test 9: a soft reset before any header of the frame left the port");
+        previous_bit = port_last_bit;
+        reference_latest = previous_bit;
+        port_limit = 0;
         frame_bit_closes = '{0, 0};
-        low_row_closes = '{0, 0};
         start_frame();
         add_precinct();
         wait_idle(300);
-        check(frame_bit_closes[1] == 16 && low_row_closes[1] == 8,
-              $sformatf("after the cut frame start %0d blocks closed with frame bit 1 (%0d in the L row), expected 16 and 8",
-                        frame_bit_closes[1], low_row_closes[1]));
-        $display("  %0d blocks with frame bit 1 in both rows after the cut frame start", frame_bit_closes[1]);
+        check(expected_bit() == 1 - previous_bit && frame_bit_closes[1 - previous_bit] == 16,
+              $sformatf("the held frame has %0d blocks with frame bit %0d and %0d with %0d, the reference bit %0d, expected %0d on all 16",
+                        frame_bit_closes[1 - previous_bit], 1 - previous_bit, frame_bit_closes[previous_bit], previous_bit,
+                        expected_bit(), 1 - previous_bit));
+        soft_reset(20);
+        port_limit = -1;
+        expect_next_frame(1 - previous_bit, "after a reset that lost every packet of the frame");
+        $display("  last header bit %0d, the lost frame and the next both with bit %0d", previous_bit, 1 - previous_bit);
+
+        // The same with one header of the frame at the port
+        $display("test 10: a soft reset after the frame's first header left the port");
+        previous_bit = port_last_bit;
+        reference_latest = previous_bit;
+        port_limit = 1;
+        start_frame();
+        add_precinct();
+        wait_idle(300);
+        check(port_last_bit == 1 - previous_bit, $sformatf("the frame's first header has bit %0d", port_last_bit));
+        soft_reset(20);
+        port_limit = -1;
+        expect_next_frame(previous_bit, "after a reset that sent one header of the frame");
+        $display("  the next frame has bit %0d, the inverse of the header at the port", previous_bit);
+
+        // A frame that opens no block leaves the bit as it is
+        $display("test 11: a frame start and abort with no block between two frames");
+        previous_bit = port_last_bit;
+        reference_latest = previous_bit;
+        start_frame();
+        add_event(KIND_FRAME_ABORT);
+        wait_idle(50);
+        expect_next_frame(1 - previous_bit, "after a frame without blocks");
+        $display("  %0d blocks with frame bit %0d after the frame without blocks", frame_bit_closes[1 - previous_bit], 1 - previous_bit);
 
         $display("checks %0d, errors %0d, closes %0d, drops %0d, openings checked %0d", checks, errors, closes, drop_packets, choice_checks);
         if (errors == 0) begin
