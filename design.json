@@ -76,7 +76,9 @@
       "+test=reset_chip",
       "+test=reset_soft",
       "+test=spi",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=no_packet",
+      "+test=held_frames"
     ]
   },
   "spec": "doc/interface.rst",

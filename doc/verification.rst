@@ -22,7 +22,7 @@ Figures that rest on the kit's SRAM views beyond timing are marked as estimates.
 Reference model
 ---------------
 
-``make model-test`` runs the model's 45 tests, and all pass in ``make test``. They compare the line-buffer form of the vertical level with a direct 5/3 transform on frame heights 2 to 12, 15 to 17, 31 to 33, 64, 65, 100 and 127 to 129. They code and decode 600 random blocks at budgets of 1 to 1,024 and caps of 2 to 255, and 256 more cut by the budget or the cap, and check that the decoded bins and states equal the coded ones. They rebuild whole frames exactly, follow streams with frames cut short through the frame bit, and run the schedule model, in which six lanes keep up at the full budget and four drop blocks. ``make tables`` regenerates the coder and stabilizer tables and fails if they differ from the RTL's.
+``make model-test`` runs the model's 47 tests, and all pass in ``make test``. They compare the line-buffer form of the vertical level with a direct 5/3 transform on frame heights 2 to 12, 15 to 17, 31 to 33, 64, 65, 100 and 127 to 129. They code and decode 600 random blocks at budgets of 1 to 1,024 and caps of 2 to 255, and 256 more cut by the budget or the cap, and check that the decoded bins and states equal the coded ones. They rebuild whole frames exactly, follow streams with frames cut short and with frames that send no packet through the frame bit, and run the schedule model, in which six lanes keep up at the full budget and four drop blocks. ``make tables`` regenerates the coder and stabilizer tables and fails if they differ from the RTL's.
 
 Unit benches
 ------------
@@ -40,7 +40,7 @@ Unit benches
    * - front end
      - The stabilizer on 32,872 items in seven configurations. Both wavelet levels and the receiver against the model on frame heights 2 to 6, 8 and 13, with aborts, extra lines and back-to-back frames. The receiver with two resets in mid-traffic and a receiver overflow, reached by slowing the core clock to a 60 ns period.
    * - back end
-     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, a slow drop stream, and soft resets that keep the frame bit. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO.
+     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, and a slow drop stream. The frame bit is checked against a model of the output port's headers: a frame that opens no block leaves it as it is, and after a soft reset the next frame takes the inverse of the last header at the port, also when the frame before lost every packet in the reset. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO.
    * - SPI registers
      - 1,793 checks, from flops at zeros, at ones and at three random states in Verilator, and in Icarus. Every register, short and long transfers, the ``STATUS`` and ``DROPS`` collisions of the chapter *Interface* forced in their exact cycle, saturation of ``DROPS`` and wrap of ``FRAMES``, ``FRAMES`` read while it counts every cycle, ``rst_n`` at each of 40 bits of a transfer and in each core cycle of a write's and a read's crossing, and ``spi_cs_n`` falling from 60 ns before to 20 ns after the rise of ``rst_n``.
    * - chip
@@ -49,7 +49,7 @@ Unit benches
 Chip bench
 ----------
 
-``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its nine runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. All nine pass in ``make test`` and in the sign-off run.
+``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its eleven runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. The bench assigns each block to a frame by its precinct, its time and its content, never by its frame bit. It then splits the packet stream at each change of the frame bit, as a decoder that follows the chapter *Coding algorithm* does, and fails unless each part holds the packets of exactly one frame, with frame bit 0 first after ``rst_n``. All eleven pass in ``make test``. The sign-off run that the sections below report ran the first nine.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,12 @@ Chip bench
    * - ``wrap``
      - a 129-line frame whose precinct count wraps, then a 2-line frame
      - 2.49 line times
+   * - ``no_packet``
+     - 130-line frames whose ``sensor_fval`` falls after line 128, each followed by a frame that sends no packet: a receiver reset in line 0, a short line 0, or ``sensor_fval`` high for one pair with no line. Under one frame bit, precinct 0 of the next frame would pass for precinct 64 of the cut one
+     - 2.50 line times
+   * - ``held_frames``
+     - at ``LINES`` 2 to 6, a frame blanking of 1 to 100 ``sensor_clk`` periods, then two or four frames of one to three pairs without a line, which start while the last precinct is emitted, then a whole frame
+     - 2.30 line times
 
 The throughput and latency figures are the workload run's. Sign-off's ``goals`` check reads the same figures (100.0 Mpixel/s against at least 100, 3.24 line times against at most 4).
 

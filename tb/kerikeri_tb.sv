@@ -40,8 +40,8 @@ module kerikeri_tb;
     localparam real LATENCY_LIMIT = 4.0;
 
     // Case layout, as tests/make_cases.py writes it
-    localparam int MAX_PIXELS = 262144;
-    localparam int MAX_DEFINITIONS = 32;
+    localparam int MAX_PIXELS = 524288;
+    localparam int MAX_DEFINITIONS = 64;
     localparam int DEFINITION_FIELDS = 16;
     localparam int MAX_ENTRIES = 16384;
     localparam int ENTRY_FIELDS = 8;
@@ -60,11 +60,13 @@ module kerikeri_tb;
     localparam int FIELD_FLAGS = 10;
     localparam int FIELD_CONFIG_START = 11;
     localparam int FIELD_CONFIG_COUNT = 12;
+    localparam int FIELD_TAIL = 13;
     localparam int FLAG_FRAMING = 1;
     localparam int FLAG_DROPS = 2;
     localparam int FLAG_MEASURED = 4;
     localparam int FLAG_MIDFRAME = 8;
     localparam int FLAG_ZERO_LEAD = 16;
+    localparam int FLAG_RECEIVER_PULSE = 32;
     localparam int ENTRY_PRECINCT = 0;
     localparam int ENTRY_POSITION = 1;
     localparam int ENTRY_ALLOWED = 2;
@@ -79,10 +81,11 @@ module kerikeri_tb;
     // Bench limits
     localparam int MAX_SENDS = 64;
     localparam int MAX_LINES = 256;
-    localparam int MAX_EPOCHS = 64;
     localparam int MAX_RECEIVED = 8192;
     localparam int MAX_RECEIVED_WORDS = 1048576;
+    localparam int MAX_PORT_PACKETS = 32768;
     localparam int PENDING_WORDS = 160;
+    localparam int PENDING_PACKETS = 16;
     localparam int MODE_EXACT = 0;
     localparam int MODE_ABANDONED = 1;
     localparam int MODE_CUT = 2;
@@ -218,10 +221,6 @@ module kerikeri_tb;
         return (longint'(send) << 32) | (longint'(precinct) << 8) | longint'(position);
     endfunction
 
-    function automatic bit aborted_definition(int definition);
-        return field(definition, FIELD_FAULT_LINE) >= 0 || field(definition, FIELD_LINES_SENT) < field(definition, FIELD_LINES);
-    endfunction
-
     function automatic real line_time(int definition);
         return (LINE_PIXELS + field(definition, FIELD_LINE_BLANK)) * PIXEL_TIME;
     endfunction
@@ -301,8 +300,6 @@ module kerikeri_tb;
     int send_definition [MAX_SENDS];
     int send_mode [MAX_SENDS];
     bit send_started [MAX_SENDS];
-    int send_epoch [MAX_SENDS];
-    int send_parity [MAX_SENDS];
     realtime send_cut_time [MAX_SENDS];
     realtime send_start_time [MAX_SENDS];
     realtime send_end_time [MAX_SENDS];
@@ -313,42 +310,10 @@ module kerikeri_tb;
     int send_required_received [MAX_SENDS];
     int send_drop_packets [MAX_SENDS];
 
-    // Frame bit epochs: a chip reset starts a known one, a soft reset an unknown one
-    int epoch = 0;
-    int epoch_frames = 0;
-    bit epoch_known [MAX_EPOCHS];
-    int epoch_base [MAX_EPOCHS];
-    int epoch_previous_send [MAX_EPOCHS];
-    bit epoch_between_frames [MAX_EPOCHS];
     int frames_since_reset = 0;
-    bit soft_reset_between_frames = 0;
+    int chip_resets = 0;
     realtime reset_release_time = 0.0;
     bit receiver_in_reset = 0;
-
-    function automatic int send_frame_bit(int send);
-        if (!epoch_known[send_epoch[send]]) return -1;
-        return epoch_base[send_epoch[send]] ^ (send_parity[send] & 1);
-    endfunction
-
-    function automatic int last_started_send();
-        for (int s = send_count - 1; s >= 0; s--) begin
-            if (send_started[s]) return s;
-        end
-        return -1;
-    endfunction
-
-    function automatic void begin_epoch(bit known);
-        if (epoch + 1 >= MAX_EPOCHS) begin
-            fail("too many resets for the bench's epoch table");
-            return;
-        end
-        epoch_previous_send[epoch + 1] = known ? -1 : last_started_send();
-        epoch_between_frames[epoch + 1] = !known && soft_reset_between_frames;
-        epoch++;
-        epoch_known[epoch] = known;
-        epoch_base[epoch] = 0;
-        epoch_frames = 0;
-    endfunction
 
     function automatic int new_send(int definition, bit expect_start);
         int send;
@@ -361,8 +326,6 @@ module kerikeri_tb;
         send_definition[send] = definition;
         send_mode[send] = expect_start ? MODE_EXACT : MODE_IGNORED;
         send_started[send] = expect_start;
-        send_epoch[send] = epoch;
-        send_parity[send] = epoch_frames;
         send_cut_time[send] = 0.0;
         send_start_time[send] = 0.0;
         send_end_time[send] = 0.0;
@@ -371,10 +334,7 @@ module kerikeri_tb;
         send_active[send] = 0.0;
         send_required_received[send] = 0;
         send_drop_packets[send] = 0;
-        if (expect_start) begin
-            epoch_frames++;
-            frames_since_reset++;
-        end
+        if (expect_start) frames_since_reset++;
         return send;
     endfunction
 
@@ -472,6 +432,7 @@ module kerikeri_tb;
 
         // Close the frame with a whole pair, so that fval falls between pairs
         sensor_pair(1'b1, 1'b0, 12'd0, 1'b1, 1'b0, 12'd0);
+        sensor_idle(field(definition, FIELD_TAIL), 1'b1);
         send_end_time[send] = $realtime;
         send_sending[send] = 0;
         sensor_idle(field(definition, FIELD_FRAME_BLANK), 1'b0);
@@ -577,7 +538,7 @@ module kerikeri_tb;
     logic [15:0] pending_words [2048][PENDING_WORDS];
     int pending_fill [2048];
     int pending_packets [2048];
-    int last_output_bit = -1;
+    int pending_sequence [2048][PENDING_PACKETS];
     int drop_packets_seen = 0;
     int packets_seen = 0;
     realtime last_out_clk_rise = -1.0;
@@ -593,6 +554,13 @@ module kerikeri_tb;
     logic [15:0] received_words [MAX_RECEIVED_WORDS];
     int received_word_count = 0;
     int received_of [longint];
+
+    // Every whole packet at the port in its order, with the frame it belongs to (-1 unknown)
+    int port_count = 0;
+    logic [31:0] port_header [MAX_PORT_PACKETS];
+    int port_send [MAX_PORT_PACKETS];
+    int port_chip_reset [MAX_PORT_PACKETS];
+    realtime port_time [MAX_PORT_PACKETS];
 
     always @(posedge out_clk) begin
         if (judging && rst_n) begin
@@ -675,7 +643,6 @@ module kerikeri_tb;
         key = int'(header[31:21]);
         length = int'(header[19:14]);
         packets_seen++;
-        last_output_bit = int'(header[27]);
 
         // Check the fields a packet fixes by itself
         if (!header[20] && header[9:0] != 10'd0)
@@ -687,6 +654,19 @@ module kerikeri_tb;
             pending_fill[key] = 0;
             pending_packets[key] = 0;
             return;
+        end
+
+        // Log the packet in port order
+        if (port_count < MAX_PORT_PACKETS) begin
+            port_header[port_count] = header;
+            port_send[port_count] = -1;
+            port_chip_reset[port_count] = chip_resets;
+            port_time[port_count] = $realtime;
+            if (pending_packets[key] < PENDING_PACKETS) pending_sequence[key][pending_packets[key]] = port_count;
+            port_count++;
+        end else if (port_count == MAX_PORT_PACKETS) begin
+            fail("too many packets for the bench's port table");
+            port_count++;
         end
 
         for (int i = 0; i < packet_size; i++) begin
@@ -711,6 +691,52 @@ module kerikeri_tb;
         return $realtime <= send_line_end[send * MAX_LINES + own_line] + window * line_time(definition);
     endfunction
 
+    // A block of a precinct can come out only once the line that emits it has begun
+    function automatic bit emission_started(int send, int precinct);
+        int lines;
+        lines = field(send_definition[send], FIELD_LINES);
+        return send_lines_done[send] >= ((2 * precinct + 2 < lines) ? 2 * precinct + 2 : lines);
+    endfunction
+
+    // Compare a pending block with an expected form, the frame bit aside
+    function automatic bit pending_matches(int key, int entry);
+        int expected_first;
+        int i;
+        expected_first = entry_field(entry, ENTRY_OFFSET);
+        if (pending_fill[key] != entry_field(entry, ENTRY_LENGTH)) return 0;
+        i = 0;
+        while (i < pending_fill[key]) begin
+            int payload;
+            payload = ((int'({words[expected_first + i], words[expected_first + i + 1]} >> 14) & 63) + 1) / 2;
+            for (int w = 0; w < 2 + payload; w++) begin
+                if (((pending_words[key][i + w] ^ words[expected_first + i + w]) & ((w == 0) ? 16'hF7FF : 16'hFFFF)) != 16'd0)
+                    return 0;
+            end
+            i += 2 + payload;
+        end
+        return 1;
+    endfunction
+
+    // Tell whether a pending block is an outcome that a frame's block permits
+    function automatic bit block_fits(int key, bit drop, int send, int precinct, int position);
+        int definition;
+        int allowed;
+        definition = send_definition[send];
+        allowed = group_allowed[group_key(definition, precinct, position)];
+        if (send_mode[send] == MODE_ABANDONED) return 1;
+        if (send_mode[send] == MODE_CUT && emission_end(send, precinct) + EMISSION_MARGIN > send_cut_time[send])
+            allowed = allowed | ALLOW_DROP | ALLOW_ABSENT;
+        if (drop) return (allowed & ALLOW_DROP) != 0;
+        if ((allowed & ALLOW_ANY) != 0) return 1;
+        for (int chain = 0; chain <= precinct; chain++) begin
+            if (entry_of.exists(entry_key(definition, precinct, position, chain))
+                    && (entry_field(entry_of[entry_key(definition, precinct, position, chain)], ENTRY_ALLOWED) & ALLOW_CODED) != 0
+                    && pending_matches(key, entry_of[entry_key(definition, precinct, position, chain)]))
+                return 1;
+        end
+        return 0;
+    endfunction
+
     function automatic void block_done(int key);
         logic [31:0] header;
         bit drop;
@@ -719,6 +745,8 @@ module kerikeri_tb;
         int precinct_low;
         int send;
         int precinct;
+        int first_send;
+        int first_precinct;
         header = {pending_words[key][0], pending_words[key][1]};
         drop = pending_packets[key] == 1 && header[19:14] == 6'd0 && header[13:10] == 4'd15 && header[9:0] == 10'd1023;
         position = key >> 7;
@@ -726,20 +754,26 @@ module kerikeri_tb;
         precinct_low = key & 63;
         if (drop) drop_packets_seen++;
 
-        // Find the frame it belongs to
+        // Find the frame it belongs to from its precinct, its time and its content, never
+        // from its frame bit, which check_frame_bits judges against this choice
         send = -1;
         precinct = -1;
+        first_send = -1;
+        first_precinct = -1;
         for (int s = 0; s < send_count && send < 0; s++) begin
-            int bit_of_send;
             int definition;
             if (!send_started[s]) continue;
             if (send_mode[s] == MODE_ABANDONED && $realtime > send_cut_time[s] + SOFT_RESET_SETTLE) continue;
-            bit_of_send = send_frame_bit(s);
-            if (bit_of_send >= 0 && bit_of_send != frame_bit) continue;
             definition = send_definition[s];
             for (int k = precinct_low; k < field(definition, FIELD_PRECINCTS); k += 64) begin
-                if (!block_window_open(s, k)) continue;
-                if (group_allowed.exists(group_key(definition, k, position)) && !received_of.exists(received_key(s, k, position))) begin
+                if (!block_window_open(s, k) || !emission_started(s, k)) continue;
+                if (!group_allowed.exists(group_key(definition, k, position)) || received_of.exists(received_key(s, k, position)))
+                    continue;
+                if (first_send < 0) begin
+                    first_send = s;
+                    first_precinct = k;
+                end
+                if (block_fits(key, drop, s, k, position)) begin
                     send = s;
                     precinct = k;
                     break;
@@ -747,39 +781,21 @@ module kerikeri_tb;
             end
         end
 
+        // Let the evaluation report a block that fits no frame against the first that could take it
+        if (send < 0) begin
+            send = first_send;
+            precinct = first_precinct;
+        end
+
         if (send < 0) begin
             fail($sformatf("unexpected block: position %0d, precinct %0d modulo 64, frame bit %0d%s",
                            position, precinct_low, frame_bit, drop ? " (drop packet)" : ""));
         end else begin
             int definition;
-            int own_line;
             definition = send_definition[send];
-
-            // Fix the frame bit of a frame after a soft reset
-            if (!epoch_known[send_epoch[send]]) begin
-                int previous;
-                int previous_bit;
-                epoch_known[send_epoch[send]] = 1;
-                epoch_base[send_epoch[send]] = frame_bit ^ (send_parity[send] & 1);
-                previous = epoch_previous_send[send_epoch[send]];
-                previous_bit = previous >= 0 ? send_frame_bit(previous) : -1;
-                // The soft reset keeps the frame bit, so the next frame inverts that of the frame before.
-                // A reset in mid-frame may cut that frame's start before it reached the lanes, so
-                // there either reading passes.
-                if (previous_bit >= 0 && previous_bit == epoch_base[send_epoch[send]]) begin
-                    if (epoch_between_frames[send_epoch[send]])
-                        fail($sformatf("the first frame after a soft reset between frames has frame bit %0d, as the frame before it",
-                                       frame_bit));
-                    else
-                        note("the first frame after a soft reset in mid-frame has the frame bit of the frame before it");
-                end
+            for (int p = 0; p < pending_packets[key] && p < PENDING_PACKETS; p++) begin
+                if (pending_sequence[key][p] < MAX_PORT_PACKETS) port_send[pending_sequence[key][p]] = send;
             end
-
-            // Check that its lines had been sent
-            own_line = 2 * precinct + 1;
-            if (own_line > field(definition, FIELD_LINES) - 1) own_line = field(definition, FIELD_LINES) - 1;
-            if (send_lines_done[send] <= own_line && send_mode[send] == MODE_EXACT && !aborted_definition(definition))
-                fail($sformatf("block %0d of precinct %0d came out before line %0d was sent", position, precinct, own_line));
 
             if (received_count >= MAX_RECEIVED || received_word_count + pending_fill[key] > MAX_RECEIVED_WORDS) begin
                 fail("too many blocks for the bench's receive table");
@@ -829,12 +845,11 @@ module kerikeri_tb;
         #(RESET_LENGTH);
         rst_n = 1'b1;
         reset_release_time = $realtime;
-        begin_epoch(1);
+        chip_resets++;
         frames_since_reset = 0;
         core_in_reset = 0;
         receiver_in_reset = 0;
         output_quiet = 0;
-        last_output_bit = -1;
         drop_packets_seen = 0;
         judging = 1;
         cut_allowed = 0;
@@ -881,7 +896,6 @@ module kerikeri_tb;
             cut_allowed = 0;
         end
         if (receiver) receiver_in_reset = 0;
-        begin_epoch(0);
     endtask
 
     // Hold a soft reset for one transfer and release it with the next
@@ -1096,9 +1110,62 @@ module kerikeri_tb;
         end
     endfunction
 
+    // Split the packet stream into frames at each change of the frame bit, as a decoder that
+    // follows the chapter does, and compare the split with the frames that sent the packets.
+    // A chip reset restarts the stream at frame bit 0. Packets of blocks that a reset cut
+    // belong to no known frame and go with either side of a split.
+    function automatic void check_frame_bits();
+        int chip_reset_seen;
+        int current_bit;
+        int current_send;
+        int splits;
+        bit left [MAX_SENDS];
+        chip_reset_seen = -1;
+        current_bit = -1;
+        current_send = -1;
+        splits = 0;
+        for (int s = 0; s < MAX_SENDS; s++) left[s] = 0;
+
+        for (int p = 0; p < port_count && p < MAX_PORT_PACKETS; p++) begin
+            int frame_bit;
+            int send;
+            frame_bit = int'(port_header[p][27]);
+            send = port_send[p];
+
+            // Start a new frame at a chip reset or a change of the bit
+            if (port_chip_reset[p] != chip_reset_seen || frame_bit != current_bit) begin
+                if (port_chip_reset[p] != chip_reset_seen && frame_bit != 0)
+                    fail($sformatf("the first packet after rst_n, header %08h at %0.3f us, has frame bit 1",
+                                   port_header[p], port_time[p] / 1000.0));
+                if (current_send >= 0) left[current_send] = 1;
+                if (send >= 0 && left[send])
+                    fail($sformatf("frame %0d's packets change their frame bit to %0d at header %08h at %0.3f us",
+                                   send, frame_bit, port_header[p], port_time[p] / 1000.0));
+                chip_reset_seen = port_chip_reset[p];
+                current_bit = frame_bit;
+                current_send = send;
+                splits++;
+                continue;
+            end
+
+            // Within one frame of the split every packet must come from one frame sent
+            if (send < 0) continue;
+            if (current_send < 0) begin
+                current_send = send;
+            end else if (send != current_send) begin
+                fail($sformatf("frames %0d and %0d both have frame bit %0d, so a decoder takes header %08h at %0.3f us for frame %0d",
+                               current_send, send, frame_bit, port_header[p], port_time[p] / 1000.0, current_send));
+                left[current_send] = 1;
+                current_send = send;
+            end
+        end
+        note($sformatf("frame bit: %0d packets split into %0d frames at its changes", port_count, splits));
+    endfunction
+
     function automatic void evaluate();
         if (evaluated) return;
         evaluated = 1;
+        check_frame_bits();
         for (int s = 0; s < send_count; s++) begin
             if (send_started[s] && (send_mode[s] == MODE_EXACT || send_mode[s] == MODE_CUT)) evaluate_send(s);
         end
@@ -1147,6 +1214,21 @@ module kerikeri_tb;
                 drain(0);
                 configure(d);
             end
+            if ((field(d, FIELD_FLAGS) & FLAG_RECEIVER_PULSE) != 0) begin
+                // Reset the receiver for one transfer inside the frame's line 0
+                send = send_count;
+                fork
+                    play(d);
+                    begin
+                        wait (send_count > send && send_sending[send]);
+                        #(1000.0);
+                        note($sformatf("CONTROL 2 for one transfer in line 0 of frame %0d", send));
+                        control_pulse(2'b10);
+                        if (send_lines_done[send] != 0) fail("the receiver reset ended after line 0");
+                    end
+                join
+                continue;
+            end
             play(d);
         end
         drain(1);
@@ -1173,6 +1255,18 @@ module kerikeri_tb;
     task automatic run_wrap();
         play_all();
         check_counters(16'd0, "after the long frame");
+    endtask
+
+    // Frames that send no packet between frames that do
+    task automatic run_no_packet();
+        play_all();
+        check_counters(STATUS_FRAMING | ((drop_packets_seen > 0) ? STATUS_DROP : 16'd0), "after the frames without packets");
+    endtask
+
+    // Frame starts held while the last precinct of the frame before is emitted
+    task automatic run_held_frames();
+        play_all();
+        check_counters(STATUS_FRAMING | ((drop_packets_seen > 0) ? STATUS_DROP : 16'd0), "after the held frames");
     endtask
 
     // Short blanking: every block is coded or dropped, then a normal frame is exact
@@ -1431,9 +1525,7 @@ module kerikeri_tb;
         play(1);
         play(2);
         drain(0);
-        soft_reset_between_frames = 1;
         control_pulse(2'b01);
-        soft_reset_between_frames = 0;
         play(3);
         play(3);
         drain(1);
@@ -1603,6 +1695,7 @@ module kerikeri_tb;
         #1;
         limit = 3.0e6;
         if (test_name == "wrap") limit = 5.0e6;
+        if (test_name == "no_packet") limit = 8.0e6;
         #(limit);
         fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, limit / 1000.0));
         finish_run();
@@ -1631,6 +1724,8 @@ module kerikeri_tb;
             "reset_soft": run_reset_soft();
             "spi": run_spi();
             "wrap": run_wrap();
+            "no_packet": run_no_packet();
+            "held_frames": run_held_frames();
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();

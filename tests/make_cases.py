@@ -2,6 +2,7 @@
 """Chip testbench cases from the reference model."""
 
 import argparse
+import random
 import shutil
 import sys
 from collections import OrderedDict
@@ -37,6 +38,7 @@ DROPS = 2
 MEASURED = 4
 MIDFRAME = 8
 ZERO_LEAD = 16
+RECEIVER_PULSE = 32
 
 # Entry permissions
 CODED = 1
@@ -94,7 +96,7 @@ class Case:
                 self.registers[address] = value
         return writes
 
-    def add(self, rows, config, *, lines_sent=None, line_blank=MIN_LINE_BLANK, frame_blank=MIN_FRAME_BLANK,
+    def add(self, rows, config, *, lines_sent=None, line_blank=MIN_LINE_BLANK, frame_blank=MIN_FRAME_BLANK, tail=0,
             fault=None, model_fault=None, flags=0, expect="exact", force=(), layout=None, drop_precinct=None, cut_precinct=None):
         """Add a frame definition with its pixels, register writes and expected blocks.
 
@@ -104,6 +106,7 @@ class Case:
         blocks the "any" and "undefined" forms list, since the model refuses out-of-range values.
         drop_precinct allows a drop packet for each block of that precinct, and cut_precinct
         also allows no packet, for a last precinct whose emission the next frame cuts.
+        tail is the pairs that fval stays high after the last line beyond the one that closes it.
         """
         if expect not in ("any", "undefined"):
             config.check()
@@ -130,7 +133,7 @@ class Case:
             lines_sent, config.lines, len(self.pixels), line_blank, frame_blank,
             NONE if fault is None else fault[0], 0 if fault is None else fault[1],
             entry_start, len(self.entries) - entry_start, precincts, flags,
-            len(self.config), len(writes), 0, 0, 0,
+            len(self.config), len(writes), tail, 0, 0,
         ]
         for row in rows[:lines_sent]:
             if len(row) != COLUMNS:
@@ -138,6 +141,16 @@ class Case:
             self.pixels += row
         self.config += writes
         self.definitions.append(definition)
+        return len(self.definitions) - 1
+
+    def again(self, definition, *, frame_blank=MIN_FRAME_BLANK, tail=0):
+        """Add a definition that sends the frame of an earlier one again, with its pixels and expected blocks."""
+        repeated = list(self.definitions[definition])
+        repeated[4] = frame_blank
+        repeated[11] = len(self.config)
+        repeated[12] = 0
+        repeated[13] = tail
+        self.definitions.append(repeated)
         return len(self.definitions) - 1
 
     def _entry(self, precinct, position, allowed, chain, words):
@@ -410,6 +423,58 @@ def make_wrap():
     case.write()
 
 
+def make_no_packet():
+    # At 130 lines a frame cut after line 128 sends precincts 0 to 63, so the precinct 0
+    # of the frame after would pass for its precinct 64 under one frame bit
+    case = Case("no_packet")
+    lines = 130
+    config = Config.default(lines)
+    first = case.add(frames.flat_field(lines, 600, seed=800), config, lines_sent=lines - 1, tail=39, flags=FRAMING)
+
+    # Receiver reset in line 0
+    case.add(frames.flat_field(2, 600, seed=801), config, lines_sent=2, flags=RECEIVER_PULSE, expect="none")
+    case.again(first, tail=69)
+
+    # Line 0 short
+    case.add(frames.flat_field(2, 600, seed=802), config, lines_sent=2, fault=(0, 600), flags=FRAMING, expect="none")
+    case.again(first, tail=99)
+
+    # fval high for one pair, no line
+    case.add([], config, lines_sent=0, flags=FRAMING | ZERO_LEAD, expect="none")
+    case.add(frames.flat_field(lines, 600, seed=803), config, flags=MEASURED)
+    case.write()
+
+
+def make_held_frames():
+    # Frames without lines that start while the last precinct of the frame before is emitted
+    case = Case("held_frames")
+    generator = random.Random(900)
+
+    # Draw from random.random() alone, which keeps its sequence across Python versions
+    def draw(low, high):
+        return low + int(generator.random() * (high - low + 1))
+
+    # Take the shortest times in the first group and the longest in the last, the rest at random
+    seed = 900
+    for held in (2, 4):
+        for lines in range(2, 7):
+            config = Config.default(lines)
+            bound = {(2, 2): 0, (4, 6): 1}.get((held, lines))
+            blank = (1, 100)[bound] if bound is not None else draw(1, 100)
+            case.add(frames.flat_field(lines, 700, seed=seed), config, frame_blank=blank, flags=FRAMING,
+                     cut_precinct=(lines + 1) // 2 - 1)
+            pulses = []
+            for _ in range(held):
+                high = (1, 3)[bound] if bound is not None else draw(1, 3)
+                low = (1, 40)[bound] if bound is not None else draw(1, 40)
+                case.add([], config, lines_sent=0, tail=high - 1, frame_blank=low, flags=FRAMING | ZERO_LEAD, expect="none")
+                pulses.append(f"{high}/{low}")
+            case.add(frames.flat_field(lines, 700, seed=seed + 1), config, flags=MEASURED)
+            print(f"  {lines} lines: fval low {blank} periods, then {held} frames high/low {' '.join(pulses)}", flush=True)
+            seed += 2
+    case.write()
+
+
 MAKERS = OrderedDict([
     ("workload", make_workload),
     ("noise", make_noise),
@@ -420,6 +485,8 @@ MAKERS = OrderedDict([
     ("reset_soft", lambda: make_resets("reset_soft")),
     ("spi", make_spi),
     ("wrap", make_wrap),
+    ("no_packet", make_no_packet),
+    ("held_frames", make_held_frames),
 ])
 
 
