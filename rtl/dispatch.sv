@@ -47,8 +47,8 @@ module dispatch #(
     output logic [31:0]          packet_data,
     output logic                 packet_last,
 
-    // packet headers at the output port
-    input  logic                 sent_header,
+    // whole packets at the output port
+    input  logic                 sent_packet,
     input  logic                 sent_frame,
 
     output logic                 status_drop
@@ -244,15 +244,16 @@ module dispatch #(
     assign low_frame_new = low_open_request && !low_has_bit;
     assign high_frame_new = high_open_request && !high_has_bit;
 
-    // Keep the bit of the last header that left the port
-    // A pipeline reset loses the packets that were still inside, so the frame
-    // bit restarts from the last frame that reached the port.
+    // Keep the frame bit of the last whole packet at the port
+    // A pipeline reset loses the packets that were still inside and cuts the
+    // one on the port, so the frame bit restarts from the last frame whose
+    // packet the FPGA has taken whole.
     always_ff @(posedge clock or negedge chip_reset_n) begin
         if (!chip_reset_n) begin
             last_sent_frame <= 1'b1;
             frame_latest <= 1'b1;
         end else begin
-            if (sent_header) begin
+            if (sent_packet) begin
                 last_sent_frame <= sent_frame;
             end
             if (pipeline_start) begin

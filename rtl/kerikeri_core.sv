@@ -64,6 +64,8 @@ module kerikeri_core #(
     // Resets
     logic        core_reset_n;
     logic        pipeline_run;
+    logic        sent_packet;
+    logic        sent_frame;
     logic        pipeline_reset_n;
     logic        receiver_run;
     logic        receiver_reset_n;
@@ -238,11 +240,15 @@ module kerikeri_core #(
     );
 
     // Combine the soft resets with the chip reset
+    // The pipeline enters reset only on an edge at which out_clk falls, where the
+    // port changes anyway, so that the FPGA never captures a word as it clears.
     always_ff @(posedge group_clock[3] or negedge core_reset_n) begin
         if (!core_reset_n)
             pipeline_run <= 1'b0;
-        else
-            pipeline_run <= ~control_pipeline_reset;
+        else if (!control_pipeline_reset)
+            pipeline_run <= 1'b1;
+        else if (out_clock_register)
+            pipeline_run <= 1'b0;
     end
 
     always_ff @(posedge group_clock[3] or negedge core_reset_n) begin
@@ -436,8 +442,8 @@ module kerikeri_core #(
         .packet_ready       (packet_ready[LANES]),
         .packet_data        (packet_data[32*LANES +: 32]),
         .packet_last        (packet_last[LANES]),
-        .sent_header        (out_sop),
-        .sent_frame         (out_data[11]),
+        .sent_packet        (sent_packet),
+        .sent_frame         (sent_frame),
         .status_drop        (status_drop)
     );
 
@@ -513,7 +519,9 @@ module kerikeri_core #(
         .out_phase    (out_clock_register),
         .out_data     (out_data),
         .out_valid    (out_valid),
-        .out_sop      (out_sop)
+        .out_sop      (out_sop),
+        .sent_packet  (sent_packet),
+        .sent_frame   (sent_frame)
     );
 
     // Scan chain outputs

@@ -17,7 +17,11 @@ module packer #(
     input  logic                    out_phase,
     output logic [15:0]             out_data,
     output logic                    out_valid,
-    output logic                    out_sop
+    output logic                    out_sop,
+
+    // whole packets at the port
+    output logic                    sent_packet,
+    output logic                    sent_frame
 );
 
     localparam int STREAMS = LANES + 1;
@@ -55,6 +59,7 @@ module packer #(
 
     logic [4:0]  halves_left;
     logic        low_half_next;
+    logic        packet_frame;
     logic [5:0]  header_length;
     logic [4:0]  payload_halves;
 
@@ -198,6 +203,7 @@ module packer #(
             out_sop <= 1'b0;
             halves_left <= '0;
             low_half_next <= 1'b0;
+            packet_frame <= 1'b0;
         end else if (out_phase) begin
             if (halves_left == 5'd0) begin
                 out_sop <= staged_count != 2'd0;
@@ -206,6 +212,7 @@ module packer #(
                     out_data <= head_word[31:16];
                     halves_left <= payload_halves + 5'd1;
                     low_half_next <= 1'b1;
+                    packet_frame <= head_word[27];
                 end else begin
                     out_data <= '0;
                 end
@@ -218,5 +225,18 @@ module packer #(
             end
         end
     end
+
+    // Report each packet whose last word is on the port
+    // A pipeline reset clears the report with the word, so a packet counts as
+    // sent only if the FPGA has captured its last word.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            sent_packet <= 1'b0;
+        end else begin
+            sent_packet <= out_phase && halves_left == 5'd1;
+        end
+    end
+
+    assign sent_frame = packet_frame;
 
 endmodule
