@@ -125,5 +125,5 @@ This table keeps the faults found in the plan of the Kerikeri-Codec and what bec
    * - F1
      - The frame bit inverted at every frame start, so a frame that sent no packet left the next frame with the bit of the frame before it. With ``LINES`` 130, a frame of 129 lines aborted with precincts 0 to 63 whole, then a frame cut by a receiver reset in its line 0, then a whole frame: the third frame's packets carried the first frame's bit, and a decoder took its precinct 0 for the first frame's precinct 64 and decoded it from the wrong states. The vertical level also kept at most three frame events behind a last precinct, so with two or four frames of no lines between two frames the second took the first one's bit.
      - serious
-     - The frame bit inverts at the first block that a frame opens, and a frame that opens no block leaves it unchanged. After a core soft reset the next frame takes the inverse of the last header that the output port presented. Any two frames that send packets, one after the other, then carry different bits, whatever frame starts are held or dropped between them.
+     - The frame bit inverts at the first block that a frame opens, and a frame that opens no block leaves it unchanged. After a core soft reset the next frame takes the inverse of the last packet that the port sent whole, and the reset takes effect only at an edge where ``out_clk`` falls, so the chip and the FPGA agree on which packets were whole. Any two frames that send packets, one after the other, then carry different bits, whatever frame starts are held or dropped between them.
      - The bench's decoder check, which splits the packet stream at each change of the frame bit and compares the split with the frames sent, on the runs across a frame that sends no packet and across frames held behind a last precinct. The dispatcher unit bench's pipeline reset before a frame's first packet.

@@ -67,7 +67,7 @@ Output port
 
 A packet is two header words, high half first, followed by ``ceil(length / 2)`` payload words, where ``length`` is the header's byte count. The first byte of each pair is in ``out_data[15:8]``, and an odd length ends with a zero byte. ``out_valid`` is high on every word of a packet and ``out_sop`` on its first header word. The header fields are those of the chapter *Coding algorithm*, section Segments and packets. Between packets ``out_valid`` stays low for any number of ``out_clk`` periods, or for none. A packet starts only when all of it is in the output FIFO, so it never pauses once started. Only ``rst_n`` or a reset of the core pipeline cuts it short (see Resets).
 
-Packets of one block come in order, segment by segment. Packets of different blocks may come in any order, and interleave only at packet boundaries. A block is identified by its frame bit, precinct and position.
+Packets of one block come in order, segment by segment. Packets of different blocks of a frame may come in any order, and interleave only at packet boundaries. A block is identified by its frame bit, precinct and position. Every packet of a frame leaves before the first packet of the next frame when the frame blanking between them is at least the minimum. With a shorter blanking, which is a framing error, or which follows a receiver reset and is not checked, packets of the two frames can interleave, and the frame bit then changes more than once between them.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -176,9 +176,9 @@ The first frame after ``rst_n`` that sends packets has frame bit 0, and ``FRAMES
 ``CONTROL`` bit 0, core pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline enters reset on the core clock edge after the write to ``CONTROL`` takes effect. The output port then goes to 0 at once. This can happen just after a core edge at which ``out_clk`` rises, so the FPGA may capture the word of that edge either as it was or as 0. A packet that was on the port is cut short, and the FPGA must drop a packet that ends before its length. The receiver keeps running, so frames that arrive meanwhile are counted in ``FRAMES`` and checked for framing errors, and their pixels are discarded.
+The pipeline enters reset on the first core clock edge at which ``out_clk`` falls after the write to ``CONTROL`` takes effect, one or two core cycles after it, and the output port goes to 0 at that edge, as at any change of word. The FPGA then captures 0 at the next rising edge of ``out_clk``. A packet that was on the port is cut short, and the FPGA must drop a packet that ends before its length. The receiver keeps running, so frames that arrive meanwhile are counted in ``FRAMES`` and checked for framing errors, and their pixels are discarded.
 
-The pipeline leaves reset on the core edge after the write that clears the bit takes effect. In its first cycle every unit is idle and waits for a frame start, so pixels of a frame that had started before are discarded to its end. The first frame that is coded is the first whose start leaves the receiver in that cycle or later. At the pads this is every frame whose ``sensor_fval`` rises at or after the 32nd rising edge of ``spi_sclk`` of the clearing write. A frame whose ``sensor_fval`` rises less than 100 ns before that edge may also be coded, whole. Packets lost inside the pipeline do not count for the frame bit: the first frame after the reset that sends packets has the inverse of the frame bit of the last packet header that the output port presented before the reset. Its blocks start from the initial context states.
+The pipeline leaves reset on the core edge after the write that clears the bit takes effect. In its first cycle every unit is idle and waits for a frame start, so pixels of a frame that had started before are discarded to its end. The first frame that is coded is the first whose start leaves the receiver in that cycle or later. At the pads this is every frame whose ``sensor_fval`` rises at or after the 32nd rising edge of ``spi_sclk`` of the clearing write. A frame whose ``sensor_fval`` rises less than 100 ns before that edge may also be coded, whole. Packets lost inside the pipeline or cut on the port do not count for the frame bit. The first frame after the reset that sends packets has the inverse of the frame bit of the last packet that the port sent whole before the reset. Its blocks start from the initial context states.
 
 ``CONTROL`` bit 1, receiver
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -154,7 +154,7 @@ Configuration and status
 Clocks and resets inside the core
 ---------------------------------
 
-``kerikeri_core`` divides ``core_clk`` by two in one flop, reset by the chip reset alone, and sends its output to the ``out_clk`` pad and, as ``out_phase``, to the packer, which updates the output port in the cycle in which ``out_phase`` is 1. The core pipeline reset is the synchronized chip reset and ``CONTROL`` bit 0, combined in a flop so that it releases on a clock edge. ``dispatch`` keeps the frame bit and the bit of the last packet header at the output port (ports ``sent_header`` and ``sent_frame``, from ``out_sop`` and ``out_data[11]``) on the synchronized chip reset alone (port ``chip_reset_n``), and loads the frame bit from the last header's bit in the first cycle after a pipeline reset. The receiver's core-domain reset is the synchronized chip reset and ``CONTROL`` bit 1. Its sensor-domain reset is the raw chip reset or ``CONTROL`` bit 1, released through a ``reset_synchronizer`` on ``sensor_clk``.
+``kerikeri_core`` divides ``core_clk`` by two in one flop, reset by the chip reset alone, and sends its output to the ``out_clk`` pad and, as ``out_phase``, to the packer, which updates the output port in the cycle in which ``out_phase`` is 1. The core pipeline reset is the synchronized chip reset and ``CONTROL`` bit 0, combined in a flop so that it releases on a clock edge. The flop enters reset for ``CONTROL`` bit 0 only on an edge at which ``out_clk`` falls, where the port changes anyway. ``dispatch`` keeps the frame bit and the frame bit of the last packet sent whole on the synchronized chip reset alone (port ``chip_reset_n``), and loads the frame bit from the latter in the first cycle after a pipeline reset. The packer reports each packet, with its frame bit, in the cycle after its last word goes on the port (ports ``sent_packet`` and ``sent_frame``), and a pipeline reset clears the report with the port. The receiver's core-domain reset is the synchronized chip reset and ``CONTROL`` bit 1. Its sensor-domain reset is the raw chip reset or ``CONTROL`` bit 1, released through a ``reset_synchronizer`` on ``sensor_clk``.
 
 The flops fall into four clock groups for the staggered shift. In operation and capture every group takes ``core_clk`` directly. In shift (``test_mode`` and ``scan_en`` both 1) group ``g`` takes it through a ``stagger_delay`` of ``g`` steps. The sensor and SPI domains take ``core_clk`` of group 3 in shift and their own pad clocks otherwise, through a ``clock_mux``. ``lockup_latch`` is the kit latch ``sg13g2_dllrq_1`` with its reset tied off, open while its clock is low.
 
