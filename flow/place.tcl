@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # The timing-driven mode stopped once in its rebuffering pass, on an inverter of lane 0 that drives 14 gates
 # (RSZ-2008, wire step options empty), after its first repair at an overflow of 0.63. Should it stop again, the
 # cells are placed again by congestion alone and repaired after legalization.
-if {[catch {global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)} message]} {
+if {[catch {global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $::env(PLACE_DENSITY)} message]} {
     puts "place: timing-driven placement stopped ($message), placing by congestion alone"
     global_placement -routability_driven -density $::env(PLACE_DENSITY)
 }
@@ -40,6 +40,55 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
+}
+
+# Move each buffer that lies far outside the box of its pins to the centre of those pins.
+# The timing-driven placement keeps the buffers of its first repair, which join no lane group, so the regions
+# push them out of the lane bands, up to 940 um from the pins that they join. Buffers in a chain move in turn,
+# so three rounds let a chain settle.
+set far_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+for {set round 1} {$round <= 3} {incr round} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[$other getInst] != $inst} {
+                    lassign [[$other getInst] getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    set box [$bpin getBBox]
+                    lappend xs [$box xMin]
+                    lappend ys [$box yMin]
+                }
+            }
+        }
+        if {$xs eq {}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set outside_x [expr {max([tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs], 0)}]
+        set outside_y [expr {max([tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys], 0)}]
+        if {$outside_x + $outside_y > $far_limit} {
+            set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs])}]
+            set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys])}]
+            $inst setLocation $centre_x $centre_y
+            incr moved
+        }
+    }
+    puts "place: round $round moved $moved buffers that lay over 20 um outside their pins' box"
 }
 
 # Repair slew, capacitance and fanout.
