@@ -49,7 +49,7 @@ module dispatch_tb;
     logic               packet_ready = 1'b1;
     logic [31:0]        packet_data;
     logic               packet_last;
-    logic               sent_header = 1'b0;
+    logic               sent_packet = 1'b0;
     logic               sent_frame = 1'b0;
     logic               status_drop;
 
@@ -86,7 +86,7 @@ module dispatch_tb;
         .packet_ready       (packet_ready),
         .packet_data        (packet_data),
         .packet_last        (packet_last),
-        .sent_header        (sent_header),
+        .sent_packet        (sent_packet),
         .sent_frame         (sent_frame),
         .status_drop        (status_drop)
     );
@@ -124,12 +124,16 @@ module dispatch_tb;
     int frame_bit_ref [int];
     int reference_latest = 1;
 
-    // output port model: one header every two cycles, in order, after a delay
+    // output port model: packets in closing order after a delay, each on the port for a
+    // few cycles, sent_frame from its header on and a sent_packet pulse after its last word
+    localparam int PACKET_CYCLES = 4;
     int     port_queue_bit [$];
     longint port_queue_time [$];
     int     port_delay = 60;
-    int     port_limit = -1;
-    int     port_busy = 0;
+    int     port_starts = -1;
+    int     port_wholes = -1;
+    int     port_cycles_left = 0;
+    int     port_current_bit = 0;
     int     port_last_bit = 1;
 
     // lane model
@@ -451,22 +455,36 @@ module dispatch_tb;
         end
     end
 
-    // Send the headers of closed blocks and drop packets at the port, out_sop high for two cycles
+    // Send closed blocks and drop packets at the port, one packet at a time
+    // port_starts and port_wholes limit the packets that may start and end, so that a
+    // packet can be held on the port with its last word missing until a reset cuts it.
     always @(negedge clock) begin
-        if (port_busy > 0) begin
-            port_busy--;
-            if (port_busy == 0) begin
-                sent_header <= 1'b0;
+        sent_packet <= 1'b0;
+        if (reset_n && port_cycles_left > 0) begin
+            if (port_cycles_left > 1 || port_wholes != 0) begin
+                port_cycles_left--;
+                if (port_cycles_left == 0) begin
+                    sent_packet <= 1'b1;
+                    if (port_wholes > 0) begin
+                        port_wholes--;
+                    end
+                end
             end
-        end else if (reset_n && port_limit != 0 && port_queue_bit.size() != 0 && port_queue_time[0] <= cycle) begin
-            sent_header <= 1'b1;
-            sent_frame <= 1'(port_queue_bit[0]);
-            port_last_bit = port_queue_bit.pop_front();
+        end else if (reset_n && port_starts != 0 && port_queue_bit.size() != 0 && port_queue_time[0] <= cycle) begin
+            port_current_bit = port_queue_bit.pop_front();
             void'(port_queue_time.pop_front());
-            port_busy = 2;
-            if (port_limit > 0) begin
-                port_limit--;
+            sent_frame <= 1'(port_current_bit);
+            port_cycles_left = PACKET_CYCLES;
+            if (port_starts > 0) begin
+                port_starts--;
             end
+        end
+    end
+
+    // The FPGA takes a packet whole at the edge that samples its pulse
+    always @(posedge clock) begin
+        if (reset_n && sent_packet) begin
+            port_last_bit = int'(sent_frame);
         end
     end
 
@@ -524,15 +542,19 @@ module dispatch_tb;
     endfunction
 
     // Hold the pipeline reset alone, as CONTROL bit 0 does, and clear the model
+    // The reset asserts after the negative edge, so that no pulse of the port model
+    // scheduled at that edge lands inside it.
     task automatic soft_reset(input int cycles);
         @(negedge clock);
+        #(0.5);
         reset_n = 1'b0;
         low_items.delete();
         high_items.delete();
 
-        // Lose the packets not yet sent, and restart the bit from the last header at the port
-        sent_header = 1'b0;
-        port_busy = 0;
+        // Lose the packets not yet sent and the one on the port, and restart the bit from the last whole packet
+        sent_packet = 1'b0;
+        sent_frame = 1'b0;
+        port_cycles_left = 0;
         port_queue_bit.delete();
         port_queue_time.delete();
         reference_latest = port_last_bit;
@@ -704,21 +726,22 @@ module dispatch_tb;
         // The frame bit runs on through a soft reset. From here on one frame runs at a
         // time, so each block belongs to the newest frame whatever its bit, and each
         // test checks the bits of its frame's 16 blocks together.
-        $display("test 7: a soft reset between frames, after every header left the port");
+        $display("test 7: a soft reset between frames, after every packet left the port whole");
         map_by_bit = 0;
         start_frame();
         add_precinct();
         wait_idle(300);
         previous_bit = expected_bit();
-        check(port_queue_bit.size() == 0 && port_last_bit == previous_bit,
-              $sformatf("test 7 starts with header bit %0d at the port, frame bit %0d", port_last_bit, previous_bit));
+        check(port_queue_bit.size() == 0 && port_cycles_left == 0 && port_last_bit == previous_bit,
+              $sformatf("test 7 starts with %0d packets waiting, the last whole packet's bit %0d, frame bit %0d",
+                        port_queue_bit.size() + int'(port_cycles_left != 0), port_last_bit, previous_bit));
         soft_reset(20);
         expect_next_frame(1 - previous_bit, "after the soft reset");
         $display("  frame bit %0d before the soft reset, %0d blocks with frame bit %0d after it",
                  previous_bit, frame_bit_closes[1 - previous_bit], 1 - previous_bit);
 
         // A frame start that only the H row has seen opens no block, so the soft reset
-        // that cuts it leaves the next frame the inverse of the last header at the port
+        // that cuts it leaves the next frame the inverse of the last whole packet
         $display("test 8: a soft reset between the two rows' frame starts");
         begin
             item_t item;
@@ -740,13 +763,13 @@ module dispatch_tb;
         $display("  %0d blocks with frame bit %0d in both rows after the cut frame start",
                  frame_bit_closes[1 - previous_bit], 1 - previous_bit);
 
-        // A soft reset before any header of a frame left: that frame's packets are lost,
-        // so the next frame repeats its bit. This test and the next two start from the
-        // last header at the port, whatever the tests before left.
-        $display("test 9: a soft reset before any header of the frame left the port");
+        // A soft reset before any packet of a frame started: that frame's packets are lost,
+        // so the next frame repeats its bit. This test and the ones after it start from the
+        // last whole packet at the port, whatever the tests before left.
+        $display("test 9: a soft reset before any packet of the frame started at the port");
         previous_bit = port_last_bit;
         reference_latest = previous_bit;
-        port_limit = 0;
+        port_starts = 0;
         frame_bit_closes = '{0, 0};
         start_frame();
         add_precinct();
@@ -756,23 +779,27 @@ module dispatch_tb;
                         frame_bit_closes[1 - previous_bit], 1 - previous_bit, frame_bit_closes[previous_bit], previous_bit,
                         expected_bit(), 1 - previous_bit));
         soft_reset(20);
-        port_limit = -1;
+        port_starts = -1;
         expect_next_frame(1 - previous_bit, "after a reset that lost every packet of the frame");
-        $display("  last header bit %0d, the lost frame and the next both with bit %0d", previous_bit, 1 - previous_bit);
+        $display("  last whole packet's bit %0d, the lost frame and the next both with bit %0d", previous_bit, 1 - previous_bit);
 
-        // The same with one header of the frame at the port
-        $display("test 10: a soft reset after the frame's first header left the port");
+        // The same with the frame's first packet whole and its second cut on the port
+        $display("test 10: a soft reset after the frame's first packet left the port whole");
         previous_bit = port_last_bit;
         reference_latest = previous_bit;
-        port_limit = 1;
+        port_starts = 2;
+        port_wholes = 1;
         start_frame();
         add_precinct();
         wait_idle(300);
-        check(port_last_bit == 1 - previous_bit, $sformatf("the frame's first header has bit %0d", port_last_bit));
+        check(port_last_bit == 1 - previous_bit && port_cycles_left == 1 && port_current_bit == 1 - previous_bit,
+              $sformatf("the frame's first packet left whole with bit %0d, its second is %0s on the port with bit %0d",
+                        port_last_bit, port_cycles_left == 1 ? "held" : "not", port_current_bit));
         soft_reset(20);
-        port_limit = -1;
-        expect_next_frame(previous_bit, "after a reset that sent one header of the frame");
-        $display("  the next frame has bit %0d, the inverse of the header at the port", previous_bit);
+        port_starts = -1;
+        port_wholes = -1;
+        expect_next_frame(previous_bit, "after a reset that let one packet of the frame leave whole");
+        $display("  the next frame has bit %0d, the inverse of the whole packet", previous_bit);
 
         // A frame that opens no block leaves the bit as it is
         $display("test 11: a frame start and abort with no block between two frames");
@@ -783,6 +810,26 @@ module dispatch_tb;
         wait_idle(50);
         expect_next_frame(1 - previous_bit, "after a frame without blocks");
         $display("  %0d blocks with frame bit %0d after the frame without blocks", frame_bit_closes[1 - previous_bit], 1 - previous_bit);
+
+        // A reset that cuts the first packet of a frame after its header left: the FPGA
+        // drops it, so the next frame takes the inverse of the last whole packet and
+        // differs from the frame before the cut one
+        $display("test 12: a soft reset that cuts the frame's first packet on the port");
+        previous_bit = port_last_bit;
+        reference_latest = previous_bit;
+        port_starts = 1;
+        port_wholes = 0;
+        start_frame();
+        add_precinct();
+        wait_idle(300);
+        check(port_last_bit == previous_bit && port_cycles_left == 1 && port_current_bit == 1 - previous_bit && sent_frame == 1'(1 - previous_bit),
+              $sformatf("the frame's first packet is %0s on the port with bit %0d, sent_frame %0d, the last whole packet's bit %0d",
+                        port_cycles_left == 1 ? "held" : "not", port_current_bit, sent_frame, port_last_bit));
+        soft_reset(20);
+        port_starts = -1;
+        port_wholes = -1;
+        expect_next_frame(1 - previous_bit, "after a reset that cut the frame's first packet");
+        $display("  the frame before the cut one has bit %0d, the cut frame and the next bit %0d", previous_bit, 1 - previous_bit);
 
         $display("checks %0d, errors %0d, closes %0d, drops %0d, openings checked %0d", checks, errors, closes, drop_packets, choice_checks);
         if (errors == 0) begin

@@ -19,6 +19,8 @@ module packer_tb;
     logic [15:0]           out_data;
     logic                  out_valid;
     logic                  out_sop;
+    logic                  sent_packet;
+    logic                  sent_frame;
 
     packer #(
         .LANES (LANES)
@@ -33,18 +35,17 @@ module packer_tb;
         .out_phase    (out_phase),
         .out_data     (out_data),
         .out_valid    (out_valid),
-        .out_sop      (out_sop)
+        .out_sop      (out_sop),
+        .sent_packet  (sent_packet),
+        .sent_frame   (sent_frame)
     );
 
     always #(HALF_PERIOD) clock = ~clock;
 
     // Divide the clock as the core does: out_clk falls at the edges that end an out_phase cycle
-    always @(posedge clock or negedge reset_n) begin
-        if (!reset_n) begin
-            out_phase <= 1'b0;
-        end else begin
-            out_phase <= ~out_phase;
-        end
+    // The divider runs on through a pipeline reset, as out_clk does in the chip.
+    always @(posedge clock) begin
+        out_phase <= ~out_phase;
     end
 
     int errors = 0;
@@ -72,6 +73,11 @@ module packer_tb;
     int          ready_low_cycles = 0;
     int          most_used = 0;
 
+    // whole-packet reports
+    int          sent_pulses = 0;
+    int          empty_pulses = 0;
+    int          frame_ones = 0;
+
     task automatic check(input bit condition, input string message);
         checks++;
         if (!condition) begin
@@ -86,7 +92,7 @@ module packer_tb;
     task automatic offer(input int stream, input int length);
         logic [31:0] header;
         logic [7:0]  bytes [];
-        header = {4'(stream), 1'b0, 6'($urandom_range(0, 63)), 1'b1, 6'(length), 4'($urandom_range(0, 15)),
+        header = {4'(stream), 1'($urandom_range(0, 1)), 6'($urandom_range(0, 63)), 1'b1, 6'(length), 4'($urandom_range(0, 15)),
                   10'(offered_packets[stream] % 1024)};
         offered_packets[stream]++;
         offered[stream][offered_tail[stream]] = header;
@@ -189,6 +195,11 @@ module packer_tb;
     logic        phase_before;
     always @(negedge clock) begin
         if (reset_n) begin
+            bit last_word;
+            logic [31:0] last_header;
+            last_word = 0;
+            last_header = '0;
+
             // Outputs may change only at an edge that ends an out_phase cycle
             if (out_data != last_data || out_valid != last_valid || out_sop != last_sop) begin
                 check(phase_before, "output changed at an edge where out_clk does not fall");
@@ -219,9 +230,21 @@ module packer_tb;
                     end
                     packet_halves_left--;
                     if (packet_halves_left == 0) begin
+                        last_word = 1;
+                        last_header = {received[0], received[1]};
                         check_payload();
                     end
                 end
+            end
+
+            // Report a packet once, in the cycle after its last word went on the port, with its frame bit
+            check(sent_packet == last_word, $sformatf("sent_packet %0d %0s", sent_packet,
+                                                      last_word ? "after a packet's last word" : "with no packet ending"));
+            if (last_word) begin
+                check(sent_frame == last_header[27], $sformatf("sent_frame %0d for header %h", sent_frame, last_header));
+                sent_pulses++;
+                empty_pulses += int'(last_header[19:14] == 6'd0);
+                frame_ones += int'(last_header[27]);
             end
             last_data = out_data;
             last_valid = out_valid;
@@ -272,8 +295,36 @@ module packer_tb;
         end
     endtask
 
+    // Reset the packer alone in mid-cycle, as the core pipeline reset does, and empty the bench's queues
+    task automatic pipeline_reset(input int cycles);
+        reset_n = 1'b0;
+        #(0.5);
+        check(!sent_packet && !out_valid && !out_sop && out_data == 16'd0,
+              $sformatf("the reset left sent_packet %0d, out_valid %0d, out_sop %0d, out_data %h",
+                        sent_packet, out_valid, out_sop, out_data));
+        for (int stream = 0; stream < STREAMS; stream++) begin
+            offered_head[stream] = offered_tail[stream];
+            position_in_packet[stream] = 0;
+        end
+        packet_valid = '0;
+        packet_last = '0;
+        accepted.delete();
+        accepted_last_time.delete();
+        accepted_packets = received_packets;
+        current_stream = -1;
+        received.delete();
+        packet_halves_left = 0;
+        last_data = '0;
+        last_valid = 1'b0;
+        last_sop = 1'b0;
+        repeat (cycles) @(negedge clock);
+        check(!sent_packet && !out_valid, "sent_packet or out_valid during the reset");
+        reset_n = 1'b1;
+    endtask
+
     initial begin
         int received_before;
+        int pulses_before;
         for (int stream = 0; stream < STREAMS; stream++) begin
             offered_packets[stream] = 0;
             offered_head[stream] = 0;
@@ -347,9 +398,50 @@ module packer_tb;
         $display("  FIFO reached %0d words, ready low %0d cycles, %0d packets out", most_used, ready_low_cycles,
                  received_packets - received_before);
 
+        // A pipeline reset clears the report of a packet whose last word the FPGA has not yet taken
+        $display("test 5: pipeline resets in the cycle of a report and inside a packet");
+        for (int packet = 0; packet < 4; packet++) begin
+            offer(0, 32);
+            offer(LANES, 0);
+        end
+        do begin
+            @(negedge clock);
+        end while (!sent_packet);
+        #(0.5);
+        pulses_before = sent_pulses;
+        pipeline_reset(10);
+        $display("  reset in the cycle of report %0d: report, port and FIFO cleared", pulses_before);
+
+        // Cut a packet after its header left, with more packets waiting behind it
+        for (int packet = 0; packet < 4; packet++) begin
+            offer(1, 32);
+        end
+        do begin
+            @(negedge clock);
+        end while (!(out_valid && out_sop));
+        repeat (6) @(negedge clock);
+        #(0.5);
+        check(packet_halves_left > 2, $sformatf("the packet had %0d halves left at the reset", packet_halves_left));
+        pulses_before = sent_pulses;
+        pipeline_reset(10);
+
+        // After the resets only new packets come out, each with its own report
+        received_before = received_packets;
+        for (int packet = 0; packet < 6; packet++) begin
+            offer(packet % STREAMS, (packet % 2 == 0) ? 0 : $urandom_range(1, 32));
+        end
+        wait_drained();
+        check(received_packets - received_before == 6, $sformatf("%0d packets out after the resets", received_packets - received_before));
+        check(sent_pulses - pulses_before == 6, $sformatf("%0d reports for 6 packets after the resets", sent_pulses - pulses_before));
+        $display("  no report for the cut packet, %0d packets and reports after the resets", received_packets - received_before);
+
         for (int length = 0; length <= 32; length++) begin
             check(lengths_seen[length] > 0, $sformatf("length %0d never seen", length));
         end
+        check(sent_pulses == received_packets, $sformatf("%0d reports for %0d packets", sent_pulses, received_packets));
+        check(empty_pulses > 0 && frame_ones > 0 && frame_ones < sent_pulses,
+              $sformatf("reports: %0d of zero-length packets, %0d with frame bit 1 of %0d", empty_pulses, frame_ones, sent_pulses));
+        $display("reports %0d, of zero-length packets %0d, with frame bit 1 %0d", sent_pulses, empty_pulses, frame_ones);
         $display("checks %0d, errors %0d, packets %0d", checks, errors, received_packets);
         if (errors == 0) begin
             $display("PASS");
