@@ -78,7 +78,8 @@
       "+test=spi",
       "+test=wrap",
       "+test=no_packet",
-      "+test=held_frames"
+      "+test=held_frames",
+      "+test=cut_first"
     ]
   },
   "spec": "doc/interface.rst",

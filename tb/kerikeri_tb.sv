@@ -61,12 +61,14 @@ module kerikeri_tb;
     localparam int FIELD_CONFIG_START = 11;
     localparam int FIELD_CONFIG_COUNT = 12;
     localparam int FIELD_TAIL = 13;
+    localparam int FIELD_CUT_OFFSET = 14;
     localparam int FLAG_FRAMING = 1;
     localparam int FLAG_DROPS = 2;
     localparam int FLAG_MEASURED = 4;
     localparam int FLAG_MIDFRAME = 8;
     localparam int FLAG_ZERO_LEAD = 16;
     localparam int FLAG_RECEIVER_PULSE = 32;
+    localparam int FLAG_CORE_CUT = 64;
     localparam int ENTRY_PRECINCT = 0;
     localparam int ENTRY_POSITION = 1;
     localparam int ENTRY_ALLOWED = 2;
@@ -454,6 +456,7 @@ module kerikeri_tb;
     bit spi_release_core = 0;
     bit spi_release_receiver = 0;
     bit spi_no_jitter = 0;
+    bit spi_hold_last = 0;
 
     task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read_data);
         logic [31:0] sampled;
@@ -470,6 +473,9 @@ module kerikeri_tb;
         for (int i = 0; i < bits; i++) begin
             spi_mosi = command[31 - i];
             #(SPI_PERIOD / 2.0);
+
+            // Hold the last rising edge while a test places it
+            if (i == 31 && spi_hold_last) wait (!spi_hold_last);
             sampled[31 - i] = spi_miso;
             spi_sclk = 1'b1;
             spi_bit_index = i + 1;
@@ -575,6 +581,57 @@ module kerikeri_tb;
         if (judging && (!rst_n || output_quiet) && out_valid) fail("out_valid is high while the core pipeline is in reset");
     end
 
+    // The port may change only where out_clk falls, also when a soft reset clears it
+    // A change is judged once its time step is over, at the next core edge or the next
+    // change, because out_clk can fall after the port in the same step. rst_n clears the
+    // port at once, so a change while it is low is not judged.
+    realtime last_out_clk_fall = -1.0;
+    realtime port_change_time = 0.0;
+    bit port_change_pending = 0;
+    bit port_change_in_reset = 0;
+    int port_changes = 0;
+
+    always @(negedge out_clk) last_out_clk_fall = $realtime;
+
+    function automatic void judge_port_change();
+        port_change_pending = 0;
+        if (port_change_in_reset) return;
+        port_changes++;
+        if (last_out_clk_fall != port_change_time)
+            fail($sformatf("the output port changed at %0.3f ns, where out_clk does not fall (now out_valid %b, out_sop %b, out_data %04h)",
+                           port_change_time, out_valid, out_sop, out_data));
+    endfunction
+
+    always @(out_data or out_valid or out_sop) begin
+        if (judging) begin
+            if (port_change_pending && port_change_time != $realtime) judge_port_change();
+            if (!port_change_pending) port_change_in_reset = 0;
+            port_change_pending = 1;
+            port_change_time = $realtime;
+            port_change_in_reset = port_change_in_reset || !rst_n;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (port_change_pending && port_change_time != $realtime) judge_port_change();
+    end
+
+    // After a core pipeline reset, the first packet must invert the frame bit of the last whole packet
+    bit header_after_core_reset = 0;
+    int headers_after_core_reset = 0;
+
+    function automatic void check_header_after_core_reset(logic frame_bit);
+        bit whole_since_reset;
+        int last_bit;
+        whole_since_reset = port_count > 0 && port_count <= MAX_PORT_PACKETS && port_chip_reset[port_count - 1] == chip_resets;
+        last_bit = whole_since_reset ? int'(port_header[port_count - 1][27]) : 1;
+        headers_after_core_reset++;
+        if (int'(frame_bit) == last_bit && whole_since_reset)
+            fail($sformatf("the first packet after a core pipeline reset has frame bit %0d, the same as the last whole packet", frame_bit));
+        else if (int'(frame_bit) == last_bit)
+            fail("the first packet after a core pipeline reset has frame bit 1, but no packet came whole since rst_n");
+    endfunction
+
     function automatic void check_out_clk();
         if (last_out_clk_rise >= 0.0) begin
             real period;
@@ -610,6 +667,10 @@ module kerikeri_tb;
             if (!out_sop) begin
                 fail($sformatf("out_valid without out_sop outside a packet (word %04h)", out_data));
                 return;
+            end
+            if (header_after_core_reset) begin
+                header_after_core_reset = 0;
+                check_header_after_core_reset(out_data[11]);
             end
             packet_open = 1;
             packet_words[0] = out_data;
@@ -851,6 +912,7 @@ module kerikeri_tb;
         receiver_in_reset = 0;
         output_quiet = 0;
         drop_packets_seen = 0;
+        header_after_core_reset = 0;
         judging = 1;
         cut_allowed = 0;
     endtask
@@ -894,6 +956,7 @@ module kerikeri_tb;
             core_in_reset = 0;
             output_quiet = 0;
             cut_allowed = 0;
+            header_after_core_reset = 1;
         end
         if (receiver) receiver_in_reset = 0;
     endtask
@@ -1185,10 +1248,84 @@ module kerikeri_tb;
             $display("FIGURE mpixel_per_s %0.3f", measured_time > 0.0 ? measured_pixels / measured_time * 1000.0 : 0.0);
             $display("FIGURE latency_lines %0.3f", worst_latency);
         end
-        note($sformatf("%0d packets, %0d blocks, %0d drop packets, %0d failures", packets_seen, received_count, drop_packets_seen, failures));
+        note($sformatf("%0d packets, %0d blocks, %0d drop packets, %0d port changes, %0d failures", packets_seen, received_count,
+                       drop_packets_seen, port_changes, failures));
         if (failures == 0) $display("BENCH PASS");
         else $display("BENCH FAIL (%0d failures)", failures);
         $finish;
+    endtask
+
+    // Cut a frame's first packet on the port with a core pipeline reset
+    // The write of CONTROL 1 starts in the frame's last line and holds its last SPI edge
+    // until the packet's header is at the port. The edge then goes at the case's offset
+    // from the capture of the packet's last word, so that the cut falls before or after it.
+    int cuts_short = 0;
+    int cuts_whole = 0;
+
+    function automatic bit sends_complete_before(int send);
+        for (int s = 0; s < send; s++) begin
+            if (!send_complete(s)) return 0;
+        end
+        return 1;
+    endfunction
+
+    task automatic cut_first_packet(input int send);
+        int definition;
+        int index;
+        realtime offset;
+        realtime first_capture;
+        realtime last_capture;
+        realtime edge_time;
+        logic [15:0] high_half;
+        logic [31:0] header;
+        string outcome;
+        definition = send_definition[send];
+        offset = real'(field(definition, FIELD_CUT_OFFSET)) / 1000.0;
+
+        wait (send_sending[send] && send_lines_done[send] >= field(definition, FIELD_LINES_SENT) - 1);
+        spi_hold_last = 1;
+        fork
+            begin
+                spi_cut_core = 1;
+                spi_write(REGISTER_CONTROL, 16'd1);
+            end
+            begin
+                // Take the first header that comes after every earlier frame has finished
+                while (!sends_complete_before(send)) @(posedge out_clk);
+                @(posedge out_clk iff (out_valid && out_sop));
+                first_capture = $realtime;
+                high_half = out_data;
+                index = port_count;
+                @(posedge out_clk);
+                header = {high_half, out_data};
+                last_capture = first_capture + real'(1 + (int'(header[19:14]) + 1) / 2) * 2.0 * core_period;
+                edge_time = last_capture + offset;
+                if (spi_bit_index != 31 || edge_time < $realtime + 0.001)
+                    fail($sformatf("frame %0d: the reset write cannot place its last edge %0.3f ns from the first packet's last word",
+                                   send, offset));
+                else
+                    #(edge_time - $realtime);
+                spi_hold_last = 0;
+            end
+        join
+        if (spi_final_edge < edge_time - 0.001 || spi_final_edge > edge_time + 0.001)
+            fail($sformatf("frame %0d: the reset write's last edge came at %0.3f ns, not at %0.3f ns", send, spi_final_edge, edge_time));
+
+        // Judge the first packet whole or cut, as the FPGA took it
+        if (last_capture > edge_time + SOFT_RESET_SETTLE) #(last_capture - $realtime + 1.0);
+        else #(edge_time + SOFT_RESET_SETTLE - $realtime + 1.0);
+        if (port_count > index && index < MAX_PORT_PACKETS && port_header[index] == header) begin
+            port_send[index] = send;
+            cuts_whole++;
+            outcome = "whole";
+        end else begin
+            cuts_short++;
+            outcome = "cut";
+        end
+        note($sformatf("frame %0d: reset write's last edge %0.1f ns from the first packet's last word, header %08h %s",
+                       send, offset, header, outcome));
+        spi_release_core = 1;
+        spi_write(REGISTER_CONTROL, 16'd0);
     endtask
 
     // Runs
@@ -1225,6 +1362,17 @@ module kerikeri_tb;
                         note($sformatf("CONTROL 2 for one transfer in line 0 of frame %0d", send));
                         control_pulse(2'b10);
                         if (send_lines_done[send] != 0) fail("the receiver reset ended after line 0");
+                    end
+                join
+                continue;
+            end
+            if ((field(d, FIELD_FLAGS) & FLAG_CORE_CUT) != 0) begin
+                send = send_count;
+                fork
+                    play(d);
+                    begin
+                        wait (send_count > send);
+                        cut_first_packet(send);
                     end
                 join
                 continue;
@@ -1267,6 +1415,15 @@ module kerikeri_tb;
     task automatic run_held_frames();
         play_all();
         check_counters(STATUS_FRAMING | ((drop_packets_seen > 0) ? STATUS_DROP : 16'd0), "after the held frames");
+    endtask
+
+    // Core pipeline resets that cut the first packet of a frame, each followed by the next frame
+    task automatic run_cut_first();
+        play_all();
+        note($sformatf("%0d first packets cut, %0d whole before the reset, %0d first headers after a core reset",
+                       cuts_short, cuts_whole, headers_after_core_reset));
+        if (cuts_short == 0 || cuts_whole == 0) fail("the resets did not fall both before and after the last word of a first packet");
+        check_counters(16'd0, "after the cut packets");
     endtask
 
     // Short blanking: every block is coded or dropped, then a normal frame is exact
@@ -1726,6 +1883,7 @@ module kerikeri_tb;
             "wrap": run_wrap();
             "no_packet": run_no_packet();
             "held_frames": run_held_frames();
+            "cut_first": run_cut_first();
             default: fail({"unknown test ", test_name});
         endcase
         finish_run();

@@ -39,6 +39,7 @@ MEASURED = 4
 MIDFRAME = 8
 ZERO_LEAD = 16
 RECEIVER_PULSE = 32
+CORE_CUT = 64
 
 # Entry permissions
 CODED = 1
@@ -143,13 +144,20 @@ class Case:
         self.definitions.append(definition)
         return len(self.definitions) - 1
 
-    def again(self, definition, *, frame_blank=MIN_FRAME_BLANK, tail=0):
-        """Add a definition that sends the frame of an earlier one again, with its pixels and expected blocks."""
+    def again(self, definition, *, frame_blank=MIN_FRAME_BLANK, tail=0, flags=None, cut_offset=0):
+        """Add a definition that sends the frame of an earlier one again, with its pixels and expected blocks.
+
+        cut_offset is the time in picoseconds from the capture of the frame's first packet's last
+        word to the last SPI edge of the write that resets the core pipeline, for the flag CORE_CUT.
+        """
         repeated = list(self.definitions[definition])
         repeated[4] = frame_blank
+        if flags is not None:
+            repeated[10] = flags
         repeated[11] = len(self.config)
         repeated[12] = 0
         repeated[13] = tail
+        repeated[14] = cut_offset
         self.definitions.append(repeated)
         return len(self.definitions) - 1
 
@@ -475,6 +483,33 @@ def make_held_frames():
     case.write()
 
 
+def make_cut_first():
+    # Every block of these frames has two segments or more and a first one of 32 bytes, so a
+    # first packet is 18 words long and no block is whole when it is cut
+    case = Case("cut_first")
+    config = Config.default(2)
+    frames_sent = []
+    for seed in (1000, 1001):
+        rows = frames.flat_field(2, 1200, seed=seed)
+        blocks = group_packets(encode_frames([rows], config))
+        if any(len(packets) < 2 or packets[0].length != 32 for packets in blocks.values()):
+            raise RuntimeError("a block of the cut frames is shorter than two segments")
+        frames_sent.append(case.add(rows, config, flags=MEASURED, force=(ADDRESS["lines"],) if seed == 1000 else ()))
+
+    # The reset's last SPI edge in the middle of the first packet, then a frame whole
+    case.again(frames_sent[0], flags=CORE_CUT, cut_offset=-147500)
+    case.again(frames_sent[1])
+
+    # Then in core-clock steps across its last word, each cut frame followed by the next
+    offsets = [7500 * step + 2500 for step in range(-9, 1)]
+    for offset in offsets:
+        case.again(frames_sent[len(case.definitions) % 2], flags=CORE_CUT, cut_offset=offset)
+    case.again(frames_sent[len(case.definitions) % 2])
+    print(f"  resets at {', '.join(f'{offset / 1000:.1f}' for offset in [-147500] + offsets)} ns from the first packet's last word",
+          flush=True)
+    case.write()
+
+
 MAKERS = OrderedDict([
     ("workload", make_workload),
     ("noise", make_noise),
@@ -487,6 +522,7 @@ MAKERS = OrderedDict([
     ("wrap", make_wrap),
     ("no_packet", make_no_packet),
     ("held_frames", make_held_frames),
+    ("cut_first", make_cut_first),
 ])
 
 
