@@ -40,7 +40,7 @@ Unit benches
    * - front end
      - The stabilizer on 32,872 items in seven configurations. Both wavelet levels and the receiver against the model on frame heights 2 to 6, 8 and 13, with aborts, extra lines and back-to-back frames. The receiver with two resets in mid-traffic and a receiver overflow, reached by slowing the core clock to a 60 ns period.
    * - back end
-     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, and a slow drop stream. The frame bit is checked against a model of the output port's headers: a frame that opens no block leaves it as it is, and after a soft reset the next frame takes the inverse of the last header at the port, also when the frame before lost every packet in the reset. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO.
+     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, and a slow drop stream. The frame bit is checked against a model of the output port that reports each packet after its last word: a frame that opens no block leaves it as it is, and after a soft reset the next frame takes the inverse of the last whole packet, also when the frame before lost every packet in the reset or had its first packet cut on the port. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO. Its report of a whole packet must come once per packet, in the cycle after the last word, with the header's frame bit, and a reset in that cycle or inside a packet must clear it.
    * - SPI registers
      - 1,793 checks, from flops at zeros, at ones and at three random states in Verilator, and in Icarus. Every register, short and long transfers, the ``STATUS`` and ``DROPS`` collisions of the chapter *Interface* forced in their exact cycle, saturation of ``DROPS`` and wrap of ``FRAMES``, ``FRAMES`` read while it counts every cycle, ``rst_n`` at each of 40 bits of a transfer and in each core cycle of a write's and a read's crossing, and ``spi_cs_n`` falling from 60 ns before to 20 ns after the rise of ``rst_n``.
    * - chip
@@ -49,7 +49,7 @@ Unit benches
 Chip bench
 ----------
 
-``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its eleven runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. The bench assigns each block to a frame by its precinct, its time and its content, never by its frame bit. It then splits the packet stream at each change of the frame bit, as a decoder that follows the chapter *Coding algorithm* does, and fails unless each part holds the packets of exactly one frame, with frame bit 0 first after ``rst_n``. All eleven pass in ``make test``. The sign-off run that the sections below report ran the first nine.
+``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its twelve runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. The bench assigns each block to a frame by its precinct, its time and its content, never by its frame bit. It then splits the packet stream at each change of the frame bit, as a decoder that follows the chapter *Coding algorithm* does, and fails unless each part holds the packets of exactly one frame, with frame bit 0 first after ``rst_n``. After each release of the core pipeline reset, the first packet must carry the inverse of the frame bit of the last packet that arrived whole. The bench also fails if ``out_data``, ``out_valid`` or ``out_sop`` changes at any time other than a fall of ``out_clk``, also when a soft reset clears them. Only ``rst_n`` may clear them at another time. All twelve pass in ``make test``. The sign-off run that the sections below report ran the first nine.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +91,9 @@ Chip bench
    * - ``held_frames``
      - at ``LINES`` 2 to 6, a frame blanking of 1 to 100 ``sensor_clk`` periods, then two or four frames of one to three pairs without a line, which start while the last precinct is emitted, then a whole frame
      - 2.30 line times
+   * - ``cut_first``
+     - 2-line frames whose first packet a ``CONTROL`` bit 0 pulse cuts on the port, once in its middle and then in 7.5 ns steps of the write's last SPI edge across its last word, each followed by the next frame. Six cuts fall before the last word and five after it
+     - 2.24 line times
 
 The throughput and latency figures are the workload run's. Sign-off's ``goals`` check reads the same figures (100.0 Mpixel/s against at least 100, 3.24 line times against at most 4).
 
@@ -133,7 +136,8 @@ exception                                   where                               
 ==========================================  ==========================================  ==========================================================
 hold multicycle of 1 from ``core_clk`` to   ``flow/constraints/output.sdc``, ``func``   the packer bench fails if an output changes at a core
 the output ports, against ``out_clk``       and ``capture``                             edge at which ``out_clk`` does not fall, and the chip
-                                                                                        bench checks ``out_clk`` at half the core rate
+                                                                                        bench checks ``out_clk`` at half the core rate and
+                                                                                        fails on a port change at any other time
 false paths to scan-flop D, clock-gate      ``flow/constraints/shift.sdc``              the scan shift simulation on the final netlist, with every
 GATE and SRAM inputs in ``shift``                                                       functional input and SRAM output changing at random
 false hold paths to scan-flop SCD pins      ``flow/constraints/test/scan_data.sdc``,    sign-off's equivalence of the final netlist with the RTL
