@@ -40,7 +40,7 @@ Unit benches
    * - front end
      - The stabilizer on 32,872 items in seven configurations. Both wavelet levels and the receiver against the model on frame heights 2 to 6, 8 and 13, with aborts, extra lines and back-to-back frames. The receiver with two resets in mid-traffic and a receiver overflow, reached by slowing the core clock to a 60 ns period.
    * - back end
-     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, and a slow drop stream. The frame bit is checked against a model of the output port that reports each packet after its last word: a frame that opens no block leaves it as it is, and after a soft reset the next frame takes the inverse of the last whole packet, also when the frame before lost every packet in the reset or had its first packet cut on the port. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO. Its report of a whole packet must come once per packet, in the cycle after the last word, with the header's frame bit, and a reset in that cycle or inside a packet must clear it.
+     - At ``LANES`` 4, 6 and 7. The dispatcher's slot choice and ties, drops with every slot in use, successors that start from the initial states, frame aborts with open blocks, and a slow drop stream. Drops of both rows in one cycle must enter the drop queue alternately, the L row first after a reset. The frame bit is checked against a model of the output port that reports each packet after its last word: a frame that opens no block leaves it as it is, and after a soft reset the next frame takes the inverse of the last whole packet, also when the frame before lost every packet in the reset or had its first packet cut on the port. The context store's bursts at every position and half, round robin with every lane requesting, and the scoreboard's wrap. The packer's lengths of 0 to 32 bytes, round robin over every stream, stalls inside packets with whole-packet commit, and a full output FIFO. Its report of a whole packet must come once per packet, in the cycle after the last word, with the header's frame bit, and a reset in that cycle or inside a packet must clear it.
    * - SPI registers
      - 1,793 checks, from flops at zeros, at ones and at three random states in Verilator, and in Icarus. Every register, short and long transfers, the ``STATUS`` and ``DROPS`` collisions of the chapter *Interface* forced in their exact cycle, saturation of ``DROPS`` and wrap of ``FRAMES``, ``FRAMES`` read while it counts every cycle, ``rst_n`` at each of 40 bits of a transfer and in each core cycle of a write's and a read's crossing, and ``spi_cs_n`` falling from 60 ns before to 20 ns after the rise of ``rst_n``.
    * - chip
@@ -110,7 +110,7 @@ Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in co
 - the line buffer's read enable held during writes, which the bench cannot see because the read data of a write cycle is never used,
 - an inverted tap in the group 3 stagger line, which acts only in shift,
 - a lost reset of lane 0's ``slot_first`` flops, which are written before they are read,
-- the dispatcher's drop-queue preference toggling in every cycle, which only reorders drop packets from both rows, and their order is free.
+- the dispatcher's drop-queue preference toggling in every cycle, which only reorders drop packets from both rows. The pads do not show in which cycle both rows dropped, so the chip bench cannot tell the order from a free one, but the dispatcher bench catches it.
 
 Sign-off's ``coverage`` check measured 98.6% of lines (1,901 of 1,928) and 97.3% of branches (863 of 887) over the nine bench runs, against 90% each. The check is part of ``make function``, so CI repeats it. Most of what the bench does not reach is test-mode logic, which the chip bench never enables, and the receiver's overflow, which the pads cannot cause at the specified clocks. Both are covered by the unit benches instead.
 

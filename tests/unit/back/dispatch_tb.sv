@@ -488,6 +488,21 @@ module dispatch_tb;
         end
     end
 
+    // Drops of both rows in one cycle enter the queue alternately, the L row first after a reset
+    bit reference_prefer_high = 0;
+    int dual_drops = 0;
+    always @(negedge clock) begin
+        if (!reset_n) begin
+            reference_prefer_high = 0;
+        end else if (dut.low_drop_valid && dut.high_drop_valid && dut.drop_room) begin
+            check(dut.high_drop_take == reference_prefer_high && dut.low_drop_take == !reference_prefer_high,
+                  $sformatf("both rows drop, the %0s row enters the queue, the rule gives the %0s row",
+                            dut.high_drop_take ? "H" : "L", reference_prefer_high ? "H" : "L"));
+            reference_prefer_high = !reference_prefer_high;
+            dual_drops++;
+        end
+    end
+
     // Count the drop pulses
     always @(negedge clock) begin
         if (reset_n && status_drop) begin
@@ -831,7 +846,9 @@ module dispatch_tb;
         expect_next_frame(1 - previous_bit, "after a reset that cut the frame's first packet");
         $display("  the frame before the cut one has bit %0d, the cut frame and the next bit %0d", previous_bit, 1 - previous_bit);
 
-        $display("checks %0d, errors %0d, closes %0d, drops %0d, openings checked %0d", checks, errors, closes, drop_packets, choice_checks);
+        check(dual_drops > 0, "the rows never dropped in the same cycle");
+        $display("checks %0d, errors %0d, closes %0d, drops %0d (%0d cycles with drops from both rows), openings checked %0d",
+                 checks, errors, closes, drop_packets, dual_drops, choice_checks);
         if (errors == 0) begin
             $display("PASS");
         end else begin
