@@ -107,14 +107,14 @@ Minimum lengths
 reset                  minimum                     derived from
 =====================  ==========================  ===========================================================================
 ``rst_n`` low          100 ns                      the reset pulse of the kit's flops (at most 4.2 ns), with margin
-``CONTROL`` bit 0      one core cycle (7.5 ns)     one cycle of the flop that combines it with the chip reset
+``CONTROL`` bit 0      two core cycles (15 ns)     the flop that combines it with the chip reset sets only where ``out_clk`` falls
 ``CONTROL`` bit 1      one core cycle (7.5 ns)     one cycle of overlap of both sides of the crossing FIFO
 ``spi_cs_n`` high      100 ns between transfers    the four core cycles (30 ns) of a write's crossing, with margin
 =====================  ==========================  ===========================================================================
 
 Every register of the chip takes its reset asynchronously, and each reset synchronizer asserts its output at once. A synchronizer's two flops only delay the release, by two edges of its own clock (``core_clk`` for the core, ``sensor_clk`` for the receiver's sensor side). No clock therefore has to run while ``rst_n`` is low, and the length of ``rst_n`` has to cover only the reset pulse of a flop. The kit's flops need at most 4.2 ns of pulse on their reset pin at the slow corner, at the slowest input edge that the electrical limits allow (2.5 ns). The specification sets 100 ns, more than twenty times that, so that the edges of the pad and of the reset net cannot swallow the pulse. The bench applies exactly 100 ns.
 
-``CONTROL`` bit 0 passes through one flop on ``core_clk`` that combines it with the synchronized chip reset, and that flop resets every register of the core pipeline at once. The pipeline has no handshake with a unit outside it: the receiver's stream into it has no back pressure, the registers are static while it runs, and its status events are single-cycle pulses. One core cycle of the bit therefore clears the pipeline whole. ``CONTROL`` bit 1 resets the receiver's sensor side through its synchronizer at once and its core side one core cycle later, so one core cycle of the bit puts both sides of the crossing FIFO, with their pointer synchronizers, into reset together.
+``CONTROL`` bit 0 passes through one flop on ``core_clk`` that combines it with the synchronized chip reset, and that flop resets every register of the core pipeline at once. The pipeline has no handshake with a unit outside it: the receiver's stream into it has no back pressure, the registers are static while it runs, and its status events are single-cycle pulses. Since the flop sets only at an edge where ``out_clk`` falls, two core cycles of the bit clear the pipeline whole. ``CONTROL`` bit 1 resets the receiver's sensor side through its synchronizer at once and its core side one core cycle later, so one core cycle of the bit puts both sides of the crossing FIFO, with their pointer synchronizers, into reset together.
 
 A write that sets a ``CONTROL`` bit and the write that clears it are at least 1.7 us apart at 20 MHz (31 bit periods, the 100 ns between transfers and two half periods), far more than one core cycle. The bench holds each soft reset for exactly one transfer.
 

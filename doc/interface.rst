@@ -152,7 +152,7 @@ Four resets act on the chip. ``rst_n`` asserts every register of every clock dom
      - 100 ns
    * - ``CONTROL`` bit 0
      - The core pipeline: the stabilizer, the wavelet, the dispatcher, the context store, the lanes, and the packer with its output FIFO. Packets not yet sent are lost and the output port goes to 0. The register file, the receiver, ``out_clk`` and the frame bit run on.
-     - one core cycle
+     - two core cycles
    * - ``CONTROL`` bit 1
      - The receiver in both clock domains, its crossing FIFO included. Everything else runs on.
      - one core cycle
