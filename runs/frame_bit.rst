@@ -110,3 +110,18 @@ the box of the pins that they join (worst 941 um, 204 mm in all).
 
 The third was adopted (commit 8848e9e). With its repairs virtual the placer leaves no buffer far from its pins, and
 the move found none. Repair and tree buffers are added after the regions are dropped, as before.
+
+Route and ECO rounds
+--------------------
+
+The route stage ended with no marker after its two antenna rounds, at -3.52 ns on the output ports (their forwarded
+clock mixes both corners in the stage's session) and a hold of -0.36 ns. The first ECO round read -0.91 ns on
+``core_clk`` at the context store's ``write_word[1]`` (TNS -2.50 ns) and +0.05 ns of hold. The second round's first
+pass repaired func from -1.48 ns to -0.29 ns on its scaled extraction. Its worst endpoints, the context store's
+``context_read_valid`` and ``context_word`` and lane 5's ``info_used``, were left without a clock buffer, since each
+one's hold (0.37 to 0.45 ns) was under the delay that the buffer needed plus the hold margin:
+
+.. code-block:: text
+
+   eco: u_core.u_context_store.context_read_valid[4]$_DFF_PN0_/D at -0.291 ns left, launch 0.213 ns after capture, 1.304 ns on its own paths, hold 0.448
+   eco: u_core.u_lane[5].u_coder_lane.u_buffer.info_used[0]$_DFF_PN0_/D at -0.276 ns left, launch 1.392 ns after capture, 0.922 ns on its own paths, hold 0.372

@@ -4,7 +4,7 @@ The Kerikeri-Codec is a noise-adaptive raw image compressor for scientific and m
 
 ![routed layout with seal ring and fill: SRAMs yellow, pad ring around the core](runs/layout.png)
 
-This is **release 1.0** with the closure work since. The RTL is frozen, and the outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. The table gives each target against the latest whole run: the flow of commit 4722c91, then `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, beside each other on its database. That flow gives the global router a view of the SRAMs of its own and holds the chain heads' links to a wider hold margin (`runs/global_route_model.rst`); its stages from the global route to the first ECO round have the inputs of those that the flow of commit 6fd3dc1 made, and were kept from that run, and it ran the second ECO round and the GDS. The commits after it change the records and a comment in the second ECO round's script; with that comment, the flow of commit 972ee37 rebuilt the round's database, DEF and netlist byte for byte and kept the GDS, and the flow of commit 9f4c494, run from the tree stage in a build folder of its own, rebuilt every later stage's database byte for byte and the GDS with only its dates changed. The run's verdict was SIGNOFF PASS: every check passed. Of the own checks the floorplan check fails, on utilization (62.7% against 54% within 4 points), so the design is signed off by the sign-off command with that target of the specification unmet. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
+This is **release 1.0** with the closure work since and one change of the RTL after it, which makes the packet header's frame bit differ between any two frames that send packets (`runs/frame_bit.rst`). **The chip is not signed off.** Two targets of the specification are missed: about 31,000 placed cells, where the layout places about 77,000, and 54% utilization, where it reaches about 63%. The table gives each target against the last whole sign-off run, on the flow of commit 4722c91, whose RTL is that before the frame bit's mend: `signoff run signoff/kerikeri.toml -j 12 -D stage=eco_modes --record` and `make signoff-scripts`, the pair that `make signoff` runs, gave every check a pass there under the limits of that time, which planned 62,000 cells. The layout of the present RTL and flow (commit 8848e9e) is in `runs/frame_bit.rst`, with the figures that it has reached. The outline of RTL freeze, a core of 1,558 x 2,493 um in a die of 2,259 x 3,194 um, is a goal of the limits. Release 1.0's run is in `runs/release.rst`, and `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -26,14 +26,16 @@ This is **release 1.0** with the closure work since. The RTL is frozen, and the 
 | scan chains | eight, full scan | 8 chains of 1,500 to 1,687 flops between head and tail; the shift simulation on the final netlist passes, and its three faulty runs fail | `make signoff-scripts` |
 | SRAM macros, grid, placement | ten SRAMs, every supply pin on the grid | pass | sign-off `macros`, `grid` and `placement` |
 | core outline | portrait near 1.6:1 at 54% | 1,559 x 2,491 um (1.60:1), 54% at the floorplan, 62.7% (fails the floorplan check's band of 4 points) on the signed database | `make signoff-scripts` |
+| size | about 31,000 placed cells, ten SRAMs | 52,846 synthesized cells without buffers and ties (sign-off allows 46,500) at commit 3ef2c92, and 76,481 placed cells at the global route of the flow of commit 8848e9e, with ten SRAMs; a miss | sign-off `size` |
 
 Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | figure and cause |
 | --- | --- |
+| `kerikeri:size` | 52,846 synthesized cells without buffers and ties against at most 46,500 (1.5 times the specification's 31,000), 105,972 with them, and 76,481 placed cells at the global route (flow of commit 8848e9e); `LANES` 6 is the smallest count that carries 100 Mpixel/s with no block dropped, and the six lanes alone hold about 30,000 synthesized cells, mostly in their two 32-byte segment buffers and 29 contexts of flops (`runs/trial_netlist.rst`) |
 | `kerikeri-utilization` | 62.7% on the signed database (1.523 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
-What is closed since release 1.0, on sign-off's figures: every setup, hold, recovery and removal miss in every mode, by a twin clock gate on each side of the lane column, by the second ECO round, which repairs func, capture and shift in turn on the extraction scaled as sign-off reads it and delays the scan data pins alone, and by a clock buffer at the capture register of each endpoint that sizing leaves under 0.1 ns (func setup from -1.35 ns on 487 endpoints to +0.100 ns, capture recovery from -1.89 ns to +0.214 ns); the clock-pin slew, from 927 ps on 178 pins to 90.0 ps with none over, by dummy loads beside their drivers, spread tree nets split and long branches repeated; every SRAM pin's slew and capacitance; routing, with the shorts across the SRAM pairs; LVS; DRC with the kit's decks; the antenna nets; the slew and capacitance of every net, by guiding a net that the second ECO round's global route leads far round an SRAM over its pins' box; the shift port skew, from 11.9 ns to 0.92 ns, with the stagger groups read as clocks generated at their delay lines (`runs/group_clocks.rst`); and the overflow of the first global route, 690 units in the flow of commit 6c67f4f and none now. The global router takes each Metal4 obstruction of a macro's view as a Metal5 obstruction too, so that it found no way across a turned SRAM, while the detailed route crosses them on Metal5. The global-route stage therefore reads the SRAMs from a view of its own, with their Metal4 obstructions drawn into the block and widened by Metal4's spacing, with no reserve on Metal4 and up to 50 rounds; its first global route and every reroute have no overflow, no guide crosses an SRAM on Metal4, and the detailed route ends with no marker in 55 minutes (flow of 6c67f4f: 7 markers, 38 minutes), with 0.016 mm2 less cell area. The second ECO round sizes to a 0.1 ns setup margin in up to two passes, and holds each chain head's link to its first flop to a hold margin one delay cell wider than the other scan data pins', without which the scan shift simulation lost chain 6's bit at its head (`runs/global_route_model.rst`). What is open: utilization (`runs/tree_loads.rst`); and a later pass of the second ECO round starts only on a setup or hold miss in func, not on a slew miss alone.
+The layout is closed as follows. During global placement each lane's cells are fenced into the band beside its own SRAM, and the placer's timing-driven repairs stay virtual, so that its buffers are placed after the fences are dropped, beside their pins (`runs/lane_regions.rst`, `runs/frame_bit.rst`). A clock gate whose registers lie both west and east of the lane column gets a twin on the far side (`runs/wire_estimate.rst`), and dummy loads beside their drivers, spread tree nets split and long branches repeated keep the clock-pin slew under the limit (`runs/tree_loads.rst`). The global-route stage reads the SRAMs from a view of its own, with their Metal4 obstructions widened by Metal4's spacing, so that no guide crosses an SRAM on Metal4 and the route has no overflow (`runs/global_route_model.rst`). The first ECO round repairs the extracted routed database in the functional mode. The second repairs func, capture and shift in turn on the extraction scaled as sign-off reads it, sizes to a 0.1 ns setup margin in up to two passes, delays the scan data pins alone, and holds each chain head's link to its first flop to a hold margin one delay cell wider than the other scan data pins' (`runs/eco_modes.rst`). The shift port skew is read with the stagger groups as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: size and utilization (`runs/tree_loads.rst`), packets of two frames that interleave when the frame blanking is under the minimum (`runs/frame_bit.rst`), and a later pass of the second ECO round, which starts only on a setup or hold miss in func, not on a slew miss alone.
 
 ## Documents
 
