@@ -32,7 +32,7 @@ Every miss stands in `signoff/pending` with its figure and cause:
 
 | row | figure and cause |
 | --- | --- |
-| `kerikeri:size` | 52,846 synthesized cells without buffers and ties against at most 46,500 (1.5 times the specification's 31,000), 105,972 with them, and 76,481 placed cells at the global route (flow of commit 8848e9e); `LANES` 6 is the smallest count that carries 100 Mpixel/s with no block dropped, and the six lanes alone hold about 30,000 synthesized cells, mostly in their two 32-byte segment buffers and 29 contexts of flops (`runs/trial_netlist.rst`) |
+| `kerikeri:size` | 52,846 synthesized cells without buffers and ties against at most 46,500 (1.5 times the specification's 31,000), 105,940 with them, and 76,481 placed cells at the global route (flow of commit 8848e9e); `LANES` 6 is the smallest count that carries 100 Mpixel/s with no block dropped, and the six lanes alone hold about 30,000 synthesized cells, mostly in their two 32-byte segment buffers and 29 contexts of flops (`runs/trial_netlist.rst`) |
 | `kerikeri-utilization` | 62.7% on the signed database (1.523 mm2 of cells and 0.910 mm2 of SRAMs in a core of 3.882 mm2) against 54% within 4 points; the band allows the cells 1.342 mm2, 13% over the synthesized 1.189 mm2, and the scan flops alone take 0.814 mm2; nets split at 1,000 um (-0.058 mm2 at global route) and small clock trees driven from their root buffer (-0.038 mm2 at the tree stage) are adopted, sg13g2_buf_4 leaf buffers (-0.024 mm2) were not, for hold -0.46 ns and clock-pin slew 0.812 ns at the tree stage (runs/tree_loads.rst) |
 
 The layout is closed as follows. During global placement each lane's cells are fenced into the band beside its own SRAM, and the placer's timing-driven repairs stay virtual, so that its buffers are placed after the fences are dropped, beside their pins (`runs/lane_regions.rst`, `runs/frame_bit.rst`). A clock gate whose registers lie both west and east of the lane column gets a twin on the far side (`runs/wire_estimate.rst`), and dummy loads beside their drivers, spread tree nets split and long branches repeated keep the clock-pin slew under the limit (`runs/tree_loads.rst`). The global-route stage reads the SRAMs from a view of its own, with their Metal4 obstructions widened by Metal4's spacing, so that no guide crosses an SRAM on Metal4 and the route has no overflow (`runs/global_route_model.rst`). The first ECO round repairs the extracted routed database in the functional mode. The second repairs func, capture and shift in turn on the extraction scaled as sign-off reads it, sizes to a 0.1 ns setup margin in up to two passes, delays the scan data pins alone, and holds each chain head's link to its first flop to a hold margin one delay cell wider than the other scan data pins' (`runs/eco_modes.rst`). The shift port skew is read with the stagger groups as clocks generated at their delay lines (`runs/group_clocks.rst`). What is open: size and utilization (`runs/tree_loads.rst`), packets of two frames that interleave when the frame blanking is under the minimum (`runs/frame_bit.rst`), and a later pass of the second ECO round, which starts only on a setup or hold miss in func, not on a slew miss alone.
