@@ -151,6 +151,8 @@ ECO_HEAD_HOLD_MARGIN = 0.6
 # setup slack of u_core.u_context_store.write_word[4] from +0.06 to -0.04 ns on the route view's layout, an endpoint
 # whose hold left no room for the useful skew below (runs/global_route_model.rst)
 ECO_SETUP_MARGIN = 0.1
+# The output slew over which the setup ECO buffers a cell on a path under ECO_SETUP_MARGIN (flow/eco_setup.tcl)
+ECO_SETUP_SLEW = 0.4
 # Passes of the second round's repair and route (flow/eco_modes.sh): a later pass runs only where the route before it
 # left setup or hold under 0 in func on its own extraction
 ECO_PASSES = 2

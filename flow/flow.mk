@@ -26,7 +26,8 @@ ECO_DB = $(ECO_DIR)/$(DESIGN_TOP).odb
 ECO_GDS = $(ECO_DIR)/$(DESIGN_TOP).gds
 ECO_MODES_DIR = $(FLOW_BUILD)/eco_modes
 ECO_MODES_DB = $(ECO_MODES_DIR)/$(DESIGN_TOP).odb
-SIGNED_DIR = $(ECO_MODES_DIR)
+ECO_SETUP_DIR = $(FLOW_BUILD)/eco_setup
+SIGNED_DIR = $(ECO_SETUP_DIR)
 SIGNED_DB = $(SIGNED_DIR)/$(DESIGN_TOP).odb
 SIGNED_GDS = $(SIGNED_DIR)/$(DESIGN_TOP).gds
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
@@ -36,7 +37,7 @@ MODE_SDCS = $(wildcard flow/constraints/*.sdc)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # The route and ECO stages take ROUTE_CORES threads, also where NUM_CORES is given on the command line; 'private'
 # keeps the stages before them at NUM_CORES
-$(FINAL_DIR)/stage.hash $(ECO_DIR)/stage.hash $(ECO_MODES_DIR)/stage.hash: private override NUM_CORES = $(ROUTE_CORES)
+$(FINAL_DIR)/stage.hash $(ECO_DIR)/stage.hash $(ECO_MODES_DIR)/stage.hash $(ECO_SETUP_DIR)/stage.hash: private override NUM_CORES = $(ROUTE_CORES)
 
 # Settings that each stage reads, passed to the tools by name
 SYNTH_SETTINGS = DESIGN_JSON DESIGN_TOP SLOW_LIBS ABC_SCRIPT ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF ADDER_MAP DONT_USE \
@@ -60,7 +61,7 @@ ECO_MODES_SETTINGS = $(ECO_SETTINGS) SHIFT_SDC RC_SCALE ECO_MODES ECO_SLEW_MARGI
 GDS_SETTINGS = DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR SRAM_DIR MACROS
 settings = $(foreach name,$(1),$(name)='$($(name))')
 
-.PHONY: synth floorplan place scan cts grt route eco eco-modes gds eco-gds ci-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco eco-modes eco-setup gds eco-gds ci-flow FORCE
 
 synth: $(SYNTH_DIR)/stage.hash
 floorplan: $(FLOORPLAN_DIR)/stage.hash
@@ -71,8 +72,9 @@ grt: $(GRT_DIR)/stage.hash
 route: $(FINAL_DIR)/stage.hash
 eco: $(ECO_DIR)/stage.hash
 eco-modes: $(ECO_MODES_DIR)/stage.hash
+eco-setup: $(ECO_SETUP_DIR)/stage.hash
 gds: $(FINAL_DIR)/gds/stage.hash
-eco-gds: $(ECO_MODES_DIR)/gds/stage.hash
+eco-gds: $(SIGNED_DIR)/gds/stage.hash
 
 # Synthesis
 $(SYNTH_DIR)/stage.hash: FORCE
@@ -147,13 +149,22 @@ $(ECO_MODES_DIR)/stage.hash: $(ECO_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(ECO_MODES_SETTINGS))" \
 	    flow/stage.sh eco-modes $(ECO_MODES_DIR) -- flow/eco_modes.sh
 
-# Stream, seal ring and fill of the second ECO round's database, which is signed off, and the layout picture
-$(ECO_MODES_DIR)/gds/stage.hash: $(ECO_MODES_DIR)/stage.hash FORCE
-	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(ECO_MODES_DIR) FINAL_DEF=$(ECO_MODES_DIR)/$(DESIGN_TOP).def \
-	    FINAL_GDS=$(ECO_MODES_DIR)/$(DESIGN_TOP).gds PICTURE=runs/layout.png \
-	    STAGE_INPUTS="$(ECO_MODES_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
+# Setup ECO on the second round's extracted wires: buffer the slow drivers on the paths under the setup margin,
+# size, repair hold and route what changed
+$(ECO_SETUP_DIR)/stage.hash: $(ECO_MODES_DIR)/stage.hash FORCE
+	@env $(call settings,$(ECO_MODES_SETTINGS) ECO_SETUP_SLEW) STAGE_DIR=$(ECO_SETUP_DIR) ECO_DB=$(ECO_MODES_DB) \
+	    ECO_SPEF=$(ECO_MODES_DIR)/$(DESIGN_TOP).spef \
+	    STAGE_INPUTS="$(ECO_MODES_DB) $(ECO_MODES_DIR)/$(DESIGN_TOP).spef flow/setup.tcl flow/eco_setup.sh flow/eco_clock.tcl flow/eco_setup.tcl flow/eco_route.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_SETTINGS="$(call settings,$(ECO_MODES_SETTINGS) ECO_SETUP_SLEW)" \
+	    flow/stage.sh eco-setup $(ECO_SETUP_DIR) -- flow/eco_setup.sh
+
+# Stream, seal ring and fill of the setup ECO's database, which is signed off, and the layout picture
+$(SIGNED_DIR)/gds/stage.hash: $(SIGNED_DIR)/stage.hash FORCE
+	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(SIGNED_DIR) FINAL_DEF=$(SIGNED_DIR)/$(DESIGN_TOP).def \
+	    FINAL_GDS=$(SIGNED_GDS) PICTURE=runs/layout.png \
+	    STAGE_INPUTS="$(SIGNED_DIR)/$(DESIGN_TOP).def flow/gds.sh flow/stream.py flow/activ_fill.py flow/metal_fill.py flow/fill_merge.py flow/picture.py" \
 	    STAGE_SETTINGS="$(call settings,$(GDS_SETTINGS))" \
-	    flow/stage.sh gds $(ECO_MODES_DIR)/gds -- flow/gds.sh
+	    flow/stage.sh gds $(SIGNED_DIR)/gds -- flow/gds.sh
 
 # Stream, seal ring and density fill of the routed database
 $(FINAL_DIR)/gds/stage.hash: $(FINAL_DIR)/stage.hash FORCE
