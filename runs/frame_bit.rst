@@ -125,3 +125,13 @@ one's hold (0.37 to 0.45 ns) was under the delay that the buffer needed plus the
 
    eco: u_core.u_context_store.context_read_valid[4]$_DFF_PN0_/D at -0.291 ns left, launch 0.213 ns after capture, 1.304 ns on its own paths, hold 0.448
    eco: u_core.u_lane[5].u_coder_lane.u_buffer.info_used[0]$_DFF_PN0_/D at -0.276 ns left, launch 1.392 ns after capture, 0.922 ns on its own paths, hold 0.372
+
+Its first pass routed at -0.56 ns and its second, after the same repair, at -0.27 ns, with +0.08 ns of hold, on
+the scaled extraction of each pass. The second round repairs setup by sizing alone, and the cells that cost the time
+have no stronger size in the kit: on the context store's round robin an ``sg13g2_a22oi_1`` drove 0.08 pF of routed
+wire at a 1.13 ns slew (1.26 ns of delay) and an ``sg13g2_o21ai_1`` 0.08 pF at 1.24 ns.
+
+A setup ECO stage now follows the second round (``flow/eco_setup.sh``, ``flow/eco_setup.tcl``, commit e5b3942). On
+the second round's routed database and scaled extraction it puts a buffer beside each cell whose output slew is over
+0.4 ns on a path under the 0.1 ns setup margin, sizes, repairs hold in func and routes the changes. Tried on the first
+pass's routed database before its route, it put 13 buffers and read +0.12 ns of setup and +0.10 ns of hold.

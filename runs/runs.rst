@@ -788,7 +788,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 2.433 mm2, 63%
      - global_route_model.rst
    * - signoff
-     - that database, every check; the signed layout [38]
+     - that database, every check; signed layout of the RTL before the frame bit's mend [38]
      - +0.101
      - +0.101
      - 0.00
@@ -797,6 +797,117 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.523 mm2 cells, 62.7%
      - global_route_model.rst, signoff.csv
+   * - place
+     - frame bit mended (commit 3ef2c92), placer's first repair kept at an overflow of 0.63
+     - -11.05
+     - -11.05
+     - -4,310.1
+     - -0.44
+     - 
+     - 
+     - 2.231 mm2, 57%
+     - frame_bit.rst
+   * - cts
+     - the same
+     - -4.08 [7]
+     - -3.34
+     - not read
+     - not read
+     - 
+     - 
+     - 2.387 mm2, 61%
+     - frame_bit.rst
+   * - grt
+     - the same, stopped in its repair
+     - not read
+     - not read
+     - not read
+     - not read
+     - 201
+     - 
+     - 
+     - frame_bit.rst
+   * - place
+     - buffers over 20 um outside their pins' box moved to the pins' centre
+     - -8.49
+     - -8.49
+     - -2,791.3
+     - -0.50
+     - 
+     - 
+     - 2.220 mm2, 57%
+     - frame_bit.rst
+   * - cts
+     - the same
+     - -4.08 [7]
+     - -3.56
+     - not read
+     - not read
+     - 
+     - 
+     - 
+     - frame_bit.rst
+   * - place
+     - the placer's repairs kept virtual, and the same move (commit 8848e9e)
+     - -4.68
+     - -4.68
+     - -1,477.9
+     - -0.46
+     - 
+     - 
+     - 2.207 mm2, 57%
+     - frame_bit.rst
+   * - cts
+     - the same
+     - -3.81 [7]
+     - -1.37
+     - not read
+     - not read
+     - 
+     - 
+     - 2.386 mm2, 61%
+     - frame_bit.rst
+   * - grt
+     - the same
+     - -1.10 [16]
+     - -1.10
+     - -35.76
+     - -0.80 [16]
+     - 0
+     - 
+     - 2.426 mm2, 62%
+     - frame_bit.rst
+   * - route
+     - the same
+     - -3.52 [34]
+     - not read
+     - -53.69
+     - -0.36 [34]
+     - 
+     - 0
+     - 2.427 mm2, 62%
+     - frame_bit.rst
+   * - eco
+     - the same, first round
+     - -0.91 [34]
+     - -0.91
+     - -2.50
+     - +0.05 [34]
+     - 
+     - 0
+     - 2.433 mm2, 63%
+     - frame_bit.rst
+   * - eco
+     - the same, second round, two passes
+     - -0.27 [34]
+     - -0.27
+     - not read
+     - +0.08 [34]
+     - 
+     - 0
+     - 2.453 mm2, 63%
+     - frame_bit.rst
+
 [1] A lockup latch's D input in the functional mode.
 
 [2] Router markers after rounds 0, 1 and 2.
