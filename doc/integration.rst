@@ -165,7 +165,7 @@ chain  group  scan input          scan output      flops   group share
 Views
 -----
 
-``make handoff`` builds the views from the signed database into ``build/handoff``, after the flow has run to its GDS, and then reads them back. The signed database is the second ECO round's (``build/flow/eco_modes``), which repairs the routed database in every mode and routes only what it changed.
+``make handoff`` builds the views from the signed database into ``build/handoff``, after the flow has run to its GDS, and then reads them back. The signed database is the setup ECO's (``build/flow/eco_setup``), which follows the second ECO round, buffers the slow drivers on the paths under the setup margin and routes only what it changed.
 
 =========  ================================  ========================================================================================
 view       files                             contents

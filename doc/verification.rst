@@ -10,9 +10,9 @@ run                          what it is
 ===========================  ===========================================================================================
 ``make test``                the model's tests, the unit benches, the chip bench and the four-state check on the frozen
                              RTL. CI runs it with every change, and its figures repeat exactly from run to run
-sign-off run                 ``signoff run`` on the signed database, the second ECO round's, and its GDS, every check,
-                             every mode, three corners. Its record is *Second ECO round: every mode, on sign-off's
-                             corner RC*, section *Sign-off of the signed database*
+sign-off run                 ``signoff run`` on the signed database, the setup ECO's, and its GDS, every check,
+                             every mode, three corners. Its record is *Frame bit, and the placement of the placer's
+                             repair buffers*, section *Sign-off*
 own checks                   ``make signoff-scripts`` on the same signed database and its extraction
 CI function checks           ``make function``: sign-off's bench, mutant and coverage checks on the RTL, run in CI
 ===========================  ===========================================================================================

@@ -59,6 +59,6 @@ The build needs the tools installed on this machine: Yosys with `read_slang`, Op
 | `make grt-trials` | global-route trials and probes on the tree-stage database (the kit's SRAM views and the route view, copies of a view with some of its shapes, single obstruction bars, a map of the vertical use), and the signed database's Metal5 wires over three SRAMs, in `build/grt_trials` (`runs/global_route_model.rst`); not part of the flow or of CI; about 20 minutes, with the trials side by side on 2 threads each |
 | `make handoff` | GDS, LEF, Liberty and SPEF of the slow, typical and fast corners, netlist and the constraints of every mode, in `build/handoff`, then reads them back |
 
-The stages from synthesis to the signed GDS take about 1 hour 45 minutes on a clean build folder with nothing else running, as the last runs timed them: about 20 minutes to the global route on 8 threads (`NUM_CORES`), of which 3 for the global route, then the route (28 minutes with its two antenna rounds) and the two ECO rounds (9 minutes, and 36 minutes in two passes) on 14 threads (`ROUTE_CORES`), and 6 minutes for the GDS; beside other runs the route took 55 minutes. The signed database is the second ECO round's (`flow/eco_modes.sh`, `runs/eco_modes.rst`): the first round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, and the second repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, then routes only what changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
+The stages from synthesis to the signed GDS took about 3 hours 45 minutes in the flow of this layout, run beside other jobs: synthesis 2 minutes, placement 6, scan 1, the tree stage 15 and the global route 17 minutes on 8 threads (`NUM_CORES`), then the route (49 minutes with its two antenna rounds), the first ECO round (18 minutes), the second (89 minutes in two passes) and the setup ECO (17 minutes) on 14 threads (`ROUTE_CORES`), and 10 minutes for the GDS. The signed database is the setup ECO's (`flow/eco_setup.sh`). The first ECO round (`flow/eco.tcl`) repairs the extracted routed database in the functional mode, the second (`flow/eco_modes.sh`, `runs/eco_modes.rst`) repairs func, capture and shift in turn on the first round's extraction scaled to sign-off's corner capacitance, and the setup ECO buffers the slow drivers on the paths that the second leaves under its setup margin (`runs/frame_bit.rst`). Each routes only what it changed. The sign-off run takes about an hour with 12 cores (`-j 12`); its DRC and LVS steps need most of the memory. Pass `SIGNOFF_FLAGS=--record` to `make signoff` to renew `runs/signoff.csv`. `make signoff` ends with a failure while an own check fails.
 
 `build/` may be a link to a folder outside the checkout.
