@@ -135,3 +135,63 @@ A setup ECO stage now follows the second round (``flow/eco_setup.sh``, ``flow/ec
 the second round's routed database and scaled extraction it puts a buffer beside each cell whose output slew is over
 0.4 ns on a path under the 0.1 ns setup margin, sizes, repairs hold in func and routes the changes. Tried on the first
 pass's routed database before its route, it put 13 buffers and read +0.12 ns of setup and +0.10 ns of hold.
+Its route, of 7 buffers and the cells that sizing changed, ended with no marker, at +0.12 ns of setup and +0.06 ns of
+hold on its own scaled extraction.
+
+Sign-off
+--------
+
+``signoff run signoff/kerikeri.toml -j 12 -D stage=eco_setup --record`` and ``make signoff-scripts`` ran side by side
+on the setup ECO's database and GDS (89 minutes, DRC the longest step):
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 265 s
+   FAIL  electrical   7 of 28 items passed, 252 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_stagger_delay_1.u_delay[11].u_cell/X 488.7 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 3 pins over; worst clkbuf_0__091844_/X 16 (at most 8), clkbuf_0__091847_/X 16 (at most 8)
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 7.2207e+06 (at most 7.216e+06)
+   SIGNOFF FAIL kerikeri (not signed off): 26 passed; failed: electrical, goals; open: size
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of commit 4722c91 (RTL before the mend)
+     - layout of commit e5b3942
+   * - setup, hold (sign-off)
+     - +0.101, +0.060 ns
+     - +0.118, +0.060 ns
+   * - shift hold, fast and slow corners
+     - +0.100, +0.199 ns
+     - +0.099, +0.121 ns
+   * - shift port skew
+     - 0.92 ns
+     - 1.10 ns
+   * - cell area, utilization
+     - 1.523 mm2, 62.7%
+     - 1.543 mm2, 63.1%
+   * - placed cells without fill and decap
+     - not counted
+     - 78,409
+   * - total wire (sign-off)
+     - 5.481 m
+     - 5.219 m
+   * - power, functional IR drop at 1 x
+     - 89.3 mW, 0.63%
+     - 88.5 mW, 0.57%
+   * - hold buffers
+     - 3.32%
+     - 3.20%
+   * - electrical, scan shift simulation
+     - pass, pass
+     - fail, fail
+
+The electrical misses are on clock nets that no ECO round repairs: the last delay cell of stagger group 1's line stands
+far from group clock multiplexer 1, and the tree stage left three gated-clock roots of 16 sinks. The scan shift
+simulation loses chain 6's bit at its head: the link has 5 delay cells, where the simulation's delay model needs 6,
+while sign-off reads +0.655 ns of shift hold on it at the slow corner. The die grew by 1 um each way because the
+floorplan sizes the core from the synthesized area. Each stands in ``signoff/pending``; none was repaired in this
+run. The stagger, hold-buffer, IR drop of the random-fill shift (VDD 0.904% at 1.25 x), TopMetal2 spacing and
+four-state checks pass.

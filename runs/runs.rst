@@ -907,6 +907,26 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 2.453 mm2, 63%
      - frame_bit.rst
+   * - eco
+     - the same, setup ECO (commit e5b3942)
+     - +0.12 [34]
+     - +0.12
+     - 0.00
+     - +0.06 [34]
+     - 
+     - 0
+     - 2.453 mm2, 63%
+     - frame_bit.rst
+   * - signoff
+     - that database, every check [39]
+     - +0.118
+     - +0.118
+     - 0.00
+     - +0.060
+     - 
+     - 0
+     - 1.543 mm2 cells, 63.1%
+     - frame_bit.rst, signoff.csv
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -983,3 +1003,5 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [37] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the row that the run wrote to ``signoff.csv`` was not kept, since the layout was not adopted. The scan shift simulation on the final netlist fails on chain 6, whose first flop, by the netlists, takes the head's bit one edge early in the simulation's delay model, the second ECO round having put no sixth delay cell after the head; OpenROAD's timer, with the slow corner alone, reads that path's hold at +0.263 ns (``global_route_model.rst``).
 
 [38] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the run wrote its row to ``signoff.csv``. Of the own checks only utilization fails; the scan shift simulation passes with six delay cells on chain 6's head link, where OpenROAD's timer, with the slow corner alone on the stage's scaled extraction, reads +0.841 ns of hold (``global_route_model.rst``).
+
+[39] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF FAIL on ``electrical`` (four clock-net drivers of the stagger line and the gated trees) and on the goal ``die_area_um2``, with ``size`` open, and the run wrote its row to ``signoff.csv``. Of the own checks the scan shift simulation fails on chain 6's head link and the floorplan check on utilization (``frame_bit.rst``).
