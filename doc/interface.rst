@@ -36,7 +36,7 @@ The sensor drives ``sensor_data``, ``sensor_fval`` and ``sensor_lval`` on both e
 
 A line is the pixels of one run of ``sensor_lval`` high and must be exactly 1,024 pixels (512 pairs). ``sensor_lval`` is high only while ``sensor_fval`` is high, and it may rise in the first pair of a frame. A frame is the lines of one run of ``sensor_fval`` high and must hold exactly ``LINES`` lines.
 
-The minimum blanking is 64 pixel times (32 ``sensor_clk`` periods) of ``sensor_lval`` low between lines, and four line times of 1,088 pixels (2,176 periods) of ``sensor_fval`` low between frames. At 100 Mpixel/s and that blanking, with ``LANES`` at 6 or more and ``BUDGET`` and ``CAP`` at their reset values or below, every block is coded within its budget and no block is dropped. With four lanes, noise frames at that rate and blanking keep every block at a ``BUDGET`` of 685 and drop blocks at 720. With five lanes the largest ``BUDGET`` at which no block is dropped has not been measured, and lies between the four-lane figure and 1,024.
+The minimum blanking is 64 pixel times (32 ``sensor_clk`` periods) of ``sensor_lval`` low between lines, and four line times of 1,088 pixels (2,176 periods) of ``sensor_fval`` low between frames. At 100 Mpixel/s and that blanking, with ``LANES`` at 6 or more and ``BUDGET`` and ``CAP`` at their reset values or below, every block is coded within its budget and no block is dropped. With four lanes, frames at that rate and blanking keep every block at a ``BUDGET`` of 600 and can drop blocks at 620. With five lanes the largest ``BUDGET`` at which no block is dropped has not been measured, and lies between the four-lane figure and 1,024.
 
 Framing errors
 ~~~~~~~~~~~~~~
