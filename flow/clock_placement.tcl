@@ -564,11 +564,13 @@ proc clock_placement::hoist_port_gates {block clock ports cluster_size} {
     }
 }
 
-# Repeat the long nets from the stagger delay lines to their group clock muxes. A line's last delay cell drove up to
-# 1,470 um of wire to its mux (418 fF against the limit of 300 fF at the slow corner), so a buffer halves the wire.
-proc clock_placement::repeat_delay_lines {block reach} {
+# Buffer the net from each stagger delay line's last cell to its group clock mux. The delay cell drives weakly: with
+# 1,470 um of wire to its mux a line's last cell drove 418 fF against the limit of 300 fF at the slow corner, and with
+# 410 um, left unbuffered under a reach of 1,000 um, 489 fF at a slew of 3.08 ns (the layout of the flow of commit
+# e5b3942). A buffer beside the delay cell now drives the wire, with a repeater every reach um on the way.
+proc clock_placement::repeat_delay_lines {block reach buffer_name} {
     set dbu [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster sg13g2_buf_8]
+    set master [[ord::get_db] findMaster $buffer_name]
     set count 0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_dlygate4sd3_1"} continue
@@ -578,21 +580,176 @@ proc clock_placement::repeat_delay_lines {block reach} {
         if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] eq "sg13g2_dlygate4sd3_1"} continue
         lassign [clock_placement::centre $inst] x y
         lassign [clock_placement::centre [[lindex $loads 0] getInst]] load_x load_y
-        if {abs($load_x - $x) + abs($load_y - $y) < $reach * $dbu} continue
-        set name clkrepeat_[string map {\\ {} [ _ ] _ . _} [$inst getName]]
-        set buffer [odb::dbInst_create $block $master $name]
-        set new_net [odb::dbNet_create $block ${name}_net]
-        $new_net setSigType CLOCK
+        set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+        set steps [expr {max(0, int(ceil($distance / $reach)) - 1)}]
         set load [lindex $loads 0]
+        set source $net
+        for {set step 0} {$step <= $steps} {incr step} {
+            set name clkrepeat_[string map {\\ {} [ _ ] _ . _} [$inst getName]]_$step
+            set buffer [odb::dbInst_create $block $master $name]
+            set new_net [odb::dbNet_create $block ${name}_net]
+            $new_net setSigType CLOCK
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm X] connect $new_net
+            set fraction [expr {double($step) / ($steps + 1)}]
+            $buffer setLocation [expr {int($x + ($load_x - $x) * $fraction - [$master getWidth] / 2)}] \
+                [expr {int($y + ($load_y - $y) * $fraction - [$master getHeight] / 2)}]
+            $buffer setPlacementStatus PLACED
+            set source $new_net
+            incr count
+        }
         $load disconnect
-        $load connect $new_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $new_net
-        $buffer setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
-        $buffer setPlacementStatus PLACED
-        puts [format "clock placement: %s repeats %s, %.0f um to its load" $name [$net getName] \
-            [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]]
-        incr count
+        $load connect $source
+        puts [format "clock placement: %s drives %s through %d buffers, %.0f um to its load" [$inst getName] \
+            [[$load getInst] getName] [expr {$steps + 1}] $distance]
+    }
+    return $count
+}
+
+# The instances that pass a clock on from an input to their output: buffers, inverters, delay cells, clock gates and
+# clock muxes
+proc clock_placement::passes_clock {inst} {
+    return [regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp|mux2)} [[$inst getMaster] getName]]
+}
+
+# Split every net of the clock network whose driver has more loads than the kit's fanout limit.
+# The tree builder drove three gated clocks' 16 level-4 buffers straight from their root buffer
+# (clkbuf_0__091844_, _091847_ and _091849_ on the layout of the flow of commit e5b3942), where sign-off allows 8, and
+# no later step repairs a clock net's driver. The nets are found by tracing forward from the clock pads through the
+# cells that pass a clock on. The loads are halved along the longer side of their box until each part is within the
+# limit. A buffer driver gets a copy for each further part on its own input net where that net has room under the
+# limit, as split_spread_nets does, so that no level is added; any other driver, and a buffer whose input net has no
+# room, drives one new buffer for each part at the part's centre.
+proc clock_placement::bisect_count {pins limit} {
+    if {[llength $pins] <= $limit} {
+        return [list $pins]
+    }
+    set xs [lmap pin $pins {lindex [clock_placement::centre [$pin getInst]] 0}]
+    set ys [lmap pin $pins {lindex [clock_placement::centre [$pin getInst]] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [clock_placement::centre [$pin getInst]] $axis]}]]
+    set sorted [lmap entry $sorted {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_placement::bisect_count [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                [clock_placement::bisect_count [lrange $sorted $half end] $limit]]
+}
+
+proc clock_placement::clock_nets {block ports} {
+    set nets {}
+    set queue {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL"} {
+            error "clock placement: no port $port"
+        }
+        foreach pin [[$bterm getNet] getITerms] {
+            foreach out [[$pin getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        lappend nets $net
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            if {![clock_placement::passes_clock $inst]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc clock_placement::split_wide_nets {block ports fanout buffer_name} {
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_master [[ord::get_db] findMaster $buffer_name]
+    set split 0
+    set added 0
+    set nets [clock_placement::clock_nets $block $ports]
+    foreach net $nets {
+        set loads [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]
+        if {[llength $loads] <= $fanout} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set groups [clock_placement::bisect_count $loads $fanout]
+        set above NULL
+        if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+            set above [[$inst findITerm A] getNet]
+        }
+        set copy 0
+        if {$above ne "NULL"} {
+            set above_loads [llength [lmap pin [$above getITerms] {if {![$pin isInputSignal]} continue; set pin}]]
+            set copy [expr {$above_loads + [llength $groups] - 1 <= $fanout}]
+        }
+        if {!$copy && [llength $groups] > $fanout} {
+            error "clock placement: [$net getName] has [llength $loads] loads, over $fanout parts of $fanout"
+        }
+        set base [string map {\\ {} [ _ ] _ . _} [$net getName]]
+        set index 0
+        if {$copy} {
+            set parts [lrange $groups 1 end]
+            set master [$inst getMaster]
+            set source $above
+        } else {
+            set parts $groups
+            set master $buffer_master
+            set source $net
+        }
+        foreach group $parts {
+            set name clkwide_${base}_$index
+            set new [odb::dbInst_create $block $master $name]
+            set new_net [odb::dbNet_create $block ${name}_net]
+            $new_net setSigType CLOCK
+            [$new findITerm A] connect $source
+            [$new findITerm X] connect $new_net
+            foreach pin $group {
+                $pin disconnect
+                $pin connect $new_net
+            }
+            lassign [clock_placement::load_centre $new_net] x y
+            $new setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $new setPlacementStatus PLACED
+            incr index
+            incr added
+        }
+        if {$copy} {
+            lassign [clock_placement::load_centre $net] x y
+            set master [$inst getMaster]
+            if {![$inst isFixed]} {
+                $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+                $inst setPlacementStatus PLACED
+            }
+        }
+        puts [format "clock placement: %s (%s) drove %d loads, now %d parts%s" [$net getName] [[$inst getMaster] getName] \
+            [llength $loads] [llength $groups] [expr {$copy ? " by copies of its driver" : " below new buffers"}]]
+        incr split
+    }
+    puts "clock placement: [llength $nets] clock nets, $split over the fanout of $fanout split with $added buffers"
+    return $split
+}
+
+# Report the clock nets whose driver has more loads than the limit; the count of them
+proc clock_placement::wide_nets {block ports fanout} {
+    set count 0
+    foreach net [clock_placement::clock_nets $block $ports] {
+        set loads [llength [lmap pin [$net getITerms] {if {![$pin isInputSignal]} continue; set pin}]]
+        if {$loads > $fanout} {
+            puts "clock placement: [$net getName] drives $loads loads, over $fanout"
+            incr count
+        }
     }
     return $count
 }

@@ -48,6 +48,9 @@ UTILIZATION = 0.54
 ASPECT_RATIO = 1.6
 # The rows are never narrower than the plan's three columns need
 CORE_WIDTH_MIN = 1400
+# The die of RTL freeze, width and height in um, which the limits hold. The floorplan keeps it and reports the core
+# that UTILIZATION would give the netlist.
+DIE_SIZE = 2259 3194
 PAD_RING = 320
 # A 10 um ring on each net, 5 um apart, fills the margin between the pads and the rows
 RING_MARGIN = 30
@@ -147,6 +150,13 @@ ECO_HOLD_MARGIN = 0.1
 # than ECO_HOLD_MARGIN, for the scan shift simulation's delay model, which lost chain 6's bit at its head on a layout
 # whose second round had left that link at +0.263 ns (flow/eco_repair.tcl, runs/global_route_model.rst)
 ECO_HEAD_HOLD_MARGIN = 0.6
+# The scan shift simulation's delay model (tests/scan/run.sh), in ns: each kit delay cell, each flop's clock to output,
+# and the shift period. The second round also gives each chain head's link the delay cells that this model needs to
+# hold it by ECO_HEAD_SIM_MARGIN (flow/eco_repair.tcl).
+SCAN_SIM_CELL_DELAY = 0.6
+SCAN_SIM_CLOCK_TO_OUTPUT = 0.1
+SCAN_SIM_PERIOD = 40
+ECO_HEAD_SIM_MARGIN = 0.6
 # The setup margin of the second round's sizing, against SETUP_MARGIN of the earlier stages: its route moved the
 # setup slack of u_core.u_context_store.write_word[4] from +0.06 to -0.04 ns on the route view's layout, an endpoint
 # whose hold left no room for the useful skew below (runs/global_route_model.rst)

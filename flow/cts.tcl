@@ -216,12 +216,14 @@ clock_placement::report $block "as built"
 detailed_placement
 clock_placement::report $block "legalized"
 clock_placement::place $block
-clock_placement::repeat_delay_lines $block 1000
+clock_placement::repeat_delay_lines $block $::env(CTS_REPEAT_REACH) $::env(CTS_ROOT_BUFFER)
 clock_placement::invert_at_root $block [[[$block findInst u_core.u_sensor_clock_mux.u_cell] findITerm X] getNet] \
     $::env(CTS_CLUSTER_SIZE)
 clock_placement::split_spread_nets $block $::env(CTS_SPLIT_REACH) $::env(CTS_CLUSTER_SIZE)
 clock_placement::repeat_long_branches $block $::env(CTS_REPEAT_REACH) $::env(CTS_ROOT_BUFFER)
 clock_placement::place_dummy_loads $block
+set clock_ports {core_clk sensor_clk spi_sclk}
+clock_placement::split_wide_nets $block $clock_ports $::env(CTS_CLUSTER_SIZE) $::env(CTS_ROOT_BUFFER)
 detailed_placement
 clock_placement::report $block "moved to their loads"
 
@@ -265,6 +267,10 @@ foreach corner $::env(CORNERS) {
 }
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+set wide [clock_placement::wide_nets $block $clock_ports $::env(CTS_CLUSTER_SIZE)]
+if {$wide > 0} {
+    error "cts: $wide clock nets over the fanout limit"
+}
 report_design_area
 
 # Save

@@ -186,6 +186,97 @@ proc buffer_slow_drivers {} {
     puts "eco: $count slow drivers buffered"
 }
 
+# The delay cells on a clock path by the scan shift simulation's delay model: from a clock pin back through buffers,
+# inverters, delay cells, clock gates and the shift arm (A1) of each clock mux to a pad
+proc model_clock_cells {net} {
+    set count 0
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_dlygate* {incr count; set input A}
+            sg13g2_buf_* - sg13g2_inv_* {set input A}
+            sg13g2_slgcp_* - sg13g2_lgcp_* {set input CLK}
+            sg13g2_mux2_* {set input A1}
+            sg13g2_IOPad* {return $count}
+            default {error "eco: clock path through [$inst getName] ($master), which the delay model does not know"}
+        }
+        set net [[$inst findITerm $input] getNet]
+    }
+}
+
+# The delay cells on a chain head's link, from a scan data pin back through buffers, delay cells and the head's shift
+# gate to the head
+proc model_link_cells {net head} {
+    set count 0
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "eco: chain link net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {$inst eq $head} {
+            return $count
+        }
+        set master [[$inst getMaster] getName]
+        switch -glob $master {
+            sg13g2_dlygate* {incr count}
+            sg13g2_buf_* {}
+            sg13g2_and2_* {
+                if {![string match scan_head_?_out [$inst getName]]} {
+                    error "eco: chain link through [$inst getName], not a chain head's shift gate"
+                }
+            }
+            default {error "eco: chain link through [$inst getName] ($master), which the delay model does not know"}
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Hold each chain head's link to its first flop in the scan shift simulation's delay model (tests/scan/run.sh): each
+# kit delay cell SCAN_SIM_CELL_DELAY, each flop's clock to output SCAN_SIM_CLOCK_TO_OUTPUT, other cells and wires
+# none, at a period of SCAN_SIM_PERIOD. The head launches on the falling edge, and its first flop must not take that bit
+# at the rising edge before, delayed by its group's line: the link then needs delay cells for the line's delay past
+# the half period, and ECO_HEAD_SIM_MARGIN more. The timer's margin (ECO_HEAD_HOLD_MARGIN) alone had left chain 6's
+# link with 5 delay cells on the layout of the flow of commit e5b3942, where this model needs 6, and the simulation
+# lost the bit (runs/frame_bit.rst).
+proc delay_head_links {heads} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_delay $::env(SCAN_SIM_CELL_DELAY)
+    foreach head $heads {
+        set head_inst [sta::sta_to_db_inst $head]
+        set path_end [lindex [find_timing_paths -from $head -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+        if {$path_end eq ""} {
+            error "eco: no timed path from [get_full_name $head]"
+        }
+        set pin [sta::sta_to_db_pin [$path_end pin]]
+        if {[[$pin getMTerm] getName] ne "SCD"} {
+            error "eco: chain head path ends at [get_full_name [$path_end pin]], not at a scan data pin"
+        }
+        set flop [$pin getInst]
+        set launch [model_clock_cells [[$head_inst findITerm CLK] getNet]]
+        set capture [model_clock_cells [[$flop findITerm CLK] getNet]]
+        set link [model_link_cells [$pin getNet] $head_inst]
+        set need [expr {int(ceil((($capture - $launch) * $cell_delay - $::env(SCAN_SIM_PERIOD) / 2.0 \
+                                   - $::env(SCAN_SIM_CLOCK_TO_OUTPUT) + $::env(ECO_HEAD_SIM_MARGIN)) / $cell_delay - 1e-9))}]
+        puts [format "eco: chain head %s to %s: %d delay cells on the launch clock, %d on the capture clock, %d on the\
+                      link, %d needed by the simulation's model" [$head_inst getName] [$flop getName] $launch $capture \
+                  $link [expr {max($need, 0)}]]
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        for {} {$link < $need} {incr link} {
+            insert_buffer -buffer_cell $::env(ECO_SCAN_DELAY_CELL) -load_pins [$path_end pin] -location [list $x $y] \
+                -buffer_name hold_head_delay -net_name hold_head_net
+        }
+    }
+}
+
 # Hold at the scan data pins in shift, with a delay cell in front of each pin alone. The resizer's hold repair put its
 # delay cells at the driver, ahead of the functional loads, which shift leaves untimed: one of them cost func setup
 # 0.64 ns (runs/eco_modes.rst). A cell at the SCD pin delays the chain link and nothing else.
@@ -203,6 +294,7 @@ proc delay_scan_pins {} {
     if {[llength $heads] != 8} {
         error "eco: [llength $heads] chain heads found, 8 expected"
     }
+    delay_head_links $heads
     for {set round 1} {$round <= $::env(ECO_SCAN_DELAY_ROUNDS)} {incr round} {
         set pins {}
         set names {}

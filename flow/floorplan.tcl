@@ -35,15 +35,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the rows for the target utilization as a portrait box, no narrower than the three columns need
-set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set core_width [expr {max(sqrt($core_area / $::env(ASPECT_RATIO)), $::env(CORE_WIDTH_MIN))}]
-set core_height [expr {$core_width * $::env(ASPECT_RATIO)}]
+# The die of RTL freeze, with the rows inside the pad ring and its margin. The core that the target utilization would
+# give the netlist as a portrait box, no narrower than the three columns need, is reported beside it.
+set sized_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
+set sized_width [expr {max(sqrt($sized_area / $::env(ASPECT_RATIO)), $::env(CORE_WIDTH_MIN))}]
+set sized_height [expr {$sized_width * $::env(ASPECT_RATIO)}]
 set inset [expr {$::env(PAD_RING) + $::env(RING_MARGIN)}]
-set die_width [expr {ceil($core_width + 2 * $inset)}]
-set die_height [expr {ceil($core_height + 2 * $inset)}]
+lassign $::env(DIE_SIZE) die_width die_height
+set core_width [expr {$die_width - 2 * $inset}]
+set core_height [expr {$die_height - 2 * $inset}]
+if {$core_width < $::env(CORE_WIDTH_MIN)} {
+    error "floorplan: a die of $die_width x $die_height um leaves rows $core_width um wide, under $::env(CORE_WIDTH_MIN)"
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, die %.0f x %.0f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %.0f%% of the core's area for cells and macros; a %.0f%% core would be %.1f x %.1f um" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $::env(UTILIZATION)}] \
+    $sized_width $sized_height]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]]
 
