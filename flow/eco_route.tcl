@@ -208,7 +208,40 @@ proc guide_detoured_nets {block names} {
 }
 guide_detoured_nets $block [dict keys $touched]
 
+# Take the congestion mark off the global router's guides, keeping their layers, boxes and jumper and terminal marks.
+# The detailed router refuses any marked guide (DRT-0352). The antenna repair's reroute of 45 nets and 69 diodes in the
+# first pass of the flow of commit a9760af marked some, and the route stopped there (runs/clock_drivers.rst); the
+# detailed router's own rounds and sign-off's DRC judge what such a route leaves.
+proc clear_congested_guides {block} {
+    set count 0
+    set nets {}
+    foreach net [$block getNets] {
+        set marked 0
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set layer [$guide getLayer]
+            set via_layer [$guide getViaLayer]
+            set box [$guide getBox]
+            set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set jumper [$guide isJumper]
+            set term [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            set new [odb::dbGuide_create $net $layer $via_layer $rect 0]
+            $new setIsJumper $jumper
+            $new setIsConnectedToTerm $term
+            incr count
+            set marked 1
+        }
+        if {$marked} {
+            lappend nets [$net getName]
+        }
+    }
+    puts "eco: $count congested guides of [llength $nets] nets unmarked[expr {[llength $nets] > 0 ? ", first [lrange $nets 0 4]" : ""}]"
+    return $count
+}
+
 # Refill the rows and route what changed
+clear_congested_guides $block
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
@@ -223,6 +256,7 @@ for {set round 1} {$round <= $::env(ROUTE_ANTENNA_ROUNDS)} {incr round} {
     if {$violations == 0} break
     remove_fillers
     repair_antennas $::env(DIODE_CELL) -ratio_margin 10
+    clear_congested_guides $block
     filler_placement $::env(FILL_CELLS)
     check_placement
     global_connect
