@@ -163,6 +163,16 @@ ECO_HEAD_SIM_MARGIN = 0.6
 ECO_SETUP_MARGIN = 0.1
 # The output slew over which the setup ECO buffers a cell on a path under ECO_SETUP_MARGIN (flow/eco_setup.tcl)
 ECO_SETUP_SLEW = 0.4
+# The port-register ECO (flow/eco_ports.tcl): a chain head whose clock comes this much later than the mean of the
+# heads and tails in shift, in ns, takes its clock from a copy of a buffer up its branch that stands within the reach,
+# in um; the copy's delay is estimated at the buffer delay, in ns, and its wire at the delay per mm, in ns
+ECO_PORT_SKEW_BOUND = 0.8
+ECO_PORT_REACH = 550
+ECO_PORT_BUFFER_DELAY = 0.15
+ECO_PORT_WIRE_DELAY = 0.2
+# The same ECO splits a signal net over the slew or capacitance limit: loads farther than this from the driver, in um,
+# go to a buffer (ECO_DRIVE_BUFFER)
+ECO_SPLIT_NEAR = 200
 # Passes of the second round's repair and route (flow/eco_modes.sh): a later pass runs only where the route before it
 # left setup or hold under 0 in func on its own extraction
 ECO_PASSES = 2

@@ -27,7 +27,8 @@ ECO_GDS = $(ECO_DIR)/$(DESIGN_TOP).gds
 ECO_MODES_DIR = $(FLOW_BUILD)/eco_modes
 ECO_MODES_DB = $(ECO_MODES_DIR)/$(DESIGN_TOP).odb
 ECO_SETUP_DIR = $(FLOW_BUILD)/eco_setup
-SIGNED_DIR = $(ECO_SETUP_DIR)
+ECO_PORTS_DIR = $(FLOW_BUILD)/eco_ports
+SIGNED_DIR = $(ECO_PORTS_DIR)
 SIGNED_DB = $(SIGNED_DIR)/$(DESIGN_TOP).odb
 SIGNED_GDS = $(SIGNED_DIR)/$(DESIGN_TOP).gds
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN_TOP).gds
@@ -37,7 +38,7 @@ MODE_SDCS = $(wildcard flow/constraints/*.sdc)
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 # The route and ECO stages take ROUTE_CORES threads, also where NUM_CORES is given on the command line; 'private'
 # keeps the stages before them at NUM_CORES
-$(FINAL_DIR)/stage.hash $(ECO_DIR)/stage.hash $(ECO_MODES_DIR)/stage.hash $(ECO_SETUP_DIR)/stage.hash: private override NUM_CORES = $(ROUTE_CORES)
+$(FINAL_DIR)/stage.hash $(ECO_DIR)/stage.hash $(ECO_MODES_DIR)/stage.hash $(ECO_SETUP_DIR)/stage.hash $(ECO_PORTS_DIR)/stage.hash: private override NUM_CORES = $(ROUTE_CORES)
 
 # Settings that each stage reads, passed to the tools by name
 SYNTH_SETTINGS = DESIGN_JSON DESIGN_TOP SLOW_LIBS ABC_SCRIPT ABC_CLOCK_PS ABC_DRIVER ABC_LOAD_FF ADDER_MAP DONT_USE \
@@ -58,10 +59,11 @@ ROUTE_SETTINGS = $(LAYOUT_SETTINGS) SIGNAL_LAYERS SCAN_DATA_SDC ROUTE_ADJUSTMENT
 ECO_SETTINGS = $(ROUTE_SETTINGS) SETUP_MARGIN HOLD_MARGIN HOLD_BUFFER_PERCENT MAX_UTILIZATION PAD_RING
 ECO_MODES_SETTINGS = $(ECO_SETTINGS) SHIFT_SDC RC_SCALE ECO_MODES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_PIN_BUFFER ECO_DRIVE_BUFFER MACRO_HALO ECO_SCAN_DELAY_CELL ECO_SCAN_DELAY_ROUNDS ECO_HOLD_MARGIN ECO_HEAD_HOLD_MARGIN SCAN_SIM_CELL_DELAY SCAN_SIM_CLOCK_TO_OUTPUT SCAN_SIM_PERIOD ECO_HEAD_SIM_MARGIN ECO_SETUP_MARGIN ECO_PASSES ECO_SKEW_MARGIN ECO_SKEW_BUFFER ECO_SKEW_STEP ECO_SKEW_ROUNDS ECO_ROUTE_ADJUSTMENTS \
                      TYP_LIBS CLOCK_SLEW_LIMIT_PS ECO_CLOCK_SLEW_PS ECO_CLOCK_BUFFER ECO_CLOCK_ROUNDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+ECO_PORTS_SETTINGS = ECO_PORT_SKEW_BOUND ECO_PORT_REACH ECO_PORT_WIRE_DELAY ECO_PORT_BUFFER_DELAY ECO_SPLIT_NEAR
 GDS_SETTINGS = DESIGN_TOP TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR SRAM_DIR MACROS
 settings = $(foreach name,$(1),$(name)='$($(name))')
 
-.PHONY: synth floorplan place scan cts grt route eco eco-modes eco-setup gds eco-gds ci-flow FORCE
+.PHONY: synth floorplan place scan cts grt route eco eco-modes eco-setup eco-ports gds eco-gds ci-flow FORCE
 
 synth: $(SYNTH_DIR)/stage.hash
 floorplan: $(FLOORPLAN_DIR)/stage.hash
@@ -73,6 +75,7 @@ route: $(FINAL_DIR)/stage.hash
 eco: $(ECO_DIR)/stage.hash
 eco-modes: $(ECO_MODES_DIR)/stage.hash
 eco-setup: $(ECO_SETUP_DIR)/stage.hash
+eco-ports: $(ECO_PORTS_DIR)/stage.hash
 gds: $(FINAL_DIR)/gds/stage.hash
 eco-gds: $(SIGNED_DIR)/gds/stage.hash
 
@@ -158,7 +161,16 @@ $(ECO_SETUP_DIR)/stage.hash: $(ECO_MODES_DIR)/stage.hash FORCE
 	    STAGE_SETTINGS="$(call settings,$(ECO_MODES_SETTINGS) ECO_SETUP_SLEW)" \
 	    flow/stage.sh eco-setup $(ECO_SETUP_DIR) -- flow/eco_setup.sh
 
-# Stream, seal ring and fill of the setup ECO's database, which is signed off, and the layout picture
+# Port-register ECO on the setup ECO's extracted wires: give each chain head whose clock comes late against the mean
+# of the heads and tails in shift its clock from a copy of a buffer up its branch, and route what changed
+$(ECO_PORTS_DIR)/stage.hash: $(ECO_SETUP_DIR)/stage.hash FORCE
+	@env $(call settings,$(ECO_MODES_SETTINGS) $(ECO_PORTS_SETTINGS)) STAGE_DIR=$(ECO_PORTS_DIR) \
+	    ECO_DB=$(ECO_SETUP_DIR)/$(DESIGN_TOP).odb ECO_SPEF_DIR=$(ECO_SETUP_DIR) \
+	    STAGE_INPUTS="$(ECO_SETUP_DIR)/$(DESIGN_TOP).odb $(ECO_SETUP_DIR)/slow.final.spef $(ECO_SETUP_DIR)/fast.final.spef flow/setup.tcl flow/eco_ports.sh flow/eco_ports.tcl flow/eco_route.tcl flow/pad_keepout.tcl $(MODE_SDCS) $(SCAN_DATA_SDC)" \
+	    STAGE_SETTINGS="$(call settings,$(ECO_MODES_SETTINGS) $(ECO_PORTS_SETTINGS))" \
+	    flow/stage.sh eco-ports $(ECO_PORTS_DIR) -- flow/eco_ports.sh
+
+# Stream, seal ring and fill of the port-register ECO's database, which is signed off, and the layout picture
 $(SIGNED_DIR)/gds/stage.hash: $(SIGNED_DIR)/stage.hash FORCE
 	@env $(call settings,$(GDS_SETTINGS)) STAGE_DIR=$(SIGNED_DIR) FINAL_DEF=$(SIGNED_DIR)/$(DESIGN_TOP).def \
 	    FINAL_GDS=$(SIGNED_GDS) PICTURE=runs/layout.png \

@@ -5,9 +5,9 @@ design = "design.json"
 # A flat 3 x 3 mm die: every tool gets four times its time-out
 patience = 4
 
-# The signed database, the setup ECO's, or another stage's folder with -D stage=NAME
+# The signed database, the port-register ECO's, or another stage's folder with -D stage=NAME
 [vars]
-stage = "eco_setup"
+stage = "eco_ports"
 
 [files]
 synth = "build/flow/synth/kerikeri_chip.v"
