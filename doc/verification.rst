@@ -49,7 +49,7 @@ Unit benches
 Chip bench
 ----------
 
-``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its twelve runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. The bench assigns each block to a frame by its precinct, its time and its content, never by its frame bit. It then splits the packet stream at each change of the frame bit, as a decoder that follows the chapter *Coding algorithm* does, and fails unless each part holds the packets of exactly one frame, with frame bit 0 first after ``rst_n``. After each release of the core pipeline reset, the first packet must carry the inverse of the frame bit of the last packet that arrived whole. The bench also fails if ``out_data``, ``out_valid`` or ``out_sop`` changes at any time other than a fall of ``out_clk``, also when a soft reset clears them. Only ``rst_n`` may clear them at another time. All twelve pass in ``make test``. The sign-off run that the sections below report ran the first nine.
+``make bench`` builds the chip bench with the RTL and the kit's cell, pad and SRAM models in Verilator and runs its twelve runs. The bench drives the sensor port, SPI and resets at the pads and compares every packet with the model's packets for the same frames. Packets of one block must come in order, blocks in any order. Every run that sends frames asserts a latency of at most four line times and no dropped block at or above the minimum blanking. The bench assigns each block to a frame by its precinct, its time and its content, never by its frame bit. It then splits the packet stream at each change of the frame bit, as a decoder that follows the chapter *Coding algorithm* does, and fails unless each part holds the packets of exactly one frame, with frame bit 0 first after ``rst_n``. After each release of the core pipeline reset, the first packet must carry the inverse of the frame bit of the last packet that arrived whole. The bench also fails if ``out_data``, ``out_valid`` or ``out_sop`` changes at any time other than a fall of ``out_clk``, also when a soft reset clears them. Only ``rst_n`` may clear them at another time. All twelve pass in ``make test``, and the sign-off run that the sections below report ran all twelve.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ The throughput and latency figures are the workload run's. Sign-off's ``goals`` 
 Gate-level simulation and equivalence
 -------------------------------------
 
-The sign-off run simulated all nine bench runs on the synthesized netlist and on the netlist of the routed database, each from three random states and from all ones, with zero-delay cells and ``test_mode`` and ``scan_en`` at 0. All 18 passed. Its equivalence checks proved the routed netlist equal to the synthesized one (20 outputs, the next states, clocks and resets of 12,809 registers, 2,874 SRAM inputs) and to the RTL, both with ``test_mode`` and ``scan_en`` at 0.
+The sign-off run simulated all twelve bench runs on the synthesized netlist and on the netlist of the routed database, each from three random states and from all ones, with zero-delay cells and ``test_mode`` and ``scan_en`` at 0. All 24 passed. Its equivalence checks proved the routed netlist equal to the synthesized one and to the RTL, both with ``test_mode`` and ``scan_en`` at 0 (6 of 6 items).
 
 Mutants and coverage
 --------------------
@@ -112,7 +112,7 @@ Sign-off's ``mutants`` check draws 30 mutants over all modules and 20 more in co
 - a lost reset of lane 0's ``slot_first`` flops, which are written before they are read,
 - the dispatcher's drop-queue preference toggling in every cycle, which only reorders drop packets from both rows. The pads do not show in which cycle both rows dropped, so the chip bench cannot tell the order from a free one, but the dispatcher bench catches it.
 
-Sign-off's ``coverage`` check measured 98.6% of lines (1,901 of 1,928) and 97.3% of branches (863 of 887) over the nine bench runs, against 90% each. The check is part of ``make function``, so CI repeats it. Most of what the bench does not reach is test-mode logic, which the chip bench never enables, and the receiver's overflow, which the pads cannot cause at the specified clocks. Both are covered by the unit benches instead.
+Sign-off's ``coverage`` check measured 98.7% of lines and 97.7% of branches over the twelve bench runs, against 90% each. The check is part of ``make function``, so CI repeats it. Most of what the bench does not reach is test-mode logic, which the chip bench never enables, and the receiver's overflow, which the pads cannot cause at the specified clocks. Both are covered by the unit benches instead.
 
 Four-state check
 ----------------
@@ -122,9 +122,9 @@ Four-state check
 Scan shift simulation
 ---------------------
 
-The own checks simulate shift on the netlist of the routed database in Icarus, with the kit's cell models given a 0.1 ns clock-to-output delay and the stagger delay cells 0.7 ns each, so that group 3 samples about 27 ns after group 0, more than half a period late, as at the slow corner. The simulation shifts a random pattern through all eight chains for 3,374 cycles of 40 ns, drives each bit 5 ns after the rising edge and strobes 5 ns before the next. Meanwhile every functional input and every SRAM output changes at random every 1 to 6 ns, and an SRAM clock edge with an enable high fails the run. This is the assertion behind the false paths of the ``shift`` constraints.
+The own checks simulate shift on the netlist of the routed database in Icarus, with the kit's cell models given a 0.1 ns clock-to-output delay and every kit delay cell 0.6 ns, near its delay at the slow corner, so that group 3, behind 39 delay cells, samples 23.4 ns after group 0, more than half a period late, as at the slow corner. Every other cell and every wire has no delay there, and only the delay cells after the heads of chains 6 and 7 keep those chains in step. The simulation shifts a random pattern through all eight chains for 3,378 cycles of 40 ns, drives each bit 5 ns after the rising edge and strobes 5 ns before the next. Meanwhile every functional input and every SRAM output changes at random every 1 to 6 ns, and an SRAM clock edge with an enable high fails the run. This is the assertion behind the false paths of the ``shift`` constraints.
 
-In the release run all eight chains passed on the routed netlist, with their head and tail registers and 1,687, 1,687, 1,603, 1,603, 1,501, 1,500, 1,614 and 1,614 flops between them. The three faulty runs, ``scan_en`` low for one edge, every length one too long and ``spi_miso`` expected high in shift, failed as they must.
+In the latest whole run all eight chains passed on the routed netlist, with their head and tail registers and 1,688, 1,688, 1,603, 1,603, 1,505, 1,504, 1,614 and 1,614 flops between them. The three faulty runs, ``scan_en`` low for one edge, every length one too long and ``spi_miso`` expected high in shift, failed as they must.
 
 Timing exceptions inside one clock
 ----------------------------------
@@ -149,7 +149,7 @@ The other exceptions bound asynchronous inputs and crossings between clocks (``r
 Layout
 ------
 
-The latest whole run judged every check on the signed database, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF PASS``: every check passed. Slack passed in every mode at every corner (setup +0.059 ns, hold +0.051 ns, shift hold +0.097 ns), DRC passed with the kit's decks, LVS, routing and electrical passed, the clock-pin slew passed at 93.6 ps, the port skew passed in every mode, in shift at 1.05 ns against 1.2 ns with the stagger groups read as clocks of their own (*Plan*, Clocks), and the functional IR drop passed at 0.64% (VDD) and 0.51% (VSS) at 1 x. The own checks passed but for utilization (63.1% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.62 ns at the fast corner on the extraction), the hold-buffer share (3.30%), the shift IR drop (1.094% and 0.569% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
+The latest whole run judged every check on the setup ECO's database of the flow of commit 65da0bf, the stage before the port-register ECO, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF FAIL``. Slack passed in every mode at every corner (setup +0.035 ns, hold +0.085 ns, shift hold +0.041 ns), DRC passed with the kit's decks, LVS, routing, antennas and parasitics passed, the die met its goal of RTL freeze, the clock-pin slew passed at 131.0 ps, the port skew passed in func and capture, and the functional IR drop passed at 0.61% (VDD) and 0.50% (VSS) at 1 x. Two checks failed: ``clocks`` on the shift port skew at the slow corner, 1.467 ns against 1.2 ns (``scan_head_3`` late on a long branch of group 0's tree), and ``electrical`` on the slew of one signal net, ``net44374``, which the setup ECO's route took 1.25 pF round (4.445 ns against 2.507 ns). Every clock net passed the slew, capacitance and fanout limits. ``size`` is open. The own checks passed but for utilization (63.5% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.36 ns at the fast corner on the extraction), the hold-buffer share (3.96%), the shift IR drop (0.981% and 0.681% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The port-register ECO, whose database is the signed one, moves the clocks of chain heads 3 and 6 up their branches and splits ``net44374`` and two more nets; its sign-off run had not ended when this was written. The release run's figures are in its own record.
 
 The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views.
 

@@ -927,6 +927,96 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 1.543 mm2 cells, 63.1%
      - frame_bit.rst, signoff.csv
+   * - cts
+     - die of RTL freeze, delay-line buffers, wide clock nets split (commit a9760af)
+     - -1.65
+     - -1.65
+     - not read
+     - not read
+     - 
+     - 
+     - 
+     - clock_drivers.rst
+   * - grt
+     - the same
+     - -2.34
+     - -2.34
+     - -41.9
+     - -1.08
+     - 0, 6.84 m
+     - 
+     - 2.428 mm2, 63%
+     - clock_drivers.rst
+   * - route
+     - the same
+     - -3.08 [7]
+     - not read
+     - -52.2
+     - -0.53
+     - 
+     - 0
+     - 2.430 mm2, 63%
+     - clock_drivers.rst
+   * - eco
+     - the same, first round
+     - -5.38 [34]
+     - -5.38
+     - -131.3
+     - +0.02 [34]
+     - 
+     - 0
+     - 
+     - clock_drivers.rst
+   * - eco
+     - the same, second round, stopped at DRT-0352 in its first antenna round
+     - -2.39 [40]
+     - -2.39
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_drivers.rst
+   * - eco
+     - the same, congestion marks taken off the guides (commit 65da0bf), two passes
+     - -2.38 [34]
+     - -2.38
+     - -22.3
+     - +0.09 [34]
+     - 
+     - 0
+     - 
+     - clock_drivers.rst
+   * - eco
+     - the same, setup ECO
+     - +0.03 [34]
+     - +0.03
+     - 0.00
+     - +0.09 [34]
+     - 
+     - 0
+     - 2.466 mm2, 64%
+     - clock_drivers.rst
+   * - signoff
+     - that database, every check [41]
+     - +0.035
+     - +0.035
+     - 0.00
+     - +0.041
+     - 
+     - 0
+     - 1.556 mm2 cells, 63.5%
+     - clock_drivers.rst, signoff.csv
+   * - eco
+     - port-register ECO (commit d930d29)
+     - +0.04 [34]
+     - +0.04
+     - 0.00
+     - +0.09 [34]
+     - 
+     - 0
+     - 
+     - clock_drivers.rst
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -1005,3 +1095,7 @@ Each row is one run that decided something, at the slow corner for setup and at 
 [38] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF PASS, 29 checks, and the run wrote its row to ``signoff.csv``. Of the own checks only utilization fails; the scan shift simulation passes with six delay cells on chain 6's head link, where OpenROAD's timer, with the slow corner alone on the stage's scaled extraction, reads +0.841 ns of hold (``global_route_model.rst``).
 
 [39] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF FAIL on ``electrical`` (four clock-net drivers of the stagger line and the gated trees) and on the goal ``die_area_um2``, with ``size`` open, and the run wrote its row to ``signoff.csv``. Of the own checks the scan shift simulation fails on chain 6's head link and the floorplan check on utilization (``frame_bit.rst``).
+
+[40] The stage's first pass, routed before its antenna round stopped; not a whole run of the stage.
+
+[41] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF FAIL on ``clocks`` (shift port skew 1.467 ns at the slow corner) and on the stale pending row of the die goal, which now passes, with ``electrical`` open on the slew of one signal net (``net44374``, 4.445 ns) and ``size`` open, and the run wrote its row to ``signoff.csv``. Of the own checks only utilization fails; the scan shift simulation passes on every chain (``clock_drivers.rst``).
