@@ -134,7 +134,7 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 1. Hold ``test_mode`` at 1 for the whole test. The reset synchronizers are bypassed and the ``CONTROL`` bits reset nothing, so ``rst_n`` resets every flop directly. Change ``rst_n`` only while the clocks are stopped.
-2. Set ``scan_en`` to 1 to shift. Run ``core_clk`` at 25 MHz at most (40 ns) with a high phase of at least 19.4 ns. The first flops of chains 6 and 7 take the heads' bits on group 3's delayed rising edge, so those links hold only by the high phase, and sign-off read 0.655 ns of shift hold on chain 6's link at the slow corner with the ideal 20 ns, on the layout of the flow of commit e5b3942. Drive the bit of chain ``i`` on ``sensor_data[i]`` within 10 ns after each rising edge and hold it until the next rising edge. The chain head takes it on the falling edge, half a period later. Strobe ``out_data[i]`` in the last 10 ns before the next rising edge. The data stays valid until that edge.
+2. Set ``scan_en`` to 1 to shift. Run ``core_clk`` at 25 MHz at most (40 ns) with a high phase of at least 19.1 ns. The first flops of chains 6 and 7 take the heads' bits on group 3's delayed rising edge, so those links hold only by the high phase, and sign-off read 0.929 ns of shift hold on chain 6's link at the slow corner with the ideal 20 ns, on the layout of the flow of commit d930d29. Drive the bit of chain ``i`` on ``sensor_data[i]`` within 10 ns after each rising edge and hold it until the next rising edge. The chain head takes it on the falling edge, half a period later. Strobe ``out_data[i]`` in the last 10 ns before the next rising edge. The data stays valid until that edge.
 3. Stop the clocks low and set ``scan_en`` to 0. Give the capture pulses at functional speed: ``core_clk`` at a 7.5 ns period for the core, and ``sensor_clk`` (both edges) and ``spi_sclk`` for the sensor and SPI flops, which run from their own clocks in capture. The SRAMs work in capture.
 4. Stop the clocks low, set ``scan_en`` back to 1, and shift the result out while the next pattern shifts in.
 

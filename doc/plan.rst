@@ -144,7 +144,7 @@ kit cell                                 size (um)           count  area (mm2)
 
 The standard cells are estimated at 0.9 mm2 for about 31,000 placed cells, an average of 29 um2 a cell with the scan flops. At 54% utilization, counted as cell and macro area over core area, the core needs (0.910 + 0.9) / 0.54 = 3.35 mm2. A portrait ratio of 1.6 gives a core of about 1,450 x 2,320 um (3.36 mm2, 53.8%) and a die of about 2,090 x 2,960 um. The core is resized from the cell count of the first synthesis.
 
-The specification's size of about 31,000 placed cells is not met. ``LANES`` is 6, the smallest count that carries 100 Mpixel/s with no block dropped (four and five lanes drop blocks in the schedule model), and the six lanes alone place about 36,000 cells. The final layout, of the flow of commit e5b3942, places 78,409 cells without fill and decap, 2.5 times the target, and the synthesized netlist fails sign-off's ``size`` check, which allows 1.5 times the target. The first synthesis gave 1.21 mm2, and the core was sized from it at 54% (a core of 1,558 x 2,493 um, 3.884 mm2, in a die of 2,259 x 3,194 um). Placement and its fanout and slew repair added 0.07 mm2, and the clock trees, the timing and hold repair and the antenna diodes about 0.17 mm2 more. The split below counts the routed database of the lane-region run (``runs/lane_regions.rst``) without fill and decap cells, by the units that the placement regions use: a cell takes the unit of its name, or else the unit of all its labelled neighbours where they agree.
+The specification's size of about 31,000 placed cells is not met. ``LANES`` is 6, the smallest count that carries 100 Mpixel/s with no block dropped (four and five lanes drop blocks in the schedule model), and the six lanes alone place about 36,000 cells. The final layout, of the flow of commit d930d29, places 78,936 cells without fill and decap, 2.5 times the target, and the synthesized netlist fails sign-off's ``size`` check, which allows 1.5 times the target. The first synthesis gave 1.21 mm2, and the core was sized from it at 54% (a core of 1,558 x 2,493 um, 3.884 mm2, in a die of 2,259 x 3,194 um). Placement and its fanout and slew repair added 0.07 mm2, and the clock trees, the timing and hold repair and the antenna diodes about 0.17 mm2 more. The split below counts the routed database of the lane-region run (``runs/lane_regions.rst``) without fill and decap cells, by the units that the placement regions use: a cell takes the unit of its name, or else the unit of all its labelled neighbours where they agree.
 
 ======================================  ======  =====
 unit                                     cells  share
@@ -392,5 +392,5 @@ hold buffers        under 8% of cell area in each mode                          
 latency             at most four line times                                           testbench figure
 throughput          100 Mpixel/s with no block dropped                                testbench figure
 utilization         54%, portrait near 1.6:1                                          own script, outline in the limits at RTL freeze
-size                about 31,000 placed cells, ten SRAMs (missed, 78,409 placed)      sign-off ``size``, ``LANES`` set after first synthesis
+size                about 31,000 placed cells, ten SRAMs (missed, 78,936 placed)      sign-off ``size``, ``LANES`` set after first synthesis
 ==================  ================================================================  ===============================================

@@ -149,7 +149,7 @@ The other exceptions bound asynchronous inputs and crossings between clocks (``r
 Layout
 ------
 
-The latest whole run judged every check on the setup ECO's database of the flow of commit 65da0bf, the stage before the port-register ECO, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF FAIL``. Slack passed in every mode at every corner (setup +0.035 ns, hold +0.085 ns, shift hold +0.041 ns), DRC passed with the kit's decks, LVS, routing, antennas and parasitics passed, the die met its goal of RTL freeze, the clock-pin slew passed at 131.0 ps, the port skew passed in func and capture, and the functional IR drop passed at 0.61% (VDD) and 0.50% (VSS) at 1 x. Two checks failed: ``clocks`` on the shift port skew at the slow corner, 1.467 ns against 1.2 ns (``scan_head_3`` late on a long branch of group 0's tree), and ``electrical`` on the slew of one signal net, ``net44374``, which the setup ECO's route took 1.25 pF round (4.445 ns against 2.507 ns). Every clock net passed the slew, capacitance and fanout limits. ``size`` is open. The own checks passed but for utilization (63.5% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.36 ns at the fast corner on the extraction), the hold-buffer share (3.96%), the shift IR drop (0.981% and 0.681% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The port-register ECO, whose database is the signed one, moves the clocks of chain heads 3 and 6 up their branches and splits ``net44374`` and two more nets; its sign-off run had not ended when this was written. The release run's figures are in its own record.
+The latest whole run judged every check on the signed database, the port-register ECO's of the flow of commit d930d29, and its record in ``runs/`` gives each figure. Its verdict was ``SIGNOFF OPEN``: 28 checks passed, and ``size`` is open under its pending row. Slack passed in every mode at every corner (setup +0.044 ns, hold +0.085 ns, shift hold +0.041 ns), DRC passed with the kit's decks, LVS, routing, antennas, parasitics and electrical passed, the die met its goal of RTL freeze, the clock-pin slew passed at 130.9 ps, the port skew passed in every mode, in shift at 0.945 ns against 1.2 ns with the stagger groups read as clocks of their own (*Plan*, Clocks), and the functional IR drop passed at 0.61% (VDD) and 0.50% (VSS) at 1 x. The own checks passed but for utilization (63.5% against 54% within 4 points): the scan shift simulation through all eight chains with their head and tail registers on the final netlist, the stagger (smallest gap 2.36 ns at the fast corner on the extraction), the hold-buffer share (3.96%), the shift IR drop (0.980% and 0.680% at 1.25 x on the extraction), the TopMetal2 spacing and the four-state check. The release run's figures are in its own record.
 
 The functional IR figure is an estimate for two reasons. The SRAMs' power comes from their typical Liberty view alone, and their current enters the grid at the pins of their LEF abstracts. The shift figure rests on the same two views.
 

@@ -201,4 +201,19 @@ limit, setup reads +0.04 ns and hold +0.09 ns, and the heads' clocks moved from 
 and from 6.187 to 5.702 ns (``scan_head_6``), against a mean of the heads and tails of 5.04 ns; the latest head is
 now ``scan_head_2`` at 5.779 ns, which sign-off read at 5.49 ns against a mean of 4.55 ns.
 
-The sign-off run of the port-register ECO's database had not ended when this record was written.
+``signoff run signoff/kerikeri.toml -j 12 -D stage=eco_ports --record`` on the port-register ECO's database, 64 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 225 s
+   PASS  slack        63 of 63 items passed, 229 s
+   PASS  clocks       27 of 27 items passed, 543 s
+   SIGNOFF OPEN kerikeri (not signed off): 28 passed; open: size; not applicable: frozen, rebuilt, levels, faults, record
+
+The shift port skew is 0.945 ns at the slow corner (``scan_head_2`` at 5.492 ns against a mean of 4.547 ns), 0.687 ns
+at the typical and 0.485 ns at the fast corner. Setup +0.044 ns, hold +0.085 ns, shift hold +0.041 ns, recovery
++0.534 ns, clock-pin slew 130.9 ps, IR drop 0.611% (VDD) and 0.503% (VSS) at 1 x for 89.4 mW, 5.434 m of wire, 78,936
+placed cells, 1.556 mm2 of cells, 63.5%, DRC and LVS clean. Chain 6's head link, whose head now clocks 0.48 ns
+earlier, holds by +0.929 ns at the slow corner. The own checks pass but for utilization: the scan shift simulation on
+every chain, the stagger (smallest gap 2.36 ns at the fast corner), the hold buffers (3.96%), the random-fill shift IR
+drop (0.980% VDD at 1.25 x), TopMetal2 spacing and the four-state check.

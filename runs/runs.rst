@@ -1017,6 +1017,16 @@ Each row is one run that decided something, at the slow corner for setup and at 
      - 0
      - 
      - clock_drivers.rst
+   * - signoff
+     - that database, every check [42]
+     - +0.044
+     - +0.044
+     - 0.00
+     - +0.041
+     - 
+     - 0
+     - 1.556 mm2 cells, 63.5%
+     - clock_drivers.rst, signoff.csv
 
 [1] A lockup latch's D input in the functional mode.
 
@@ -1098,4 +1108,6 @@ Each row is one run that decided something, at the slow corner for setup and at 
 
 [40] The stage's first pass, routed before its antenna round stopped; not a whole run of the stage.
 
-[41] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF FAIL on ``clocks`` (shift port skew 1.467 ns at the slow corner) and on the stale pending row of the die goal, which now passes, with ``electrical`` open on the slew of one signal net (``net44374``, 4.445 ns) and ``size`` open, and the run wrote its row to ``signoff.csv``. Of the own checks only utilization fails; the scan shift simulation passes on every chain (``clock_drivers.rst``).
+[41] Func and capture setup at the slow corner, hold at the fast corner, on sign-off's figures; the verdict was SIGNOFF FAIL on ``clocks`` (shift port skew 1.467 ns at the slow corner) and on the stale pending row of the die goal, which now passes, with ``electrical`` open on the slew of one signal net (``net44374``, 4.445 ns) and ``size`` open, and the run's row in ``signoff.csv`` was replaced by the next run's. Of the own checks only utilization fails; the scan shift simulation passes on every chain (``clock_drivers.rst``).
+
+[42] Func and capture setup at the slow corner, hold at the fast corner (shift), on sign-off's figures; the verdict was SIGNOFF OPEN, 28 checks passed, ``size`` open under its pending row, and the run wrote its row to ``signoff.csv``. Of the own checks only utilization fails (``clock_drivers.rst``).
